@@ -1,0 +1,1 @@
+"""Bit-true reference model of the brx burst receiver."""
