@@ -1,0 +1,499 @@
+#!/usr/bin/env python3
+"""Unit tests of u_sync, u_cdc and u_ahb against the framing model."""
+
+import argparse
+import os
+import random
+import subprocess
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from brx_model import framer  # noqa: E402
+
+BUILD = os.path.join(ROOT, "build", "back")
+HERE = "tests/unit/back"
+RTL = ["rtl/brx_pkg.sv", "rtl/brx_async_fifo.sv", "rtl/brx_cdc.sv", "rtl/brx_framer.sv",
+       "rtl/brx_ahb.sv", "rtl/brx_ahb_rx.sv"]
+PREAMBLE = 0xCD98
+
+STUB_SYNC = """module brx_sync #(parameter int WIDTH = 1, parameter logic [WIDTH-1:0] RESET_VALUE = '0)
+  (input logic clk, rst_n, input logic [WIDTH-1:0] d, output logic [WIDTH-1:0] q);
+  logic [WIDTH-1:0] stage;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      stage <= RESET_VALUE;
+      q <= RESET_VALUE;
+    end else begin
+      stage <= d;
+      q <= stage;
+    end
+endmodule
+"""
+
+STUB_GATE = """module brx_clock_gate (input logic clk, enable, test_enable, output logic clk_gated);
+  logic enable_latched;
+  always_latch
+    if (!clk)
+      enable_latched = enable | test_enable;
+  assign clk_gated = clk & enable_latched;
+endmodule
+"""
+
+
+def wrapper_sources():
+    """The front end's wrappers when they exist, else behavioural copies in the build folder."""
+    sources = []
+    for name, text in (("brx_sync", STUB_SYNC), ("brx_clock_gate", STUB_GATE)):
+        wrapper = os.path.join(ROOT, "rtl", name + ".sv")
+        if os.path.exists(wrapper):
+            sources.append(wrapper)
+        else:
+            local = os.path.join(BUILD, name + ".sv")
+            with open(local, "w") as handle:
+                handle.write(text)
+            sources.append(local)
+    cell = os.path.join(ROOT, "tb", "models", "sg13g2_slgcp_1.v")
+    if os.path.exists(cell) and os.path.exists(os.path.join(ROOT, "rtl", "brx_clock_gate.sv")):
+        sources.append(cell)
+    return sources
+
+
+def build(top, simulator, rtl=None):
+    os.makedirs(BUILD, exist_ok=True)
+    rtl = rtl or os.path.join(ROOT, "rtl")
+    sources = wrapper_sources() + [os.path.join(rtl, os.path.basename(s)) for s in RTL]
+    sources.append(os.path.join(ROOT, HERE, top + ".sv"))
+    if simulator == "verilator":
+        obj = os.path.join(BUILD, "obj_" + top)
+        command = ["verilator", "--binary", "--timing", "-j", "2", "--assert", "-Wno-fatal", "-Wno-lint",
+                   "-Wno-style", "-Wno-MULTIDRIVEN", "--top-module", top, "--Mdir", obj, "-o", top] + sources
+        run_sim = [os.path.join(obj, top)]
+    else:
+        image = os.path.join(BUILD, top + ".vvp")
+        command = ["iverilog", "-g2012", "-s", top, "-o", image] + sources
+        run_sim = ["vvp", "-n", image]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    if result.returncode != 0:
+        print(result.stdout[-4000:], result.stderr[-4000:])
+        raise SystemExit("build of %s failed" % top)
+    return run_sim
+
+
+# Stimulus
+
+class Script:
+    def __init__(self, seed):
+        self.rng = random.Random(seed)
+        self.lines = []
+        self.bursts = []          # per stimulus index: model Burst
+        self.delivered = 0        # model's bursts_delivered, to predict burst numbers
+
+    def command(self, *fields):
+        self.lines.append(" ".join("%x" % (f & 0xFFFFFFFF) for f in fields))
+
+    def burst(self, frame_words=16, errors=0, max_errors=4, limit=320, leading_bits=0, sync_word=framer.SYNC_WORD,
+              search_word=None, cut=None, tail=8, done_wait=40, drop_enable_early=False):
+        """One burst: preamble, sync word with `errors` flipped bits, payload, tail."""
+        rng = self.rng
+        index = len(self.bursts)
+        estimates = framer.Estimates(freq=rng.getrandbits(24), phase=rng.getrandbits(16), tau=rng.getrandbits(10),
+                                     peak_index=index, peak_mag=rng.getrandbits(16))
+        bits = [rng.getrandbits(1) for _ in range(leading_bits)]
+        bits += framer.int_to_bits(PREAMBLE, 16) * 8
+        sync = framer.int_to_bits(sync_word, 64)
+        for position in rng.sample(range(64), errors):
+            sync[position] ^= 1
+        bits += sync
+        bits += [rng.getrandbits(1) for _ in range(32 * max(frame_words, 1))]
+        bits += [0] * tail
+        word = framer.SYNC_WORD if search_word is None else search_word
+        model = framer.frame_burst(bits, estimates, (self.delivered + 1) & 0xFF, word, max_errors, limit, frame_words)
+        self.bursts.append(model)
+        self.command(1, word >> 32, word & 0xFFFFFFFF, max_errors, limit, frame_words, estimates.freq,
+                     estimates.phase, estimates.tau, estimates.peak_index, estimates.peak_mag)
+        for position, bit in enumerate(bits):
+            self.command(2, 1 if position == 0 else 0, bit)
+            if cut is not None and position == cut[0]:
+                cut[1](self)
+        if drop_enable_early:
+            self.command(4, 0)
+        self.command(7, done_wait)
+        self.command(3, 4)
+        return model
+
+    def admitted(self):
+        self.delivered += 1
+
+    def write(self, path):
+        with open(path, "w") as handle:
+            handle.write("\n".join(self.lines + ["0"]) + "\n")
+
+
+# Log checks
+
+def read_log(path):
+    events = []
+    with open(path) as handle:
+        for line in handle:
+            parts = line.split()
+            if parts:
+                events.append(parts)
+    return events
+
+
+def packets(words):
+    """Split (data, last) pairs into packets; an unfinished tail is returned separately."""
+    result = []
+    current = []
+    for data, last in words:
+        current.append(data)
+        if last:
+            result.append(current)
+            current = []
+    return result, current
+
+
+def check_stream_log(events, bursts, expect, name):
+    """Check one run; returns a list of failure messages."""
+    failures = []
+    outcomes = {}
+    for event in events:
+        if event[0] == "O":
+            outcomes.setdefault(int(event[2]), []).append(event[3])
+        if event[0] == "X":
+            failures.append("protocol: " + " ".join(event[2:]))
+    final = [event for event in events if event[0] == "C"]
+    if not final:
+        return failures + ["run did not finish"]
+    delivered_count, dropped_count, bench_errors = (int(value) for value in final[-1][1:4])
+    if bench_errors:
+        failures.append("%d protocol errors in the bench" % bench_errors)
+
+    # Outcomes against the model
+    for index, model in enumerate(bursts):
+        seen = outcomes.get(index, [])
+        if model.outcome == "no_sync" and seen != ["no_sync"]:
+            failures.append("burst %d: model finds no sync word, bench saw %s" % (index, seen))
+        if model.outcome == "admitted" and not (seen == ["admitted"] or seen == ["dropped"]
+                                                or index in expect.get("cut", ())):
+            failures.append("burst %d: model admits, bench saw %s" % (index, seen))
+    for index in expect.get("dropped", ()):
+        if outcomes.get(index) != ["dropped"]:
+            failures.append("burst %d: expected a drop, bench saw %s" % (index, outcomes.get(index)))
+    if not expect.get("drops_allowed") and any("dropped" in seen for seen in outcomes.values()):
+        failures.append("unexpected drop: %s" % outcomes)
+
+    # Split the streams into hclk epochs at every hresetn
+    epochs = [[]]
+    for event in events:
+        if event[0] == "R" and event[2] == "hclk":
+            epochs.append([])
+        else:
+            epochs[-1].append(event)
+    rx_reset_seen = any(event[0] == "R" for event in events)
+
+    admitted = [index for index in sorted(outcomes) if outcomes[index] == ["admitted"]]
+    expected_words = {index: bursts[index].words for index in admitted}
+    expected_descriptors = {index: bursts[index].descriptor for index in admitted}
+    next_admitted = 0
+    exact = set()
+    for number, epoch in enumerate(epochs):
+        data = [(int(event[2], 16), int(event[3])) for event in epoch if event[0] == "D"]
+        desc = [(int(event[2], 16), int(event[3])) for event in epoch if event[0] == "S"]
+        data_packets, data_tail = packets(data)
+        desc_packets, desc_tail = packets(desc)
+        last_epoch = number == len(epochs) - 1
+        if last_epoch and (data_tail or desc_tail):
+            failures.append("epoch %d: packet left open (%d data, %d descriptor words)"
+                            % (number, len(data_tail), len(desc_tail)))
+        if last_epoch and len(data_packets) != len(desc_packets):
+            failures.append("epoch %d: %d data packets against %d descriptors"
+                            % (number, len(data_packets), len(desc_packets)))
+        for descriptor in desc_packets:
+            if len(descriptor) != 4:
+                failures.append("epoch %d: descriptor of %d words" % (number, len(descriptor)))
+        for position, (packet, descriptor) in enumerate(zip(data_packets, desc_packets)):
+            descriptor = tuple(descriptor)
+            flags = descriptor[3] >> 24 if len(descriptor) == 4 else 0
+            label = "epoch %d pair %d" % (number, position)
+            if flags & framer.ABORTED_FLAG:
+                # A reset closed this pair. The packet is a whole admitted burst, a prefix of one
+                # closed by a zero word, or a lone zero word that pads the data stream.
+                if not rx_reset_seen:
+                    failures.append(label + ": aborted descriptor without a reset")
+                if descriptor[3] != framer.ABORTED_DESCRIPTOR[3]:
+                    failures.append(label + ": aborted descriptor w3 %08x" % descriptor[3])
+                candidates = admitted[next_admitted:]
+                whole = [index for index in candidates if expected_words[index] == packet]
+                prefix = [index for index in candidates
+                          if packet[-1] == 0 and expected_words[index][:len(packet) - 1] == packet[:-1]]
+                if whole or (prefix and len(packet) > 1):
+                    index = (whole or prefix)[0]
+                    next_admitted = admitted.index(index) + 1
+                    real = expected_descriptors[index]
+                    if any(word not in (0, real[k]) for k, word in enumerate(descriptor[:3])):
+                        failures.append(label + ": aborted descriptor carries foreign words")
+                elif packet != [0]:
+                    failures.append(label + ": packet with an aborted descriptor is no burst, prefix or padding")
+                elif any(descriptor[:3]):
+                    failures.append(label + ": padding descriptor is not zero")
+                continue
+            burst_index = descriptor[2] & 0xFFFF
+            if burst_index not in expected_descriptors:
+                failures.append(label + ": descriptor of burst %d, which was not admitted" % burst_index)
+                continue
+            skipped = admitted[next_admitted:admitted.index(burst_index)]
+            if skipped and not rx_reset_seen and len(epochs) == 1:
+                failures.append(label + ": bursts %s never delivered" % skipped)
+            next_admitted = admitted.index(burst_index) + 1
+            words = expected_words[burst_index]
+            want = expected_descriptors[burst_index]
+            if descriptor[:3] != want[:3]:
+                failures.append(label + ": descriptor %s, model %s" % ([hex(w) for w in descriptor],
+                                                                      [hex(w) for w in want]))
+            if (descriptor[3] >> 16) & 0xFF != (want[3] >> 16) & 0xFF and not expect.get("numbers_free"):
+                failures.append(label + ": burst number %d, model %d" % ((descriptor[3] >> 16) & 0xFF,
+                                                                        (want[3] >> 16) & 0xFF))
+            if flags & framer.OVERFLOW_FLAG:
+                if not expect.get("overflow_allowed"):
+                    failures.append(label + ": unexpected overflow")
+                iterator = iter(words)
+                if not all(any(word == candidate for candidate in iterator) for word in packet):
+                    failures.append(label + ": overflowed packet is no subsequence of the burst")
+                if packet[-1] != words[-1]:
+                    failures.append(label + ": overflowed packet lost its last word")
+                if descriptor[3] & 0xFFFF != len(packet):
+                    failures.append(label + ": word count %d, packet has %d" % (descriptor[3] & 0xFFFF, len(packet)))
+                exact.add(burst_index)
+            elif packet != words:
+                closed = rx_reset_seen and packet[-1] == 0 and words[:len(packet) - 1] == packet[:-1]
+                if not closed:
+                    failures.append(label + ": packet of burst %d differs from the model (%d words, model %d)"
+                                    % (burst_index, len(packet), len(words)))
+            else:
+                exact.add(burst_index)
+                if descriptor[3] != want[3] and not expect.get("numbers_free"):
+                    failures.append(label + ": w3 %08x, model %08x" % (descriptor[3], want[3]))
+
+    # Every burst admitted after the last reset must arrive whole
+    for index in expect.get("must_deliver", ()):
+        if index not in exact:
+            failures.append("burst %d was not delivered whole" % index)
+    if expect.get("delivered") is not None and delivered_count != expect["delivered"]:
+        failures.append("bursts_delivered %d, expected %d" % (delivered_count, expect["delivered"]))
+    if expect.get("dropped_count") is not None and dropped_count != expect["dropped_count"]:
+        failures.append("bursts_dropped %d, expected %d" % (dropped_count, expect["dropped_count"]))
+    return failures
+
+
+# Test cases
+
+def case_normal(seed):
+    s = Script(seed)
+    s.command(5, 1, 200)
+    s.command(6, 1, 180)
+    plans = [dict(frame_words=16), dict(frame_words=1, errors=4), dict(frame_words=0), dict(frame_words=2, leading_bits=37),
+             dict(frame_words=5, errors=5), dict(frame_words=3, limit=150), dict(frame_words=40, errors=2),
+             dict(frame_words=7, max_errors=0, errors=0), dict(frame_words=4, leading_bits=100, limit=292),
+             dict(frame_words=4, leading_bits=100, limit=291), dict(frame_words=9, leading_bits=3)]
+    for plan in plans:
+        model = s.burst(**plan)
+        if model.outcome == "admitted":
+            s.admitted()
+    s.command(10, 2000)
+    admitted = [i for i, b in enumerate(s.bursts) if b.outcome == "admitted"]
+    return s, dict(must_deliver=admitted, delivered=len(admitted), dropped_count=0)
+
+
+def case_enable_early(seed):
+    s = Script(seed)
+    for frame_words in (3, 1, 6):
+        s.burst(frame_words=frame_words, drop_enable_early=True)
+        s.admitted()
+    s.command(10, 2000)
+    return s, dict(must_deliver=[0, 1, 2], delivered=3, dropped_count=0)
+
+
+def case_overflow(seed):
+    s = Script(seed)
+    s.command(5, 2, 0)
+    s.burst(frame_words=30)
+    s.admitted()
+    s.command(5, 0, 0)
+    s.command(10, 2000)
+    s.burst(frame_words=4)
+    s.admitted()
+    s.command(10, 2000)
+    return s, dict(must_deliver=[0, 1], delivered=2, dropped_count=0, overflow_allowed=True)
+
+
+def case_desc_stall(seed):
+    s = Script(seed)
+    s.command(6, 2, 0)
+    for index in range(8):
+        s.burst(frame_words=1)
+        if index < 4:
+            s.admitted()
+    s.command(6, 0, 0)
+    s.command(10, 2000)
+    s.burst(frame_words=2)
+    s.admitted()
+    s.command(10, 2000)
+    # Bursts 0 to 3 fill the descriptor FIFO (less the word in the output register), 4 to 7 are dropped
+    return s, dict(dropped=[4, 5, 6, 7], drops_allowed=True, must_deliver=[0, 1, 2, 3, 8], delivered=5,
+                   dropped_count=4)
+
+
+def case_reset_rx(seed, hold=3):
+    s = Script(seed)
+    s.command(6, 3, 2)
+
+    s.burst(frame_words=2)
+    s.command(5, 3, 4)
+
+    def reset(script):
+        script.command(9, 4000)
+        script.command(8, 0, hold)
+        script.command(3, 20)
+        script.command(5, 0, 0)
+        script.command(6, 0, 0)
+
+    s.burst(frame_words=16, cut=(128 + 64 + 32 * 7, reset))
+    s.command(10, 2000)
+    for frame_words in (3, 16, 1):
+        s.burst(frame_words=frame_words)
+    s.command(10, 2000)
+    return s, dict(cut=[1], must_deliver=[2, 3, 4], numbers_free=True)
+
+
+def case_reset_hclk(seed, hold=2):
+    s = Script(seed)
+    s.command(5, 3, 4)
+
+    def reset(script):
+        script.command(9, 4000)
+        script.command(8, 1, hold)
+        script.command(5, 0, 0)
+
+    s.burst(frame_words=16, cut=(128 + 64 + 32 * 7, reset))
+    s.command(10, 2000)
+    for frame_words in (3, 16, 1):
+        s.burst(frame_words=frame_words)
+    s.command(10, 2000)
+    return s, dict(cut=[0], must_deliver=[1, 2, 3], numbers_free=True)
+
+
+def case_latency(seed):
+    s = Script(seed)
+    for leading_bits in (0, 1, 2, 3, 5, 7):
+        s.burst(frame_words=6, leading_bits=leading_bits)
+        s.admitted()
+    s.command(10, 2000)
+    return s, dict(must_deliver=list(range(6)), delivered=6, dropped_count=0, latency=True)
+
+
+def latency_cycles(events, bursts):
+    """Word's last bit at the framer input to its transfer on m_axis, in clk_rx cycles."""
+    bit_times = [int(event[1]) for event in events if event[0] == "P"]
+    transfers = [int(event[4]) for event in events if event[0] == "D"]
+    starts = []
+    offset = 0
+    for model in bursts:
+        length = 128 + 64 + 32 * max(len(model.words), 1) + 8 + (model.sync_end - 192)
+        for word in range(len(model.words)):
+            # Bits are driven 1 ns after the clk_rx_d4 edge that presents them
+            starts.append(bit_times[offset + model.sync_end + 32 * word + 31] - 1000)
+        offset += length
+    return [(end - start) / 7353.0 for start, end in zip(starts, transfers)]
+
+
+def case_reset_rx_descriptor_ahead(seed):
+    """Descriptors delivered while their data waits: the flush pads the data stream."""
+    s = Script(seed)
+    s.command(5, 2, 0)
+    s.burst(frame_words=2)
+    s.admitted()
+    s.burst(frame_words=2)
+    s.admitted()
+    s.command(8, 0, 3)
+    s.command(3, 20)
+    s.command(5, 0, 0)
+    s.command(10, 2000)
+    s.burst(frame_words=3)
+    s.command(10, 2000)
+    return s, dict(must_deliver=[2], numbers_free=True)
+
+
+CASES = {
+    "latency": case_latency,
+    "normal": case_normal,
+    "enable_early": case_enable_early,
+    "overflow": case_overflow,
+    "desc_stall": case_desc_stall,
+    "reset_rx": case_reset_rx,
+    "reset_rx_short": lambda seed: case_reset_rx(seed, hold=1),
+    "reset_rx_descriptor_ahead": case_reset_rx_descriptor_ahead,
+    "reset_hclk": case_reset_hclk,
+    "reset_hclk_short": lambda seed: case_reset_hclk(seed, hold=1),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--rtl", help="folder that holds this package's RTL, default rtl/")
+    parser.add_argument("cases", nargs="*")
+    args = parser.parse_args()
+    os.makedirs(BUILD, exist_ok=True)
+
+    failed = 0
+    stream = build("tb_back_stream", args.simulator, args.rtl)
+    for name in args.cases or list(CASES) + ["ahb"]:
+        if name == "ahb":
+            continue
+        script, expect = CASES[name](args.seed)
+        commands = os.path.join(BUILD, name + ".cmd")
+        log = os.path.join(BUILD, name + ".log")
+        script.write(commands)
+        timing = random.Random(args.seed)
+        plusargs = ["+commands=" + commands, "+log=" + log, "+random=%x" % (timing.getrandbits(31) | 1)]
+        if args.seed != 1:
+            plusargs += ["+hclk_offset=%d" % timing.randrange(1, 20000), "+hclk_half=%d" % timing.randrange(9800, 10001)]
+        result = subprocess.run(stream + plusargs, cwd=BUILD, capture_output=True, text=True)
+        failures = []
+        if result.returncode != 0:
+            failures.append("simulator exit %d: %s" % (result.returncode, result.stdout[-400:]))
+        if os.path.exists(log):
+            events = read_log(log)
+            failures += check_stream_log(events, script.bursts, expect, name)
+            if expect.get("latency"):
+                cycles = latency_cycles(events, script.bursts)
+                print("FIGURE back_latency_cycles max %.1f min %.1f over %d words" % (max(cycles), min(cycles),
+                                                                                   len(cycles)))
+                if max(cycles) > 20.0:
+                    failures.append("latency %.1f clk_rx cycles over the budget of 20" % max(cycles))
+        else:
+            failures.append("no log")
+        print("%-18s %s" % (name, "PASS" if not failures else "FAIL"))
+        for failure in failures[:12]:
+            print("    " + failure)
+        failed += bool(failures)
+
+    if not args.cases or "ahb" in args.cases:
+        ahb = build("tb_back_ahb", args.simulator, args.rtl)
+        result = subprocess.run(ahb, cwd=BUILD, capture_output=True, text=True)
+        ok = result.returncode == 0 and "AHB PASS" in result.stdout
+        print("%-18s %s" % ("ahb", "PASS" if ok else "FAIL"))
+        if not ok:
+            print(result.stdout[-3000:], result.stderr[-2000:])
+        failed += not ok
+
+    print("back unit tests: %s" % ("PASS" if not failed else "FAIL (%d)" % failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
