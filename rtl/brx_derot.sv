@@ -1,0 +1,289 @@
+// Derotator between the replay line and the interpolator, one raw sample per clk_rx cycle.
+// A 24-bit NCO accumulates the frequency estimate in a one-cycle loop, and the start phase is
+// added after the loop. A quarter-wave table gives cosine and sine, and a two-stage multiplier
+// forms the three products of the sample and exp(-j phi). The last stage has two lanes: the even
+// sample's products are held for one cycle, so both samples of a pair reach the clk_rx_d2
+// registers in u_interp through their own final adder at the same d2 edge.
+module brx_derot (
+  input  logic        clk_rx_root,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        enable,
+  input  logic [1:0]  phase,
+  input  logic [11:0] rep_i,
+  input  logic [11:0] rep_q,
+  input  logic        rep_valid,
+  input  logic [15:0] rep_index,
+  input  logic        est_valid,
+  input  logic [23:0] est_freq,
+  input  logic [15:0] est_phase,
+  input  logic [15:0] est_start,
+  output logic [15:0] lane0_i,
+  output logic [15:0] lane0_q,
+  output logic [15:0] lane1_i,
+  output logic [15:0] lane1_q,
+  output logic [15:0] lane_index,
+  output logic        lane_valid
+);
+
+  // Samples from est_start - HISTORY on are derotated and marked valid.
+  // The NCO runs NCO_LEAD samples ahead of the input register to cover the phase adder, the table
+  // and the pre-adders of the three-product multiplier.
+  localparam logic [15:0] HISTORY = 16'd4;
+  localparam int NCO_LEAD = 4;
+  localparam logic [15:0] PRODUCT_DEPTH = 16'd2;
+
+  logic clk;
+  logic busy;
+
+  brx_clock_gate u_gate (
+    .clk         (clk_rx_root),
+    .enable      (enable | busy),
+    .test_enable (scan_en),
+    .clk_gated   (clk)
+  );
+
+  // Estimates from clk_rx_d2
+  logic        armed;
+  logic [23:0] step;
+  logic [23:0] start_phase;
+  logic [15:0] trigger_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else begin
+      armed <= est_valid;
+    end
+  end
+
+  // The estimates are held from est_valid rising, so these copies are settled when armed rises.
+  // start_phase is the phase at sample est_start - HISTORY, where the accumulator starts from zero.
+  always_ff @(posedge clk) begin
+    step <= est_freq;
+    start_phase <= {est_phase, 8'd0} - {est_freq[21:0], 2'd0};
+    trigger_index <= est_start - HISTORY - 16'(NCO_LEAD + 1);
+  end
+
+  // Lane parity alignment
+  logic [11:0] held_i;
+  logic [11:0] held_q;
+  logic [15:0] held_index;
+  logic        take_held;
+  logic [11:0] pick_i;
+  logic [11:0] pick_q;
+  logic [15:0] pick_index;
+
+  always_ff @(posedge clk) begin
+    held_i <= rep_i;
+    held_q <= rep_q;
+    held_index <= rep_index;
+  end
+
+  // The input register must load an odd sample on every edge where phase[0] is 0, so that the
+  // even sample reaches the hold registers one edge before the d2 edge. When the replay parity
+  // is the other way round the samples take one extra cycle through the held copy. Index and
+  // phase both step by one each cycle, so the choice is made a cycle early from a register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_held <= 1'b0;
+    end else begin
+      take_held <= ~(rep_index[0] ^ phase[0]);
+    end
+  end
+
+  assign pick_i = take_held ? held_i : rep_i;
+  assign pick_q = take_held ? held_q : rep_q;
+  assign pick_index = take_held ? held_index : rep_index;
+
+  // Input register
+  logic signed [11:0] sample_i;
+  logic signed [11:0] sample_q;
+  logic signed [12:0] sample_sum;
+  logic [15:0]        sample_index;
+
+  always_ff @(posedge clk) begin
+    sample_i <= signed'(pick_i);
+    sample_q <= signed'(pick_q);
+    sample_sum <= 13'(signed'(pick_i)) + 13'(signed'(pick_q));
+    sample_index <= pick_index;
+  end
+
+  // Burst start, from a compare one sample early
+  logic                start_hit;
+  logic                nco_start;
+  logic                started;
+  logic [NCO_LEAD-1:0] start_delay;
+  logic                sample_valid;
+
+  assign nco_start = armed & ~started & start_hit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_hit <= 1'b0;
+      started <= 1'b0;
+      start_delay <= '0;
+      sample_valid <= 1'b0;
+    end else begin
+      start_hit <= pick_index == trigger_index;
+      started <= armed & (started | nco_start);
+      start_delay <= {start_delay[NCO_LEAD-2:0], nco_start};
+      sample_valid <= armed & (sample_valid | start_delay[NCO_LEAD-1]);
+    end
+  end
+
+  // NCO loop
+  logic [23:0] accumulator;
+
+  always_ff @(posedge clk) begin
+    if (nco_start) begin
+      accumulator <= 24'd0;
+    end else begin
+      accumulator <= accumulator + step;
+    end
+  end
+
+  // Start phase and table
+  logic [23:0]        phase_sum;
+  logic [9:0]         phase_top;
+  logic [9:0]         table_phase;
+  logic signed [11:0] cosine;
+  logic signed [11:0] sine;
+  logic signed [11:0] trig_cos;
+  logic signed [11:0] trig_sin;
+
+  assign phase_sum = accumulator + start_phase;
+
+  brx_sincos u_sincos (
+    .phase  (table_phase),
+    .cosine (cosine),
+    .sine   (sine)
+  );
+
+  // The table gets an address register of its own. Synthesis maps the table to a ROM and moves
+  // the register at its address behind it, which would put the phase adder and the table in one cycle.
+  always_ff @(posedge clk) begin
+    phase_top <= phase_sum[23:14];
+    table_phase <= phase_top;
+    trig_cos <= cosine;
+    trig_sin <= sine;
+  end
+
+  // Three-product form: real = k1 - k3 and imag = k1 + k2, with k1 = cos (i + q),
+  // k2 = i (-sin - cos) and k3 = q (cos - sin)
+  logic signed [11:0] gauss_cos;
+  logic signed [12:0] gauss_sum;
+  logic signed [12:0] gauss_difference;
+
+  always_ff @(posedge clk) begin
+    gauss_cos <= trig_cos;
+    gauss_sum <= -13'(trig_sin) - 13'(trig_cos);
+    gauss_difference <= 13'(trig_cos) - 13'(trig_sin);
+  end
+
+  // Multiplier, first stage: six-bit slices of the trigonometric operands
+  logic signed [18:0] k1_low;
+  logic signed [18:0] k1_high;
+  logic signed [18:0] k2_low;
+  logic signed [18:0] k2_high;
+  logic signed [18:0] k3_low;
+  logic signed [18:0] k3_high;
+
+  always_ff @(posedge clk) begin
+    k1_low <= 19'(sample_sum) * 19'(signed'({1'b0, gauss_cos[5:0]}));
+    k1_high <= 19'(sample_sum) * 19'(signed'(gauss_cos[11:6]));
+    k2_low <= 19'(sample_i) * 19'(signed'({1'b0, gauss_sum[5:0]}));
+    k2_high <= 19'(sample_i) * 19'(signed'(gauss_sum[12:6]));
+    k3_low <= 19'(sample_q) * 19'(signed'({1'b0, gauss_difference[5:0]}));
+    k3_high <= 19'(sample_q) * 19'(signed'(gauss_difference[12:6]));
+  end
+
+  // Multiplier, second stage, with the output rounding folded into k1
+  logic signed [23:0] product_k1;
+  logic signed [23:0] product_k2;
+  logic signed [23:0] product_k3;
+
+  always_ff @(posedge clk) begin
+    product_k1 <= (24'(k1_high) <<< 6) + 24'(k1_low) + 24'sd64;
+    product_k2 <= (24'(k2_high) <<< 6) + 24'(k2_low);
+    product_k3 <= (24'(k3_high) <<< 6) + 24'(k3_low);
+  end
+
+  // Valid flags
+  logic multiply_valid;
+  logic product_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiply_valid <= 1'b0;
+      product_valid <= 1'b0;
+    end else begin
+      multiply_valid <= sample_valid;
+      product_valid <= multiply_valid;
+    end
+  end
+
+  // Even sample hold, loaded on the clk_rx edge before each d2 edge
+  logic signed [23:0] held_k1;
+  logic signed [23:0] held_k2;
+  logic signed [23:0] held_k3;
+
+  always_ff @(posedge clk) begin
+    if (!phase[0]) begin
+      held_k1 <= product_k1;
+      held_k2 <= product_k2;
+      held_k3 <= product_k3;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_index <= 16'd0;
+      lane_valid <= 1'b0;
+    end else if (!phase[0]) begin
+      lane_index <= sample_index - PRODUCT_DEPTH;
+      lane_valid <= product_valid & multiply_valid;
+    end
+  end
+
+  // Final adders into clk_rx_d2. Each path holds one adder and the saturation select, so
+  // nothing else may be added between these registers and u_interp.
+  logic signed [23:0] even_real;
+  logic signed [23:0] even_imag;
+  logic signed [23:0] odd_real;
+  logic signed [23:0] odd_imag;
+
+  assign even_real = held_k1 - held_k3;
+  assign even_imag = held_k1 + held_k2;
+  assign odd_real = product_k1 - product_k3;
+  assign odd_imag = product_k1 + product_k2;
+
+  assign lane0_i = narrow(even_real);
+  assign lane0_q = narrow(even_imag);
+  assign lane1_i = narrow(odd_real);
+  assign lane1_q = narrow(odd_imag);
+
+  // Gate hold-off
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= armed | sample_valid | multiply_valid | product_valid | lane_valid;
+    end
+  end
+
+  // The NCO counts cycles, so the replay index must step by one while a burst is derotated.
+  a_index_step : assert property (@(posedge clk) disable iff (!rst_n)
+    !started || rep_index == held_index + 16'd1);
+
+  // Drop seven fraction bits and saturate to 16 bits
+  function automatic logic [15:0] narrow(input logic signed [23:0] sum);
+    logic overflow;
+    overflow = sum[23] != sum[22];
+    if (overflow) begin
+      return {sum[23], {15{~sum[23]}}};
+    end
+    return sum[22:7];
+  endfunction
+
+endmodule
