@@ -272,9 +272,10 @@ module brx_derot (
     end
   end
 
-  // The NCO counts cycles, so the replay index must step by one while a burst is derotated.
-  a_index_step : assert property (@(posedge clk) disable iff (!rst_n)
-    !started || rep_index == held_index + 16'd1);
+  // The NCO counts cycles, so the replay index must step by one while a burst is derotated. The replay
+  // clock stops with est_valid at the burst's end, while this unit still flushes its pipeline.
+  a_index_step : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    !(started && est_valid) || rep_index == held_index + 16'd1);
 
   // Drop seven fraction bits and saturate to 16 bits
   function automatic logic [15:0] narrow(input logic signed [23:0] sum);

@@ -221,18 +221,27 @@ module brx_replay (input logic clk_rx_root, rst_n, scan_en, enable,
   assign rep_valid = rep_word_valid && line_full;
 
   // access and capture checks
+  // $past reaches back across an asynchronous reset, so the spacing check waits two cycles after it.
+  logic [1:0] check_ready;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      check_ready <= 2'b00;
+    else
+      check_ready <= {check_ready[0], 1'b1};
+
   for (genvar bank = 0; bank < 8; bank++) begin : g_check
-    a_read_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+    a_read_spacing : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
       !(bank_access[bank] && $past(bank_access[bank])));
 
-    a_capture_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+    a_capture_spacing : assert property (@(posedge clk) disable iff (!rst_n || scan_en || !check_ready[1])
       capture_load[bank] == $past(bank_access[bank], 2));
 
-    a_row_conflict : assert property (@(posedge clk) disable iff (!rst_n)
+    a_row_conflict : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
       !bank_access[bank] || read_row[bank] != write_row[bank]);
   end
 
-  a_address_step : assert property (@(posedge clk_rx_root) disable iff (!rst_n)
+  a_address_step : assert property (@(posedge clk_rx_root) disable iff (!rst_n || scan_en)
     !(replay_write && $past(replay_write)) || replay_addr == $past(replay_addr) + 11'd1);
 
 endmodule
