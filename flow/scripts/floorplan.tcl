@@ -1,0 +1,56 @@
+# Floorplan: die from the synthesized area, rows and tracks
+
+source flow/scripts/load.tcl
+
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+read_lef $sram_dir/lef/$sram_cell.lef
+read_verilog $flow_dir/synth.v
+link_design brx
+read_sdc constraints/brx_func.sdc
+source $platform_dir/setRC.tcl
+
+# Synthesis buffers
+# ABC leaves about one buffer per logic cell. We strip them here and let placement
+# repair add back only what the loads need.
+remove_buffers
+
+# Die size
+# The core holds the cells and the nine SRAMs at 54% utilisation, 1.25 wide to 1 tall.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilisation 0.54
+set aspect 1.25
+set core_area [expr {($cell_area + $macro_area) / $utilisation}]
+
+# Snap the width to the site and the height to whole rows.
+set site_width 0.48
+set row_height 3.78
+set width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
+set height [expr {$row_height * round($width / $aspect / $row_height)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um" $cell_area $macro_area $width $height]
+
+# The core fills the die, so that the SRAMs can sit flush with its edges.
+initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site CoreSite
+
+# Tracks
+# The platform's Metal1 to Metal5 tracks miss the cells' grid, so we lay them on the
+# site width in x and a ninth of the row height in y.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+save_stage floorplan

@@ -1,0 +1,16 @@
+# A copy of the placed design with one replay bank moved and turned, for the floorplan check
+
+read_db $::env(FLOW_DIR)/placed.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[string match *u_replay*u_ram_1.u_macro [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    $inst setLocation $x [expr {$y - 100 * $dbu}]
+    puts "moved [$inst getName] 100 um south and turned it to R0"
+  }
+}
+file mkdir $::env(FLOW_DIR)/fault
+write_db $::env(FLOW_DIR)/fault/placed.odb

@@ -1,0 +1,8 @@
+# Global placement
+
+source flow/scripts/load.tcl
+load_stage pdn
+
+global_placement -density 0.62 -pad_left 1 -pad_right 1
+
+save_stage global_place

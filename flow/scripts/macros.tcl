@@ -1,0 +1,60 @@
+# Macro placement: replay banks in two columns at the north edge, preamble buffer south-west
+
+source flow/scripts/load.tcl
+load_stage floorplan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {double([$die xMax]) / $dbu}]
+set height [expr {double([$die yMax]) / $dbu}]
+
+set sram [[ord::get_db] findMaster $sram_cell]
+set sram_width [expr {double([$sram getWidth]) / $dbu}]
+set sram_height [expr {double([$sram getHeight]) / $dbu}]
+set channel 60.0
+
+# Replay banks
+# Banks 0 to 3 form the west column and 4 to 7 the east one, from the north down.
+# Rows 1 and 2 face each other across channel A and rows 3 and 4 across channel B,
+# with rows 2 and 3 back to back. R0 keeps the pins on the lower edge and MX turns
+# them up.
+set row_bottom [list \
+  [expr {$height - $sram_height}] \
+  [expr {$height - 2 * $sram_height - $channel}] \
+  [expr {$height - 3 * $sram_height - $channel}] \
+  [expr {$height - 4 * $sram_height - 2 * $channel}]]
+set row_orient {R0 MX R0 MX}
+set column_left [list 0.0 [expr {$width - $sram_width}]]
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  if {![regexp {u_replay.*u_ram_([0-7])\.u_macro$} $name -> bank]} continue
+  set column [expr {$bank / 4}]
+  set row [expr {$bank % 4}]
+  set x [lindex $column_left $column]
+  set y [lindex $row_bottom $row]
+  place_macro -macro_name $name -location [list $x $y] -orientation [lindex $row_orient $row] -exact
+  puts [format "bank %d: %s at (%.2f, %.2f) %s" $bank $name $x $y [lindex $row_orient $row]]
+}
+
+# Preamble buffer
+# It sits in the south-west corner with its pins up, under u_detect.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {![string match *u_detect*u_ram_pre.u_macro [$inst getName]]} continue
+  place_macro -macro_name [$inst getName] -location {0.0 0.0} -orientation MX -exact
+  puts "preamble buffer: [$inst getName] at (0, 0) MX"
+}
+
+# Every SRAM must have been found and placed, and stays fixed from here on.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {![$inst isPlaced]} {
+    error "macro [$inst getName] was not placed"
+  }
+  $inst setPlacementStatus FIRM
+}
+
+save_stage macros

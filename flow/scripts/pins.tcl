@@ -1,0 +1,30 @@
+# Pin placement by edge, away from the SRAMs
+
+source flow/scripts/load.tcl
+load_stage keepout
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {double([$die xMax]) / $dbu}]
+set height [expr {double([$die yMax]) / $dbu}]
+
+# West edge, 0.35 to 0.50 H: samples, clk_rx and its reset
+set west [get_ports {clk_rx rst_rx_n rx_i[*] rx_q[*] rx_valid}]
+set_io_pin_constraint -pin_names $west \
+  -region [format "left:%.2f-%.2f" [expr {0.35 * $height}] [expr {0.50 * $height}]]
+
+# East edge, 0.10 to 0.50 H: AHB-Lite and both streams
+set east [get_ports {hclk hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hready hwdata[*]
+  hreadyout hresp hrdata[*] m_axis_* desc_*}]
+set_io_pin_constraint -pin_names $east \
+  -region [format "right:%.2f-%.2f" [expr {0.10 * $height}] [expr {0.50 * $height}]]
+
+# South edge, 0.60 to 0.90 W: scan
+set south [get_ports {scan_en scan_mode scan_in[*] scan_out[*]}]
+set_io_pin_constraint -pin_names $south \
+  -region [format "bottom:%.2f-%.2f" [expr {0.60 * $width}] [expr {0.90 * $width}]]
+
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -corner_avoidance 20
+
+save_stage pins

@@ -1,0 +1,250 @@
+# Holds the placed design and the flow's settings to the floorplan targets
+
+set flow_dir build/flow
+if {[info exists ::env(FLOW_DIR)]} {
+  set flow_dir $::env(FLOW_DIR)
+}
+set placed $flow_dir/placed.odb
+if {[info exists ::env(FLOW_PLACED)]} {
+  set placed $::env(FLOW_PLACED)
+}
+read_db $placed
+
+set failures 0
+
+proc judge {name passed detail} {
+  puts [format "%-4s %-26s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
+  if {!$passed} {
+    incr ::failures
+  }
+}
+
+proc overlaps {box x1 y1 x2 y2} {
+  expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}
+}
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set width [expr {double([$die dx]) / $dbu}]
+set height [expr {double([$die dy]) / $dbu}]
+
+# Outline
+set aspect [expr {$width / $height}]
+judge "die aspect 1.25" [expr {abs($aspect - 1.25) < 0.01}] [format "%.2f x %.2f um, %.3f" $width $height $aspect]
+
+# Utilisation at the floorplan
+# The floorplan database holds the synthesized cells before scan and repair.
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $flow_dir/floorplan.odb
+set floorplan_block [[$floorplan_db getChip] getBlock]
+set instance_area 0.0
+foreach inst [$floorplan_block getInsts] {
+  set master [$inst getMaster]
+  set instance_area [expr {$instance_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set floorplan_core [$floorplan_block getCoreArea]
+set utilisation [expr {100.0 * $instance_area / ([$floorplan_core dx] * double([$floorplan_core dy]))}]
+judge "utilisation 54%" [expr {abs($utilisation - 54.0) < 1.0}] [format "%.1f%% of the core at the floorplan" $utilisation]
+
+# Macros
+# Banks 0 to 3 fill the west column and 4 to 7 the east one, rows 1 to 4 from the
+# north, R0 and MX alternating, channels of 60 um between rows 1 and 2 and rows 3 and 4.
+set sram_width 702.83
+set sram_height 136.97
+set channel 60.0
+set row_top [list $height [expr {$height - $sram_height - $channel}] [expr {$height - 2 * $sram_height - $channel}] \
+  [expr {$height - 3 * $sram_height - 2 * $channel}]]
+set row_orient {R0 MX R0 MX}
+set found 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set x1 [expr {double([$box xMin]) / $dbu}]
+  set y1 [expr {double([$box yMin]) / $dbu}]
+  set x2 [expr {double([$box xMax]) / $dbu}]
+  set y2 [expr {double([$box yMax]) / $dbu}]
+  set orient [$inst getOrient]
+  if {[regexp {u_replay.*u_ram_([0-7])\.u_macro$} $name -> bank]} {
+    incr found
+    set row [expr {$bank % 4}]
+    set want_x [expr {$bank < 4 ? 0.0 : $width - $sram_width}]
+    set want_top [lindex $row_top $row]
+    set want_orient [lindex $row_orient $row]
+    set passed [expr {abs($x1 - $want_x) < 0.01 && abs($y2 - $want_top) < 0.01 && $orient eq $want_orient}]
+    judge "bank $bank" $passed [format "(%.2f, %.2f) to (%.2f, %.2f) %s" $x1 $y1 $x2 $y2 $orient]
+  } elseif {[string match *u_detect*u_ram_pre.u_macro $name]} {
+    incr found
+    judge "preamble buffer" [expr {$x1 < 0.01 && $y1 < 0.01 && $orient eq "MX"}] \
+      [format "(%.2f, %.2f) to (%.2f, %.2f) %s" $x1 $y1 $x2 $y2 $orient]
+  } else {
+    judge "macro" 0 "$name is not in the floorplan"
+  }
+}
+judge "macro count" [expr {$found == 9}] "$found of 9 SRAMs placed by name"
+
+# Keep-out
+# 200 um square at (0.5 W, 0.25 H) with a 10 um halo
+set x1 [expr {round((0.5 * $width - 110.0) * $dbu)}]
+set x2 [expr {round((0.5 * $width + 110.0) * $dbu)}]
+set y1 [expr {round((0.25 * $height - 110.0) * $dbu)}]
+set y2 [expr {round((0.25 * $height + 110.0) * $dbu)}]
+set cells_inside 0
+foreach inst [$block getInsts] {
+  if {[overlaps [$inst getBBox] $x1 $y1 $x2 $y2]} {
+    incr cells_inside
+  }
+}
+judge "keep-out cells" [expr {$cells_inside == 0}] "$cells_inside instances inside"
+set placement_blocked 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] <= $x1 && [$box yMin] <= $y1 && [$box xMax] >= $x2 && [$box yMax] >= $y2} {
+    set placement_blocked 1
+  }
+}
+judge "keep-out placement" $placement_blocked "hard blockage over the 220 um square"
+foreach layer {Metal1 Metal2 Metal3 Metal4} {
+  set routing_blocked 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne $layer} continue
+    if {[$box xMin] <= $x1 && [$box yMin] <= $y1 && [$box xMax] >= $x2 && [$box yMax] >= $y2} {
+      set routing_blocked 1
+    }
+  }
+  set shapes_inside 0
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {![overlaps $wire $x1 $y1 $x2 $y2]} continue
+        if {[$wire isVia]} {
+          set via [$wire getTechVia]
+          if {$via eq "NULL"} {
+            set via [$wire getBlockVia]
+          }
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$wire getTechLayer] getName]]
+        }
+        if {$layer in $layers} {
+          incr shapes_inside
+        }
+      }
+    }
+  }
+  judge "keep-out $layer" [expr {$routing_blocked && $shapes_inside == 0}] \
+    "routing blockage $routing_blocked, $shapes_inside supply shapes inside"
+}
+
+# Pins
+# West 0.35 to 0.50 H, east 0.10 to 0.50 H, south 0.60 to 0.90 W, none against a macro.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set misplaced {}
+set pin_count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  incr pin_count
+  if {[regexp {^(rx_|clk_rx$|rst_rx_n$)} $name]} {
+    set side west
+  } elseif {[regexp {^scan_} $name]} {
+    set side south
+  } else {
+    set side east
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      switch $side {
+        west {set passed [expr {[$box xMin] == [$die xMin] && $y >= 0.35 * $height && $y <= 0.50 * $height}]}
+        east {set passed [expr {[$box xMax] == [$die xMax] && $y >= 0.10 * $height && $y <= 0.50 * $height}]}
+        south {set passed [expr {[$box yMin] == [$die yMin] && $x >= 0.60 * $width && $x <= 0.90 * $width}]}
+      }
+      foreach macro $macro_boxes {
+        if {[overlaps $macro [expr {[$box xMin] - 1000}] [expr {[$box yMin] - 1000}] [expr {[$box xMax] + 1000}] [expr {[$box yMax] + 1000}]]} {
+          set passed 0
+        }
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni {Metal2 Metal3}} {
+        set passed 0
+      }
+      if {!$passed} {
+        lappend misplaced [format "%s (%s, %.1f, %.1f)" $name $layer $x $y]
+      }
+    }
+  }
+}
+judge "pin sides" [expr {[llength $misplaced] == 0}] "$pin_count pins, [llength $misplaced] off their side: [lrange $misplaced 0 4]"
+
+# Routing layers
+# Signals route on Metal1 to Metal5. The grid uses Metal5 and TopMetal1, and TopMetal2
+# belongs to the chip.
+set config [read [open flow/config.mk]]
+set max_layer ""
+regexp -line {^export MAX_ROUTING_LAYER = (\S+)} $config -> max_layer
+set min_layer ""
+regexp -line {^export MIN_ROUTING_LAYER = (\S+)} $config -> min_layer
+judge "routing layers" [expr {$max_layer eq "Metal5" && $min_layer in {Metal1 Metal2}}] "flow/config.mk: $min_layer to $max_layer"
+
+set signal_high 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {[[$shape getTechLayer] getName] in {TopMetal1 TopMetal2}} {
+      incr signal_high
+    }
+  }
+}
+judge "signals on Metal5 and below" [expr {$signal_high == 0}] "$signal_high signal shapes above Metal5"
+
+set top_metal2 0
+set supply_layers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} continue
+      set layer [[$wire getTechLayer] getName]
+      if {$layer eq "TopMetal2"} {
+        incr top_metal2
+      }
+      if {$layer ni $supply_layers} {
+        lappend supply_layers $layer
+      }
+    }
+  }
+}
+judge "TopMetal2 free" [expr {$top_metal2 == 0}] "$top_metal2 supply shapes on TopMetal2; grid layers [lsort $supply_layers]"
+
+set supply_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni $supply_pins} {
+        lappend supply_pins $layer
+      }
+    }
+  }
+}
+judge "supply pins on TopMetal1" [expr {$supply_pins eq "TopMetal1"}] "pin layers: $supply_pins"
+
+if {$failures} {
+  puts "FLOORPLAN CHECK FAIL ($failures)"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASS"
