@@ -1,7 +1,7 @@
 package brx_pkg;
 
   // Matched-filter span in bits, chosen at the first synthesis (accepted 3 to 6)
-  parameter int MF_SPAN_BITS = 4;
+  parameter int MF_SPAN_BITS = 3;
 
   // Replay line
   parameter int REPLAY_DEPTH = 2048;

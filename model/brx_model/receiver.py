@@ -11,7 +11,7 @@ import numpy as np
 
 from . import derot, detect, framer, hb, interp, trellis
 # Matched-filter span, as brx_pkg sets it
-MF_SPAN_BITS = 4
+MF_SPAN_BITS = 3
 
 # Raw index of file sample 0 with the testbench's reset timing (measured in the design: the sample in
 # the input register when sample_count is 15 is file sample 0)
