@@ -9,11 +9,11 @@ module brx_async_fifo #(
   input  logic             write_request,
   input  logic [WIDTH-1:0] write_data,
   output logic [4:0]       write_free,
-  output logic             write_settled,
   input  logic             read_clk,
   input  logic             read_clk_gated,
   input  logic             read_rst_n,
   input  logic             read_clear,
+  input  logic             write_pointer_valid,
   input  logic             read_request,
   output logic [WIDTH-1:0] read_data,
   output logic             read_available
@@ -48,18 +48,16 @@ module brx_async_fifo #(
   assign write_used = write_pointer - read_pointer_binary;
   assign write_free = 5'd16 - write_used;
   assign write_accept = write_request & (write_used != 5'd16) & ~write_clear;
-  assign write_settled = write_pointer_gray == read_pointer_seen;
 
   // The storage has no reset, since an entry is only read after its pointer has crossed.
   always_ff @(posedge write_clk_gated)
     if (write_accept)
       storage[write_pointer[3:0]] <= write_data;
 
-  always_ff @(posedge write_clk or negedge write_rst_n)
-    if (!write_rst_n) begin
-      write_pointer <= '0;
-      write_pointer_gray <= '0;
-    end else if (write_clear) begin
+  // The write pointer has no reset either, so that the entries written before an rx reset stay
+  // readable. It is unknown at power-up until the reset handshake clears it.
+  always_ff @(posedge write_clk)
+    if (write_clear) begin
       write_pointer <= '0;
       write_pointer_gray <= '0;
     end else if (write_accept) begin
@@ -77,7 +75,7 @@ module brx_async_fifo #(
   );
 
   // Read side
-  assign read_available = read_pointer_gray != write_pointer_seen;
+  assign read_available = write_pointer_valid & (read_pointer_gray != write_pointer_seen);
   assign read_data = storage[read_pointer[3:0]];
 
   always_ff @(posedge read_clk_gated or negedge read_rst_n)

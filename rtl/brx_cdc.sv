@@ -1,8 +1,9 @@
 // The data and descriptor FIFOs carry framed bursts from clk_rx_d4 to hclk, and both streams leave
-// from registers. A reset of either domain reaches the other only as a level through a synchroniser,
-// held until the other side acknowledges it, so neither side misses a short reset. After an rx reset
-// the hclk side closes any open packet with flagged words before it clears its read pointers, which
-// keeps AXI4-Stream offers standing and data packets paired one to one with descriptors.
+// from registers. A reset of either domain reaches the other only as a request, held until it is
+// acknowledged and seen through a synchroniser, so neither side misses a short reset. An rx reset
+// alone keeps the FIFO contents: the hclk side delivers them, closes the burst that the reset cut with
+// a zero word and an aborted descriptor, and then both sides clear their pointers together. After
+// hresetn the hclk side trusts nothing in the FIFOs and the write side clears them at once.
 module brx_cdc (
   input  logic        clk_rx_d4,
   input  logic        rst_rx_n,
@@ -29,13 +30,22 @@ module brx_cdc (
   input  logic        desc_tready
 );
 
-  // Last word of a descriptor closed by a reset, with only the aborted flag set
-  localparam logic [31:0] ABORTED_WORD = 32'h0200_0000;
+  // Flags of a descriptor closed by a reset
+  localparam logic [7:0] ABORTED_FLAGS = 8'h02;
+
+  typedef enum logic [1:0] {
+    READ_WAIT,
+    READ_RUN,
+    READ_DRAIN,
+    READ_CLOSE
+  } read_state_t;
 
   logic clk_write;
   logic clk_read;
 
   // Reset handshake flags
+  logic rx_running;
+  logic rx_running_seen;
   logic rx_reset_request;
   logic rx_reset_request_seen;
   logic rx_reset_ack;
@@ -45,13 +55,12 @@ module brx_cdc (
   logic hclk_reset_ack;
   logic hclk_reset_ack_seen;
   logic write_ready;
-  logic read_ready;
+  logic write_ready_seen;
+  logic write_clear;
 
   // FIFO connections
   logic [4:0]  data_fifo_free;
   logic [4:0]  desc_fifo_free;
-  logic        data_write_settled;
-  logic        desc_write_settled;
   logic [32:0] data_read_data;
   logic [32:0] desc_read_data;
   logic        data_available;
@@ -59,6 +68,9 @@ module brx_cdc (
   logic        data_pop;
   logic        desc_pop;
   logic        read_clear;
+  logic        read_trusted;
+
+  read_state_t read_state;
 
   // Write side clock gate
   // Every write opens the gate itself, so a burst's last word and descriptor are stored even when
@@ -71,20 +83,26 @@ module brx_cdc (
   );
 
   // Write side reset handshake
+  // The pointers are cleared while either handshake asks for it. write_ready rises only once the
+  // clear has ended, a round trip through both synchronisers after the pointers changed, so the hclk
+  // side never takes a write pointer that is still crossing.
+  assign write_clear = hclk_reset_request_seen | rx_reset_ack_seen;
+
   always_ff @(posedge clk_rx_d4 or negedge rst_rx_n)
     if (!rst_rx_n) begin
+      rx_running <= 1'b0;
       rx_reset_request <= 1'b1;
       hclk_reset_ack <= 1'b0;
       write_ready <= 1'b0;
     end else begin
+      rx_running <= 1'b1;
       if (rx_reset_ack_seen)
         rx_reset_request <= 1'b0;
       hclk_reset_ack <= hclk_reset_request_seen;
       if (write_ready)
         write_ready <= ~hclk_reset_request_seen;
       else
-        write_ready <= ~rx_reset_request & ~rx_reset_ack_seen & ~hclk_reset_request_seen & ~hclk_reset_ack
-                       & data_write_settled & desc_write_settled;
+        write_ready <= ~rx_reset_request & ~write_clear & ~hclk_reset_ack;
     end
 
   brx_sync u_sync_rx_reset_ack (
@@ -109,68 +127,44 @@ module brx_cdc (
   brx_async_fifo #(
     .WIDTH (33)
   ) u_data_fifo (
-    .write_clk       (clk_rx_d4),
-    .write_clk_gated (clk_write),
-    .write_rst_n     (rst_rx_n),
-    .write_clear     (hclk_reset_request_seen),
-    .write_request   (data_write & write_ready),
-    .write_data      ({data_last, data_word}),
-    .write_free      (data_fifo_free),
-    .write_settled   (data_write_settled),
-    .read_clk        (hclk),
-    .read_clk_gated  (clk_read),
-    .read_rst_n      (hresetn),
-    .read_clear      (read_clear),
-    .read_request    (data_pop),
-    .read_data       (data_read_data),
-    .read_available  (data_available)
+    .write_clk           (clk_rx_d4),
+    .write_clk_gated     (clk_write),
+    .write_rst_n         (rst_rx_n),
+    .write_clear         (write_clear),
+    .write_request       (data_write & write_ready),
+    .write_data          ({data_last, data_word}),
+    .write_free          (data_fifo_free),
+    .read_clk            (hclk),
+    .read_clk_gated      (clk_read),
+    .read_rst_n          (hresetn),
+    .read_clear          (read_clear),
+    .write_pointer_valid (read_trusted),
+    .read_request        (data_pop),
+    .read_data           (data_read_data),
+    .read_available      (data_available)
   );
 
   brx_async_fifo #(
     .WIDTH (33)
   ) u_desc_fifo (
-    .write_clk       (clk_rx_d4),
-    .write_clk_gated (clk_write),
-    .write_rst_n     (rst_rx_n),
-    .write_clear     (hclk_reset_request_seen),
-    .write_request   (desc_write & write_ready),
-    .write_data      ({desc_last, desc_word}),
-    .write_free      (desc_fifo_free),
-    .write_settled   (desc_write_settled),
-    .read_clk        (hclk),
-    .read_clk_gated  (clk_read),
-    .read_rst_n      (hresetn),
-    .read_clear      (read_clear),
-    .read_request    (desc_pop),
-    .read_data       (desc_read_data),
-    .read_available  (desc_available)
+    .write_clk           (clk_rx_d4),
+    .write_clk_gated     (clk_write),
+    .write_rst_n         (rst_rx_n),
+    .write_clear         (write_clear),
+    .write_request       (desc_write & write_ready),
+    .write_data          ({desc_last, desc_word}),
+    .write_free          (desc_fifo_free),
+    .read_clk            (hclk),
+    .read_clk_gated      (clk_read),
+    .read_rst_n          (hresetn),
+    .read_clear          (read_clear),
+    .write_pointer_valid (read_trusted),
+    .read_request        (desc_pop),
+    .read_data           (desc_read_data),
+    .read_available      (desc_available)
   );
 
-  // Read side reset handshake
-  logic flushing;
-  logic flush_done;
-
-  assign flushing = rx_reset_request_seen & ~rx_reset_ack;
-
-  always_ff @(posedge hclk or negedge hresetn)
-    if (!hresetn) begin
-      hclk_reset_request <= 1'b1;
-      rx_reset_ack <= 1'b0;
-      read_ready <= 1'b0;
-    end else begin
-      if (hclk_reset_ack_seen)
-        hclk_reset_request <= 1'b0;
-      if (~rx_reset_request_seen)
-        rx_reset_ack <= 1'b0;
-      else if (flush_done)
-        rx_reset_ack <= 1'b1;
-      if (read_ready)
-        read_ready <= ~rx_reset_request_seen;
-      else
-        read_ready <= ~hclk_reset_request & ~hclk_reset_ack_seen & ~rx_reset_request_seen & ~rx_reset_ack
-                      & ~data_available & ~desc_available;
-    end
-
+  // Read side synchronisers
   brx_sync u_sync_rx_reset_request (
     .clk   (hclk),
     .rst_n (hresetn),
@@ -185,49 +179,132 @@ module brx_cdc (
     .q     (hclk_reset_ack_seen)
   );
 
+  brx_sync u_sync_write_ready (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (write_ready),
+    .q     (write_ready_seen)
+  );
+
+  brx_sync u_sync_rx_running (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (rx_running),
+    .q     (rx_running_seen)
+  );
+
+  // Read side state
+  // READ_DRAIN waits three cycles before it may find the FIFOs empty, because the last write before an
+  // rx reset can reach the pointer synchroniser a little after the reset request does.
+  logic [1:0] drain_cycles;
+  logic       drained;
+  logic       close_done;
+
+  assign read_trusted = read_state != READ_WAIT;
+  assign drained = (drain_cycles == 2'd3) & ~data_available & ~desc_available;
+  assign read_clear = close_done;
+
+  always_ff @(posedge hclk or negedge hresetn)
+    if (!hresetn) begin
+      hclk_reset_request <= 1'b1;
+      rx_reset_ack <= 1'b0;
+      read_state <= READ_WAIT;
+      drain_cycles <= '0;
+    end else begin
+      if (hclk_reset_ack_seen)
+        hclk_reset_request <= 1'b0;
+
+      if (~rx_reset_request_seen)
+        rx_reset_ack <= 1'b0;
+      else if ((read_state == READ_WAIT) | close_done)
+        rx_reset_ack <= 1'b1;
+
+      case (read_state)
+        READ_WAIT: begin
+          if (write_ready_seen & ~hclk_reset_request & ~hclk_reset_ack_seen & ~rx_reset_request_seen & ~rx_reset_ack)
+            read_state <= READ_RUN;
+        end
+
+        READ_RUN: begin
+          drain_cycles <= '0;
+          if (rx_reset_request_seen)
+            read_state <= READ_DRAIN;
+        end
+
+        READ_DRAIN: begin
+          if (drain_cycles != 2'd3)
+            drain_cycles <= drain_cycles + 2'd1;
+          if (drained)
+            read_state <= READ_CLOSE;
+        end
+
+        default: begin
+          if (close_done)
+            read_state <= READ_WAIT;
+        end
+      endcase
+    end
+
   // Read side clock gate
   brx_clock_gate u_gate_read (
     .clk         (hclk),
-    .enable      (data_available | desc_available | m_axis_tvalid | desc_tvalid | flushing),
+    .enable      (data_available | desc_available | m_axis_tvalid | desc_tvalid
+                  | (read_state == READ_DRAIN) | (read_state == READ_CLOSE)),
     .test_enable (scan_en),
     .clk_gated   (clk_read)
   );
 
-  // Packet tracking
-  // The balance counts data packets closed minus descriptors closed. A flush pads whichever stream
-  // is behind, so the sink sees exactly one descriptor per data packet.
-  logic       data_accept;
-  logic       desc_accept;
-  logic       data_open;
-  logic [1:0] desc_index;
-  logic [5:0] balance;
-  logic       streams_idle;
-  logic       data_close;
-  logic       desc_close;
+  // Stream positions
+  // They follow the words loaded into the output registers rather than the transfers, so the words
+  // that close a cut burst are known as soon as the FIFOs are empty. balance counts data packets
+  // loaded less descriptors loaded.
+  logic        data_room;
+  logic        desc_room;
+  logic        data_close;
+  logic        desc_close;
+  logic        data_load_last;
+  logic        desc_load_last;
+  logic        data_open;
+  logic [12:0] data_words;
+  logic [12:0] last_packet_words;
+  logic [1:0]  desc_index;
+  logic [5:0]  balance;
+  logic        descriptor_owed;
 
-  assign data_accept = m_axis_tvalid & m_axis_tready;
-  assign desc_accept = desc_tvalid & desc_tready;
-  assign streams_idle = ~m_axis_tvalid & ~desc_tvalid & ~data_open & (desc_index == 2'd0);
-  assign flush_done = flushing & streams_idle & (balance == 6'd0);
-  assign read_clear = flush_done;
+  assign data_room = ~m_axis_tvalid | m_axis_tready;
+  assign desc_room = ~desc_tvalid | desc_tready;
+  assign descriptor_owed = ~balance[5] & (balance != 6'd0);
 
-  assign data_pop = read_ready & ~rx_reset_request_seen & data_available & (~m_axis_tvalid | m_axis_tready);
-  assign desc_pop = read_ready & ~rx_reset_request_seen & desc_available & (~desc_tvalid | desc_tready);
-  assign data_close = flushing & ~m_axis_tvalid & (data_open | (streams_idle & balance[5]));
-  assign desc_close = flushing & ~desc_tvalid
-                      & ((desc_index != 2'd0) | (streams_idle & ~balance[5] & (balance != 6'd0)));
+  // A packet or descriptor that has begun may go on during an rx reset, but a new one waits until
+  // the rx domain runs again.
+  assign data_pop = data_available & data_room & (data_open | rx_running_seen);
+  assign desc_pop = desc_available & desc_room & ((desc_index != 2'd0) | rx_running_seen);
+
+  assign data_close = (read_state == READ_CLOSE) & data_open & data_room;
+  assign desc_close = (read_state == READ_CLOSE) & ~data_open & desc_room
+                      & ((desc_index != 2'd0) | (descriptor_owed & rx_running_seen));
+  assign close_done = (read_state == READ_CLOSE) & ~data_open & (desc_index == 2'd0) & ~descriptor_owed;
+
+  assign data_load_last = data_close | data_read_data[32];
+  assign desc_load_last = desc_close ? (desc_index == 2'd3) : desc_read_data[32];
 
   always_ff @(posedge clk_read or negedge hresetn)
     if (!hresetn) begin
       data_open <= 1'b0;
+      data_words <= '0;
+      last_packet_words <= '0;
       desc_index <= '0;
       balance <= '0;
     end else begin
-      if (data_accept)
-        data_open <= ~m_axis_tlast;
-      if (desc_accept)
-        desc_index <= desc_tlast ? 2'd0 : desc_index + 2'd1;
-      case ({data_accept & m_axis_tlast, desc_accept & desc_tlast})
+      if (data_pop | data_close) begin
+        data_open <= ~data_load_last;
+        data_words <= data_load_last ? 13'd0 : data_words + 13'd1;
+        if (data_load_last)
+          last_packet_words <= data_words + 13'd1;
+      end
+      if (desc_pop | desc_close)
+        desc_index <= desc_load_last ? 2'd0 : desc_index + 2'd1;
+      case ({(data_pop | data_close) & data_load_last, (desc_pop | desc_close) & desc_load_last})
         2'b10: balance <= balance + 6'd1;
         2'b01: balance <= balance - 6'd1;
         default: balance <= balance;
@@ -265,7 +342,7 @@ module brx_cdc (
     end else if (desc_close) begin
       desc_tvalid <= 1'b1;
       desc_tlast <= desc_index == 2'd3;
-      desc_tdata <= (desc_index == 2'd3) ? ABORTED_WORD : 32'h0;
+      desc_tdata <= (desc_index == 2'd3) ? {ABORTED_FLAGS, 8'h00, 3'b000, last_packet_words} : 32'h0;
     end else if (desc_tready) begin
       desc_tvalid <= 1'b0;
     end

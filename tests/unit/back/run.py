@@ -17,6 +17,7 @@ HERE = "tests/unit/back"
 RTL = ["rtl/brx_pkg.sv", "rtl/brx_async_fifo.sv", "rtl/brx_cdc.sv", "rtl/brx_framer.sv",
        "rtl/brx_ahb.sv", "rtl/brx_ahb_rx.sv"]
 PREAMBLE = 0xCD98
+ABORTED_WORD = framer.ABORTED_FLAG << 24
 
 STUB_SYNC = """module brx_sync #(parameter int WIDTH = 1, parameter logic [WIDTH-1:0] RESET_VALUE = '0)
   (input logic clk, rst_n, input logic [WIDTH-1:0] d, output logic [WIDTH-1:0] q);
@@ -67,8 +68,10 @@ def build(top, simulator, rtl=None):
     sources.append(os.path.join(ROOT, HERE, top + ".sv"))
     if simulator == "verilator":
         obj = os.path.join(BUILD, "obj_" + top)
+        # Registers without reset start random, as the FIFO storage and write pointers do on silicon
         command = ["verilator", "--binary", "--timing", "-j", "2", "--assert", "-Wno-fatal", "-Wno-lint",
-                   "-Wno-style", "-Wno-MULTIDRIVEN", "--top-module", top, "--Mdir", obj, "-o", top] + sources
+                   "-Wno-style", "-Wno-MULTIDRIVEN", "--x-assign", "unique", "--x-initial", "unique",
+                   "--top-module", top, "--Mdir", obj, "-o", top] + sources
         run_sim = [os.path.join(obj, top)]
     else:
         image = os.path.join(BUILD, top + ".vvp")
@@ -134,10 +137,13 @@ class Script:
 # Log checks
 
 def read_log(path):
+    """Log lines as fields. A stream or write word with unknown bits is logged as an X line instead."""
     events = []
     with open(path) as handle:
         for line in handle:
             parts = line.split()
+            if parts and parts[0] in "DSWV" and any(c not in "0123456789abcdef" for c in parts[2] + parts[3]):
+                parts = ["X", parts[1], "unknown bits in " + " ".join(parts)]
             if parts:
                 events.append(parts)
     return events
@@ -216,15 +222,19 @@ def check_stream_log(events, bursts, expect, name):
                 failures.append("epoch %d: descriptor of %d words" % (number, len(descriptor)))
         for position, (packet, descriptor) in enumerate(zip(data_packets, desc_packets)):
             descriptor = tuple(descriptor)
+            if len(descriptor) != 4:
+                continue
             flags = descriptor[3] >> 24 if len(descriptor) == 4 else 0
             label = "epoch %d pair %d" % (number, position)
             if flags & framer.ABORTED_FLAG:
-                # A reset closed this pair. The packet is a whole admitted burst, a prefix of one
-                # closed by a zero word, or a lone zero word that pads the data stream.
+                # An rx reset closed this pair. The packet is a whole admitted burst whose descriptor
+                # was cut, or a prefix of one closed by a zero word. w3 holds the aborted flag alone,
+                # burst number 0 and the packet's length.
                 if not rx_reset_seen:
                     failures.append(label + ": aborted descriptor without a reset")
-                if descriptor[3] != framer.ABORTED_DESCRIPTOR[3]:
-                    failures.append(label + ": aborted descriptor w3 %08x" % descriptor[3])
+                if descriptor[3] != (ABORTED_WORD | len(packet)):
+                    failures.append(label + ": aborted descriptor w3 %08x for a packet of %d words"
+                                    % (descriptor[3], len(packet)))
                 candidates = admitted[next_admitted:]
                 whole = [index for index in candidates if expected_words[index] == packet]
                 prefix = [index for index in candidates
@@ -235,10 +245,8 @@ def check_stream_log(events, bursts, expect, name):
                     real = expected_descriptors[index]
                     if any(word not in (0, real[k]) for k, word in enumerate(descriptor[:3])):
                         failures.append(label + ": aborted descriptor carries foreign words")
-                elif packet != [0]:
-                    failures.append(label + ": packet with an aborted descriptor is no burst, prefix or padding")
-                elif any(descriptor[:3]):
-                    failures.append(label + ": padding descriptor is not zero")
+                else:
+                    failures.append(label + ": packet with an aborted descriptor is no burst or prefix of one")
                 continue
             burst_index = descriptor[2] & 0xFFFF
             if burst_index not in expected_descriptors:
@@ -277,6 +285,13 @@ def check_stream_log(events, bursts, expect, name):
                 if descriptor[3] != want[3] and not expect.get("numbers_free"):
                     failures.append(label + ": w3 %08x, model %08x" % (descriptor[3], want[3]))
 
+    if expect.get("exact"):
+        failures += check_against_writes(events)
+    if expect.get("no_aborted"):
+        if any(int(event[2], 16) >> 24 & framer.ABORTED_FLAG for event in events
+               if event[0] == "S" and event[3] == "1"):
+            failures.append("aborted descriptor where every burst was whole in the FIFOs")
+
     # Every burst admitted after the last reset must arrive whole
     for index in expect.get("must_deliver", ()):
         if index not in exact:
@@ -285,6 +300,68 @@ def check_stream_log(events, bursts, expect, name):
         failures.append("bursts_delivered %d, expected %d" % (delivered_count, expect["delivered"]))
     if expect.get("dropped_count") is not None and dropped_count != expect["dropped_count"]:
         failures.append("bursts_dropped %d, expected %d" % (dropped_count, expect["dropped_count"]))
+    return failures
+
+
+def expected_after_resets(events):
+    """Both streams as the FIFO writes and rx resets predict them.
+
+    Every word and descriptor word written comes out. At an rx reset an open packet gets a zero word
+    with tlast, and a descriptor that was cut or never begun for the last packet is completed with
+    zero words and an aborted w3 that carries the packet's length.
+    """
+    data = []
+    desc = []
+    open_words = 0
+    last_words = 0
+    desc_position = 0
+    balance = 0
+    for event in events:
+        if event[0] == "W":
+            last = int(event[3])
+            data.append((int(event[2], 16), last))
+            if last:
+                last_words = open_words + 1
+                open_words = 0
+                balance += 1
+            else:
+                open_words += 1
+        elif event[0] == "V":
+            last = int(event[3])
+            desc.append((int(event[2], 16), last))
+            if last:
+                desc_position = 0
+                balance -= 1
+            else:
+                desc_position += 1
+        elif event[0] == "R" and event[2] == "rx":
+            if open_words:
+                data.append((0, 1))
+                last_words = open_words + 1
+                open_words = 0
+                balance += 1
+            if desc_position or balance > 0:
+                desc += [(0, 0)] * (3 - desc_position)
+                desc.append((ABORTED_WORD | last_words, 1))
+                desc_position = 0
+                balance -= 1
+    return data, desc
+
+
+def check_against_writes(events):
+    """For runs with rx resets alone: the streams must be exactly what was written, plus the closes."""
+    failures = []
+    want_data, want_desc = expected_after_resets(events)
+    seen_data = [(int(event[2], 16), int(event[3])) for event in events if event[0] == "D"]
+    seen_desc = [(int(event[2], 16), int(event[3])) for event in events if event[0] == "S"]
+    for name, seen, want in (("data", seen_data, want_data), ("descriptor", seen_desc, want_desc)):
+        for position, (got, expected) in enumerate(zip(seen, want)):
+            if got != expected:
+                failures.append("%s word %d is %08x/%d, the writes and resets give %08x/%d"
+                                % (name, position, got[0], got[1], expected[0], expected[1]))
+                break
+        if len(seen) != len(want):
+            failures.append("%d %s words delivered, the writes and resets give %d" % (len(seen), name, len(want)))
     return failures
 
 
@@ -365,7 +442,7 @@ def case_reset_rx(seed, hold=3):
     for frame_words in (3, 16, 1):
         s.burst(frame_words=frame_words)
     s.command(10, 2000)
-    return s, dict(cut=[1], must_deliver=[2, 3, 4], numbers_free=True)
+    return s, dict(cut=[1], must_deliver=[0, 2, 3, 4], numbers_free=True, exact=True)
 
 
 def case_reset_hclk(seed, hold=2):
@@ -410,7 +487,7 @@ def latency_cycles(events, bursts):
 
 
 def case_reset_rx_descriptor_ahead(seed):
-    """Descriptors delivered while their data waits: the flush pads the data stream."""
+    """Descriptors delivered while their data waits: the data comes out whole after the reset."""
     s = Script(seed)
     s.command(5, 2, 0)
     s.burst(frame_words=2)
@@ -423,7 +500,105 @@ def case_reset_rx_descriptor_ahead(seed):
     s.command(10, 2000)
     s.burst(frame_words=3)
     s.command(10, 2000)
-    return s, dict(must_deliver=[2], numbers_free=True)
+    return s, dict(must_deliver=[0, 1, 2], numbers_free=True, exact=True, no_aborted=True)
+
+
+def case_reset_rx_stalled(seed):
+    """An rx reset with a whole burst in the FIFOs and its descriptor already delivered."""
+    s = Script(seed)
+    s.command(5, 2, 0)
+    s.burst(frame_words=8)
+    s.admitted()
+    s.command(8, 0, 20)
+    s.command(10, 40)
+    s.command(5, 0, 0)
+    s.command(10, 2000)
+    s.burst(frame_words=3)
+    s.command(10, 2000)
+    return s, dict(must_deliver=[0, 1], numbers_free=True, exact=True, no_aborted=True)
+
+
+def case_reset_rx_held(seed):
+    """A long rx reset with two whole bursts waiting: the open packet goes on, the next one waits."""
+    s = Script(seed)
+    s.command(5, 2, 0)
+    for _ in range(2):
+        s.burst(frame_words=3)
+        s.admitted()
+    s.command(8, 2, 0)
+    s.command(10, 30)
+    s.command(5, 0, 0)
+    s.command(10, 200)
+    s.command(8, 3, 0)
+    s.command(10, 2000)
+    s.burst(frame_words=2)
+    s.command(10, 2000)
+    return s, dict(must_deliver=[0, 1, 2], numbers_free=True, exact=True, no_aborted=True)
+
+
+def case_reset_rx_descriptor(seed):
+    """rx resets just before each descriptor word, the first one right after the packet's last word."""
+    s = Script(seed)
+    for index in range(4):
+        frame_words = 2 + index
+
+        def reset(script):
+            script.command(11, index)
+            script.command(8, 0, 3)
+
+        s.burst(frame_words=frame_words, cut=(128 + 64 + 32 * frame_words - 1, reset))
+        s.command(10, 2000)
+    s.burst(frame_words=2)
+    s.command(10, 2000)
+    return s, dict(cut=[0, 1, 2, 3], must_deliver=[4], numbers_free=True, exact=True)
+
+
+def case_reset_both(seed, hold=3):
+    """Both resets together in mid-burst, with words of the burst in the FIFO."""
+    s = Script(seed)
+    s.command(5, 3, 4)
+
+    def reset(script):
+        script.command(9, 4000)
+        script.command(8, 4, hold)
+        script.command(5, 0, 0)
+
+    s.burst(frame_words=16, cut=(128 + 64 + 32 * 7, reset))
+    s.command(10, 2000)
+    for frame_words in (3, 16, 1):
+        s.burst(frame_words=frame_words)
+    s.command(10, 2000)
+    return s, dict(cut=[0], must_deliver=[1, 2, 3], numbers_free=True)
+
+
+def case_reset_rx_random(seed):
+    """rx resets at random points of random bursts, both sinks stalling at random."""
+    s = Script(seed)
+    rng = random.Random(seed * 7919 + 3)
+    s.command(5, 1, rng.randrange(48, 200))
+    s.command(6, 1, rng.randrange(48, 200))
+    whole = []
+    for index in range(10):
+        frame_words = rng.randrange(1, 13)
+        payload_end = 128 + 64 + 32 * frame_words - 1
+        choice = rng.randrange(4)
+        hold = rng.choice((1, 2, 5, 17, 40))
+        if choice == 0:
+            s.burst(frame_words=frame_words)
+            whole.append(index)
+        elif choice == 1:
+            position = rng.randrange(200, payload_end + 1)
+            s.burst(frame_words=frame_words, cut=(position, lambda script: script.command(8, 0, hold)))
+        else:
+            word = rng.randrange(4)
+
+            def reset(script):
+                script.command(11, word)
+                script.command(8, 0, hold)
+
+            s.burst(frame_words=frame_words, cut=(payload_end, reset))
+        s.command(10, 4000)
+    return s, dict(cut=[i for i in range(10) if i not in whole], must_deliver=whole, numbers_free=True, exact=True)
 
 
 CASES = {
@@ -435,8 +610,14 @@ CASES = {
     "reset_rx": case_reset_rx,
     "reset_rx_short": lambda seed: case_reset_rx(seed, hold=1),
     "reset_rx_descriptor_ahead": case_reset_rx_descriptor_ahead,
+    "reset_rx_stalled": case_reset_rx_stalled,
+    "reset_rx_held": case_reset_rx_held,
+    "reset_rx_descriptor": case_reset_rx_descriptor,
+    "reset_rx_random": case_reset_rx_random,
     "reset_hclk": case_reset_hclk,
     "reset_hclk_short": lambda seed: case_reset_hclk(seed, hold=1),
+    "reset_both": case_reset_both,
+    "reset_both_short": lambda seed: case_reset_both(seed, hold=1),
 }
 
 
@@ -445,8 +626,12 @@ def main():
     parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--rtl", help="folder that holds this package's RTL, default rtl/")
+    parser.add_argument("--build", help="build folder, default build/back")
     parser.add_argument("cases", nargs="*")
     args = parser.parse_args()
+    global BUILD
+    if args.build:
+        BUILD = os.path.abspath(args.build)
     os.makedirs(BUILD, exist_ok=True)
 
     failed = 0
@@ -462,6 +647,8 @@ def main():
         plusargs = ["+commands=" + commands, "+log=" + log, "+random=%x" % (timing.getrandbits(31) | 1)]
         if args.seed != 1:
             plusargs += ["+hclk_offset=%d" % timing.randrange(1, 20000), "+hclk_half=%d" % timing.randrange(9800, 10001)]
+        if args.simulator == "verilator":
+            plusargs += ["+verilator+rand+reset+2", "+verilator+seed+%d" % args.seed]
         result = subprocess.run(stream + plusargs, cwd=BUILD, capture_output=True, text=True)
         failures = []
         if result.returncode != 0:
@@ -471,13 +658,16 @@ def main():
             failures += check_stream_log(events, script.bursts, expect, name)
             if expect.get("latency"):
                 cycles = latency_cycles(events, script.bursts)
+                if not cycles:
+                    failures.append("no word delivered for the latency figure")
+                    cycles = [0.0]
                 print("FIGURE back_latency_cycles max %.1f min %.1f over %d words" % (max(cycles), min(cycles),
                                                                                    len(cycles)))
                 if max(cycles) > 20.0:
                     failures.append("latency %.1f clk_rx cycles over the budget of 20" % max(cycles))
         else:
             failures.append("no log")
-        print("%-18s %s" % (name, "PASS" if not failures else "FAIL"))
+        print("%-26s %s" % (name, "PASS" if not failures else "FAIL"))
         for failure in failures[:12]:
             print("    " + failure)
         failed += bool(failures)
@@ -486,7 +676,7 @@ def main():
         ahb = build("tb_back_ahb", args.simulator, args.rtl)
         result = subprocess.run(ahb, cwd=BUILD, capture_output=True, text=True)
         ok = result.returncode == 0 and "AHB PASS" in result.stdout
-        print("%-18s %s" % ("ahb", "PASS" if ok else "FAIL"))
+        print("%-26s %s" % ("ahb", "PASS" if ok else "FAIL"))
         if not ok:
             print(result.stdout[-3000:], result.stderr[-2000:])
         failed += not ok

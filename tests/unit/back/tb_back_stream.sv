@@ -9,6 +9,8 @@ module tb_back_stream;
   // clk_rx_d2 and clk_rx_d4 come from gates on clk_rx enabled by a phase counter, as in u_clkgen.
   logic       clk_rx = 1'b0;
   logic       hclk = 1'b0;
+  logic       rst_rx_n = 1'b1;
+  logic       hresetn = 1'b1;
   logic [1:0] phase = 2'd0;
   logic       clk_rx_d4;
 
@@ -25,8 +27,12 @@ module tb_back_stream;
     forever #(hclk_half) hclk = ~hclk;
   end
 
-  always @(posedge clk_rx)
-    phase <= phase + 2'd1;
+  // The phase counter is held by the rx reset, as in u_clkgen, so clk_rx_d4 stops during it
+  always @(posedge clk_rx or negedge rst_rx_n)
+    if (!rst_rx_n)
+      phase <= 2'd0;
+    else
+      phase <= phase + 2'd1;
 
   brx_clock_gate u_gate_d4 (
     .clk         (clk_rx),
@@ -36,8 +42,6 @@ module tb_back_stream;
   );
 
   // Device under test
-  logic        rst_rx_n = 1'b1;
-  logic        hresetn = 1'b1;
   logic        enable = 1'b0;
   logic        bit_value = 1'b0;
   logic        bit_valid = 1'b0;
@@ -236,6 +240,79 @@ module tb_back_stream;
     dropped_seen <= bursts_dropped;
   end
 
+  // FIFO writes as accepted
+  always @(posedge clk_rx_d4) begin
+    if (u_cdc.u_data_fifo.write_accept)
+      $fdisplay(log_file, "W %0d %08h %0d", cycle_d4, data_word, data_last);
+    if (u_cdc.u_desc_fifo.write_accept)
+      $fdisplay(log_file, "V %0d %08h %0d", cycle_d4, desc_word, desc_last);
+  end
+
+  // Unknown values after reset
+  // Storage and write pointers start unknown in a four-state run, and nothing of them may reach the
+  // free counts or the streams.
+  logic powered = 1'b0;
+
+  // The checks use a reduction, because Icarus gives $isunknown of a concatenation as 1.
+  function automatic logic unknown(input logic [32:0] value);
+    return (^value) === 1'bx;
+  endfunction
+
+  always @(posedge clk_rx)
+    if (powered && unknown({data_free, desc_free, fifo_ready})) begin
+      $fdisplay(log_file, "X %0d unknown free count or fifo_ready", cycle_d4);
+      errors <= errors + 1;
+    end
+
+  // The pops are checked as well, since an unknown pop leaves tvalid low in simulation but not in silicon.
+  always @(posedge hclk)
+    if (powered && hresetn && unknown({u_cdc.data_pop, u_cdc.desc_pop, u_cdc.u_gate_read.enable})) begin
+      $fdisplay(log_file, "X %0d unknown pop or read clock enable", cycle_hclk);
+      errors <= errors + 1;
+    end
+
+  always @(posedge hclk)
+    if (powered && (unknown({m_axis_tvalid, desc_tvalid})
+                    || (m_axis_tvalid === 1'b1 && unknown({m_axis_tlast, m_axis_tdata}))
+                    || (desc_tvalid === 1'b1 && unknown({desc_tlast, desc_tdata})))) begin
+      $fdisplay(log_file, "X %0d unknown stream output", cycle_hclk);
+      errors <= errors + 1;
+    end
+
+  // No packet or descriptor is offered while the rx domain is in reset
+  // The check starts eight hclk cycles after rst_rx_n falls, for the words already on their way. A
+  // first word offered before that may still be taken during the reset.
+  logic   data_between = 1'b1;
+  logic   desc_between = 1'b1;
+  logic   data_standing = 1'b0;
+  logic   desc_standing = 1'b0;
+  integer rx_reset_cycles = 0;
+
+  always @(posedge hclk) begin
+    rx_reset_cycles <= rst_rx_n ? 0 : rx_reset_cycles + 1;
+    if (!hresetn) begin
+      data_between <= 1'b1;
+      desc_between <= 1'b1;
+      data_standing <= 1'b0;
+      desc_standing <= 1'b0;
+    end else begin
+      if (m_axis_tvalid && !data_standing && data_between && rx_reset_cycles > 8) begin
+        $fdisplay(log_file, "X %0d data packet offered during the rx reset", cycle_hclk);
+        errors <= errors + 1;
+      end
+      if (desc_tvalid && !desc_standing && desc_between && rx_reset_cycles > 8) begin
+        $fdisplay(log_file, "X %0d descriptor offered during the rx reset", cycle_hclk);
+        errors <= errors + 1;
+      end
+      data_standing <= m_axis_tvalid & ~m_axis_tready;
+      desc_standing <= desc_tvalid & ~desc_tready;
+      if (m_axis_tvalid && m_axis_tready)
+        data_between <= m_axis_tlast;
+      if (desc_tvalid && desc_tready)
+        desc_between <= desc_tlast;
+    end
+  end
+
   // Stimulus
   // Commands, one a line, hexadecimal fields:
   //   1 sync_hi sync_lo errors limit frame freq phase tau peak_index peak_mag   new burst
@@ -244,9 +321,11 @@ module tb_back_stream;
   //   4 value                        en_datapath
   //   5 mode level / 6 mode level    data / descriptor sink
   //   7 cycles                       wait for burst_done, then drop en_datapath
-  //   8 kind cycles                  rx reset (0) or hresetn (1), held for cycles of its clock
+  //   8 kind cycles                  rx reset (0), hresetn (1) or both (4), held for cycles of its clock;
+  //                                  rx reset asserted (2) or released (3)
   //   9 cycles                       wait until the data sink stalls with a word on offer
-  //   a cycles                       wait for both streams to drain
+  //   a cycles                       wait until both streams are idle and the FIFOs ready
+  //   b index                        wait until the framer is about to write descriptor word index
   //   0                              end
   integer command_file;
   integer code;
@@ -255,16 +334,42 @@ module tb_back_stream;
   logic        burst_cut = 1'b0;
   string       path;
 
-  task automatic reset_rx(input integer cycles);
-    $fdisplay(log_file, "R %0d rx", cycle_hclk);
+  task automatic assert_rx_reset();
     @(posedge clk_rx);
     #500;
     rst_rx_n = 1'b0;
+    $fdisplay(log_file, "R %0d rx", cycle_hclk);
     enable = 1'b0;
     burst_cut = 1'b1;
-    repeat (cycles) @(posedge clk_rx);
+  endtask
+
+  task automatic release_rx_reset();
+    @(posedge clk_rx);
     #500;
     rst_rx_n = 1'b1;
+  endtask
+
+  task automatic reset_rx(input integer cycles);
+    assert_rx_reset();
+    repeat (cycles) @(posedge clk_rx);
+    release_rx_reset();
+  endtask
+
+  // Both resets fall together, and hresetn is released first
+  task automatic reset_both(input integer cycles);
+    $fdisplay(log_file, "R %0d hclk", cycle_hclk);
+    @(posedge clk_rx);
+    #500;
+    rst_rx_n = 1'b0;
+    hresetn = 1'b0;
+    $fdisplay(log_file, "R %0d rx", cycle_hclk);
+    enable = 1'b0;
+    burst_cut = 1'b1;
+    repeat (cycles) @(posedge hclk);
+    #500;
+    hresetn = 1'b1;
+    repeat (cycles) @(posedge clk_rx);
+    release_rx_reset();
   endtask
 
   task automatic reset_hclk(input integer cycles);
@@ -289,6 +394,7 @@ module tb_back_stream;
     #1;
     hresetn = 1'b0;
     rst_rx_n = 1'b0;
+    powered = 1'b1;
     repeat (4) @(posedge hclk);
     #500;
     hresetn = 1'b1;
@@ -373,10 +479,13 @@ module tb_back_stream;
         end
         8: begin
           count = $fscanf(command_file, "%h %h", field[0], field[1]);
-          if (field[0] == 0)
-            reset_rx(field[1]);
-          else
-            reset_hclk(field[1]);
+          case (field[0])
+            0: reset_rx(field[1]);
+            1: reset_hclk(field[1]);
+            2: assert_rx_reset();
+            3: release_rx_reset();
+            default: reset_both(field[1]);
+          endcase
         end
         9: begin
           count = $fscanf(command_file, "%h", field[0]);
@@ -390,8 +499,16 @@ module tb_back_stream;
           count = $fscanf(command_file, "%h", field[0]);
           for (int wait_cycle = 0; wait_cycle < field[0]; wait_cycle++) begin
             @(posedge hclk);
-            if (!m_axis_tvalid && !desc_tvalid && !u_cdc.data_available && !u_cdc.desc_available)
+            if (!m_axis_tvalid && !desc_tvalid && !u_cdc.data_available && !u_cdc.desc_available && fifo_ready
+                && u_cdc.read_state == 2'd1)
               break;
+          end
+        end
+        11: begin
+          count = $fscanf(command_file, "%h", field[0]);
+          while (!(u_sync.state == 2'd3 && u_sync.desc_index == field[0][1:0])) begin
+            @(posedge clk_rx_d4);
+            #100;
           end
         end
         default: $fatal(1, "unknown command %0h", code);
