@@ -61,6 +61,39 @@ module brx_framer (
     .clk_gated   (clk_unit)
   );
 
+  // Configuration and estimates
+  // u_detect holds these stable through a burst. Local copies on clk_rx_d4 keep every path from
+  // clk_rx_d2 to a single register, since crossings in the rx family get one clk_rx period.
+  logic [63:0] sync_word;
+  logic [5:0]  sync_errors;
+  logic [11:0] sync_limit;
+  logic [11:0] frame_words;
+  logic        estimates_valid;
+  logic [23:0] freq;
+  logic [15:0] phase;
+  logic [9:0]  tau;
+  logic [15:0] peak_index;
+  logic [15:0] peak_mag;
+
+  always_ff @(posedge clk_unit or negedge rst_n)
+    if (!rst_n) begin
+      estimates_valid <= 1'b0;
+    end else begin
+      estimates_valid <= est_valid;
+    end
+
+  always_ff @(posedge clk_unit) begin
+    sync_word <= act_sync_word;
+    sync_errors <= act_sync_errors;
+    sync_limit <= act_sync_limit;
+    frame_words <= act_frame_words;
+    freq <= est_freq;
+    phase <= est_phase;
+    tau <= est_tau;
+    peak_index <= est_peak_index;
+    peak_mag <= est_peak_mag;
+  end
+
   // Incoming bits
   // The trellis output holds its last value while its clock is stopped, so bits are only taken one
   // cycle after enable was seen high.
@@ -68,7 +101,7 @@ module brx_framer (
   logic burst_start;
 
   assign bit_taken = bit_valid & enable_seen;
-  assign burst_start = bit_taken & bit_first & est_valid & ((state == IDLE) | (state == SEARCH));
+  assign burst_start = bit_taken & bit_first & estimates_valid & ((state == IDLE) | (state == SEARCH));
 
   // Search shift register, newest bit in bit 0
   logic [63:0] history;
@@ -106,12 +139,12 @@ module brx_framer (
       stage1_in_limit <= 1'b0;
       stage1_at_limit <= 1'b0;
     end else begin
-      difference <= history ^ act_sync_word;
+      difference <= history ^ sync_word;
       stage1_valid <= history_shifted & ~burst_start;
       stage1_count <= bit_count;
       stage1_full <= bit_count >= 12'd64;
-      stage1_in_limit <= bit_count <= act_sync_limit;
-      stage1_at_limit <= bit_count >= act_sync_limit;
+      stage1_in_limit <= bit_count <= sync_limit;
+      stage1_at_limit <= bit_count >= sync_limit;
     end
 
   // Error count, stage 2
@@ -157,7 +190,7 @@ module brx_framer (
   logic [1:0] early_bits;
 
   assign error_total = 7'(group_errors[0]) + 7'(group_errors[1]) + 7'(group_errors[2]) + 7'(group_errors[3]);
-  assign sync_found = stage2_valid & stage2_full & stage2_in_limit & (error_total <= 7'(act_sync_errors));
+  assign sync_found = stage2_valid & stage2_full & stage2_in_limit & (error_total <= 7'(sync_errors));
   assign sync_missed = stage2_valid & ~sync_found & stage2_at_limit;
   assign admit = fifo_ready & (desc_free >= 5'd4) & (data_free >= 5'd2);
   assign early_bits = 2'(bit_count - stage2_count);
@@ -192,9 +225,9 @@ module brx_framer (
 
   always_comb
     case (desc_index)
-      2'd0: desc_word = {{8{est_freq[23]}}, est_freq};
-      2'd1: desc_word = {6'b0, est_tau, est_phase};
-      2'd2: desc_word = {est_peak_mag, est_peak_index};
+      2'd0: desc_word = {{8{freq[23]}}, freq};
+      2'd1: desc_word = {6'b0, tau, phase};
+      2'd2: desc_word = {peak_mag, peak_index};
       default: desc_word = {6'b0, aborted, overflow, bursts_delivered[7:0], 4'b0, words_written};
     endcase
 
@@ -238,7 +271,7 @@ module brx_framer (
             word_bits <= 5'(early_bits) + 5'(bit_taken);
             words_done <= '0;
             words_written <= '0;
-            words_target <= (act_frame_words == 12'd0) ? 12'd0 : act_frame_words - 12'd1;
+            words_target <= (frame_words == 12'd0) ? 12'd0 : frame_words - 12'd1;
             overflow <= 1'b0;
             aborted <= 1'b0;
           end else if (sync_found) begin

@@ -9,8 +9,12 @@ WORD_BITS = 32
 OVERFLOW_FLAG = 0x01
 ABORTED_FLAG = 0x02
 
-# What u_cdc sends for a descriptor that a reset closed: zeros, then the aborted flag in w3
-ABORTED_DESCRIPTOR = (0, 0, 0, ABORTED_FLAG << 24)
+
+
+def aborted_descriptor(word_count):
+    """What u_cdc sends for a packet that an rx reset closed: zeros, then the aborted flag and the
+    packet's length (closing word included) in w3, burst number 0."""
+    return (0, 0, 0, (ABORTED_FLAG << 24) | (word_count & 0xFFFF))
 
 
 @dataclass
