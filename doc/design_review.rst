@@ -1,0 +1,317 @@
+==========================================
+Hannayite-BRX receiver: design review
+==========================================
+
+The plan was reviewed before design work, from the block implementation
+specification and the plan alone. The reviewers worked concrete cases
+through it and recomputed its budgets from the kit's Liberty and LEF files,
+and reported only faults they could show with a failing case. A second
+review of the fixed plan found five more cases. All findings were fixed in
+the plan before the RTL was written. The P rows were found while the units
+were written. Each fixed row names the test or run that covers it, and a
+row marked open says what is still missing.
+
+The bench runs are selected with ``+test=`` (``workload``, ``offsets``,
+``windows``, ``backpressure``, ``ahb``, ``resets``, ``dividers``). Sign-off
+checks are named as ``signoff`` reports them.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the d2 gate enabled in phase 1 only, ``clk_rx_d2`` passed one
+       ``clk_rx`` edge in four and ran at 34 MHz. ``u_hb`` and
+       ``u_interp`` saw half their samples. STA could not see it, because
+       the constraints declare the intended ``-edges``.
+     - serious
+     - The d2 gate is enabled while ``phase[0]`` is 1 and the d4 gate while
+       ``phase`` is 3. Each d4 edge is then also a d2 edge.
+     - edge-count assertions in ``u_clkgen``, ``dividers``
+   * - R2
+     - One final derotator adder made a sample on every ``clk_rx`` edge and
+       the d2 register took every second one. Samples 11, 13, 15 reached
+       the interpolator and 10, 12, 14 were lost.
+     - serious
+     - Two lanes into the d2 sample pair. The even sample's products are
+       held in a ``clk_rx`` register that loads every other cycle, and each
+       lane has its own final adder.
+     - bit-exact payload in ``workload`` and ``offsets``
+   * - R3
+     - A peak is confirmed a period after it. By then sync-word samples
+       had overwritten the first preamble period of the eight-period buffer
+       before the estimators read it as preamble.
+     - serious
+     - The estimators use fewer periods, addressed back from the peak
+       index. Seven were planned, and S5 reduced this to six.
+     - overwrite assertion in ``u_detect``, accuracy in ``offsets``
+   * - R4
+     - The running sum subtracted ``x(m-256)`` it had never added: unknown
+       SRAM contents after reset, or the previous burst's preamble, which
+       fired a detection on nothing and lost the next burst.
+     - serious
+     - The sum is cleared at reset and on each entry to acquire,
+       ``x(m-256)`` reads as zero until 256 new samples are written, and no
+       peak is accepted before then.
+     - ``workload`` (back to back), ``windows``, four-state simulation,
+       ``gatesim``
+   * - R5
+     - The bench cannot see decided bits, and the budget left out the
+       matched filters' own span and adder stages. At the port the figure
+       came to about 2,485 cycles.
+     - serious
+     - Latency is measured per word at the port, the survivor path is a
+       register exchange, D is 2,024, and the budget totals 2,361. Throughput
+       counts bits delivered against their input's d4 cycles.
+     - ``FIGURE latency_cycles`` (2,326 at span 4) and ``FIGURE
+       bits_per_d4_cycle`` (1.0) in ``workload``, ``goals``; span 6 in the
+       trellis unit bench
+   * - R6
+     - ``rst_rx_n`` alone set the FIFO's write pointer to 0 while the read
+       pointer stayed at 9. The read side saw 23 words in 16 entries and
+       sent stale data. ``hresetn`` alone resent words 0 to 8.
+     - serious
+     - Each FIFO is reset whole, each side by its own reset or the other
+       domain's synchronised copy. Nothing is offered or accepted until
+       both sides are out of reset.
+     - ``resets``
+   * - R7
+     - With ``hresetn`` synchronised, the slave stayed in reset for two
+       cycles after the AHB system released it, and the master's first
+       write completed OKAY and was lost.
+     - serious
+     - The ``hclk`` domain uses ``hresetn`` directly, its release timed as
+       recovery and removal. Only the copies into the rx family are
+       synchronised.
+     - first-cycle write and read in ``ahb``
+   * - R8
+     - Detection could only end at a burst's last word. A false detection
+       in an empty window, a ``FRAME_LENGTH`` write below the current count,
+       or a window closing just after a preamble hung the receiver.
+     - serious
+     - One sequencer with four states. Configuration is taken on entry to
+       acquire, estimate ignores the window, detect also ends at no sync
+       word or late estimates, and abandoned bursts are counted.
+     - noise-only and closing windows in ``windows``, mid-burst write in
+       ``ahb``
+   * - R9
+     - With ``m_axis_tready`` low from mid-burst, dropping words dropped
+       the ``tlast`` word. Two bursts left as one packet, and every later
+       descriptor was paired with the wrong packet.
+     - serious
+     - A burst is admitted whole or not at all, and one data entry is kept
+       in reserve for the last word. An overflowing burst still ends with
+       ``tlast`` and a flagged descriptor.
+     - ``m_axis_tready`` low across burst ends and ``desc_tready`` low
+       over six bursts, in ``backpressure``
+   * - R10
+     - A Gray pointer bound of one destination period (29.4 ns) let two
+       increments of the ``hclk`` read pointer, which can step every 20 ns,
+       meet at the synchroniser.
+     - minor
+     - Each Gray pointer is bound by the smaller period, 20 ns.
+     - ``sdc``, ``constrained``, ``crossings``
+   * - R11
+     - SRAM input hold binds at the slow corner (0.85 ns address, 1.0 ns
+       data), not at fast as planned. About 380 pins need about 0.7 ns
+       each.
+     - minor
+     - Hold is repaired at both corners, and the channels leave about
+       10,000 um² for delay cells.
+     - hold ``slack`` at both corners in the first routed run
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An rx reset alone, with word 5 on offer and ``m_axis_tready`` low,
+       reset the FIFO's ``hclk`` side asynchronously. ``tvalid`` fell
+       without a handshake, and words 1 to 4 never got a ``tlast``. The sink
+       merged two bursts into one packet.
+     - serious
+     - The rx reset reaches ``hclk`` only through a synchroniser. The
+       ``hclk`` side holds the offered word until it is accepted, delivers
+       what the FIFOs hold (P5), closes any open packet on either stream
+       with flagged words, then clears.
+     - rx reset with a word on offer in ``resets``
+   * - S2
+     - An asynchronously asserted copy of one domain's reset was used as
+       data by logic still running in the other, and changed its
+       next-state logic inside the setup window.
+     - serious
+     - Each reset event passes to the other domain through a two-flop
+       synchroniser that covers assertion as well, and running logic uses
+       only that synchronous signal.
+     - ``crossings``, ``resets``
+   * - S3
+     - Nothing aligned the interpolator's sample pairs to bit boundaries,
+       so a burst arriving two ``clk_rx`` cycles later paired the second
+       half of one bit with the first half of the next.
+     - serious
+     - The timing estimate carries the start's phase within the bit, and
+       ``u_interp`` delays its output by zero or one ``clk_rx_d2`` cycle.
+     - all four arrival phases in ``offsets``
+   * - S4
+     - Idle stopped the output FIFO's clock while words were still
+       waiting, and they stayed inside until the next burst.
+     - serious
+     - The ``hclk`` side of ``u_cdc`` is gated only by its own activity,
+       and its ``clk_rx_d4`` side runs until the descriptor is written.
+     - ``m_axis_tready`` released between bursts, when the datapath is
+       gated, in ``backpressure``
+   * - S5
+     - Seven whole preamble periods were not left in the buffer when the
+       peak was confirmed, because the correlator's pipeline overwrote P
+       more samples.
+     - serious
+     - The estimators use the latest six whole periods (192 samples), and
+       the specification states their accuracy on six.
+     - overwrite assertion in ``u_detect``, accuracy in ``offsets``
+
+Found sound
+===========
+
+The reviews confirmed the clock periods and uncertainties, the 5.87 ns
+crossing budget into ``clk_rx_d4``, the ``-edges`` waveforms once R1 was
+fixed, the replay banking and the two-cycle capture of ``B_DOUT``, the
+one-cycle NCO loop and the port budgets. They also recomputed the area
+(core about 1,870 x 1,490 um, central gap 460 to 495 um, bank block about
+670 um tall), the channels' routing capacity (about 150 nets against about
+250 tracks), the ``clk_rx`` insertion delay (about 2.4 ns at the slow corner
+through two clock gates at fanout 8) and the static IR drop (well under 1%
+on the planned grid), and found them sound.
+
+Found during the work
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - ``u_interp`` could not tell from the lane index alone which
+       ``clk_rx_d2`` edge is also a ``clk_rx_d4`` edge, because the replay
+       latency modulo 4 is not known to it. The pair alignment of S3 could
+       not be decided.
+     - serious
+     - ``u_interp`` takes the phase counter from ``u_clkgen``, as
+       ``u_derot`` does.
+     - all four arrival phases in ``offsets``, the pairing fault in the
+       derotator's unit bench
+   * - P2
+     - The plan expected ``MF_SPAN_BITS`` to move about 1,500 cells per
+       bit. The unit synthesis gives about 290 (5,059 cells at span 4),
+       so no span in 3 to 6 brings the block to 32,000 cells.
+       ``u_interp`` is 6,543 cells against 3,000.
+     - minor
+     - None possible. The span is set to 3, which comes nearest 32,000
+       (43,797 instances against 44,270 at span 4), with the same error
+       rate as at 4 and 6. No logic is added to reach a size.
+     - ``size`` at the first synthesis
+   * - P3
+     - Besides the Gray pointers, the FIFO storage (written on
+       ``clk_rx_d4``) is read into the ``hclk`` output registers through a
+       16:1 multiplexer, and the reset handshake flags cross too. Without
+       a bound these paths would be unconstrained.
+     - minor
+     - They get the same ``set_max_delay`` of 20 ns with
+       ``-ignore_clock_latency`` and no hold check, because the data is
+       qualified by the Gray pointer that follows it.
+     - ``sdc``, ``constrained``, ``crossings``
+   * - P4
+     - After scan shift only the phase counter restarts. The sample
+       counter and the other registers keep the chain's contents, and the
+       window and the replay index would start from random values.
+     - minor
+     - A functional reset of both domains must follow scan, as the
+       interface document states.
+     - scan shift followed by reset in ``dividers``
+   * - P5
+     - With ``m_axis_tready`` low in mid-packet and the packet's whole
+       descriptor already accepted, an rx reset cut the packet short, but
+       its descriptor had left with no aborted flag and the full word
+       count.
+     - serious
+     - An rx reset no longer clears the FIFOs. Their storage and write
+       pointers have no reset, the ``hclk`` side drains what they hold and
+       then closes only the burst the reset cut, with w3 carrying the
+       aborted flag and the packet's real length.
+     - burst whole in the FIFOs at an rx reset in ``resets``, the rx reset
+       cases of the unit bench of ``u_sync`` and ``u_cdc``
+   * - P6
+     - The estimators are feed-forward and nothing tracks the phase in the
+       payload. At 15 dB the frequency error is 2.7 kHz rms, a phase ramp
+       of 18 degrees at the end of a 16-word burst, where the trellis
+       detector's error rate at a steady 15 degrees is 1.1e-3.
+     - serious
+     - Open. The bench's level (18 dB, 8-word bursts) gives about 8
+       degrees rms at the end. A phase correction in the datapath or a
+       longer frequency estimate would be needed at the default frame
+       length and 15 dB.
+     - no run yet at 15 dB with 16-word bursts
+   * - P7
+     - The late rule in ``u_detect`` accepts estimates while ``est_start``
+       is 8 raw samples ahead of ``rep_index`` two cycles before
+       ``est_valid``, about 4 when it rises. ``u_derot`` needs ``est_valid``
+       at least 4 cycles before ``rep_index`` reaches ``est_start - 6``,
+       that is 10 samples ahead.
+     - minor
+     - The late limit is raised to 14. In normal operation ``est_start`` is
+       about 843 samples ahead, and no burst comes near it.
+     - the detector's unit bench (late case); no top-level run reaches it
+   * - P8
+     - ``x_valid`` from ``u_hb`` carries the centre sample's ``rx_valid``,
+       and a missing ``x_valid`` in mid-acquisition flushes the running
+       sum. One invalid input sample in a preamble therefore loses the
+       burst.
+     - minor
+     - Open. ``x_valid`` could mark every new output instead, since
+       ``u_in`` already zeroes invalid samples. The DDC keeps ``rx_valid``
+       high in normal operation.
+     - none, all runs keep ``rx_valid`` high
+   * - P9
+     - OpenSTA pairs ``clk_rx_d2`` to ``clk_rx_d4`` paths, both ways, at two
+       ``clk_rx`` periods, and a multicycle path can only move them by whole
+       d2 or d4 periods. The specification allows one ``clk_rx`` period.
+       Capped at one period, ``u_detect``'s active sync settings through
+       the sync-word match into ``u_cdc``'s storage miss by 4.1 ns at
+       placement, on 1,515 endpoints.
+     - serious
+     - The constraints cap both directions with ``set_max_delay 7.353``,
+       and ``u_sync`` now keeps ``clk_rx_d4`` copies of the active set and
+       the estimates, so each such path ends in one register.
+     - ``sdc``, ``exceptions``, ``constrained``, ``slack``
+   * - P10
+     - Placed timing before any repair, at the slow corner with ideal
+       clocks, misses on three paths: the 32-bit sample counter in
+       ``u_in`` (-4.4 ns), the derotator's lane adders into ``u_interp``
+       (-2.1 ns, one ``clk_rx`` period) and the rx reset's recovery to about
+       7,000 flops (-0.66 ns). Fast-corner hold is -0.64 ns, mostly SRAM
+       inputs (R11).
+     - serious
+     - Timing-driven global placement and setup repair close every pair at
+       placement (worst +0.064 ns, on ``clk_rx``). Hold is left for after
+       clock tree synthesis, as R11 plans.
+     - the placed timing report, ``slack`` in the first routed run

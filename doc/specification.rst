@@ -1,0 +1,1138 @@
+=======================================
+Hannayite-BRX receiver: specification
+=======================================
+
+The design
+==========
+
+``brx`` is the burst-mode SOQPSK-TG receiver of an airborne TDMA telemetry
+transceiver, built in IHP SG13G2 for 34 Mb/s bursts. The DDC next to it
+delivers one complex sample per ``clk_rx`` cycle (136 MHz, four samples per
+bit). Each sample goes two ways. It is written into a replay line that
+delays it by 2,024 samples, and it is decimated to two samples per bit for
+the preamble detector. The detector finds the burst's preamble, estimates
+the frequency, timing and phase offsets, and loads the estimates before the
+delayed preamble leaves the replay line. The delayed samples are then
+derotated, interpolated to the burst's bit timing and decided by a 4-state
+trellis detector, one bit per ``clk_rx_d4`` cycle. A framer finds the sync
+word, packs the payload into 32-bit words and sends them, followed by a
+descriptor with the estimates, through asynchronous FIFOs to ``hclk``.
+An AHB-Lite slave on ``hclk`` holds the configuration and status.
+
+The block is implemented flat as one level, ``brx``, with about 32,000
+placed cells and nine two-port SRAMs (``RM_IHPSG13_2P_256x32_c2_bm_bist``).
+We keep it flat because the three related clock trees have to be balanced
+against each other at every crossing register, and a partition boundary
+would put a fixed latency in the middle of them.
+
+The ports, the register map and the stream formats are in the interface
+document. This document covers the inside of the block.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   rx_i/rx_q --> u_in --+--> u_replay (8 SRAM banks, D = 2,024) --> u_derot --> u_interp --> u_trellis --> u_sync --> u_cdc --> m_axis_*
+               clk_rx   |        clk_rx                            clk_rx      clk_rx_d2    clk_rx_d4      clk_rx_d4   hclk      desc_*
+                        |                                             ^            ^
+                        +--> u_hb --> u_detect (u_ram_pre) ------------+------------+  estimates
+                           clk_rx_d2    clk_rx_d2
+
+   AHB-Lite <--> u_ahb (hclk) <--> configuration and status (clk_rx_d2)
+
+Unit sizes
+----------
+
+=============  ===================  ===============================================================  =======  ==========
+Unit           Clock                Function                                                         Planned  Unit synth
+=============  ===================  ===============================================================  =======  ==========
+``u_clkgen``   ``clk_rx``           phase counter, three root clock gates, rx reset synchroniser     40       12
+``u_in``       ``clk_rx``           input registers, sample counter, slot window, replay writes      900      676
+``u_hb``       ``clk_rx_d2``        half-band decimator, 4 to 2 samples per bit                      2,500    1,803
+``u_replay``   ``clk_rx``           eight SRAM banks, two-cycle read capture, 8:1 read pipeline      2,000    1,502
+``u_detect``   ``clk_rx_d2``        sequencer, preamble buffer, correlator, peak search, estimators  8,000    8,960
+``u_derot``    ``clk_rx``           24-bit NCO, sine and cosine, complex multiplier                  4,500    5,396
+``u_interp``   ``clk_rx_d2``        cubic Farrow interpolator, 4 to 2 samples per bit                3,000    6,543
+``u_trellis``  ``clk_rx_d4``        PAM matched filters, 4-state ACS, 64-bit register exchange       8,000    5,059
+``u_sync``     ``clk_rx_d4``        sync-word search, word packing, descriptor, admission            1,500    1,400
+``u_cdc``      ``clk_rx_d4``, hclk  data and descriptor FIFOs, Gray pointers                         1,500    3,710
+``u_ahb``      ``hclk``, clk_rx_d2  AHB-Lite slave, configuration and status crossings               1,200    1,270
+=============  ===================  ===============================================================  =======  ==========
+
+The planned total is about 33,000 cells. The first synthesis of the block
+gives 44,270 instances at ``MF_SPAN_BITS`` = 4 and 43,797 at 3, with the
+nine SRAMs and 13 clock gates and without the synthesis buffers. The last
+column is each unit's own Yosys synthesis at span 4, unplaced and without
+scan, and without the SRAMs. It is mapped to the slow Liberty for all units
+but ``u_sync``, ``u_cdc`` and ``u_ahb``, which are counted in generic
+cells. ``u_interp`` is over its estimate because
+its six multiply-adds of 8 by 13 to 15 bits find no full-adder cell in the
+library, and ``u_cdc`` because its 1,056 storage flops are fixed by the FIFO
+sizes.
+
+The matched filters' coefficients are constants and each tap is an adder
+tree. We first expected ``MF_SPAN_BITS`` to move about 1,500 cells per bit
+of span, but the unit synthesis gives about 290 (4,406 cells at span 3,
+5,551 at span 6), and the bit error rate is the same from 3 to 6. The span
+is set to 3, which comes nearest 32,000 cells, and no span in the accepted
+range reaches it. It is a parameter with its default in ``brx_pkg`` and is
+not overridden at the top.
+
+SRAMs, clock gates and synchronisers are only instantiated through the
+wrappers ``brx_sram_2p``, ``brx_clock_gate`` and ``brx_sync``. Each unit
+has one ``brx_clock_gate`` (``u_gate``) per clock it uses.
+
+Clocks
+======
+
+=============  =========  =================  ================  ===================================
+Clock          Period     Setup uncertainty  Hold uncertainty  Source
+=============  =========  =================  ================  ===================================
+``clk_rx``     7.353 ns   0.221 ns           0.050 ns          port, west edge
+``clk_rx_d2``  14.706 ns  0.442 ns           0.050 ns          ``u_clkgen/u_gate_d2``, edges 1 2 5
+``clk_rx_d4``  29.412 ns  0.883 ns           0.050 ns          ``u_clkgen/u_gate_d4``, edges 1 2 9
+``hclk``       20.000 ns  0.600 ns           0.050 ns          port, east edge, asynchronous
+=============  =========  =================  ================  ===================================
+
+The setup uncertainty is 3% of each period. ``hclk`` is asynchronous to the
+other three.
+
+Dividers
+--------
+
+The dividers are clock gates, not toggle flops. ``u_clkgen`` holds a
+two-bit phase counter on the ungated ``clk_rx`` and three identical
+integrated clock gates (``sg13g2_slgcp_1``) side by side:
+
+* ``u_gate_root`` is always enabled and gives ``clk_rx_root``, the clock of
+  all ``clk_rx`` registers and ``clk_rx`` unit gates.
+* ``u_gate_d2`` is enabled while ``phase[0]`` is 1 and passes one
+  ``clk_rx`` edge in two.
+* ``u_gate_d4`` is enabled while ``phase`` is 3 and passes one edge in
+  four.
+
+Because the registers of all three clocks see the same gate cell between
+the pin and its tree, the dividers' own delay is matched in the root tree by
+construction. A divided clock is high for half a ``clk_rx`` period, and all
+registers in the block are rising-edge. The generated clocks are declared on
+the gates' outputs with ``-edges``, which gives STA the real waveforms. Every
+``clk_rx_d4`` edge is also a ``clk_rx_d2`` edge, as those waveforms assume.
+
+The phase counter is free-running. Because the gates pass the edge that
+follows an enabled cycle, a ``clk_rx_d2`` edge is the ``clk_rx`` edge after
+which ``phase`` is 0 or 2, and a ``clk_rx_d4`` edge is the one after which it
+is 0. Counting from edge 0, at which the synchronised reset is released
+(the second ``clk_rx`` edge after ``rst_rx_n`` rises):
+
+====================  ====  ====  ==  ====  ======  ====  ==  ====  ======
+``clk_rx`` edge       0     1     2   3     4       5     6   7     8
+``phase`` after edge  0     1     2   3     0       1     2   3     0
+divided clock edges   none  none  d2  none  d2, d4  none  d2  none  d2, d4
+====================  ====  ====  ==  ====  ======  ====  ==  ====  ======
+
+The raw sample index ``n`` (32 bits, in ``u_in``) counts ``clk_rx`` cycles
+from reset and starts on the same edge as ``phase``. The sample registered
+at the edge after which ``phase`` is ``p`` therefore has ``n mod 4 = p``,
+and the later units rely on this to find bit and pair boundaries.
+
+The counter is reset by the synchronised rx reset and held at zero while
+``scan_mode`` is high. It is the only register off the scan chains. The
+first ``clk_rx_d2`` and ``clk_rx_d4`` edges after reset and after scan
+therefore come on a fixed ``clk_rx`` edge. Assertions in ``u_clkgen`` count
+the edges of both divided clocks against ``clk_rx`` (over any four
+``clk_rx`` edges, exactly two ``clk_rx_d2`` edges and one ``clk_rx_d4``
+edge, each at its phase), and the bench's ``dividers`` run shows the
+phase after reset and after scan shift.
+
+Modes
+-----
+
+=========  =============  ===========  =================================================================
+Mode       ``scan_mode``  ``scan_en``  Clocks
+=========  =============  ===========  =================================================================
+``func``   0              0            ``clk_rx`` 7.353 ns, divided clocks as above, ``hclk`` 20 ns
+``shift``  1              1            ``clk_rx`` and ``hclk`` at 40 ns, the d2 and d4 gates forced open
+=========  =============  ===========  =================================================================
+
+Both values are set by case analysis in each mode's constraints. In
+``shift`` the d2 and d4 root gates are forced open through their test enable
+(``scan_mode``), and each unit gate through its test enable (``scan_en``).
+All registers of the rx family are then clocked on each ``clk_rx`` edge. The
+rx reset synchroniser is bypassed in scan mode so that the ``rst_rx_n`` pin
+controls the domain directly.
+
+The phase counter restarts from 0 when ``scan_mode`` falls, but the sample
+counter and the other registers leave scan with the chain's contents. A
+functional rx reset must therefore follow scan before the block receives.
+
+Units
+=====
+
+Input, u_in
+-----------
+
+``u_in`` registers ``rx_i``, ``rx_q`` and ``rx_valid``, with I and Q zeroed
+while ``rx_valid`` is low, and keeps the free-running 32-bit sample counter
+``n``. The slot window is open while the receiver is enabled and either
+``WINDOW_ALWAYS`` is set or ``(n - WINDOW_START) mod 2^32`` is less than
+``WINDOW_LENGTH``. The modular compare handles the counter's wrap after
+31.6 s. ``window_open`` is aligned with the input register.
+
+The pair registers for ``u_hb`` load samples 2k and 2k+1 on the ``clk_rx``
+edges that are also ``clk_rx_d2`` edges and hold them for two cycles, and
+``u_hb`` captures them at the next ``clk_rx_d2`` edge. The crossing is
+register to register with no logic. Each sample is also written into the
+replay line at address ``n mod 2048``.
+
+Half-band decimator, u_hb
+-------------------------
+
+``u_hb`` takes two raw samples per ``clk_rx_d2`` cycle and gives one
+decimated sample ``x(m)``, 16-bit signed I and Q at 16 times the raw scale
+(unity DC gain, rounded, saturating). Each output carries ``x_index``, the
+raw index of its centre tap, which is always even. The 11-tap half-band
+filter has the coefficients 4, -18, 78, 128, 78, -18 and 4 over 256 on the
+taps -5, -3, -1, 0, 1, 3 and 5, built from shifts and adds. Its passband
+ripple is 0.074 dB up to 0.15 of the raw sample rate (0.6 of the bit rate),
+and its stopband is at least 41.3 dB down from 0.35, the band that folds
+onto the signal.
+
+The output with ``x_index = c`` is registered at the ``clk_rx_d2`` edge at
+which sample c + 16 enters ``u_in``. ``x_valid`` marks a new output, and it
+stays low until the gate has passed the ten edges that fill the pipeline,
+so stale taps never reach the detector.
+
+Replay line, u_replay
+---------------------
+
+The replay line delays the raw samples by D = 2,024 samples, with the
+memory organisation given under Memories. The sample that enters ``u_in``'s
+input register at edge E leaves on ``rep_*`` at edge E + 2,029 (D and five
+register stages). The word carries no index, and ``rep_index`` (``n - 2029``)
+comes from a counter on the ungated clock and steps by exactly one per
+cycle. ``rep_valid`` is the stored valid bit, held low until the gate has
+passed all edges since the sample was written. After reset and after each
+re-enable the line is therefore empty for 2,028 cycles, and no sample comes
+from an unwritten SRAM row.
+
+Detector, u_detect
+------------------
+
+``u_detect`` takes one decimated sample per ``clk_rx_d2`` cycle while it
+acquires. The sequencer, with the watchdog and the two counters, runs on
+the ungated ``clk_rx_d2`` so that it sees the window while idle. The rest,
+with both ports of ``u_ram_pre``, runs behind the unit's gate, which is
+enabled whenever the next state is not idle.
+
+A sample is taken when ``x_valid`` is high in acquire, and ``x_index`` must
+step by exactly 2 between samples (an RTL assertion). The tap line shifts
+without an enable, so a missing ``x_valid`` after the first sample flushes
+the running sum and the peak search and restarts the fill.
+
+*Running sum.* The preamble is the 16-bit pattern 0xCD98 sent eight times,
+so one period is 32 decimated samples. ``u_ram_pre`` is a 256-sample delay
+line, and the sample leaving it updates the running sum
+
+.. math::
+
+   S(m) = S(m-32) + x(m) - x(m-256)
+
+which holds the sum over the last eight periods at each phase of the
+period. It is formed on ``x >> 7`` and is exact in 12 bits. ``S(m-32)``
+comes from a 32-deep register delay that is also the correlator's tap
+line.
+
+*Correlator.* ``C(m)`` correlates the 32 values of ``S >> 5`` with one
+period of the reference preamble at two samples per bit, quantised to the
+phases 1, j, -1 and -j so that each tap is one add or subtract. The adder
+trees are registered after levels 3 and 6. The metric
+
+.. math::
+
+   M(m) = 8 \left( \max(|\mathrm{Re}\,C|, |\mathrm{Im}\,C|) + \tfrac{1}{2} \min(|\mathrm{Re}\,C|, |\mathrm{Im}\,C|) \right)
+
+is 16 bits wide and reaches the peak search 10 cycles after its sample.
+``DETECT_THRESHOLD`` is in the units of ``M``. Noise levels below are
+relative to amplitude 1024:
+
+===============================================  ============
+Input                                            Metric ``M``
+===============================================  ============
+burst at amplitude A (raw LSB), at the peak      about 7.2 A
+amplitude 1024, 15 dB, mean over 200 bursts      7,350
+amplitude 1024, 15 dB, lowest over 200 bursts    5,480
+noise only at 15 dB, largest in 100,000 samples  452
+noise only at 0 dB, largest in 100,000 samples   2,176
+===============================================  ============
+
+*Peak search.* The search is armed by the first metric above the threshold
+from sample 255 of the acquisition on, which keeps it inside the fill rule.
+It keeps the largest metric and the metrics just before and after it. The
+accumulated correlation has neighbouring peaks at 7/8 of the top one a
+period either side. A peak is confirmed once 34 metrics have followed
+it without a larger one. ``est_peak_index`` is the ``x_index`` of the peak
+sample ``x(m0)`` and ``est_peak_mag`` its metric.
+
+The estimators and the sequencer have sections of their own.
+
+Derotator, u_derot
+------------------
+
+``u_derot`` runs on ``clk_rx`` at four samples per bit. Its 24-bit NCO phase
+accumulator is a one-cycle loop (``acc <= acc + est_freq``), cleared once at
+the start of a burst, and the start phase ``2^8 est_phase - 4 est_freq`` is
+added one register after the loop to keep a single adder in the loop. For
+the sample with raw index ``n`` the phase is
+
+.. math::
+
+   \varphi(n) = 2^8 \cdot \mathrm{est\_phase} + \mathrm{est\_freq} \cdot (n - \mathrm{est\_start}) \;\mathrm{mod}\;2^{24}
+
+and the sample is multiplied by ``exp(-j phi)``. The NCO starts when the
+replay index reaches ``est_start - 6``, so the phase is exact from
+``est_start - 4`` on, which gives the interpolator its history before
+``T0``. The NCO counts cycles, not indices, and an RTL assertion checks
+that ``rep_index`` steps by one per cycle during a burst.
+
+Sine and cosine come from one quarter-wave table of 256 entries of 11 bits,
+addressed by the top 10 bits of the phase and read twice. The entries are
+``round(2047 sin((k + 0.5) pi / 512))``, taken at the middle of each step,
+so truncating the phase rounds it. The phase error is at most pi/1024 (a
+spur near -55 dBc), far below the detector's noise, and the table is
+smaller than a pipelined CORDIC and adds no latency. The product takes two
+multiplier stages and is shifted right by 7 with rounding and saturated to
+16 bits, which is 16 times the raw scale (gain 2047/2048).
+
+The final product adder lands directly on ``clk_rx_d2`` registers in
+``u_interp``. The derotator makes one sample per ``clk_rx`` cycle and the d2
+register takes two per ``clk_rx_d2`` cycle, so the last stage has two lanes.
+The even sample's partial products are held in a second ``clk_rx`` register
+set that loads every other cycle, and each lane has its own final adder
+(``lane0`` is raw sample 2j, ``lane1`` is 2j+1). Everything before those
+adders is registered on ``clk_rx``, so each crossing path holds one 24-bit
+adder with its saturation and one ``clk_rx`` period. When the replay
+index's parity is the other way round against ``phase``, the samples pass
+one extra held register. ``u_derot`` takes 4 to 6 cycles from ``rep_*`` to
+the d2 register.
+
+Interpolator, u_interp
+----------------------
+
+``u_interp`` is a cubic Lagrange interpolator in Farrow form on
+``clk_rx_d2``. It produces ``y(m)`` at raw position ``T0 + 2m``, with
+``T0 = est_start + est_tau/256``. The fraction ``mu = (est_tau mod 256)/256``
+is the same for a whole burst, and ``est_tau[9:8]`` gives the integer part.
+Each output uses the four raw samples around its position. ``y(2k)`` and
+``y(2k+1)`` are the two samples of bit k, and ``y(2k)`` falls at the centre
+of bit k's frequency pulse. The branch filters form the Lagrange
+coefficients (one constant multiply by 10,923/2^16 for the cubic term), and
+three Horner steps in ``mu`` give the output, rounded at each step and
+saturated to 16 bits. The reference model defines the arithmetic bit for
+bit.
+
+The trellis captures one pair per ``clk_rx_d4`` edge, and a burst can
+arrive at any of four raw phases within a bit. ``u_interp`` therefore
+delays its output by zero or one ``clk_rx_d2`` cycle so that the pair at
+every ``clk_rx_d4`` edge is exactly (``y(2k)``, ``y(2k+1)``). Without this,
+a burst that arrives two ``clk_rx`` cycles later than another would pair
+the second half of one bit with the first half of the next. The choice is
+made once per burst when ``y(0)`` is formed, from the phase counter, which
+``u_interp`` takes from ``u_clkgen``. ``y_first`` marks the pair of bit 0,
+and ``y_valid`` is high on each capture from then to the end of the
+burst. The unit takes 6 ``clk_rx`` cycles, or 8 with the delay, and with
+the derotator at most 14, the two budget rows together.
+
+Trellis detector, u_trellis
+---------------------------
+
+``u_trellis`` uses the two-pulse PAM approximation of SOQPSK-TG. The pulses
+are fitted by least squares to the modulator's waveform at two samples per
+bit (residual -28 dB) and cut to ``MF_SPAN_BITS``. Each matched filter is
+one shift-and-add tree of 6-bit constant taps over ``y[15:6]``, rounded to
+10 bits.
+
+The trellis runs on the precoder's input bits, with the state
+``(a(n-1), a(n-2))``, and the decided bits are the transmitted bits with no
+differential decoding. The branch metric is the real correlation of the
+filter outputs with the pseudo-symbols, without an energy term. Path
+metrics are 15 bits and compared modulo 2^15, which is safe because the
+candidate difference is bounded by 9,216. The add-compare-select closes in
+one ``clk_rx_d4`` cycle. The survivor path is a register exchange of four
+states by 62 bits, the two newest bits being the state itself, and the
+decided bit is the oldest bit of state 0, 63 bits back. A traceback memory
+would decide each bit 1.5 to 2 times later, which the latency budget does
+not allow. One bit per ``clk_rx_d4`` cycle leaves in transmit order, from
+bit 0 of the preamble, with ``bit_first`` on bit 0.
+
+The model's bit error rate over the sync word and payload of 16-word
+bursts, with the timing and phase errors applied at full size and a random
+sign, is the same at all spans:
+
+=====  ============  ===========  =====================  ===================
+Es/N0  Timing error  Phase error  Errors at span 4       Spans 3 and 6
+=====  ============  ===========  =====================  ===================
+10 dB  0             0            79 in 57,600 (1.4e-3)  80 and 82 in 57,600
+12 dB  0.1 raw       5 deg        2.6e-4                 not run
+15 dB  0             0            0 in 172,800           0 in 172,800
+15 dB  0.1 raw       5 deg        0 in 172,800           0 in 172,800
+15 dB  0.25 raw      10 deg       1.2e-4                 not run
+15 dB  0.5 raw       15 deg       1.1e-3                 not run
+20 dB  0.1 raw       5 deg        0 in 172,800           0 in 172,800
+=====  ============  ===========  =====================  ===================
+
+The payload is clean at the testbench's level with a few dB of margin, but
+little more phase error is allowed. A floating-point detector gives the
+same figures, and the fixed-point formats cost nothing measurable.
+
+``bit_first`` comes 66 ``clk_rx_d4`` cycles after the capture of
+``y_first`` at spans 3 and 4, and 67 at spans 5 and 6. The clock must run
+at least ``MF_SPAN_BITS`` cycles with ``y_valid`` low before ``y_first``
+and about 65 cycles after the last payload pair, and the next burst must
+start at least 64 bits after it. ``en_datapath`` covers the first two, and
+the guard time of 680 bits the third.
+
+Framer, u_sync
+--------------
+
+``u_sync`` (module ``brx_framer``) keeps local ``clk_rx_d4`` copies of the
+active set and the estimates, so each path from ``u_detect``'s held
+``clk_rx_d2`` registers ends in a single register. It starts a burst at
+``bit_first`` while ``est_valid`` is high and searches for the 64-bit sync word with at most the
+configured number of bit errors. A candidate ending at bit c (bit 0 counts
+as 1) is accepted while 64 <= c <= the search limit, and the first match
+wins. The decision comes three ``clk_rx_d4`` cycles after the bit, and the
+payload bits that arrive meanwhile are taken from the search register, so
+the payload path adds no delay. With no match by the limit the burst ends
+as abandoned (``burst_done`` with ``burst_no_sync``) and nothing is
+written.
+
+A burst whose sync word is found is admitted or dropped whole, by the rule
+in the interface document, section Admission and a full FIFO, and a
+dropped burst ends at once. An admitted burst is packed into
+``FRAME_LENGTH`` words (0 counts as 1), first received bit in bit 31. Each
+word is written on the ``clk_rx_d4`` edge after its last bit, the four
+descriptor words follow on the next four cycles from the held estimates,
+and ``burst_done`` on the cycle after. The unit's gate stays open while a
+burst is in progress, and nothing is cut when ``en_datapath`` falls.
+
+Output FIFOs, u_cdc
+-------------------
+
+``u_cdc`` holds a data FIFO and a descriptor FIFO of 16 entries of 33 bits
+(word and ``tlast``), written on ``clk_rx_d4`` and read on ``hclk``. They are
+asynchronous FIFOs with Gray pointers and two-flop ``brx_sync``
+synchronisers. A Gray pointer is a register loaded on the same edge as its
+binary pointer, so no logic sits between it and the synchroniser. The
+storage has no reset, because an entry is only read after its pointer has
+crossed, and the write pointers have none either, so that they survive an
+rx reset. The port signals come straight from output registers.
+
+The pointers and the reset handshakes run on the ungated clocks, because
+they must see the other side's reset at any time. The storage's write clock
+is enabled by ``en_datapath`` or by any write, so a burst's last words and
+descriptor are stored after ``en_datapath`` falls. The ``hclk`` side is
+gated only by its own activity (a FIFO not empty, a word on offer, or a
+flush running) and not by the sequencer, because idle must not stop the
+output while words are waiting. The FIFOs only fill when a sink holds
+``tready`` low, since a burst delivers one word per 941 ns.
+
+Each reset reaches the other side through its own request and acknowledge
+pair, each request held until it is acknowledged, and the Resets section
+describes what follows. After ``hresetn`` alone the write side is ready
+again about 185 ns after the release, and after both resets about 264 ns
+after the rx release.
+
+AHB slave, u_ahb
+----------------
+
+``u_ahb`` is a zero-wait-state AHB-Lite slave on ``hclk``. It sends the whole
+configuration set to ``clk_rx_d2`` after each register write, after
+``hresetn`` and after an rx reset. A transfer loads the hold registers and
+toggles the request a cycle later. The receiving side (``u_ahb/u_rx``)
+takes the held data into its ``cfg_*`` registers when it sees the toggle,
+then toggles its acknowledge. A write during a transfer is sent in the next
+one. After an rx reset ``cfg_*`` hold the register defaults until the first
+transfer lands, about 26 ``clk_rx`` cycles after the release. Status goes
+the other way as a snapshot of the state and the four counters, sampled
+together on ``clk_rx_d2`` and taken into the ``hclk`` registers in one edge,
+about every 10 ``hclk`` cycles.
+
+Sequencer
+=========
+
+One sequencer in ``u_detect`` runs the receiver through four states, on
+the ungated ``clk_rx_d2``. Its enables are registered from the next state,
+so they change on the same edge as ``state``.
+
+========  ====  =====================================================  ===============================================================
+State     Code  Clocks enabled beyond idle                             Leaves
+========  ====  =====================================================  ===============================================================
+Idle      0     none (``u_in``, ``u_ahb`` and ``u_cdc``'s hclk side)   to acquire when enabled and the window is open
+Acquire   1     ``u_hb``, ``u_replay``, ``u_detect``                   to estimate at a confirmed peak, to idle when the window closes
+Estimate  2     ``u_replay``, ``u_detect``                             to detect when the estimates are loaded, back if they are late
+Detect    3     ``u_replay``, ``u_detect``, ``u_derot`` to ``u_sync``  at ``burst_done`` or at the watchdog
+========  ====  =====================================================  ===============================================================
+
+The enables are ``en_hb`` (acquire), ``en_replay`` (any state but idle) and
+``en_datapath``, which is the same signal as ``est_valid`` (detect).
+
+In the first acquire cycle the configuration is copied into the receiver
+(the ``act_*`` set and the detection threshold), and it stays fixed until
+the next entry. The running sum is cleared and the preamble buffer's fill
+restarts at the same time. A confirmed peak takes priority over a window
+that closes in the same cycle.
+
+Estimate ignores the window, so a window that closes just after a preamble
+does not stop the estimators. If the estimates are late, the burst is
+abandoned and the sequencer goes back to acquire, or to idle if the window
+has closed or the receiver is disabled.
+
+Detect normally ends at the rising edge of ``burst_done`` from ``u_sync``,
+which is a one-cycle ``clk_rx_d4`` pulse. That covers the burst's end, no
+sync word within the search limit (``burst_no_sync`` in the same cycle) and
+a burst dropped at admission. ``est_valid`` falls on the same edge, and the
+sequencer goes to acquire or idle as above. A ``burst_done`` outside detect
+is ignored, which matters after an ``hclk`` reset, when the framer can still
+pulse it for a burst that the sequencer has already dropped.
+
+The watchdog is loaded on entry to detect with ``2 (L + 32 max(F, 1)) +
+2048`` ``clk_rx_d2`` cycles, where L is the search limit and F the frame
+length of the active set. The framer's ``burst_done`` is the only normal
+exit, and a pulse that is lost must not hold the receiver in detect until
+the next rx reset. 2,048 cycles cover the replay delay (about 1,010 cycles) and the
+pipelines to the framer with margin. At the defaults (L = 320, F = 16) the
+watchdog is 3,712 cycles, 55 us.
+
+While ``hclk_reset_seen`` is high the sequencer goes to idle at the next
+edge from any state and stays there. This is not counted.
+
+An abandoned burst (late estimates, no sync word or the watchdog) is counted
+in ``BURSTS_ABANDONED``. A burst refused at admission is counted in
+``BURSTS_DROPPED``.
+
+Back-to-back bursts are the tightest case for the sequencer, because the
+next preamble must find it in acquire. The last payload bit reaches the
+framer about 2,310 ``clk_rx`` cycles after its first sample came in (span
+4). The word, the four descriptor words and ``burst_done`` take 6
+``clk_rx_d4`` cycles more, and the sequencer leaves detect about 2,340
+cycles after that sample. The next burst's preamble starts after the 8
+tail bits and the 20 us guard time, 4 + 32 + 2,720 = 2,756 samples after
+it. That leaves about 400 raw samples (2.9 us) in acquire before the
+preamble, of which ``u_hb`` needs about 40 to warm up.
+
+Memories
+========
+
+Replay banks
+------------
+
+The replay line holds 2,048 raw samples in eight banks ``u_replay/u_ram_0``
+to ``u_ram_7``. Bank k holds the samples whose address has ``addr[2:0] = k``,
+at row ``addr[10:3]``. Port A writes and port B reads, both on ``clk_rx``,
+and each port of a bank is used once every eight cycles. A word is
+``{7'b0, valid, q[11:0], i[11:0]}``.
+
+Each cycle reads the sample written D = 2,024 samples earlier, at address
+``(w - 2024) mod 2048 = (w + 24) mod 2048`` for write address ``w``. Because
+24 is a multiple of 8, the read hits the bank being written, three rows
+ahead. It does not read the address being written, which the macro does not
+arbitrate. For example, the sample with ``n = 5000`` is written at address
+904 (bank 0, row 113) and read 2,024 cycles later, when the write address
+is 880 and bank 0 is being written at row 110.
+
+The read path of a bank is 5.3 to 5.6 ns at the slow corner, from the clock
+to ``B_DOUT``. That leaves too little of a 7.353 ns cycle to reach a register
+across a channel:
+
+=========================  =========  ==========
+Term                       One cycle  Two cycles
+=========================  =========  ==========
+``clk_rx`` period(s)       7.353 ns   14.706 ns
+setup uncertainty          -0.221 ns  -0.221 ns
+skew within ``clk_rx``     -0.600 ns  -0.600 ns
+clock to ``B_DOUT``, slow  -5.600 ns  -5.600 ns
+left for wire and setup    0.932 ns   8.285 ns
+=========================  =========  ==========
+
+Each bank's capture register is therefore loaded two cycles after its read,
+as a two-cycle multicycle path. Its load enable has exactly that spacing,
+since a bank is read once every eight cycles, and an RTL assertion checks
+that each capture load comes two cycles after the same bank's read and that
+no bank is read on two consecutive cycles. The 8:1 selection after the
+capture registers is an ordinary one-cycle pipeline.
+
+Preamble buffer
+---------------
+
+``u_detect/u_ram_pre`` holds the last 256 decimated samples (eight periods
+of 32) as ``{q[15:0], i[15:0]}``, on ``clk_rx_d2`` for both ports. With
+``m`` counted from the start of the acquisition, sample ``x(m)`` is written
+at address ``m mod 256``, which holds ``x(m-256)`` until then. We read that
+address one cycle ahead, together with the write of ``x(m-1)`` one address
+lower, to keep the read off the address being written. For example, the
+write of ``x(999)`` goes to address 231, and the read in the same cycle
+fetches ``x(744)`` from address 232, where ``x(1000)`` is written next.
+
+*Fill state.* At reset and at each entry to acquire, ``S`` is cleared and
+``x(m-256)`` is read as zero until 256 new samples have been written, and
+no peak is accepted before then. Without this, the sum would subtract
+samples it never added: unknown contents after reset, or the last burst's
+preamble, which fires a detection on nothing and loses the next burst.
+
+*Six periods.* When the peak at ``m0`` is confirmed, the buffer has taken
+32 + P more samples, where P covers the correlator's pipeline and the
+confirmation margin. Its oldest entry is then ``x(m0 + 32 + P - 255)``.
+Seven periods would need ``x(m0-223)``, which survives only if P is zero.
+Six periods need ``x(m0-191)``, which survives while P is at most 32. The
+estimators therefore use the latest six whole periods, addressed back from
+the peak. Writes stop when acquire ends, and at most 45 samples are written
+after ``x(m0)`` (P = 13). The oldest entry left is then ``x(m0-210)``. One
+assertion checks at the first read that no entry to be read has been
+overwritten, and another that no write meets an estimator read.
+
+SRAM connections
+----------------
+
+Each macro has ``A_DLY`` and ``B_DLY`` tied to 1, the bit mask all ones and
+the BIST inputs inactive. Input hold binds at the slow corner, at 0.85 ns on
+the address and 1.0 ns on the data (0.34 to 0.40 ns at fast). The SRAM
+clock pins hang on the register tree, and the launching flop's clock to
+output and the wire cover only part of this. About 0.7 ns has to be
+added on each of about 380 input pins. An ``sg13g2_dlygate4sd3_1``
+(16.3 um²) gives about 0.55 to 0.7 ns at the slow corner with a light load,
+so each pin takes one or two. That is 6,200 um² at one per pin and 12,400
+um² at two, and we plan 10,000 um². Channels A and B have 4 x 702.83 x 60 =
+168,700 um² between them, and the delay cells take about 6% of that, next
+to the capture and write registers.
+
+Crossings
+=========
+
+==========================  ========================================  ===================  ==============================================
+From                        To                                        What                 Structure
+==========================  ========================================  ===================  ==============================================
+``clk_rx`` ``u_in``         ``clk_rx_d2`` ``u_hb``                    sample pairs         register to register
+``clk_rx`` ``u_in``         ``clk_rx_d2`` ``u_detect``                window               register to register
+``clk_rx`` ``u_clkgen``     ``clk_rx_d2`` ``u_interp``                phase counter        register to register
+``clk_rx_d2`` ``u_detect``  ``clk_rx`` ``u_derot``, ``u_replay``      estimates, gate      held registers and the ``est_valid`` level
+``clk_rx_d2`` ``u_detect``  ``clk_rx_d4`` ``u_trellis`` to ``u_cdc``  active set, gate     held registers into d4 copies in ``u_sync``
+``clk_rx`` ``u_replay``     ``clk_rx_d2`` ``u_detect``                replay index         register to register, for the late check
+``clk_rx`` ``u_derot``      ``clk_rx_d2`` ``u_interp``                samples              final product adder into d2 registers
+``clk_rx_d2`` ``u_interp``  ``clk_rx_d4`` ``u_trellis``               sample pairs         register and one AND gate
+``clk_rx_d4`` ``u_sync``    ``clk_rx_d2`` ``u_detect``, ``u_ahb``     burst end, counters  one-cycle pulse edge-detected on d2, registers
+``clk_rx_d4`` ``u_sync``    ``hclk`` ``u_cdc``                        words                asynchronous FIFOs, Gray pointers
+``hclk`` ``u_ahb``          ``clk_rx_d2`` ``u_ahb``                   configuration        toggle request and acknowledge, held data
+``clk_rx_d2`` ``u_ahb``     ``hclk`` ``u_ahb``                        status               toggle request and acknowledge, held data
+``rst_rx_n``, ``hresetn``   other domain                              reset events         flag and echo through two-flop ``brx_sync``
+==========================  ========================================  ===================  ==============================================
+
+Related clocks
+--------------
+
+Every path among ``clk_rx``, ``clk_rx_d2`` and ``clk_rx_d4`` is timed in
+both directions at one ``clk_rx`` period, with no false path or clock
+group among them. A multicycle path is used only into a register whose load
+enable has that spacing (the replay capture). STA applies the capturing
+clock's uncertainty, which gives these budgets before derates:
+
+===============  ========  ===========  ======  ========
+Capturing clock  Period    Uncertainty  Skew    Budget
+===============  ========  ===========  ======  ========
+``clk_rx``       7.353 ns  0.221 ns     0.6 ns  6.532 ns
+``clk_rx_d2``    7.353 ns  0.442 ns     0.6 ns  6.311 ns
+``clk_rx_d4``    7.353 ns  0.883 ns     0.6 ns  5.870 ns
+===============  ========  ===========  ======  ========
+
+The worst case is a crossing into ``clk_rx_d4``, with 7.353 - 0.883 - 0.6 =
+5.87 ns before 5% of OCV on the data path.
+
+OpenSTA already gives the paths between ``clk_rx`` and either divided clock
+one ``clk_rx`` period for setup and zero for hold. Between ``clk_rx_d2`` and
+``clk_rx_d4`` it pairs edges two ``clk_rx`` periods apart, and a multicycle
+path could only move that by whole d2 or d4 periods. The constraints
+therefore cap both of those directions with ``set_max_delay 7.353``, which
+keeps clock latency and the capture uncertainty and leaves hold as it is.
+
+The derotator's lane adders into ``u_interp`` are the longest crossing by
+design, one adder level after a ``clk_rx`` register.
+
+Crossings to hclk
+-----------------
+
+Crossings to and from ``hclk`` use ``set_max_delay -ignore_clock_latency``
+with ``set_false_path -hold``. A Gray pointer is bound by the smaller of its
+two clocks' periods, 20 ns, to keep two successive increments from meeting
+at the synchroniser. A pointer on the ``hclk`` side can step once per 20 ns,
+and a bound of one ``clk_rx_d4`` period (29.4 ns) would let a code that is
+neither value be read. The same 20 ns bound covers the other paths into
+``hclk`` whose data is qualified by a synchronised signal: the FIFO storage
+read into the output registers through a 16:1 multiplexer, the reset
+handshake flags, and the configuration and status hold registers.
+
+``rst_rx_n`` is asynchronous and goes only into the synchroniser in
+``u_clkgen``, so it is bound by one ``clk_rx`` period with no hold check.
+``hresetn`` is timed against ``hclk`` with its 10 ns input budget.
+
+Latency and throughput
+======================
+
+The specification's limit is 2,400 ``clk_rx`` cycles from a sample's input
+to its decided bit. Because the testbench cannot see the decided bits, it
+measures each word at the port, which only adds to the figure, as the
+interface document defines in its section Timing at the ports. It prints
+the longest as ``FIGURE latency_cycles N``.
+
+=====================================================================  ======  =============
+Stage                                                                  Budget  Units, span 6
+=====================================================================  ======  =============
+input registers and replay write                                       3       1
+replay delay D                                                         2,024   2,024
+read capture and 8:1 pipeline                                          4       5
+derotator                                                              8       4 to 6
+Farrow interpolator                                                    6       6 or 8
+matched filters, 4 x ``MF_SPAN_BITS`` plus 4 per adder stage (span 6)  32      2 + 268
+ACS                                                                    8       in the above
+survivor path, 64 bits by register exchange                            256     in the above
+word packing, FIFO, hclk synchroniser and output register              20      12 to 18
+total at ``m_axis_tdata``                                              2,361   2,332 at most
+=====================================================================  ======  =============
+
+The budget leaves 39 cycles under the limit at the largest span. The limit
+keeps each burst's tail inside the transceiver's 20 us guard time, since
+2,400 cycles is 17.65 us and the budget's 2,361 is 17.36 us.
+
+The third column adds up the units' own worst cases, in ``clk_rx`` cycles.
+The replay line counts from the input register to ``rep_*``. The derotator
+and interpolator together take at most 14, and the trellis captures its
+input two cycles after the interpolator's output register. The trellis
+gives ``bit_first`` 67 ``clk_rx_d4`` cycles after it captured ``y_first`` at
+spans 5 and 6, and 66 at spans 3 and 4 (264 ``clk_rx`` cycles, 2,328 in
+all). The word leaves the framer on the ``clk_rx_d4`` edge after its last
+bit and reaches the port after two ``hclk`` synchroniser flops and the
+output register, 12.2 to 14.9 cycles in the unit bench and 17.6 at worst
+when a synchroniser resolves late.
+
+The ``workload`` run measures 2,326 cycles at span 4, which is 74 under the
+limit (17.10 us). Span 3 has the same trellis latency, and span 6 adds one
+``clk_rx_d4`` cycle, which only the trellis unit bench covers. The same run
+measures ``bits_per_d4_cycle`` as 1.0.
+
+The throughput is one bit per ``clk_rx_d4`` cycle. The testbench prints
+``FIGURE bits_per_d4_cycle X``, the bits delivered on ``m_axis_tdata`` in the
+sustained workload divided by the ``clk_rx_d4`` cycles that their input took
+at four samples a bit. It is 1.0 when all bits get through.
+
+Estimation time
+---------------
+
+The estimates must be loaded before the delayed preamble leaves the replay
+line. The preamble lasts 512 raw samples, its start leaves the replay line
+about D + 7 = 2,031 cycles after it came in, and the peak is confirmed 64
+raw samples after the preamble's end, plus the half-band and correlator
+pipelines. That leaves the estimators about 2,031 - 512 - 64 - 15, which is
+about 1,440 ``clk_rx`` cycles (720 ``clk_rx_d2`` cycles).
+
+The design's schedule is fixed. Estimate begins 46 ``clk_rx_d2`` cycles
+after ``x(m0)`` was taken, and ``est_valid`` rises 283 cycles later, 658 raw
+samples after ``x(m0)``. At that moment ``est_start`` is ahead of ``rep_index`` by
+about 843 raw samples, a large margin. The estimates count as late
+when, two cycles before ``est_valid`` would rise, ``(est_start - rep_index)
+mod 2^16`` read as signed is below 14, and the burst is then abandoned.
+That leaves ``est_start`` at least 10 samples ahead when ``est_valid``
+rises, which the derotator needs to start 6 samples before it. An
+assertion in ``u_detect`` checks that ``est_start`` is still ahead of
+``rep_index`` when ``est_valid`` rises.
+
+The 16-bit indices (``x_index``, ``rep_index``, ``est_start``) wrap every
+65,536 samples (482 us). They are compared modulo 2^16, which is safe
+because any two indices that are compared lie within a few thousand
+samples of each other.
+
+Estimators
+==========
+
+The estimators read ``x(m0-191)`` to ``x(m0)`` back from the preamble
+buffer, oldest first, one per cycle. Each of the six periods gives a
+correlation ``c_k`` (k = 0 to 5) with an eight-phase ternary reference. One
+CORDIC, with 24-bit x and y, a 19-bit angle and 18 iterations at one per
+cycle, does all angles, the divide and the multiplies.
+
+*Frequency.* The angles of ``c_k`` are unwrapped, and a least-squares
+slope over the six periods gives the phase step per period (64 raw
+samples). ``est_freq`` is that step per raw sample in NCO units, ideally
+``freq_hz / 136e6 x 2^24``.
+
+*Timing.* A parabola through ``M`` at the peak and its two neighbours puts
+the peak at
+
+.. math::
+
+   \delta = \frac{M_+ - M_-}{2 (2 M_0 - M_- - M_+)}
+
+decimated samples from ``x(m0)``, by a CORDIC divide. The burst's start is
+``T0 = x_index(m0) + 2 delta - 510.0`` raw samples, where the constant was
+calibrated on 1,000 noise-free bursts with random timing, frequency and
+phase. ``est_start`` is ``T0`` rounded down to a multiple of 4 (low 16
+bits), and ``est_tau`` is the rest in 1/256 raw sample.
+
+*Phase.* The mean angle of the six periods belongs to raw index
+``x_index(m0) - 191``, and the frequency estimate carries it to
+``est_start``, with a calibrated offset of -256 in 2 pi / 2^20. Derotating
+by ``exp(-j phi)`` then leaves only the modulator's own CPM phase, which is
+0 before bit 0.
+
+The accuracy of the bit-true model, over 200 bursts each with frequency
+offsets up to 100 kHz either way (0.003 of the bit rate), any timing and any
+phase, is:
+
+========  =========================  ===============  ===========
+Es/N0     Timing (raw samples, rms)  Frequency (rms)  Phase (rms)
+========  =========================  ===============  ===========
+15 dB     0.097                      2.7 kHz          0.042 rad
+20 dB     0.090                      1.5 kHz          0.023 rad
+no noise  0.085                      0.22 kHz         0.002 rad
+========  =========================  ===============  ===========
+
+The timing error is dominated by the parabola's bias over the fractional
+offset (0.085 rms without noise). The frequency error is close to the
+Cramer-Rao bound for 192 decimated samples, about 2.4 kHz at 15 dB.
+
+The estimators are feed-forward, and nothing tracks the phase during the
+payload, so a frequency error turns into a phase ramp. The trellis detector
+keeps its error rate only up to about 5 degrees at the end of the burst
+(see Trellis detector, u_trellis):
+
+===========================  ===========  ===============  ===============
+End of burst after preamble  Raw samples  Ramp at 1.5 kHz  Ramp at 2.7 kHz
+===========================  ===========  ===============  ===============
+8 words                      1,536        6 deg            11 deg
+16 words (default)           2,560        10 deg           18 deg
+===========================  ===========  ===============  ===============
+
+The distance is counted from the preamble's centre to the last payload bit.
+At the default frame length and 15 dB the rms ramp is well past the
+tolerance, and the error rate near the burst's end will rise towards the
+1e-3 of the 15 degree row in the trellis table. This is an open point of
+the design, listed in the design review.
+
+Resets
+======
+
+============  =========  ======================================================================
+Reset         Domain     Release
+============  =========  ======================================================================
+``rst_rx_n``  rx family  asynchronous from the chip, synchronised to ``clk_rx`` in ``u_clkgen``
+``hresetn``   ``hclk``   synchronous to ``hclk`` from the AHB system, used directly
+============  =========  ======================================================================
+
+Both resets are asserted asynchronously. ``rst_rx_n`` is synchronised by
+two flops into ``rst_rx_sync_n``, which resets the registers of all three
+rx clocks. Its release is timed as recovery and removal across the family.
+The synchroniser runs on ``clk_rx_root``, not on the ungated ``clk_rx``, so
+its output launches behind the same gate delay as the registers it
+releases, and removal needs no delay cells. The phase counter on the
+ungated clock is the only sink with the opposite skew, and it has a whole
+period of recovery margin.
+
+``hresetn`` is not synchronised. The AHB system releases it synchronously
+to ``hclk``, and a two-flop synchroniser would hold the slave in reset
+for two cycles after the master's first transfer and lose that transfer.
+Its release is timed as recovery and removal within its 10 ns input budget.
+
+A reset event of one domain reaches the other domain only as a synchronous
+level through a two-flop ``brx_sync``, for assertion as well as release.
+Running logic is not cleared asynchronously by the other domain's reset,
+because an asynchronously asserted copy used as data can change next-state
+logic inside the setup window. Each side raises a flag at its reset and
+holds it until the other side has echoed it back through its own
+synchroniser, so a reset shorter than the synchroniser's latency is still
+seen.
+
+==================  ==================================  ===============================================
+Event               rx family                           ``hclk`` side
+==================  ==================================  ===============================================
+``rst_rx_n`` alone  reset, idle, register defaults      registers kept, FIFOs drained, cut burst closed
+``hresetn`` alone   burst dropped, FIFO writes cleared  registers to defaults, FIFO read side cleared
+both                reset                               reset, FIFO contents discarded
+==================  ==================================  ===============================================
+
+Reset of the rx family alone
+----------------------------
+
+Reception stops at once. The replay line, the half-band filter, the
+detector, the datapath, the framer and the counters return to their reset
+state, and the burst in progress is lost. The sequencer starts in idle.
+The AHB registers keep their values. Once the rx family is out of reset,
+``u_ahb`` sees this through its synchroniser and sends the whole
+configuration set again. Until that transfer lands, the rx side holds the
+register defaults, in which ``ENABLE`` is 0, and the receiver stays idle.
+
+The FIFOs are not cleared by the rx reset. Their storage and write
+pointers have no reset at all, and ``clk_rx_d4`` stops while the phase
+counter is held, so the pointers stay frozen. The ``hclk`` side sees the
+reset as a synchronised level and goes on delivering what the FIFOs hold.
+Once they are empty it closes the burst the reset cut with flagged words,
+then clears its read pointers and acknowledges, and the write side clears
+its pointers when it sees the acknowledgement. The sequence at the ports is
+given in the interface document, section Reset of the rx family alone. The
+write side accepts no write until both handshakes are idle
+(``fifo_ready``).
+
+The ``hclk`` side runs a small state machine for this (``read_state``):
+
+=====  ====  ===============================================  ===============================================
+State  Code  Meaning                                          Leaves when
+=====  ====  ===============================================  ===============================================
+wait   0     after ``hresetn`` and each clear, reads nothing  both sides ready and both handshakes idle
+run    1     normal operation                                 the rx reset request is seen
+drain  2     FIFOs still read, new packets only if rx runs    FIFOs empty, and at least 3 cycles in the state
+close  3     closing words loaded as needed                   nothing left to close, pointers cleared
+=====  ====  ===============================================  ===============================================
+
+The three cycles in drain cover a last write whose Gray pointer reaches its
+synchroniser a little after the reset request reaches its own.
+
+Reset of hclk alone
+-------------------
+
+The registers return to their defaults, and the ``hclk`` side of both FIFOs
+is cleared at once. Dropping ``tvalid`` is correct here because the sink
+is in the same reset. The rx family sees the reset through a
+``clk_rx_d2`` synchroniser in ``u_ahb`` (``hclk_reset_seen``) and a
+``clk_rx_d4`` synchroniser in ``u_cdc``. The sequencer drops any burst in
+progress and stays idle until the level falls. The FIFOs' write side
+clears its pointers synchronously and accepts nothing until the release has
+been seen and the pointers agree. Both pointers then start at zero
+together, and no stale word can be delivered.
+
+The registers are back at their defaults, with ``ENABLE`` at 0, and the
+receiver stays idle until software enables it.
+
+Both resets together
+--------------------
+
+Each domain resets itself, and the order of the two releases is free.
+Nothing is drained, because the ``hclk`` side starts in its wait state and
+trusts no pointer, and the FIFO contents are discarded. Neither side
+accepts a transfer until both are out of reset and each has seen the
+other's release. The rx side then waits for a configuration transfer as
+above. Power-up is the same case.
+
+Floorplan
+=========
+
+The outline is a rectangle 1.25 wide to 1 tall at a starting utilisation of
+54%. The core is sized from the first synthesis:
+
+.. math::
+
+   A_\mathrm{core} = \frac{A_\mathrm{cells} + 9 \times 702.83 \times 136.97}{0.54}
+
+The nine macros take 866,400 um². The first synthesis gives 695,793 um² of
+standard cells (44,267 instances after the synthesis buffers are removed,
+6,974 of them flops), against the first estimate of 640,000 um²:
+
+===========================  ===============  ===============
+Item                         First estimate   First synthesis
+===========================  ===============  ===============
+cell area                    640,000 um²      695,793 um²
+core area                    2,789,600 um²    2,893,000 um²
+core width W                 1,867 um         1,901.76 um
+core height H                1,494 um         1,519.56 um
+central gap, W - 1,405.66    462 um           496 um
+bank block south edge        826 um (0.55 H)  852 um (0.56 H)
+keep-out halo, x             824 to 1,044 um  841 to 1,061 um
+keep-out halo, y             264 to 484 um    270 to 490 um
+room between block and halo  342 um           362 um
+standard-cell density        34%              35%
+===========================  ===============  ===============
+
+The core is ``(cells + 866,400) / 0.54`` at 1.25:1, and W is
+``sqrt(1.25 x core)``. The flow rounds W to the 0.48 um site grid and H to
+whole 3.78 um rows. The die equals the core with no margin, and the banks
+and the preamble buffer sit flush with the die edges. The bank block is
+``4 x 136.97 + 2 x 60 = 668 um`` tall, and the standard-cell density leaves
+out the macros and the 220 um square of the keep-out. After scan
+replacement, port buffering and timing repair, the placed design has 47,486
+cells of 826,503 um², a utilisation of 58.4% with the SRAMs.
+
+.. code-block:: text
+
+   north
+   +-----------------------------+----------------+-----------------------------+
+   | u_ram_0 R0   (pins down)    |                | u_ram_4 R0   (pins down)    |
+   |       channel A             |                |       channel A             |
+   | u_ram_1 MX   (pins up)      |  central gap   | u_ram_5 MX   (pins up)      |
+   | u_ram_2 R0   (pins down)    |  8:1 pipeline  | u_ram_6 R0   (pins down)    |
+   |       channel B             |                |       channel B             |
+   | u_ram_3 MX   (pins up)      |                | u_ram_7 MX   (pins up)      |
+   +-----------------------------+  u_derot       +-----------------------------+
+   |                              u_interp           u_trellis  u_sync          |
+   |  u_in  u_hb  u_detect           u_clkgen                     u_cdc  u_ahb  | east pins
+   |  west pins                                                                 |
+   |                              +-------------+                               |
+   |                              |  keep-out   |                               |
+   | u_ram_pre MX (pins up)       |  200 x 200  |                               |
+   +------------------------------+-------------+-------------------------------+
+   south                                               scan pins
+
+The sketch is not to scale. The flow places the banks with fixed
+coordinates and orientations, with the row tops at H, H - 197, H - 334 and
+H - 531 um.
+
+Bank placement
+--------------
+
+The eight banks are placed in two columns of four, flush with the north
+edge. The west column is flush with the west edge and the east column with
+the east edge, which leaves the central gap. From the north, row 1 is R0
+(pins down), row 2 MX (pins up), row 3 R0 and row 4 MX. Rows 1 and 2 share
+channel A and rows 3 and 4 share channel B, each 60 um wide. Rows 2 and 3
+sit back to back with no channel between them.
+
+Channels A and B hold the capture registers, the write registers and the
+hold delay cells of their four banks and open into the central gap. About
+150 nets leave each channel for the gap (read data of four banks after
+capture, the write bus and the read addresses). A 60 um channel has about
+142 horizontal Metal3 tracks (0.42 um) and 125 Metal5 tracks (0.48 um), so
+about 267 in all. The central gap holds the 8:1 read pipeline, with
+``u_derot`` and ``u_interp`` at its mouth, and the paths from the banks to
+the interpolator stay inside the gap and away from the keep-out.
+
+Only Metal5 crosses a bank, and it runs horizontally, so no vertical route
+crosses the bank block.
+
+Preamble buffer and logic
+-------------------------
+
+``u_ram_pre`` sits in the south-west corner, MX (pins up), flush with the
+south and west edges, under ``u_detect``. ``u_in``, ``u_hb`` and
+``u_detect`` are placed in the west, between the preamble buffer and the
+bank block. ``u_trellis`` and ``u_sync`` sit east of the gap's mouth, and
+``u_cdc`` and ``u_ahb`` at the east edge, near their pins. The keep-out
+lies below the main flow.
+
+Keep-out
+--------
+
+The chip's process and supply monitor sits at die centre, which falls
+inside this block. It takes a 200 um square keep-out centred at (0.5 W,
+0.25 H), with a 10 um halo. The flow draws a hard placement blockage over
+the 220 um square and routing blockages on Metal1 to Metal4 over the same
+square. Followpins and power vias stop at its edge. Metal5 and TopMetal1
+may cross it.
+
+Pins
+----
+
+=====  ==============  =================  ==========================================================
+Edge   Span            On the die         Pins
+=====  ==============  =================  ==========================================================
+west   0.35 to 0.50 H  532 to 760 um      ``rx_i``, ``rx_q``, ``rx_valid``, ``clk_rx``, ``rst_rx_n``
+east   0.10 to 0.50 H  152 to 760 um      AHB, ``hclk``, ``hresetn``, both streams
+south  0.60 to 0.90 W  1,141 to 1,712 um  ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+=====  ==============  =================  ==========================================================
+
+No pin sits against a macro. The west and east spans end below the bank
+block (852 um), the west span starts above the preamble buffer (137 um),
+and the south span starts east of both the preamble buffer and the keep-out
+(1,061 um). The east edge carries 166 pins over 608 um, a pitch of 3.7 um.
+Horizontal pins are on Metal3 and vertical ones on Metal2.
+
+Power grid
+==========
+
+The grid uses Metal1 followpins, TopMetal1 vertical stripes over the whole
+core, and Metal5 horizontal stripes over each macro that cross its Metal4
+supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). Metal1 joins TopMetal1
+through via stacks, and Metal5 joins TopMetal1. The block's supply pins are
+the TopMetal1 stripes. Nothing is drawn on TopMetal2, which belongs to the
+chip. Signals route on Metal1 to Metal5.
+
+=========  =======  =======  ====================================
+Layer      Width    Pitch    Where
+=========  =======  =======  ====================================
+Metal1     0.44 um  3.78 um  followpins on every row
+Metal5     2.0 um   20 um    horizontal, over each SRAM
+TopMetal1  2.2 um   75.6 um  vertical, over the core, supply pins
+=========  =======  =======  ====================================
+
+``VDD!`` and ``VDDARRAY!`` join ``VDD``, and ``VSS!`` joins ``VSS``. The
+followpins and vias stop at the keep-out's edge.
+
+Static IR drop must be 3% of each rail or less at the slow corner, which is
+32.4 mV at 1.08 V. The block's share is measured from its TopMetal1 pins,
+because the chip's own grid drop above those pins adds to it and is the
+chip's share of the total.
+
+Clock tree
+==========
+
+The three root gates and the phase counter of ``u_clkgen`` are placed side
+by side at (0.45 W, 0.5 H), about (826 to 884, 760) um, at the mouth of the
+central gap. The placed registers' centre of mass is at (0.55 W, 0.37 H),
+but we keep the gates where they are, because the insertion delay follows
+the farthest sinks (the bank channels at the north edge and the preamble
+buffer in the south-west), not the mean. The tree runs from the west pin to the three root gates,
+then through the unit gates to the registers. The SRAM clock pins hang on
+the register tree, not on a separate macro tree. IHP's fanout limit of 8
+applies to the tree.
+
+================================================  ======
+Target                                            Value
+================================================  ======
+skew within each clock                            0.6 ns
+skew among the rx family at every crossing        0.6 ns
+insertion delay, ``clk_rx``                       2.7 ns
+insertion delay, ``clk_rx_d2`` and ``clk_rx_d4``  3.0 ns
+================================================  ======
+
+Each register of the rx family sees one root gate and one unit gate, so
+the three trees have the same structure and are balanced against each
+other at their crossing registers. We expect about 2.4 ns of ``clk_rx``
+insertion at the slow corner through the two gates at fanout 8. The divided
+clocks' limit includes the dividers, which costs nothing extra here because
+the root gate stands in each tree.
+
+Scan
+====
+
+The design has full scan with ``sg13g2_sdfrbpq_1``. All 6,974 flops are
+replaced before the power grid is built, and the chains are stitched by
+location after global placement. There are eight chains:
+
+======  =========  =========  ====================
+Chain   Clock      Flops      Shift time at 25 MHz
+======  =========  =========  ====================
+0 to 6  rx family  about 915  36.6 us
+7       ``hclk``   566        22.6 us
+======  =========  =========  ====================
+
+No chain mixes the rx family with ``hclk``, which avoids lock-up latches. A
+synchroniser's second stage always follows its first stage directly, and no
+chain ends on a first stage. The phase counter is the only register off
+the chains.
+
+In ``shift`` both clock pins run at 25 MHz and the dividers are bypassed as
+described under Modes. A scan shift simulation runs through each chain.
+
+Verification
+============
+
+The testbench is self-checking and written from this document and the
+interface document, not from the RTL. A reference model chains bit-true
+models of the decimator, detector, derotator, interpolator, trellis
+detector and framer and gives the expected payload and descriptors, and
+each unit has its own bench against its model. The seven top-level runs
+(``workload``, ``offsets``, ``windows``, ``backpressure``, ``ahb``,
+``resets`` and ``dividers``) and what each covers are listed with the
+review findings in the design review. Each run checks the AXI4-Stream
+rules on both streams, ``hreadyout`` and ``hresp`` on each ``hclk`` cycle,
+and the pairing of packets with descriptors.
+
+Internal timing rules are RTL assertions in the units: the replay capture
+spacing, the read not meeting the write, the dividers' edges, no
+overwritten preamble entry read, and the estimates loaded before the delayed
+preamble. They are disabled while ``scan_en`` is high, because scan shift
+runs the units with arbitrary contents.
