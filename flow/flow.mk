@@ -1,4 +1,4 @@
-# Physical flow through placement: ORFS synthesis, then our own OpenROAD stages.
+# Physical flow: ORFS synthesis, then our own OpenROAD stages through global route.
 
 FLOW_DIR := build/flow
 FLOW_THREADS ?= 6
@@ -10,43 +10,93 @@ FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 FLOW_SDC := constraints/brx_func.sdc constraints/brx_shift.sdc
 export FLOW_DIR
 
-.PHONY: flow-synth flow-place flow-report flow-checks flow-checks-fault check-floorplan check-floorplan-fault ci-flow flow-clean
+.PHONY: flow-synth flow-place flow-report flow-cts flow-groute flow-picture flow-checks flow-checks-fault check-floorplan \
+	check-floorplan-fault check-early-modes check-early-modes-fault ci-flow flow-clean FORCE
+
+# Stamps
+# Every stage depends on a stamp that holds the hash of its inputs and is rewritten
+# only when that hash changes. A fresh checkout gives every source a new date, and
+# the stamps keep make from redoing stages whose inputs read the same.
+FLOW_STAMP := bash flow/scripts/stamp.sh
+FLOW_STAGES := floorplan macros keepout pins rows scan pdn clkgen global_place chains detail_place repair_timing \
+	cts clock_balance cts_repair global_route
+
+$(FLOW_DIR)/stamps/synth: FORCE
+	@$(FLOW_STAMP) $@ design.json flow/config.mk $(FLOW_RTL)
+
+$(FLOW_DIR)/stamps/global_route: FORCE
+	@$(FLOW_STAMP) $@ flow/scripts/global_route.tcl flow/scripts/report.tcl flow/scripts/load.tcl $(FLOW_SDC)
+
+$(FLOW_DIR)/stamps/%: FORCE
+	@$(FLOW_STAMP) $@ flow/scripts/$*.tcl flow/scripts/load.tcl $(FLOW_SDC)
+
+FORCE:
+
+.PRECIOUS: $(addprefix $(FLOW_DIR)/stamps/,synth $(FLOW_STAGES))
 
 # Synthesis
+# ORFS judges its own steps by date, so its results go whenever our stamp changes.
 flow-synth: $(FLOW_DIR)/synth.v
 
-$(FLOW_DIR)/synth.v: design.json $(FLOW_RTL) flow/config.mk
+$(FLOW_DIR)/synth.v: $(FLOW_DIR)/stamps/synth
 	@mkdir -p $(FLOW_DIR)/reports
+	rm -rf $(FLOW_ORFS_WORK)/results $(FLOW_ORFS_WORK)/logs $(FLOW_ORFS_WORK)/reports
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_ORFS_WORK) \
 		NUM_CORES=$(FLOW_THREADS) DESIGN_FILES="$(FLOW_RTL)" $(FLOW_ORFS_NETLIST)
 	cp $(FLOW_ORFS_WORK)/reports/ihp-sg13g2/brx/base/synth_stat.txt $(FLOW_DIR)/reports/synth_stat.txt
 	cp $(FLOW_ORFS_NETLIST) $@
 
-# Floorplan to detailed placement, one database a stage
-$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.v $(FLOW_SDC) flow/config.mk
+# Floorplan to global route, one database a stage
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.v
 $(FLOW_DIR)/macros.odb: $(FLOW_DIR)/floorplan.odb
 $(FLOW_DIR)/keepout.odb: $(FLOW_DIR)/macros.odb
 $(FLOW_DIR)/pins.odb: $(FLOW_DIR)/keepout.odb
 $(FLOW_DIR)/rows.odb: $(FLOW_DIR)/pins.odb
 $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/rows.odb
 $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/scan.odb
-$(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/pdn.odb
+$(FLOW_DIR)/clkgen.odb: $(FLOW_DIR)/pdn.odb
+$(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/clkgen.odb
 $(FLOW_DIR)/chains.odb: $(FLOW_DIR)/global_place.odb
 $(FLOW_DIR)/detail_place.odb: $(FLOW_DIR)/chains.odb
+$(FLOW_DIR)/repair_timing.odb: $(FLOW_DIR)/detail_place.odb
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/repair_timing.odb
+$(FLOW_DIR)/clock_balance.odb: $(FLOW_DIR)/cts.odb
+$(FLOW_DIR)/cts_repair.odb: $(FLOW_DIR)/clock_balance.odb
+$(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts_repair.odb
 
-$(FLOW_DIR)/%.odb: flow/scripts/%.tcl flow/scripts/load.tcl
+$(FLOW_DIR)/%.odb: $(FLOW_DIR)/stamps/%
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	$(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/$*.log flow/scripts/$*.tcl
 
-$(FLOW_DIR)/placed.odb: $(FLOW_DIR)/detail_place.odb
+$(FLOW_DIR)/placed.odb: $(FLOW_DIR)/repair_timing.odb
 	cp $< $@
 
 flow-place: $(FLOW_DIR)/placed.odb
 
-# Placed timing at the slow corner, ideal clocks
+# Placed timing at the slow corner by clock pair, ideal clocks
 flow-report: $(FLOW_DIR)/placed.odb
 	FLOW_MODE=func $(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/report_func.log flow/scripts/report.tcl
 	FLOW_MODE=shift $(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/report_shift.log flow/scripts/report.tcl
+
+# Clock trees and global route, outside CI
+# The trees are reported per clock at the slow corner, and the routed design by
+# clock pair with its congestion.
+flow-cts: $(FLOW_DIR)/cts_repair.odb
+	FLOW_MODE=func $(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/clocks_func.log flow/scripts/clocks.tcl
+	FLOW_MODE=func FLOW_REPORT_STAGE=cts_repair $(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/report_cts_repair_func.log \
+		flow/scripts/report.tcl
+
+flow-groute: $(FLOW_DIR)/global_route.odb
+
+# Layout picture
+# The GUI draws without a display. It waits for input after an error, so it runs
+# under a time limit and must leave the picture behind.
+flow-picture: $(FLOW_DIR)/placed.odb
+	@mkdir -p $(FLOW_DIR)/logs
+	rm -f $(FLOW_DIR)/reports/placed.png
+	QT_QPA_PLATFORM=offscreen timeout 900 openroad -no_init -no_splash -gui flow/scripts/picture.tcl \
+		> $(FLOW_DIR)/logs/picture.log 2>&1
+	test -s $(FLOW_DIR)/reports/placed.png
 
 # Constraints, placement and supplies of the placed design
 flow-checks: $(FLOW_DIR)/placed.odb
@@ -77,8 +127,30 @@ check-floorplan-fault: $(FLOW_DIR)/placed.odb
 		scripts/check_floorplan.tcl; then echo "floorplan check passed a moved macro"; exit 1; \
 	else echo "floorplan check failed on the moved macro, as it must"; fi
 
-ci-flow: flow-checks check-floorplan
+ci-flow: flow-checks check-floorplan flow-report
 	signoff run signoff/brx.toml --early $(FLOW_DIR)/placed.odb
+	$(MAKE) check-early-modes
+
+# The early run must have judged the constraints of both modes.
+FLOW_EARLY_REPORT ?= build/signoff/brx.early/report.json
+check-early-modes:
+	python3 -c 'import json, sys; \
+		items = json.load(open(sys.argv[1]))["checks"]["constrained"]["items"]; \
+		modes = sorted({item["name"].split("/")[1] for item in items if item["name"].startswith("endpoints/")}); \
+		print("early sign-off judged modes:", " ".join(modes)); \
+		sys.exit(modes != ["func", "shift"])' $(FLOW_EARLY_REPORT)
+
+# The mode check must fail on a copy of the early report without shift mode.
+check-early-modes-fault:
+	@mkdir -p $(FLOW_DIR)/fault
+	python3 -c 'import json, sys; \
+		report = json.load(open(sys.argv[1])); \
+		check = report["checks"]["constrained"]; \
+		check["items"] = [item for item in check["items"] if not item["name"].endswith("/shift")]; \
+		json.dump(report, open(sys.argv[2], "w"))' $(FLOW_EARLY_REPORT) $(FLOW_DIR)/fault/early_report.json
+	@if $(MAKE) --no-print-directory check-early-modes FLOW_EARLY_REPORT=$(FLOW_DIR)/fault/early_report.json; then \
+		echo "mode check passed a report without shift mode"; exit 1; \
+	else echo "mode check failed on the report without shift mode, as it must"; fi
 
 flow-clean:
 	rm -rf $(FLOW_DIR)

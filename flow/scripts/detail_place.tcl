@@ -16,7 +16,19 @@ foreach port {scan_en scan_mode} {
   insert_buffer -buffer_cell sg13g2_buf_4 -net $port -load_pins $loads -buffer_name input_$port
 }
 
+# Tie cells
+# Synthesis leaves one tie cell for each constant, so the tie-high behind hreadyout
+# also holds about 4,000 reset and scan pins. Every load gets a tie cell of its own.
+foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 1 $library/$cell/$port
+}
+
 # Electrical repair
+# repair_design leaves nets under case analysis alone, which left scan_en driving
+# every scan flip-flop. We lift the case analysis here, so that both enables get
+# their buffer trees for shift mode.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 repair_design
 
