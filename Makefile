@@ -3,13 +3,13 @@
 PYTHON ?= python3
 SIGNOFF_JOBS ?= 4
 
-.PHONY: test function units cases signoff-function clean
+.PHONY: test function units cases doc-picture clean
 
 # What CI runs: the sign-off tool's function checks, the unit benches, and the flow through placement
 test: function units ci-flow
 
 function:
-	signoff run signoff/brx.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run signoff/brx.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 units:
 	$(PYTHON) tests/unit/front/run.py
@@ -20,6 +20,10 @@ units:
 
 cases:
 	$(PYTHON) tests/cases/make_cases.py
+
+# The README's picture: the placed layout, scaled down
+doc-picture: flow-picture
+	convert build/flow/reports/placed.png -resize 640x -colors 64 doc/images/placed.png
 
 clean:
 	rm -rf build/*

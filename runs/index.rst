@@ -1,0 +1,56 @@
+=========
+Run table
+=========
+
+One row per run that decided something. Slack figures are at slow_1p08V_125C in the
+functional mode, hold at fast_1p32V_m40C. A dash means the run did not reach that
+figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - ``synthesis-span.rst``
+     - 47a6a1a
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 695,659 (span 4), 684,349 (span 3)
+   * - ``bench-integration.rst``
+     - aef7656
+     - RTL bench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``placement-unrepaired.rst``
+     - 47a6a1a
+     - detailed placement
+     - -4.379
+     - -1,852
+     - -0.646
+     - \-
+     - \-
+     - 825,626
+   * - ``placement-repaired.rst``
+     - aef7656
+     - clock tree, global route
+     - +0.064 (placed), -0.011 (after the tree)
+     - 0
+     - -0.646 (placed), -0.021 (after the tree)
+     - 758 at global route
+     - \-
+     - 877,320 (placed), 58,469 cells after the tree
