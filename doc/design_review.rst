@@ -8,12 +8,17 @@ through it and recomputed its budgets from the kit's Liberty and LEF files,
 and reported only faults they could show with a failing case. A second
 review of the fixed plan found five more cases. All findings were fixed in
 the plan before the RTL was written. The P rows were found while the units
-were written. Each fixed row names the test or run that covers it, and a
-row marked open says what is still missing.
+were written, and P11 at the clock tree. Each row says whether it is
+fixed, names the run, assertion or check that covers it now, and says what
+is still missing.
 
 The bench runs are selected with ``+test=`` (``workload``, ``offsets``,
-``windows``, ``backpressure``, ``ahb``, ``resets``, ``dividers``). Sign-off
-checks are named as ``signoff`` reports them.
+``windows``, ``backpressure``, ``ahb``, ``resets``, ``dividers``,
+``levels``, ``sync``, ``gaps``), and all ten pass at commit e69ed0e.
+Sign-off checks are named as ``signoff`` reports them. Of these, ``sdc``,
+``constrained`` and ``exceptions`` pass in the early sign-off run on the
+placed database, and ``crossings``, ``slack``, ``gatesim`` and ``size``
+have not run yet.
 
 First review
 ============
@@ -34,7 +39,7 @@ First review
        the constraints declare the intended ``-edges``.
      - serious
      - The d2 gate is enabled while ``phase[0]`` is 1 and the d4 gate while
-       ``phase`` is 3. Each d4 edge is then also a d2 edge.
+       ``phase`` is 3. Each d4 edge is then also a d2 edge. Fixed.
      - edge-count assertions in ``u_clkgen``, ``dividers``
    * - R2
      - One final derotator adder made a sample on every ``clk_rx`` edge and
@@ -43,16 +48,18 @@ First review
      - serious
      - Two lanes into the d2 sample pair. The even sample's products are
        held in a ``clk_rx`` register that loads every other cycle, and each
-       lane has its own final adder.
-     - bit-exact payload in ``workload`` and ``offsets``
+       lane has its own final adder. Fixed.
+     - payload bit-exact in ``workload``, and against the model's
+       decisions in ``offsets`` and ``levels``
    * - R3
      - A peak is confirmed a period after it. By then sync-word samples
        had overwritten the first preamble period of the eight-period buffer
        before the estimators read it as preamble.
      - serious
      - The estimators use fewer periods, addressed back from the peak
-       index. Seven were planned, and S5 reduced this to six.
-     - overwrite assertion in ``u_detect``, accuracy in ``offsets``
+       index. Seven were planned, and S5 reduced this to six. Fixed.
+     - overwrite assertion in ``u_detect``, descriptors bit-exact against
+       the model in ``offsets`` and ``levels``
    * - R4
      - The running sum subtracted ``x(m-256)`` it had never added: unknown
        SRAM contents after reset, or the previous burst's preamble, which
@@ -60,9 +67,10 @@ First review
      - serious
      - The sum is cleared at reset and on each entry to acquire,
        ``x(m-256)`` reads as zero until 256 new samples are written, and no
-       peak is accepted before then.
-     - ``workload`` (back to back), ``windows``, four-state simulation,
-       ``gatesim``
+       peak is accepted before then. Fixed.
+     - bursts 20 us apart in ``workload``, noise-only and mid-preamble
+       windows in ``windows``, all runs from all-ones and random start
+       states. The four-state simulation and ``gatesim`` have not run
    * - R5
      - The bench cannot see decided bits, and the budget left out the
        matched filters' own span and adder stages. At the port the figure
@@ -70,10 +78,10 @@ First review
      - serious
      - Latency is measured per word at the port, the survivor path is a
        register exchange, D is 2,024, and the budget totals 2,361. Throughput
-       counts bits delivered against their input's d4 cycles.
-     - ``FIGURE latency_cycles`` (2,326 at span 4) and ``FIGURE
-       bits_per_d4_cycle`` (1.0) in ``workload``, ``goals``; span 6 in the
-       trellis unit bench
+       counts bits delivered against their input's d4 cycles. Fixed.
+     - ``FIGURE latency_cycles`` (2,326 at span 3) and ``FIGURE
+       bits_per_d4_cycle`` (1.0) in ``workload``. Span 6 in the trellis
+       unit bench
    * - R6
      - ``rst_rx_n`` alone set the FIFO's write pointer to 0 while the read
        pointer stayed at 9. The read side saw 23 words in 16 entries and
@@ -81,8 +89,9 @@ First review
      - serious
      - Each FIFO is reset whole, each side by its own reset or the other
        domain's synchronised copy. Nothing is offered or accepted until
-       both sides are out of reset.
-     - ``resets``
+       both sides are out of reset. Fixed, and refined by P5.
+     - each reset alone mid-burst and mid-packet in ``resets``,
+       ``hresetn`` during a sync search in ``sync``
    * - R7
      - With ``hresetn`` synchronised, the slave stayed in reset for two
        cycles after the AHB system released it, and the master's first
@@ -90,8 +99,9 @@ First review
      - serious
      - The ``hclk`` domain uses ``hresetn`` directly, its release timed as
        recovery and removal. Only the copies into the rx family are
-       synchronised.
-     - first-cycle write and read in ``ahb``
+       synchronised. Fixed.
+     - first-cycle write and read in ``ahb``, first-cycle access after
+       each reset in ``resets`` and ``sync``
    * - R8
      - Detection could only end at a burst's last word. A false detection
        in an empty window, a ``FRAME_LENGTH`` write below the current count,
@@ -99,9 +109,10 @@ First review
      - serious
      - One sequencer with four states. Configuration is taken on entry to
        acquire, estimate ignores the window, detect also ends at no sync
-       word or late estimates, and abandoned bursts are counted.
-     - noise-only and closing windows in ``windows``, mid-burst write in
-       ``ahb``
+       word or late estimates, and abandoned bursts are counted. Fixed.
+     - noise-only and closing windows in ``windows``, mid-burst
+       ``FRAME_LENGTH`` write and search limit 191 in ``ahb``, limit 223
+       in ``sync``
    * - R9
      - With ``m_axis_tready`` low from mid-burst, dropping words dropped
        the ``tlast`` word. Two bursts left as one packet, and every later
@@ -109,24 +120,29 @@ First review
      - serious
      - A burst is admitted whole or not at all, and one data entry is kept
        in reserve for the last word. An overflowing burst still ends with
-       ``tlast`` and a flagged descriptor.
+       ``tlast`` and a flagged descriptor. Fixed.
      - ``m_axis_tready`` low across burst ends and ``desc_tready`` low
-       over six bursts, in ``backpressure``
+       over five bursts in ``backpressure``, random ``tready`` in
+       ``offsets``
    * - R10
      - A Gray pointer bound of one destination period (29.4 ns) let two
        increments of the ``hclk`` read pointer, which can step every 20 ns,
        meet at the synchroniser.
      - minor
-     - Each Gray pointer is bound by the smaller period, 20 ns.
-     - ``sdc``, ``constrained``, ``crossings``
+     - Each Gray pointer is bound by the smaller period, 20 ns. Fixed.
+     - ``sdc``, ``constrained`` and ``exceptions`` in early sign-off.
+       ``crossings`` has not run
    * - R11
      - SRAM input hold binds at the slow corner (0.85 ns address, 1.0 ns
        data), not at fast as planned. About 380 pins need about 0.7 ns
        each.
      - minor
      - Hold is repaired at both corners, and the channels leave about
-       10,000 um² for delay cells.
-     - hold ``slack`` at both corners in the first routed run
+       10,000 um² for delay cells. Open. Hold is -0.021 ns after the clock
+       tree's repair, and no routed run exists yet.
+     - hold in the record "Placement with repair, timing-driven, and the
+       clock tree". Hold ``slack`` at both corners after routing, not run
+       yet
 
 Second review
 =============
@@ -149,8 +165,9 @@ Second review
      - The rx reset reaches ``hclk`` only through a synchroniser. The
        ``hclk`` side holds the offered word until it is accepted, delivers
        what the FIFOs hold (P5), closes any open packet on either stream
-       with flagged words, then clears.
-     - rx reset with a word on offer in ``resets``
+       with flagged words, then clears. Fixed.
+     - rx reset with a word on offer in ``resets``, the rx reset cases of
+       the ``u_cdc`` unit bench
    * - S2
      - An asynchronously asserted copy of one domain's reset was used as
        data by logic still running in the other, and changed its
@@ -158,8 +175,9 @@ Second review
      - serious
      - Each reset event passes to the other domain through a two-flop
        synchroniser that covers assertion as well, and running logic uses
-       only that synchronous signal.
-     - ``crossings``, ``resets``
+       only that synchronous signal. Fixed.
+     - ``resets``, 48 ``hresetn`` trials around ``CONTROL`` writes in
+       ``sync``. ``crossings`` has not run
    * - S3
      - Nothing aligned the interpolator's sample pairs to bit boundaries,
        so a burst arriving two ``clk_rx`` cycles later paired the second
@@ -167,6 +185,7 @@ Second review
      - serious
      - The timing estimate carries the start's phase within the bit, and
        ``u_interp`` delays its output by zero or one ``clk_rx_d2`` cycle.
+       Fixed.
      - all four arrival phases in ``offsets``
    * - S4
      - Idle stopped the output FIFO's clock while words were still
@@ -174,6 +193,7 @@ Second review
      - serious
      - The ``hclk`` side of ``u_cdc`` is gated only by its own activity,
        and its ``clk_rx_d4`` side runs until the descriptor is written.
+       Fixed.
      - ``m_axis_tready`` released between bursts, when the datapath is
        gated, in ``backpressure``
    * - S5
@@ -182,8 +202,10 @@ Second review
        more samples.
      - serious
      - The estimators use the latest six whole periods (192 samples), and
-       the specification states their accuracy on six.
-     - overwrite assertion in ``u_detect``, accuracy in ``offsets``
+       the specification states their accuracy on six. Fixed.
+     - overwrite assertion in ``u_detect``, descriptors bit-exact against
+       the model in ``offsets`` and ``levels``, estimates within the
+       bench's tolerances of the channel in ``workload``
 
 Found sound
 ===========
@@ -196,7 +218,11 @@ one-cycle NCO loop and the port budgets. They also recomputed the area
 670 um tall), the channels' routing capacity (about 150 nets against about
 250 tracks), the ``clk_rx`` insertion delay (about 2.4 ns at the slow corner
 through two clock gates at fanout 8) and the static IR drop (well under 1%
-on the planned grid), and found them sound.
+on the planned grid), and found them sound. The insertion delay did not
+hold once the tree was built (P11), and the IR drop has not been measured.
+Global route overflows by 758 along the west bank column (record
+"Placement with repair, timing-driven, and the clock tree"), and the cause
+has not been traced yet, so the channel capacity stands unconfirmed.
 
 Found during the work
 =====================
@@ -217,19 +243,20 @@ Found during the work
        not be decided.
      - serious
      - ``u_interp`` takes the phase counter from ``u_clkgen``, as
-       ``u_derot`` does.
+       ``u_derot`` does. Fixed.
      - all four arrival phases in ``offsets``, the pairing fault in the
        derotator's unit bench
    * - P2
      - The plan expected ``MF_SPAN_BITS`` to move about 1,500 cells per
-       bit. The unit synthesis gives about 290 (5,059 cells at span 4),
-       so no span in 3 to 6 brings the block to 32,000 cells.
+       bit. The unit's own synthesis gives about 380 and the whole block
+       about 470, so no span in 3 to 6 brings the block to 32,000 cells.
        ``u_interp`` is 6,543 cells against 3,000.
      - minor
      - None possible. The span is set to 3, which comes nearest 32,000
-       (43,797 instances against 44,270 at span 4), with the same error
+       (43,797 cells against 44,270 at span 4), with the same error
        rate as at 4 and 6. No logic is added to reach a size.
-     - ``size`` at the first synthesis
+     - the record "First synthesis and the matched-filter span".
+       ``size`` has not run
    * - P3
      - Besides the Gray pointers, the FIFO storage (written on
        ``clk_rx_d4``) is read into the ``hclk`` output registers through a
@@ -238,15 +265,16 @@ Found during the work
      - minor
      - They get the same ``set_max_delay`` of 20 ns with
        ``-ignore_clock_latency`` and no hold check, because the data is
-       qualified by the Gray pointer that follows it.
-     - ``sdc``, ``constrained``, ``crossings``
+       qualified by the Gray pointer that follows it. Fixed.
+     - ``sdc``, ``constrained`` and ``exceptions`` in early sign-off.
+       ``crossings`` has not run
    * - P4
      - After scan shift only the phase counter restarts. The sample
        counter and the other registers keep the chain's contents, and the
        window and the replay index would start from random values.
      - minor
      - A functional reset of both domains must follow scan, as the
-       interface document states.
+       interface document states. Documented, no change.
      - scan shift followed by reset in ``dividers``
    * - P5
      - With ``m_axis_tready`` low in mid-packet and the packet's whole
@@ -257,20 +285,22 @@ Found during the work
      - An rx reset no longer clears the FIFOs. Their storage and write
        pointers have no reset, the ``hclk`` side drains what they hold and
        then closes only the burst the reset cut, with w3 carrying the
-       aborted flag and the packet's real length.
-     - burst whole in the FIFOs at an rx reset in ``resets``, the rx reset
-       cases of the unit bench of ``u_sync`` and ``u_cdc``
+       aborted flag and the packet's real length. Fixed.
+     - burst whole in the FIFOs at an rx reset, and a packet cut
+       mid-transfer, in ``resets``. The rx reset cases of the ``u_cdc``
+       unit bench
    * - P6
      - The estimators are feed-forward and nothing tracks the phase in the
        payload. At 15 dB the frequency error is 2.7 kHz rms, a phase ramp
        of 18 degrees at the end of a 16-word burst, where the trellis
        detector's error rate at a steady 15 degrees is 1.1e-3.
      - serious
-     - Open. The bench's level (18 dB, 8-word bursts) gives about 8
-       degrees rms at the end. A phase correction in the datapath or a
-       longer frequency estimate would be needed at the default frame
-       length and 15 dB.
-     - no run yet at 15 dB with 16-word bursts
+     - Open. The specification states it as a limit on payload length.
+       The rms ramp stays within 5 degrees up to about one word at 15 dB
+       and five words at 20 dB, and reaches 18 degrees at 16 words and
+       15 dB.
+     - the model's accuracy figures only. The bench's 18 dB runs use
+       8-word bursts, and no run checks 16-word bursts at 15 dB
    * - P7
      - The late rule in ``u_detect`` accepts estimates while ``est_start``
        is 8 raw samples ahead of ``rep_index`` two cycles before
@@ -279,18 +309,21 @@ Found during the work
        that is 10 samples ahead.
      - minor
      - The late limit is raised to 14. In normal operation ``est_start`` is
-       about 843 samples ahead, and no burst comes near it.
-     - the detector's unit bench (late case); no top-level run reaches it
+       about 843 samples ahead, and no burst comes near it. Fixed.
+     - the detector's unit bench (late case). No top-level run reaches
+       it, and a mutant on this branch survives
    * - P8
      - ``x_valid`` from ``u_hb`` carries the centre sample's ``rx_valid``,
        and a missing ``x_valid`` in mid-acquisition flushes the running
        sum. One invalid input sample in a preamble therefore loses the
        burst.
      - minor
-     - Open. ``x_valid`` could mark every new output instead, since
-       ``u_in`` already zeroes invalid samples. The DDC keeps ``rx_valid``
-       high in normal operation.
-     - none, all runs keep ``rx_valid`` high
+     - Kept as designed. The interface document states which invalid
+       samples lose a burst (even indices from the preamble's start to
+       the peak's confirmation). The DDC keeps ``rx_valid`` high in
+       normal operation.
+     - ``rx_valid`` low inside and before a preamble in ``windows``,
+       invalid samples around the peak confirmation in ``gaps``
    * - P9
      - OpenSTA pairs ``clk_rx_d2`` to ``clk_rx_d4`` paths, both ways, at two
        ``clk_rx`` periods, and a multicycle path can only move them by whole
@@ -301,8 +334,11 @@ Found during the work
      - serious
      - The constraints cap both directions with ``set_max_delay 7.353``,
        and ``u_sync`` now keeps ``clk_rx_d4`` copies of the active set and
-       the estimates, so each such path ends in one register.
-     - ``sdc``, ``exceptions``, ``constrained``, ``slack``
+       the estimates, so each such path ends in one register. Fixed.
+     - ``sdc``, ``constrained`` and ``exceptions`` in early sign-off.
+       ``clk_rx_d2`` to ``clk_rx_d4`` at +4.235 ns placed and +1.410 ns
+       after the clock tree, in the record "Placement with repair,
+       timing-driven, and the clock tree"
    * - P10
      - Placed timing before any repair, at the slow corner with ideal
        clocks, misses on three paths: the 32-bit sample counter in
@@ -313,5 +349,16 @@ Found during the work
      - serious
      - Timing-driven global placement and setup repair close every pair at
        placement (worst +0.064 ns, on ``clk_rx``). Hold is left for after
-       clock tree synthesis, as R11 plans.
-     - the placed timing report, ``slack`` in the first routed run
+       clock tree synthesis, as R11 plans. Fixed at placement.
+     - the record "Placement with repair, timing-driven, and the clock
+       tree". ``slack`` after routing, not run yet
+   * - P11
+     - The reviews found about 2.4 ns of ``clk_rx`` insertion sound. With
+       the SRAM clock pins on the register tree and the ``clk_rx`` branch
+       reaching both bank columns, the balanced tree gives 3.54 ns for
+       ``clk_rx`` and 3.56 ns for the divided clocks, against 2.7 and
+       3.0 ns. Skew is within 0.6 ns.
+     - serious
+     - Open.
+     - the clock report in the record "Placement with repair,
+       timing-driven, and the clock tree"

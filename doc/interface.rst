@@ -33,10 +33,19 @@ Port          Dir  Width  Clock       Budget        Function
 
 The DDC delivers one sample per ``clk_rx`` cycle at four samples per bit,
 full scale +-2047. The receiver is designed for a nominal amplitude of 1024.
-A sample with ``rx_valid`` low is taken as zero. While the receiver
-acquires, an invalid sample at an even index also restarts the preamble
-search, which then needs 256 decimated samples to fill again, so a burst
-whose preamble holds one can be missed.
+A sample with ``rx_valid`` low is taken as zero.
+
+While the receiver acquires, an invalid sample at an even raw index ``n``
+also restarts the preamble search, which then needs 512 raw samples to
+fill again before a peak is accepted. An invalid even sample from the start
+of a burst's preamble (``T0``, defined under Descriptor stream) up to the
+confirmation of its peak, at about ``T0 + 600``, therefore makes the
+receiver miss the burst, and nothing of it is delivered or counted. From
+the sample that reaches the detector in the cycle of the confirmation on,
+and at every odd index, an invalid sample is only read as zero. For
+example, with ``T0 = 10,000`` an invalid sample at ``n = 10,300`` loses the
+burst, while one at ``n = 10,301``, at ``n = 10,800`` or at ``n = 9,400``
+does not.
 
 AHB-Lite
 --------
@@ -130,7 +139,9 @@ Offset     Name                  Access  Reset        Fields
 ``0x050``  ``PEAKS_DETECTED``    RO      0x0000_0000  [15:0] confirmed preamble peaks
 =========  ====================  ======  ===========  ===================================================
 
-Unused bits of RW registers are read as 0 and ignore writes.
+Every bit outside the listed fields reads 0, in read-only registers as
+well, and writes to it are ignored. For example, a write of 0xFFFF_FFFF to
+``SYNC_CONFIG`` reads back as 0x0FFF_003F.
 
 ``CONTROL.ENABLE`` is 0 after reset, and the receiver is idle until software
 sets it. With ``WINDOW_ALWAYS`` set, the slot window is open whenever the
@@ -154,9 +165,13 @@ burst at amplitude A (in raw LSB) peaks at about 7.2 A, so the default of
 below a nominal burst stays under 500.
 
 ``SYNC_CONFIG`` holds the most bit errors accepted in the 64-bit sync word
-(default 4) and the search limit, the number of bits from the burst's
-first preamble bit within which the sync word must be found (default 320).
-The sync word is sent bit 63 first.
+(default 4) and the search limit (default 320). The limit counts the
+burst's bits from its first preamble bit up to and including the bit at
+which the sync word ends, and the sync word is found only if it ends
+within the limit. In a burst with no filler bits between the preamble and
+the sync word the count is 192 (128 preamble bits and 64 sync-word bits),
+so a limit of 192 finds it and a limit of 191 abandons the burst. With 32
+filler bits the count is 224. The sync word is sent bit 63 first.
 
 ``STATUS[1:0]`` is the sequencer state (0 idle, 1 acquire, 2 estimate,
 3 detect). ``STATUS[2]`` is high from a register write, an ``hresetn`` or an
@@ -174,8 +189,9 @@ until the next status update.
 Configuration transfer
 ----------------------
 
-A write updates the register on ``hclk`` at once, so a read in the next
-transfer returns the new value. The whole configuration set is then sent
+A write updates the register on ``hclk`` at once. A read of the same
+register in the next cycle, with its address phase in the write's data
+phase, returns the new value. The whole configuration set is then sent
 to the rx side as one transfer, by a toggle request and acknowledge through
 synchronisers, with the data held stable until it is acknowledged. The set
 is also sent after ``hresetn`` and after each rx reset.
@@ -254,9 +270,10 @@ w3    [15:0]   word count
   burst, including the last. It equals ``FRAME_LENGTH`` unless a flag is set.
 * The overflow flag means that middle words were lost to a full data FIFO.
 * The aborted flag means that the burst was cut short, by an rx reset or
-  by the receiver's detect watchdog. An open data packet then ends with a
-  word of zeros carrying ``tlast``, which the word count includes. A burst
-  cut by an ``hclk`` reset does not reach the ports at all.
+  by the receiver's detect watchdog. The packet is then the burst's first
+  words in order, followed by one word of zeros carrying ``tlast``, and the
+  word count in w3 is the packet's length including that closing word. A
+  burst cut by an ``hclk`` reset does not reach the ports at all.
 
 Admission and a full FIFO
 =========================
@@ -307,6 +324,8 @@ AHB access in the first cycle after ``hresetn``    taken normally
 AHB access while the rx family is in reset         taken normally, ``STATUS[3]`` high
 register write while the rx family is in reset     stored, sent when the rx family is out of reset
 window closing in the cycle a peak is confirmed    the peak wins, the burst is estimated and delivered
+invalid sample in a preamble                       the burst is missed (see Samples and clocks)
+sync word ending after the search limit            burst abandoned, counted in ``BURSTS_ABANDONED``
 =================================================  =================================================================================
 
 The resets need more words than the table gives, and follow.

@@ -19,8 +19,9 @@ word, packs the payload into 32-bit words and sends them, followed by a
 descriptor with the estimates, through asynchronous FIFOs to ``hclk``.
 An AHB-Lite slave on ``hclk`` holds the configuration and status.
 
-The block is implemented flat as one level, ``brx``, with about 32,000
-placed cells and nine two-port SRAMs (``RM_IHPSG13_2P_256x32_c2_bm_bist``).
+The block is implemented flat as one level, ``brx``, with nine two-port
+SRAMs (``RM_IHPSG13_2P_256x32_c2_bm_bist``). It was planned at about
+32,000 placed cells and synthesises to about 44,000 (see Unit sizes).
 We keep it flat because the three related clock trees have to be balanced
 against each other at every crossing register, and a partition boundary
 would put a fixed latency in the middle of them.
@@ -54,30 +55,33 @@ Unit           Clock                Function                                    
 ``u_detect``   ``clk_rx_d2``        sequencer, preamble buffer, correlator, peak search, estimators  8,000    8,960
 ``u_derot``    ``clk_rx``           24-bit NCO, sine and cosine, complex multiplier                  4,500    5,396
 ``u_interp``   ``clk_rx_d2``        cubic Farrow interpolator, 4 to 2 samples per bit                3,000    6,543
-``u_trellis``  ``clk_rx_d4``        PAM matched filters, 4-state ACS, 64-bit register exchange       8,000    5,059
-``u_sync``     ``clk_rx_d4``        sync-word search, word packing, descriptor, admission            1,500    1,400
+``u_trellis``  ``clk_rx_d4``        PAM matched filters, 4-state ACS, 64-bit register exchange       8,000    4,406
+``u_sync``     ``clk_rx_d4``        sync-word search, word packing, descriptor, admission            1,500    1,576
 ``u_cdc``      ``clk_rx_d4``, hclk  data and descriptor FIFOs, Gray pointers                         1,500    3,710
 ``u_ahb``      ``hclk``, clk_rx_d2  AHB-Lite slave, configuration and status crossings               1,200    1,270
 =============  ===================  ===============================================================  =======  ==========
 
-The planned total is about 33,000 cells. The first synthesis of the block
-gives 44,270 instances at ``MF_SPAN_BITS`` = 4 and 43,797 at 3, with the
-nine SRAMs and 13 clock gates and without the synthesis buffers. The last
-column is each unit's own Yosys synthesis at span 4, unplaced and without
-scan, and without the SRAMs. It is mapped to the slow Liberty for all units
-but ``u_sync``, ``u_cdc`` and ``u_ahb``, which are counted in generic
-cells. ``u_interp`` is over its estimate because
-its six multiply-adds of 8 by 13 to 15 bits find no full-adder cell in the
-library, and ``u_cdc`` because its 1,056 storage flops are fixed by the FIFO
-sizes.
+The planned total is about 33,000 cells. The first synthesis of the whole
+block (run record "First synthesis and the matched-filter span") gives
+44,270 cells at ``MF_SPAN_BITS`` = 4 and 43,797 at 3, with the nine SRAMs
+and without the buffers that ABC inserts, which the floorplan stage
+removes. The last column is each unit's own Yosys synthesis at span 3,
+unplaced and without scan, and without the SRAMs. It is mapped to the slow
+Liberty for all units but ``u_sync``, ``u_cdc`` and ``u_ahb``, which are
+counted in generic cells. ``u_sync`` includes its ``clk_rx_d4`` copies of
+the active set and the estimates. ``u_interp`` is over its estimate
+because its six multiply-adds of 8 by 13 to 15 bits find no full-adder
+cell in the library, and ``u_cdc`` because its 1,056 storage flops are
+fixed by the FIFO sizes.
 
 The matched filters' coefficients are constants and each tap is an adder
 tree. We first expected ``MF_SPAN_BITS`` to move about 1,500 cells per bit
-of span, but the unit synthesis gives about 290 (4,406 cells at span 3,
-5,551 at span 6), and the bit error rate is the same from 3 to 6. The span
-is set to 3, which comes nearest 32,000 cells, and no span in the accepted
-range reaches it. It is a parameter with its default in ``brx_pkg`` and is
-not overridden at the top.
+of span. The unit's own synthesis gives about 380 (4,406 cells at span 3,
+5,551 at span 6) and the whole block about 470, and the bit error rate is
+the same from 3 to 6. ``MF_SPAN_BITS`` is therefore 3, which comes nearest
+32,000 cells, although no span in the accepted range reaches it. It is a
+parameter with its default in ``brx_pkg`` and is not overridden at the
+top.
 
 SRAMs, clock gates and synchronisers are only instantiated through the
 wrappers ``brx_sram_2p``, ``brx_clock_gate`` and ``brx_sync``. Each unit
@@ -228,7 +232,10 @@ enabled whenever the next state is not idle.
 A sample is taken when ``x_valid`` is high in acquire, and ``x_index`` must
 step by exactly 2 between samples (an RTL assertion). The tap line shifts
 without an enable, so a missing ``x_valid`` after the first sample flushes
-the running sum and the peak search and restarts the fill.
+the running sum and the peak search and restarts the fill. The one
+exception is the cycle that hands a confirmed peak to the estimators, in
+which a missing sample is ignored. The rule at the ports is in the
+interface document, section Samples and clocks.
 
 *Running sum.* The preamble is the 16-bit pattern 0xCD98 sent eight times,
 so one period is 32 decimated samples. ``u_ram_pre`` is a 256-sample delay
@@ -514,7 +521,7 @@ in ``BURSTS_ABANDONED``. A burst refused at admission is counted in
 Back-to-back bursts are the tightest case for the sequencer, because the
 next preamble must find it in acquire. The last payload bit reaches the
 framer about 2,310 ``clk_rx`` cycles after its first sample came in (span
-4). The word, the four descriptor words and ``burst_done`` take 6
+3 or 4). The word, the four descriptor words and ``burst_done`` take 6
 ``clk_rx_d4`` cycles more, and the sequencer leaves detect about 2,340
 cycles after that sample. The next burst's preamble starts after the 8
 tail bits and the 20 us guard time, 4 + 32 + 2,720 = 2,756 samples after
@@ -713,10 +720,11 @@ bit and reaches the port after two ``hclk`` synchroniser flops and the
 output register, 12.2 to 14.9 cycles in the unit bench and 17.6 at worst
 when a synchroniser resolves late.
 
-The ``workload`` run measures 2,326 cycles at span 4, which is 74 under the
-limit (17.10 us). Span 3 has the same trellis latency, and span 6 adds one
-``clk_rx_d4`` cycle, which only the trellis unit bench covers. The same run
-measures ``bits_per_d4_cycle`` as 1.0.
+The ``workload`` run measures 2,326 cycles at span 3 (run record "First
+top-level bench on the whole RTL", and again at commit e69ed0e), which is
+74 under the limit (17.10 us). Span 4 has the same trellis latency, and
+span 6 adds one ``clk_rx_d4`` cycle, which only the trellis unit bench
+covers. The same run measures ``bits_per_d4_cycle`` as 1.0.
 
 The throughput is one bit per ``clk_rx_d4`` cycle. The testbench prints
 ``FIGURE bits_per_d4_cycle X``, the bits delivered on ``m_axis_tdata`` in the
@@ -798,23 +806,37 @@ The timing error is dominated by the parabola's bias over the fractional
 offset (0.085 rms without noise). The frequency error is close to the
 Cramer-Rao bound for 192 decimated samples, about 2.4 kHz at 15 dB.
 
+Payload length
+--------------
+
 The estimators are feed-forward, and nothing tracks the phase during the
-payload, so a frequency error turns into a phase ramp. The trellis detector
-keeps its error rate only up to about 5 degrees at the end of the burst
-(see Trellis detector, u_trellis):
+payload, so a frequency error turns into a phase ramp that grows with the
+distance from the preamble's centre. The trellis detector keeps its error
+rate only up to about 5 degrees of phase error (see Trellis detector,
+u_trellis). This limits the payload length at which the error rates of
+the trellis table hold. With the rms frequency errors above, the ramp at
+the last payload bit stays within 5 degrees up to about one payload word
+at 15 dB and five words at 20 dB.
 
-===========================  ===========  ===============  ===============
-End of burst after preamble  Raw samples  Ramp at 1.5 kHz  Ramp at 2.7 kHz
-===========================  ===========  ===============  ===============
-8 words                      1,536        6 deg            11 deg
-16 words (default)           2,560        10 deg           18 deg
-===========================  ===========  ===============  ===============
+=============  ======================  =================  =================
+Payload words  Raw samples to the end  Ramp, 20 dB rms    Ramp, 15 dB rms
+=============  ======================  =================  =================
+1              640                     2.5 deg            4.6 deg
+5              1,152                   4.6 deg            8.2 deg
+8              1,536                   6.1 deg            11.0 deg
+16 (default)   2,560                   10.2 deg           18.3 deg
+32             4,608                   18.3 deg           32.9 deg
+=============  ======================  =================  =================
 
-The distance is counted from the preamble's centre to the last payload bit.
-At the default frame length and 15 dB the rms ramp is well past the
-tolerance, and the error rate near the burst's end will rise towards the
-1e-3 of the 15 degree row in the trellis table. This is an open point of
-the design, listed in the design review.
+The distance runs from the preamble's centre to the last payload bit,
+512 raw samples plus 128 per word, and the ramps are for 1.5 kHz (20 dB)
+and 2.7 kHz (15 dB). Longer bursts are still decoded, but the error rate
+near their end rises towards the rates of the trellis table at the phase
+error reached there. At the default frame length and 15 dB that is past
+the 15 degree row (1.1e-3). The bench's runs at 18 dB use 8-word bursts,
+about 8 degrees rms at the end, and decode them without error (2,048
+payload bits in ``workload``), which is too few bits to show a rate near
+1e-4. No run checks 16-word bursts at 15 dB.
 
 Resets
 ======
@@ -929,33 +951,39 @@ The outline is a rectangle 1.25 wide to 1 tall at a starting utilisation of
 
    A_\mathrm{core} = \frac{A_\mathrm{cells} + 9 \times 702.83 \times 136.97}{0.54}
 
-The nine macros take 866,400 um². The first synthesis gives 695,793 um² of
-standard cells (44,267 instances after the synthesis buffers are removed,
-6,974 of them flops), against the first estimate of 640,000 um²:
+The nine macros take 866,400 um². The floorplan stage reads the
+synthesised cell area after it has removed the ABC buffers. At commit
+aef7656 (span 3, the run of the record "Placement with repair,
+timing-driven, and the clock tree") that is 696,519 um² in 44,229
+instances, against the first estimate of 640,000 um²:
 
-===========================  ===============  ===============
-Item                         First estimate   First synthesis
-===========================  ===============  ===============
-cell area                    640,000 um²      695,793 um²
-core area                    2,789,600 um²    2,893,000 um²
-core width W                 1,867 um         1,901.76 um
-core height H                1,494 um         1,519.56 um
-central gap, W - 1,405.66    462 um           496 um
-bank block south edge        826 um (0.55 H)  852 um (0.56 H)
+===========================  ===============  ===================
+Item                         First estimate   Synthesis, aef7656
+===========================  ===============  ===================
+cell area                    640,000 um²      696,519 um²
+core area                    2,789,600 um²    2,897,758 um²
+core width W                 1,867 um         1,902.24 um
+core height H                1,494 um         1,523.34 um
+central gap, W - 1,405.66    462 um           497 um
+bank block south edge        826 um (0.55 H)  855 um (0.56 H)
 keep-out halo, x             824 to 1,044 um  841 to 1,061 um
-keep-out halo, y             264 to 484 um    270 to 490 um
-room between block and halo  342 um           362 um
+keep-out halo, y             264 to 484 um    271 to 491 um
+room between block and halo  342 um           365 um
 standard-cell density        34%              35%
-===========================  ===============  ===============
+===========================  ===============  ===================
 
 The core is ``(cells + 866,400) / 0.54`` at 1.25:1, and W is
 ``sqrt(1.25 x core)``. The flow rounds W to the 0.48 um site grid and H to
 whole 3.78 um rows. The die equals the core with no margin, and the banks
 and the preamble buffer sit flush with the die edges. The bank block is
 ``4 x 136.97 + 2 x 60 = 668 um`` tall, and the standard-cell density leaves
-out the macros and the 220 um square of the keep-out. After scan
-replacement, port buffering and timing repair, the placed design has 47,486
-cells of 826,503 um², a utilisation of 58.4% with the SRAMs.
+out the macros and the 220 um square of the keep-out. The floorplan stage
+reports 53.9% utilisation with the SRAMs. After scan replacement, port
+buffering, tie cells and timing repair, the placed design has 54,488
+standard cells of 877,320 um², 60.2% with the SRAMs. Of these, 5,718 are
+tie cells, one for each tied pin, and 1,495 are buffers from the electrical
+repair. The block is therefore well above the specification's 32,000
+placed cells, for the reasons given under Unit sizes.
 
 .. code-block:: text
 
@@ -1029,15 +1057,15 @@ Pins
 =====  ==============  =================  ==========================================================
 Edge   Span            On the die         Pins
 =====  ==============  =================  ==========================================================
-west   0.35 to 0.50 H  532 to 760 um      ``rx_i``, ``rx_q``, ``rx_valid``, ``clk_rx``, ``rst_rx_n``
-east   0.10 to 0.50 H  152 to 760 um      AHB, ``hclk``, ``hresetn``, both streams
+west   0.35 to 0.50 H  533 to 762 um      ``rx_i``, ``rx_q``, ``rx_valid``, ``clk_rx``, ``rst_rx_n``
+east   0.10 to 0.50 H  152 to 762 um      AHB, ``hclk``, ``hresetn``, both streams
 south  0.60 to 0.90 W  1,141 to 1,712 um  ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
 =====  ==============  =================  ==========================================================
 
 No pin sits against a macro. The west and east spans end below the bank
-block (852 um), the west span starts above the preamble buffer (137 um),
+block (855 um), the west span starts above the preamble buffer (137 um),
 and the south span starts east of both the preamble buffer and the keep-out
-(1,061 um). The east edge carries 166 pins over 608 um, a pitch of 3.7 um.
+(1,061 um). The east edge carries 166 pins over 609 um, a pitch of 3.7 um.
 Horizontal pins are on Metal3 and vertical ones on Metal2.
 
 Power grid
@@ -1064,7 +1092,7 @@ followpins and vias stop at the keep-out's edge.
 Static IR drop must be 3% of each rail or less at the slow corner, which is
 32.4 mV at 1.08 V. The block's share is measured from its TopMetal1 pins,
 because the chip's own grid drop above those pins adds to it and is the
-chip's share of the total.
+chip's share of the total. It has not been measured yet.
 
 Clock tree
 ==========
@@ -1089,25 +1117,55 @@ insertion delay, ``clk_rx_d2`` and ``clk_rx_d4``  3.0 ns
 ================================================  ======
 
 Each register of the rx family sees one root gate and one unit gate, so
-the three trees have the same structure and are balanced against each
-other at their crossing registers. We expect about 2.4 ns of ``clk_rx``
-insertion at the slow corner through the two gates at fanout 8. The divided
-clocks' limit includes the dividers, which costs nothing extra here because
-the root gate stands in each tree.
+the three trees have the same structure. The divided clocks' limit
+includes the dividers, which costs nothing extra here because a root gate
+stands in each tree.
+
+The flow builds one tree from the ``clk_rx`` pin through all three root
+gates, with the generated clocks removed while it is built. With them in
+place, the tree builder took the d2 gate for a sink of its own and put 32
+buffers (3.3 ns) in front of it. The SRAM clock pins are left out of the
+build and then joined to the nearest net of their own unit gate's tree that
+has fewer than 8 loads, so no SRAM gets a tree of its own. The ``clk_rx``
+branch reaches the replay banks in both bank columns and arrives about
+0.65 ns after the divided ones. The flow therefore adds ``sg13g2_buf_8``
+stages right after the d2 and d4 root gates (10 and 11, about 0.094 ns
+each) until their mean register arrival meets that of ``clk_rx``.
+
+The record "Placement with repair, timing-driven, and the clock tree" gives
+these register clock arrivals at the slow corner, with placement
+parasitics:
+
+=============  =========  ========  ========  ========  ========
+Clock          Registers  Min       Mean      Max       Skew
+=============  =========  ========  ========  ========  ========
+``clk_rx``     1,344      3.064 ns  3.207 ns  3.541 ns  0.477 ns
+``clk_rx_d2``  3,039      3.062 ns  3.238 ns  3.558 ns  0.496 ns
+``clk_rx_d4``  2,152      3.091 ns  3.194 ns  3.237 ns  0.146 ns
+rx family      6,535      3.062 ns  3.217 ns  3.558 ns  0.496 ns
+``hclk``       599        1.102 ns  1.190 ns  1.233 ns  0.131 ns
+=============  =========  ========  ========  ========  ========
+
+Skew meets 0.6 ns within each clock and across the rx family, so at every
+crossing as well. Insertion delay misses both limits, 3.54 ns against
+2.7 ns for ``clk_rx`` and 3.56 ns against 3.0 ns for the divided clocks,
+because the replay branch spans both bank columns. The review had
+estimated 2.4 ns. No routed tree has been measured yet.
 
 Scan
 ====
 
-The design has full scan with ``sg13g2_sdfrbpq_1``. All 6,974 flops are
+The design has full scan with ``sg13g2_sdfrbpq_1``. All 7,134 flops are
 replaced before the power grid is built, and the chains are stitched by
-location after global placement. There are eight chains:
+location after global placement. At commit aef7656 there are eight
+chains:
 
-======  =========  =========  ====================
-Chain   Clock      Flops      Shift time at 25 MHz
-======  =========  =========  ====================
-0 to 6  rx family  about 915  36.6 us
-7       ``hclk``   566        22.6 us
-======  =========  =========  ====================
+======  =========  ==========================  ====================
+Chain   Clock      Flops                       Shift time at 25 MHz
+======  =========  ==========================  ====================
+0 to 6  rx family  934 each, 929 on chain 6    37.4 us
+7       ``hclk``   599                         24.0 us
+======  =========  ==========================  ====================
 
 No chain mixes the rx family with ``hclk``, which avoids lock-up latches. A
 synchroniser's second stage always follows its first stage directly, and no
@@ -1115,7 +1173,33 @@ chain ends on a first stage. The phase counter is the only register off
 the chains.
 
 In ``shift`` both clock pins run at 25 MHz and the dividers are bypassed as
-described under Modes. A scan shift simulation runs through each chain.
+described under Modes. The chains exist only in the placed database, since
+the RTL ties ``scan_out`` low, and the scan shift simulation through each
+chain has not been written yet.
+
+Implementation status
+=====================
+
+The flow has been taken through placement, the clock tree and global
+route. The figures below are from the record "Placement with repair,
+timing-driven, and the clock tree" (commit aef7656), at the slow corner
+with 5% OCV for setup and the fast corner for hold. The clock tree figures
+are under Clock tree.
+
+====================================  =================================  =====================
+Stage                                 Worst setup slack                  Worst hold slack
+====================================  =================================  =====================
+placed, ideal clocks                  +0.064 ns (``clk_rx``)             -0.646 ns, unrepaired
+after the clock tree and its repair   -0.011 ns (``clk_rx`` to d2)       -0.021 ns
+====================================  =================================  =====================
+
+At placement every clock pair meets its target in both modes, and in
+``shift`` every pair has more than 17.9 ns. After the clock tree the worst
+path is the derotator's lane adder into ``u_interp`` (two endpoints),
+within the flow's 5% target for that stage. Global route overflows by
+758, along the west bank column, so no detailed route has been started.
+Extraction, sign-off timing in both modes, static IR drop, DRC and LVS
+have not been run.
 
 Verification
 ============
@@ -1124,12 +1208,60 @@ The testbench is self-checking and written from this document and the
 interface document, not from the RTL. A reference model chains bit-true
 models of the decimator, detector, derotator, interpolator, trellis
 detector and framer and gives the expected payload and descriptors, and
-each unit has its own bench against its model. The seven top-level runs
-(``workload``, ``offsets``, ``windows``, ``backpressure``, ``ahb``,
-``resets`` and ``dividers``) and what each covers are listed with the
-review findings in the design review. Each run checks the AXI4-Stream
-rules on both streams, ``hreadyout`` and ``hresp`` on each ``hclk`` cycle,
-and the pairing of packets with descriptors.
+each unit has its own bench against its model. The top-level bench has ten
+runs, selected with ``+test=``:
+
+================  ==========================================================================
+Run               What it covers
+================  ==========================================================================
+``workload``      eight bursts at 18 dB with random frequency (up to 100 kHz either way),
+                  phase and timing, 20 us apart. Every word against the transmitted payload,
+                  descriptors against the model and the channel. Prints the latency and
+                  throughput figures
+``offsets``       six bursts at 7 dB, at all four arrival phases within a bit and at
+                  100 kHz either way, random ``tready`` on both streams. Payload and
+                  descriptors bit-exact against the model's decisions
+``windows``       slot windows: noise only, closing mid-preamble, closing just after the
+                  preamble, a normal window, and ``rx_valid`` low for 8 samples inside and
+                  before a preamble
+``backpressure``  ``desc_tready`` low over five bursts and ``m_axis_tready`` low across burst
+                  ends: an overflowing burst, a dropped burst and the counters
+``ahb``           a write and a read in the first cycle after ``hresetn``, reset values, masks,
+                  read-only and unmapped addresses, ignored transfers. ``FRAME_LENGTH``
+                  written mid-burst, another sync word, 4 and 5 sync-word errors, threshold
+                  0xFFFF, disable and enable, search limits 191 and 192
+``resets``        ``rst_rx_n`` mid-burst, mid-packet with a word on offer and with a burst
+                  whole in the FIFO. ``hresetn`` mid-burst, mid-packet and two cycles after a
+                  ``CONTROL`` write. AHB access during each reset and in the first cycle after
+``dividers``      the same burst after reset, after a second reset and after 200 scan-shift
+                  cycles and a reset. Its first word must leave equally late each time
+``levels``        five 32-word bursts at amplitudes 96 and 80, threshold 0xF0, where
+                  quantisation makes decisions marginal. Payload and descriptors bit-exact
+                  against the model
+``sync``          ``hresetn`` 0 to 11 cycles after a ``CONTROL`` write (48 trials, ``STATUS``
+                  must settle). A sync word after 32 filler bits with limits 224 and 223.
+                  ``hresetn`` during a sync search
+``gaps``          one invalid sample at each of five decimated positions around the peak
+                  confirmation and one at an odd index. Burst missed or delivered as the model
+                  predicts
+================  ==========================================================================
+
+Every run checks the AXI4-Stream rules on both streams, ``tvalid`` low
+during ``hresetn``, no new packet during ``rst_rx_n``, ``hreadyout`` and
+``hresp`` in every ``hclk`` cycle, the pairing of packets with
+descriptors, and the word count, flags and burst number of each
+descriptor. In runs without resets, ``PEAKS_DETECTED`` must equal the sum
+of the three burst counters. The design review names the runs that cover
+each finding.
+
+All ten runs pass at commit e69ed0e in Verilator, from random and all-ones
+start states. The mutant run catches 23 of 30 mutants against a bar of 26
+and stands in the pending list. One survivor sits on the late-estimate
+branch, which the ports cannot reach, and one, a rounding constant of the
+interpolator's curvature term, is under study. Line and branch coverage
+were 99.0% and 98.5% with the first seven runs (commit aef7656). The
+four-state simulation after reset, gate-level simulation and the scan
+shift simulation have not been run.
 
 Internal timing rules are RTL assertions in the units: the replay capture
 spacing, the read not meeting the write, the dividers' edges, no
