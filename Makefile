@@ -1,7 +1,7 @@
 # brx: build, test and sign-off entry points. Every result lands under build/.
 
 PYTHON ?= python3
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 
 .PHONY: test function units cases doc-picture clean
 

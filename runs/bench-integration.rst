@@ -23,8 +23,9 @@ sequencer's states, the estimates, the first decided bits and the FIFO writes
    * - Descriptors one raw sample off the model's.
      - The bench placed file sample 0 at design index 14; the design's input
        counter gives 15.
-     - Bench and model use 15; the model's descriptors then equal the design's word
-       for word.
+     - Bench and model use the design's figure (15, and 64 once the bench applied two
+       resets at power-up); the model's descriptors then equal the design's word for
+       word.
    * - ``u_derot.a_index_step`` fired at a burst's end.
      - The replay clock stops with ``est_valid`` while the derotator still flushes.
      - The check ends with ``est_valid``.

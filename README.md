@@ -29,15 +29,15 @@ otherwise. "Run" names the record in `runs/` or the command that gave the figure
 | Setup, hclk (placed) | slack >= 0 | +4.511 ns | runs/placement-repaired |
 | Setup, crossings among the rx clocks, one clk_rx period (placed) | slack >= 0 | +0.194 ns worst (clk_rx to clk_rx_d2) | runs/placement-repaired |
 | Hold at fast (placed, before repair) | slack >= 0 | -0.646 ns | runs/placement-repaired; repaired after the clock tree |
-| Skew within each clock and at crossings | <= 0.6 ns | not yet measured on a routed tree | pending |
-| Insertion delay clk_rx / divided clocks | <= 2.7 / 3.0 ns | not yet measured on a routed tree | pending |
+| Skew within each clock and across the rx clocks (clock tree, placement parasitics) | <= 0.6 ns | 0.50 ns worst (clk_rx_d2, and across the family) | runs/placement-repaired |
+| Insertion delay clk_rx / divided clocks (clock tree, placement parasitics) | <= 2.7 / 3.0 ns | 3.54 / 3.56 ns, missed | runs/placement-repaired; pending |
 | Sample-to-bit latency | <= 2,400 clk_rx cycles | 2,326 | `signoff run --only bench`, runs/bench-integration |
 | Throughput | 1 bit per clk_rx_d4 cycle | 1.0 | `signoff run --only bench`, runs/bench-integration |
 | Dividers' phase after reset and after scan shift | designed phase | shown by the dividers run and the u_clkgen assertions | `signoff run --only bench` |
 | Static IR drop per rail | <= 3% | not yet run | pending |
-| Coverage (lines, branches) | 90% | 99.0%, 98.5% | `signoff run --only coverage`, commit aef7656 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 22 of 30 / 14 of 20 | `signoff run --only mutants` |
-| Placed cells | about 32,000 | 47,486 standard cells, 826,503 um2, 58.4% | runs/synthesis-span |
+| Coverage (lines, branches) | 90% | 99.1%, 98.7% | `signoff run --only coverage`, commit e69ed0e |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 23 of 30 / 14 of 20 | `signoff run --only mutants`, commit e69ed0e |
+| Cells | about 32,000 | 43,797 synthesized without ABC buffers; 54,488 placed after repair, 877,320 um2, 60.2% | runs/synthesis-span, runs/placement-repaired |
 
 ## Building and testing
 
