@@ -133,13 +133,36 @@ module brx_derot (
   end
 
   // NCO loop
+  // The loop adder is a carry-select adder of three 8-bit blocks. The middle and top blocks are
+  // summed for both carries while the low block ripples, so the loop holds one 8-bit carry chain and
+  // two selects instead of a 24-bit chain. The block sums are kept as nets, because logic optimisation
+  // otherwise folds the select back into one ripple adder, which is smaller.
   logic [23:0] accumulator;
+  logic [8:0]  nco_low;
+  (* keep *) logic [8:0] nco_middle_0;
+  (* keep *) logic [8:0] nco_middle_1;
+  (* keep *) logic [7:0] nco_top_0;
+  (* keep *) logic [7:0] nco_top_1;
+  logic        nco_carry_middle;
+  logic        nco_carry_top;
+  logic [23:0] nco_sum;
+
+  assign nco_low = {1'b0, accumulator[7:0]} + {1'b0, step[7:0]};
+  assign nco_middle_0 = {1'b0, accumulator[15:8]} + {1'b0, step[15:8]};
+  assign nco_middle_1 = {1'b0, accumulator[15:8]} + {1'b0, step[15:8]} + 9'd1;
+  assign nco_top_0 = accumulator[23:16] + step[23:16];
+  assign nco_top_1 = accumulator[23:16] + step[23:16] + 8'd1;
+  assign nco_carry_middle = nco_low[8];
+  assign nco_carry_top = nco_carry_middle ? nco_middle_1[8] : nco_middle_0[8];
+  assign nco_sum[7:0] = nco_low[7:0];
+  assign nco_sum[15:8] = nco_carry_middle ? nco_middle_1[7:0] : nco_middle_0[7:0];
+  assign nco_sum[23:16] = nco_carry_top ? nco_top_1 : nco_top_0;
 
   always_ff @(posedge clk) begin
     if (nco_start) begin
       accumulator <= 24'd0;
     end else begin
-      accumulator <= accumulator + step;
+      accumulator <= nco_sum;
     end
   end
 
@@ -147,17 +170,23 @@ module brx_derot (
   logic [23:0]        phase_sum;
   logic [9:0]         phase_top;
   logic [9:0]         table_phase;
-  logic signed [11:0] cosine;
-  logic signed [11:0] sine;
-  logic signed [11:0] trig_cos;
-  logic signed [11:0] trig_sin;
+  logic               cosine_negative;
+  logic [10:0]        cosine_magnitude;
+  logic               sine_negative;
+  logic [10:0]        sine_magnitude;
+  logic               trig_cos_negative;
+  logic [10:0]        trig_cos_magnitude;
+  logic               trig_sin_negative;
+  logic [10:0]        trig_sin_magnitude;
 
   assign phase_sum = accumulator + start_phase;
 
   brx_sincos u_sincos (
-    .phase  (table_phase),
-    .cosine (cosine),
-    .sine   (sine)
+    .phase            (table_phase),
+    .cosine_negative  (cosine_negative),
+    .cosine_magnitude (cosine_magnitude),
+    .sine_negative    (sine_negative),
+    .sine_magnitude   (sine_magnitude)
   );
 
   // The table gets an address register of its own. Synthesis maps the table to a ROM and moves
@@ -165,20 +194,29 @@ module brx_derot (
   always_ff @(posedge clk) begin
     phase_top <= phase_sum[23:14];
     table_phase <= phase_top;
-    trig_cos <= cosine;
-    trig_sin <= sine;
+    trig_cos_negative <= cosine_negative;
+    trig_cos_magnitude <= cosine_magnitude;
+    trig_sin_negative <= sine_negative;
+    trig_sin_magnitude <= sine_magnitude;
   end
 
   // Three-product form: real = k1 - k3 and imag = k1 + k2, with k1 = cos (i + q),
   // k2 = i (-sin - cos) and k3 = q (cos - sin)
+  // The table stage ends at sign and magnitude, and the signs are applied here, where the stage
+  // holds only the sums.
+  logic signed [12:0] trig_cos;
+  logic signed [12:0] trig_sin;
   logic signed [11:0] gauss_cos;
   logic signed [12:0] gauss_sum;
   logic signed [12:0] gauss_difference;
 
+  assign trig_cos = trig_cos_negative ? -13'(trig_cos_magnitude) : 13'(trig_cos_magnitude);
+  assign trig_sin = trig_sin_negative ? -13'(trig_sin_magnitude) : 13'(trig_sin_magnitude);
+
   always_ff @(posedge clk) begin
-    gauss_cos <= trig_cos;
-    gauss_sum <= -13'(trig_sin) - 13'(trig_cos);
-    gauss_difference <= 13'(trig_cos) - 13'(trig_sin);
+    gauss_cos <= 12'(trig_cos);
+    gauss_sum <= -trig_sin - trig_cos;
+    gauss_difference <= trig_cos - trig_sin;
   end
 
   // Multiplier, first stage: six-bit slices of the trigonometric operands
@@ -199,14 +237,37 @@ module brx_derot (
   end
 
   // Multiplier, second stage, with the output rounding folded into k1
-  logic signed [23:0] product_k1;
-  logic signed [23:0] product_k2;
-  logic signed [23:0] product_k3;
+  // Only bits 23:7 of each product are kept. The seven fraction bits below them are added here
+  // instead, in parallel with the products, and only their carries into bit 7 are registered, so
+  // the final adders on the clk_rx_d2 crossing are 17 bits wide.
+  logic signed [23:0] sum_k1;
+  logic signed [23:0] sum_k2;
+  logic signed [23:0] sum_k3;
+  logic [6:0]         fraction_k1;
+  logic [6:0]         fraction_k2;
+  logic [6:0]         fraction_k3;
+  logic [7:0]         fraction_imag;
+  logic [16:0]        product_k1;
+  logic [16:0]        product_k2;
+  logic [16:0]        product_k3;
+  logic               product_carry_real;
+  logic               product_carry_imag;
 
+  assign sum_k1 = (24'(k1_high) <<< 6) + 24'(k1_low) + 24'sd64;
+  assign sum_k2 = (24'(k2_high) <<< 6) + 24'(k2_low);
+  assign sum_k3 = (24'(k3_high) <<< 6) + 24'(k3_low);
+  assign fraction_k1 = 7'(k1_low) + {k1_high[0], 6'd0} + 7'd64;
+  assign fraction_k2 = 7'(k2_low) + {k2_high[0], 6'd0};
+  assign fraction_k3 = 7'(k3_low) + {k3_high[0], 6'd0};
+  assign fraction_imag = {1'b0, fraction_k1} + {1'b0, fraction_k2};
+
+  // real = k1 + ~k3 + 1 carries into bit 7 exactly when the fraction of k1 is not below that of k3
   always_ff @(posedge clk) begin
-    product_k1 <= (24'(k1_high) <<< 6) + 24'(k1_low) + 24'sd64;
-    product_k2 <= (24'(k2_high) <<< 6) + 24'(k2_low);
-    product_k3 <= (24'(k3_high) <<< 6) + 24'(k3_low);
+    product_k1 <= sum_k1[23:7];
+    product_k2 <= sum_k2[23:7];
+    product_k3 <= sum_k3[23:7];
+    product_carry_real <= fraction_k1 >= fraction_k3;
+    product_carry_imag <= fraction_imag[7];
   end
 
   // Valid flags
@@ -224,15 +285,19 @@ module brx_derot (
   end
 
   // Even sample hold, loaded on the clk_rx edge before each d2 edge
-  logic signed [23:0] held_k1;
-  logic signed [23:0] held_k2;
-  logic signed [23:0] held_k3;
+  logic [16:0] held_k1;
+  logic [16:0] held_k2;
+  logic [16:0] held_k3;
+  logic        held_carry_real;
+  logic        held_carry_imag;
 
   always_ff @(posedge clk) begin
     if (!phase[0]) begin
       held_k1 <= product_k1;
       held_k2 <= product_k2;
       held_k3 <= product_k3;
+      held_carry_real <= product_carry_real;
+      held_carry_imag <= product_carry_imag;
     end
   end
 
@@ -246,22 +311,35 @@ module brx_derot (
     end
   end
 
-  // Final adders into clk_rx_d2. Each path holds one adder and the saturation select, so
-  // nothing else may be added between these registers and u_interp.
-  logic signed [23:0] even_real;
-  logic signed [23:0] even_imag;
-  logic signed [23:0] odd_real;
-  logic signed [23:0] odd_imag;
+  // Final adders into clk_rx_d2
+  // Each path holds one 17-bit carry-select adder (bits 23:7) and the saturation select, so nothing
+  // else may be added between these registers and u_interp. Adders 0 to 3 give the even real, even
+  // imaginary, odd real and odd imaginary sums. The upper block sums are kept as nets, as in the NCO.
+  logic [3:0][16:0] final_left;
+  logic [3:0][16:0] final_right;
+  logic [3:0]       final_carry;
+  logic [3:0][8:0]  final_low;
+  (* keep *) logic [3:0][8:0] final_high_0;
+  (* keep *) logic [3:0][8:0] final_high_1;
+  logic [3:0][16:0] final_sum;
 
-  assign even_real = held_k1 - held_k3;
-  assign even_imag = held_k1 + held_k2;
-  assign odd_real = product_k1 - product_k3;
-  assign odd_imag = product_k1 + product_k2;
+  assign final_left = {product_k1, product_k1, held_k1, held_k1};
+  assign final_right = {product_k2, ~product_k3, held_k2, ~held_k3};
+  assign final_carry = {product_carry_imag, product_carry_real, held_carry_imag, held_carry_real};
 
-  assign lane0_i = narrow(even_real);
-  assign lane0_q = narrow(even_imag);
-  assign lane1_i = narrow(odd_real);
-  assign lane1_q = narrow(odd_imag);
+  for (genvar adder = 0; adder < 4; adder++) begin : g_final
+    assign final_low[adder] = {1'b0, final_left[adder][7:0]} + {1'b0, final_right[adder][7:0]}
+                              + 9'(final_carry[adder]);
+    assign final_high_0[adder] = final_left[adder][16:8] + final_right[adder][16:8];
+    assign final_high_1[adder] = final_left[adder][16:8] + final_right[adder][16:8] + 9'd1;
+    assign final_sum[adder][7:0] = final_low[adder][7:0];
+    assign final_sum[adder][16:8] = final_low[adder][8] ? final_high_1[adder] : final_high_0[adder];
+  end
+
+  assign lane0_i = narrow(final_sum[0]);
+  assign lane0_q = narrow(final_sum[1]);
+  assign lane1_i = narrow(final_sum[2]);
+  assign lane1_q = narrow(final_sum[3]);
 
   // Gate hold-off
   always_ff @(posedge clk or negedge rst_n) begin
@@ -277,14 +355,14 @@ module brx_derot (
   a_index_step : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     !(started && est_valid) || rep_index == held_index + 16'd1);
 
-  // Drop seven fraction bits and saturate to 16 bits
-  function automatic logic [15:0] narrow(input logic signed [23:0] sum);
+  // Saturate bits 23:7 to 16 bits
+  function automatic logic [15:0] narrow(input logic [16:0] sum);
     logic overflow;
-    overflow = sum[23] != sum[22];
+    overflow = sum[16] != sum[15];
     if (overflow) begin
-      return {sum[23], {15{~sum[23]}}};
+      return {sum[16], {15{~sum[16]}}};
     end
-    return sum[22:7];
+    return sum[15:0];
   endfunction
 
 endmodule

@@ -110,6 +110,7 @@ module brx_detect_estimator #(
   logic signed [21:0] unwrapped;
   logic signed [22:0] sum_a;
   logic signed [25:0] sum_b;
+  logic [15:0] replay_index;
   logic [15:0] lead;
   logic offset_in_range;
   logic [18:0] offset_angle;
@@ -247,7 +248,14 @@ module brx_detect_estimator #(
 
   assign est_start = {start_fine[23:10], 2'b00};
   assign est_tau = start_fine[9:0];
-  assign lead = est_start - rep_index;
+  // The deadline check reads the replay index from a clk_rx_d2 register, so the crossing from clk_rx is
+  // register to register. That copy is one d2 cycle (two raw samples) old, and the replay line steps
+  // by one sample a clk_rx cycle while we estimate, so the margin grows by the same two samples.
+  always_ff @(posedge clk) begin
+    replay_index <= rep_index;
+  end
+
+  assign lead = est_start - replay_index;
   assign offset = est_start - peak_index + CENTRE_OFFSET;
   assign offset_angle = {offset[10:0], 8'd0};
   assign delta = cordic_z - theta_previous;
@@ -380,7 +388,7 @@ module brx_detect_estimator #(
             end
           end
           OP_FINISH: begin
-            late <= signed'(lead) < signed'(LATE_MARGIN);
+            late <= signed'(lead) < signed'(LATE_MARGIN + 16'd2);
             done <= 1'b1;
             operation <= OP_IDLE;
           end

@@ -37,6 +37,7 @@ module brx_detect_sequencer (
   logic watchdog_expired;
   logic peak_taken;
   logic abandon;
+  logic abandon_pending;
 
   // The unit's pulse registers freeze when its gate closes, so a confirm or done left from the last
   // acquisition is ignored in the first cycle of the next acquire or estimate
@@ -117,15 +118,19 @@ module brx_detect_sequencer (
   end
 
   // Status counters
+  // An abandoned burst is counted one cycle after the state change. abandon comes from burst_done,
+  // a clk_rx_d4 register with one clk_rx period to reach us, so it only loads a flag on that path.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       peaks_detected <= '0;
       bursts_abandoned <= '0;
+      abandon_pending <= 1'b0;
     end else begin
+      abandon_pending <= abandon;
       if (peak_taken) begin
         peaks_detected <= peaks_detected + 16'd1;
       end
-      if (abandon) begin
+      if (abandon_pending) begin
         bursts_abandoned <= bursts_abandoned + 16'd1;
       end
     end

@@ -19,6 +19,15 @@ module brx_in (input logic clk_rx_root, rst_n, scan_en,
   logic [11:0] previous_i;
   logic [11:0] previous_q;
   logic previous_valid;
+  logic [15:0] count_low;
+  logic [15:0] count_high;
+  logic count_carry;
+  logic [15:0] ahead_low;
+  logic [15:0] ahead_high;
+  logic ahead_carry;
+  logic [16:0] offset_low;
+  (* keep *) logic [15:0] offset_high_borrow;
+  (* keep *) logic [15:0] offset_high;
   logic [31:0] window_offset;
 
   // input registers and counter
@@ -30,7 +39,6 @@ module brx_in (input logic clk_rx_root, rst_n, scan_en,
       previous_i <= 12'd0;
       previous_q <= 12'd0;
       previous_valid <= 1'b0;
-      sample_count <= 32'd0;
       replay_write <= 1'b0;
     end else begin
       sample_i <= rx_valid ? rx_i : 12'd0;
@@ -39,9 +47,32 @@ module brx_in (input logic clk_rx_root, rst_n, scan_en,
       previous_i <= sample_i;
       previous_q <= sample_q;
       previous_valid <= sample_valid;
-      sample_count <= sample_count + 32'd1;
       replay_write <= 1'b1;
     end
+
+  // Both 32-bit counters are split into 16-bit halves. The carry into the high half is decoded one
+  // cycle early from the low half, so the count is exact on every edge and no carry chain is longer
+  // than 16 bits. The ahead halves run two samples ahead of sample_count for the window offset.
+  always_ff @(posedge clk_rx_root or negedge rst_n)
+    if (!rst_n) begin
+      count_low <= 16'd0;
+      count_high <= 16'd0;
+      count_carry <= 1'b0;
+      ahead_low <= 16'd2;
+      ahead_high <= 16'd0;
+      ahead_carry <= 1'b0;
+    end else begin
+      count_low <= count_low + 16'd1;
+      count_carry <= count_low == 16'hfffe;
+      if (count_carry)
+        count_high <= count_high + 16'd1;
+      ahead_low <= ahead_low + 16'd1;
+      ahead_carry <= ahead_low == 16'hfffe;
+      if (ahead_carry)
+        ahead_high <= ahead_high + 16'd1;
+    end
+
+  assign sample_count = {count_high, count_low};
 
   // sample pair
   always_ff @(posedge clk_rx_root or negedge rst_n)
@@ -64,14 +95,20 @@ module brx_in (input logic clk_rx_root, rst_n, scan_en,
     end
 
   // slot window
-  // The offset is formed one sample ahead and compared in the next cycle, which keeps one carry chain per cycle
-  // and still lines window_open up with the sample in the input register.
+  // The offset is formed one sample ahead from the ahead count and compared in the next cycle, which keeps one
+  // carry chain per cycle and still lines window_open up with the sample in the input register. The subtraction
+  // is a carry select over 16-bit halves, since cfg_window_start comes from clk_rx_d2 with one clk_rx period.
+  // Both upper sums are kept as nets, or logic optimisation folds the select back into one ripple adder.
+  assign offset_low = {1'b0, ahead_low} + {1'b0, ~cfg_window_start[15:0]} + 17'd1;
+  assign offset_high_borrow = ahead_high + ~cfg_window_start[31:16];
+  assign offset_high = ahead_high + ~cfg_window_start[31:16] + 16'd1;
+
   always_ff @(posedge clk_rx_root or negedge rst_n)
     if (!rst_n) begin
       window_offset <= 32'd0;
       window_open <= 1'b0;
     end else begin
-      window_offset <= sample_count + 32'd2 - cfg_window_start;
+      window_offset <= {offset_low[16] ? offset_high : offset_high_borrow, offset_low[15:0]};
       window_open <= cfg_enable && (cfg_window_always || window_offset < cfg_window_length);
     end
 

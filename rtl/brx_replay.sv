@@ -22,8 +22,9 @@ module brx_replay (input logic clk_rx_root, rst_n, scan_en, enable,
   logic line_full;
   logic line_ready;
 
-  logic [7:0] bank_select;
-  logic [7:0] read_row_next;
+  logic [7:0] next_select;
+  logic [7:0] next_write_row;
+  logic [7:0] next_read_row;
   logic [7:0] bank_access;
   logic [7:0] write_row [8];
   logic [7:0] read_row [8];
@@ -65,13 +66,24 @@ module brx_replay (input logic clk_rx_root, rst_n, scan_en, enable,
 
   assign line_ready = run_length == RUN_READY;
 
+  // next bank and rows
+  // The bank, write row and read row of the next sample are registered one cycle ahead from the write
+  // address, because the adder and the decode would otherwise sit on the long wires from u_in to every
+  // bank channel. replay_write is 1 on every edge after reset and the address steps by one (a_address_step),
+  // so the prediction is exact, which a_next_address checks.
+  always_ff @(posedge clk_rx_root or negedge rst_n)
+    if (!rst_n) begin
+      next_select <= 8'd0;
+      next_write_row <= 8'd0;
+      next_read_row <= ROWS_AHEAD;
+    end else begin
+      for (int bank = 0; bank < 8; bank++)
+        next_select[bank] <= replay_addr[2:0] + 3'd1 == 3'(bank);
+      next_write_row <= replay_addr[10:3] + 8'(&replay_addr[2:0]);
+      next_read_row <= replay_addr[10:3] + ROWS_AHEAD + 8'(&replay_addr[2:0]);
+    end
+
   // bank registers
-  always_comb
-    for (int bank = 0; bank < 8; bank++)
-      bank_select[bank] = replay_write && replay_addr[2:0] == 3'(bank);
-
-  assign read_row_next = replay_addr[10:3] + ROWS_AHEAD;
-
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       for (int bank = 0; bank < 8; bank++) begin
@@ -86,9 +98,9 @@ module brx_replay (input logic clk_rx_root, rst_n, scan_en, enable,
       capture_loaded <= 8'd0;
     end else begin
       for (int bank = 0; bank < 8; bank++) begin
-        if (bank_select[bank]) begin
-          write_row[bank] <= replay_addr[10:3];
-          read_row[bank] <= read_row_next;
+        if (next_select[bank]) begin
+          write_row[bank] <= next_write_row;
+          read_row[bank] <= next_read_row;
           write_word[bank] <= replay_data[24:0];
         end
 
@@ -98,7 +110,7 @@ module brx_replay (input logic clk_rx_root, rst_n, scan_en, enable,
         if (capture_load[bank])
           capture_word[bank] <= read_data[bank][24:0];
       end
-      bank_access <= bank_select;
+      bank_access <= next_select;
       read_pending <= bank_access;
       capture_load <= read_pending;
       capture_loaded <= capture_load;
@@ -240,6 +252,11 @@ module brx_replay (input logic clk_rx_root, rst_n, scan_en, enable,
     a_row_conflict : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
       !bank_access[bank] || read_row[bank] != write_row[bank]);
   end
+
+  a_next_address : assert property (@(posedge clk_rx_root) disable iff (!rst_n || scan_en)
+    next_select == (replay_write ? 8'd1 << replay_addr[2:0] : 8'd0)
+    && (!replay_write || next_write_row == replay_addr[10:3])
+    && next_read_row == next_write_row + ROWS_AHEAD);
 
   a_address_step : assert property (@(posedge clk_rx_root) disable iff (!rst_n || scan_en)
     !(replay_write && $past(replay_write)) || replay_addr == $past(replay_addr) + 11'd1);

@@ -1,8 +1,10 @@
-// Cosine and sine of a 10-bit phase from one quarter-wave table
+// Cosine and sine of a 10-bit phase, as sign and magnitude, from one quarter-wave table
 module brx_sincos (
-  input  logic [9:0]         phase,
-  output logic signed [11:0] cosine,
-  output logic signed [11:0] sine
+  input  logic [9:0]  phase,
+  output logic        cosine_negative,
+  output logic [10:0] cosine_magnitude,
+  output logic        sine_negative,
+  output logic [10:0] sine_magnitude
 );
 
   logic [1:0]  quadrant;
@@ -19,26 +21,11 @@ module brx_sincos (
   assign falling = quarter_sine(~address);
 
   // Quadrant fold
-  always_comb begin
-    case (quadrant)
-      2'd0: begin
-        cosine = signed'({1'b0, falling});
-        sine = signed'({1'b0, rising});
-      end
-      2'd1: begin
-        cosine = -signed'({1'b0, rising});
-        sine = signed'({1'b0, falling});
-      end
-      2'd2: begin
-        cosine = -signed'({1'b0, falling});
-        sine = -signed'({1'b0, rising});
-      end
-      default: begin
-        cosine = signed'({1'b0, rising});
-        sine = -signed'({1'b0, falling});
-      end
-    endcase
-  end
+  // The signs are left to the user, which keeps a negation off the table's output path.
+  assign cosine_magnitude = quadrant[0] ? rising : falling;
+  assign sine_magnitude = quadrant[0] ? falling : rising;
+  assign cosine_negative = quadrant[1] ^ quadrant[0];
+  assign sine_negative = quadrant[1];
 
   // round(2047 sin((k + 0.5) pi / 512))
   function automatic logic [10:0] quarter_sine(input logic [7:0] k);
