@@ -29,3 +29,4 @@ clean:
 	rm -rf build/*
 
 include flow/flow.mk
+include scripts/checks.mk
