@@ -5,8 +5,9 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: test function units cases doc-picture clean
 
-# What CI runs: the sign-off tool's function checks, the unit benches, and the flow through placement
-test: function units ci-flow
+# What CI runs: the sign-off tool's function checks, the unit benches, the flow through placement,
+# and the scan shift and four-state simulations
+test: function units ci-flow check-scan check-four-state
 
 function:
 	signoff run signoff/brx.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function

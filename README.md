@@ -56,8 +56,9 @@ The test command is
 which runs `signoff run signoff/brx.toml --only lock,design,bench,mutants`, the unit benches under `tests/unit/`,
 and the flow through placement with its checks (`make ci-flow`: synthesis, floorplan, placement and repair, a check
 for unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies in both modes, the
-floorplan targets check and `signoff run --early` on the placed database in both modes). CI runs it through
-`.ci/run`. Everything lands under `build/`, which may be a link to a cache folder.
+floorplan targets check and `signoff run --early` on the placed database in both modes), then the scan shift
+simulation through every chain of the placed database (`make check-scan`) and the four-state simulation of the RTL in
+Icarus (`make check-four-state`). CI runs it through `.ci/run`. Everything lands under `build/`, which may be a link to a cache folder.
 
 Other entry points:
 
@@ -68,6 +69,7 @@ Other entry points:
 | `make flow-place`, `make flow-report` | the flow through placement, and its timing reports by clock pair |
 | `make flow-cts`, `make flow-groute` | clock-tree synthesis and global route on the placed database |
 | `make flow-picture` | the layout picture of the placed design |
+| `make check-scan-fault`, `make check-four-state-fault` | each own check on a deliberately broken input, where it must fail |
 
 ## Layout of the repository
 
