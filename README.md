@@ -36,7 +36,7 @@ otherwise. "Run" names the record in `runs/` or the command that gave the figure
 | Dividers' phase after reset and after scan shift | designed phase | shown by the dividers run and the u_clkgen assertions | `signoff run --only bench` |
 | Static IR drop per rail | <= 3% | not yet run | pending |
 | Coverage (lines, branches) | 90% | 99.1%, 98.7% | `signoff run --only coverage`, commit e69ed0e |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 23 of 30 / 14 of 20 | `signoff run --only mutants`, commit e69ed0e |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 25 of 30 / 15 of 20, missed after three rounds of better tests | `signoff run --only mutants`; pending |
 | Cells | about 32,000 | 43,797 synthesized without ABC buffers; 54,488 placed after repair, 877,320 um2, 60.2% | runs/synthesis-span, runs/placement-repaired |
 
 ## Building and testing
