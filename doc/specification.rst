@@ -1235,11 +1235,13 @@ Run               What it covers
                   ``CONTROL`` write. AHB access during each reset and in the first cycle after
 ``dividers``      the same burst after reset, after a second reset and after 200 scan-shift
                   cycles and a reset. Its first word must leave equally late each time
-``levels``        five 32-word bursts at amplitudes 96 and 80, threshold 0xF0, where
-                  quantisation makes decisions marginal. Payload and descriptors bit-exact
-                  against the model
-``sync``          ``hresetn`` 0 to 11 cycles after a ``CONTROL`` write (48 trials, ``STATUS``
-                  must settle). A sync word after 32 filler bits with limits 224 and 223.
+``levels``        sixteen 32-word bursts at 41 to 96 raw LSB with noise at 8 to 14 dB,
+                  threshold 0xF0, starting on all eight replay banks and all four arrival
+                  phases, where decisions are marginal (617 model errors in 16,384 bits).
+                  Payload and descriptors bit-exact against the model
+``sync``          ``hresetn`` 0 to 11 cycles after a ``CONTROL`` write, with and without a
+                  write after it (96 trials, ``STATUS`` must settle). A sync word after 32
+                  filler bits with limits 224 and 223.
                   ``hresetn`` during a sync search
 ``gaps``          one invalid sample at each of five decimated positions around the peak
                   confirmation and one at an odd index. Burst missed or delivered as the model
@@ -1255,13 +1257,18 @@ of the three burst counters. The design review names the runs that cover
 each finding.
 
 All ten runs pass at commit e69ed0e in Verilator, from random and all-ones
-start states. The mutant run catches 23 of 30 mutants against a bar of 26
-and stands in the pending list. One survivor sits on the late-estimate
-branch, which the ports cannot reach, and one, a rounding constant of the
-interpolator's curvature term, is under study. Line and branch coverage
-were 99.0% and 98.5% with the first seven runs (commit aef7656). The
-four-state simulation after reset, gate-level simulation and the scan
-shift simulation have not been run.
+start states. After three rounds of added tests the mutant run catches 25
+of 30 mutants against a bar of 26 (15 of 20 in control logic), and the
+miss stands in the pending list. One survivor sits on the late-estimate
+branch, which the ports cannot reach. One flushes the correlator in the
+cycle of a peak confirmation, which leaves the estimates as they were. The
+other three change internal flags (the NCO start delay chain, a lost reset
+on a one-cycle transfer flag, the framer's clock-gate hold) whose effect no
+specified port behaviour shows. Line and branch coverage were 99.1% and
+98.7% with the first ten runs (commit e69ed0e). The four-state simulation
+of the RTL (``make check-four-state``) and the scan shift simulation of the
+placed database (``make check-scan``) pass. Gate-level simulation has not
+been run.
 
 Internal timing rules are RTL assertions in the units: the replay capture
 spacing, the read not meeting the write, the dividers' edges, no
