@@ -86,9 +86,14 @@ set_false_path -hold -from [get_ports rst_rx_n]
 # and the reverse, which gives two clk_rx periods. A multicycle path only moves these
 # checks by whole d2 or d4 periods, so we cap both directions at one clk_rx period
 # instead. The capturing clock's uncertainty still applies and hold stays at default.
-set_max_delay 7.353 -from [get_clocks clk_rx_d2] -to [get_clocks clk_rx_d4]
+# The caps name the registers of each clock, not the clocks, because a bound between two
+# clocks reads as an asynchronous pair to the crossing check, and these two are timed
+# together.
+set d2_registers [all_registers -clock clk_rx_d2]
+set d4_registers [all_registers -clock clk_rx_d4]
+set_max_delay 7.353 -from $d2_registers -to $d4_registers
 # The same cap from clk_rx_d4 back to clk_rx_d2.
-set_max_delay 7.353 -from [get_clocks clk_rx_d4] -to [get_clocks clk_rx_d2]
+set_max_delay 7.353 -from $d4_registers -to $d2_registers
 
 # Replay read capture
 # Each bank is read once every eight clk_rx cycles and its capture register is loaded

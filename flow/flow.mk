@@ -1,4 +1,4 @@
-# Physical flow: ORFS synthesis, then our own OpenROAD stages through global route.
+# Physical flow: ORFS synthesis, then our own OpenROAD stages through fill and stream-out.
 
 FLOW_DIR := build/flow
 FLOW_THREADS ?= 6
@@ -10,8 +10,9 @@ FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 FLOW_SDC := constraints/brx_func.sdc constraints/brx_shift.sdc
 export FLOW_DIR
 
-.PHONY: flow-synth flow-place flow-report flow-cts flow-groute flow-picture flow-checks flow-checks-fault check-floorplan \
-	check-floorplan-fault check-early-modes check-early-modes-fault ci-flow flow-clean FORCE
+.PHONY: flow-synth flow-place flow-report flow-cts flow-groute flow-route flow-final flow-picture flow-checks \
+	flow-checks-fault check-floorplan check-floorplan-fault check-early-modes check-early-modes-fault check-clocks \
+	check-clocks-fault check-keepout check-keepout-fault signoff ci-flow flow-clean FORCE
 
 # Stamps
 # Every stage depends on a stamp that holds the hash of its inputs and is rewritten
@@ -19,7 +20,7 @@ export FLOW_DIR
 # the stamps keep make from redoing stages whose inputs read the same.
 FLOW_STAMP := bash flow/scripts/stamp.sh
 FLOW_STAGES := floorplan macros keepout pins rows scan pdn clkgen global_place chains detail_place repair_timing \
-	cts clock_balance cts_repair global_route
+	cts clock_balance cts_repair global_route route antennas final
 
 $(FLOW_DIR)/stamps/synth: FORCE
 	@$(FLOW_STAMP) $@ design.json flow/config.mk $(FLOW_RTL)
@@ -63,6 +64,10 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/repair_timing.odb
 $(FLOW_DIR)/clock_balance.odb: $(FLOW_DIR)/cts.odb
 $(FLOW_DIR)/cts_repair.odb: $(FLOW_DIR)/clock_balance.odb
 $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts_repair.odb
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/global_route.odb
+$(FLOW_DIR)/antennas.odb: $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/antennas.odb
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb ;
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/stamps/%
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
@@ -87,6 +92,29 @@ flow-cts: $(FLOW_DIR)/cts_repair.odb
 		flow/scripts/report.tcl
 
 flow-groute: $(FLOW_DIR)/global_route.odb
+
+# Detailed route, fill and stream-out, outside CI
+flow-route: $(FLOW_DIR)/route.odb
+
+flow-final: $(FLOW_DIR)/final.gds
+
+# The GDS is streamed from the final DEF as ORFS does it, with the kit's cell and
+# SRAM layouts. The layer file names its LEFs relative to the DEF's folder, or the
+# stream loses its vias with only a warning.
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+FLOW_GDS = $(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds $(FLOW_SRAM)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def
+	cp $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_DIR)/klayout_tech.lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/sg13g2.lyt \
+		--output $(FLOW_DIR)/klayout.lyt --reference-dir $(FLOW_DIR) --map-files $(FLOW_PLATFORM)/sg13g2.map \
+		--lef-files $(FLOW_DIR)/klayout_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
+		$(FLOW_SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+		klayout -zz -rd design_name=brx -rd in_def=$(FLOW_DIR)/final.def -rd in_files="$(FLOW_GDS)" \
+		-rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/stream.log 2>&1 || (tail $(FLOW_DIR)/logs/stream.log; exit 1)
 
 # Layout picture
 # The GUI draws without a display. It waits for input after an error, so it runs
@@ -126,6 +154,43 @@ check-floorplan-fault: $(FLOW_DIR)/placed.odb
 	@if FLOW_PLACED=$(FLOW_DIR)/fault/placed.odb $(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/check_floorplan_fault.log \
 		scripts/check_floorplan.tcl; then echo "floorplan check passed a moved macro"; exit 1; \
 	else echo "floorplan check failed on the moved macro, as it must"; fi
+
+# Clock trees and keep-out of the routed design, against the specification's targets
+FLOW_CLOCKS_STAGE ?= final
+check-clocks: $(FLOW_DIR)/$(FLOW_CLOCKS_STAGE).odb
+	FLOW_CLOCKS_STAGE=$(FLOW_CLOCKS_STAGE) $(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/check_clocks.log scripts/check_clocks.tcl
+
+# The clock check must fail with one clk_rx leaf buffer 20 times slower.
+check-clocks-fault: $(FLOW_DIR)/$(FLOW_CLOCKS_STAGE).odb
+	@if FLOW_CLOCKS_FAULT=1 FLOW_CLOCKS_STAGE=$(FLOW_CLOCKS_STAGE) $(FLOW_OPENROAD) \
+		-log $(FLOW_DIR)/logs/check_clocks_fault.log scripts/check_clocks.tcl; then \
+		echo "clock check passed a slow leaf buffer"; exit 1; \
+	else echo "clock check failed on the slow leaf buffer, as it must"; fi
+
+check-keepout: $(FLOW_DIR)/final.odb
+	$(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/check_keepout.log scripts/check_keepout.tcl
+
+# The keep-out check must fail on a copy with one cell moved into the square.
+check-keepout-fault: $(FLOW_DIR)/final.odb
+	$(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/keepout_fault.log flow/scripts/keepout_fault.tcl
+	@if FLOW_KEEPOUT_DB=$(FLOW_DIR)/fault/keepout.odb $(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/check_keepout_fault.log \
+		scripts/check_keepout.tcl; then echo "keep-out check passed a cell in the square"; exit 1; \
+	else echo "keep-out check failed on the cell in the square, as it must"; fi
+
+# Sign-off
+# Builds whatever the checkout lacks up to the GDS, then runs the sign-off tool and our
+# own checks. Every part runs even when an earlier one fails, and the target fails if
+# any did.
+# The sign-off run has a line of its own, so that make -n does not start it.
+signoff: $(FLOW_DIR)/final.gds
+	signoff run signoff/brx.toml -j $(SIGNOFF_JOBS); echo $$? > $(FLOW_DIR)/signoff.status
+	status=$$(cat $(FLOW_DIR)/signoff.status 2>/dev/null || echo 1); \
+	$(MAKE) --no-print-directory check-clocks || status=1; \
+	$(MAKE) --no-print-directory check-keepout || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-scan || status=1; \
+	$(MAKE) --no-print-directory check-four-state || status=1; \
+	test $$status -eq 0
 
 ci-flow: flow-checks check-floorplan flow-report
 	signoff run signoff/brx.toml --early $(FLOW_DIR)/placed.odb

@@ -55,6 +55,7 @@ judge "utilisation 54%" [expr {abs($utilisation - 54.0) < 1.0}] [format "%.1f%% 
 set sram_width 702.83
 set sram_height 136.97
 set channel 60.0
+set corridor 50.0
 set row_top [list $height [expr {$height - $sram_height - $channel}] [expr {$height - 2 * $sram_height - $channel}] \
   [expr {$height - 3 * $sram_height - 2 * $channel}]]
 set row_orient {R0 MX R0 MX}
@@ -71,7 +72,7 @@ foreach inst [$block getInsts] {
   if {[regexp {u_replay.*u_ram_([0-7])\.u_macro$} $name -> bank]} {
     incr found
     set row [expr {$bank % 4}]
-    set want_x [expr {$bank < 4 ? 0.0 : $width - $sram_width}]
+    set want_x [expr {$bank < 4 ? $corridor : $width - $sram_width - $corridor}]
     set want_top [lindex $row_top $row]
     set want_orient [lindex $row_orient $row]
     set passed [expr {abs($x1 - $want_x) < 0.01 && abs($y2 - $want_top) < 0.01 && $orient eq $want_orient}]

@@ -1,13 +1,63 @@
-# Global route and congestion
+# SRAM antenna diodes, global route, and repair on the routes
 
 source flow/scripts/load.tcl
 set ::clock_tree_built 1
 load_stage cts_repair
 
-# Signals and clocks route on Metal2 to Metal5, and Metal1 stays with the cells.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
+# SRAM antenna diodes
+# The SRAM abstract carries no antenna areas, so the checker sees neither the gates
+# behind its inputs nor the drivers of its outputs. Each switching input gets a diode
+# beside the pin, and each gate that an output drives gets one beside the gate. Nets
+# from tie cells are short and stay as they are.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+  set name "sram_diode_$::diodes"
+  set diode [odb::dbInst_create $::block $::diode_master $name]
+  [$diode findITerm A] connect $net
+  $diode setLocation [expr {round($x)}] [expr {round($y)}]
+  $diode setPlacementStatus PLACED
+  incr ::diodes
+}
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} continue
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} continue
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        add_diode $net $x $y
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+        lassign [[$load getInst] getLocation] x y
+        add_diode $net $x $y
+      }
+    }
+  }
+}
+puts "SRAM antenna diodes: $diodes"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Layers and capacity
+# Signals and clocks route on Metal2 to Metal5, and Metal1 stays with the cells.
 # Crowding Metal2 slows detailed routing most, so it keeps the most capacity spare.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
@@ -15,10 +65,38 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 file mkdir $flow_dir/reports
 global_route -congestion_report_file $flow_dir/reports/congestion.rpt -allow_congestion -verbose
 
-save_stage global_route
-
-# Timing on the routes
+# Timing on the routes before repair
 estimate_parasitics -global_routing
 set report_stage global_route
 set parasitics "global route"
+source flow/scripts/report.tcl
+
+# Repair on the routes
+# Electrical repair first, then setup, then hold at both corners. The SRAM inputs
+# need the most hold delay at the slow corner, where their hold time is 0.85 to 1 ns.
+# Each round is legalised and its moved nets routed again.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_timing.rpt
+
+# Antennas on the routes
+# Diodes found now cost one global route of their nets, where after detailed routing
+# each round costs the router's first passes again.
+repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+global_connect
+check_placement -verbose
+
+save_stage global_route
+
+# Timing on the routes after repair
+estimate_parasitics -global_routing
+set report_stage global_route_repair
 source flow/scripts/report.tcl

@@ -25,7 +25,12 @@ set row_bottom [list \
   [expr {$height - 3 * $sram_height - $channel}] \
   [expr {$height - 4 * $sram_height - 2 * $channel}]]
 set row_orient {R0 MX R0 MX}
-set column_left [list 0.0 [expr {$width - $sram_width}]]
+
+# Each column stands 50 um in from its die edge. No vertical route can cross a bank, so
+# the corridor gives every channel a second exit and carries the routes from the
+# channels round the bank block to the logic south of it.
+set corridor 50.0
+set column_left [list $corridor [expr {$width - $sram_width - $corridor}]]
 
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -47,6 +52,12 @@ foreach inst [$block getInsts] {
   place_macro -macro_name [$inst getName] -location {0.0 0.0} -orientation MX -exact
   puts "preamble buffer: [$inst getName] at (0, 0) MX"
 }
+
+# Corridors
+# The corridors beside the bank block carry routes only, so they are kept free of cells.
+set block_bottom [lindex $row_bottom 3]
+create_blockage -region [list 0.0 $block_bottom $corridor $height]
+create_blockage -region [list [expr {$width - $corridor}] $block_bottom $width $height]
 
 # Every SRAM must have been found and placed, and stays fixed from here on.
 foreach inst [$block getInsts] {
