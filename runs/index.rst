@@ -54,3 +54,12 @@ figure.
      - 758 at global route
      - \-
      - 877,320 (placed), 58,469 cells after the tree
+   * - ``route-first-signoff.rst``
+     - 761f283
+     - GDS, full sign-off
+     - -0.756 (extracted)
+     - -2.08
+     - -0.007 (slow and fast)
+     - 0
+     - 1 (M2.b)
+     - 998,092

@@ -13,8 +13,10 @@ flat level of about 44,000 synthesized cells and nine two-port SRAMs, with three
 The placed design, cells coloured by unit (`make doc-picture`). The legend is written on the eight replay banks,
 where the darker colours read poorly.
 
-**The design is not signed off.** It has been taken through placement; the clock tree, routing, GDS and the full
-sign-off run are the next work. Every target that is not yet met or not yet measured stands in `signoff/pending`.
+**The design is not signed off.** It has been routed to GDS and through one full sign-off run, which gave SIGNOFF
+FAIL (runs/route-first-signoff): setup misses by 0.756 ns on three endpoints and a few slew, capacitance and clock-slew
+limits are exceeded, all on long nets of the replay line; clock insertion delay misses its limits; one DRC marker, two
+antenna nets and a register mismatch against the RTL remain. Every miss stands in `signoff/pending` with its figure.
 
 ## Targets
 
@@ -23,21 +25,20 @@ otherwise. "Run" names the record in `runs/` or the command that gave the figure
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Setup, clk_rx (placed, ideal clocks) | slack >= 0 (>= -0.37 at placement) | +0.064 ns | runs/placement-repaired |
-| Setup, clk_rx_d2 (placed) | slack >= 0 | +1.267 ns | runs/placement-repaired |
-| Setup, clk_rx_d4 (placed) | slack >= 0 | +16.17 ns | runs/placement-repaired |
-| Setup, hclk (placed) | slack >= 0 | +4.511 ns | runs/placement-repaired |
-| Setup, crossings among the rx clocks, one clk_rx period (placed) | slack >= 0 | +0.194 ns worst (clk_rx to clk_rx_d2) | runs/placement-repaired |
-| Hold at fast (placed, before repair) | slack >= 0 | -0.646 ns | runs/placement-repaired; repaired after the clock tree |
-| Skew within each clock and across the rx clocks (clock tree, placement parasitics) | <= 0.6 ns | 0.50 ns worst (clk_rx_d2, and across the family) | runs/placement-repaired |
-| Insertion delay clk_rx / divided clocks (clock tree, placement parasitics) | <= 2.7 / 3.0 ns | 3.54 / 3.56 ns, missed | runs/placement-repaired; pending |
+| Setup, every clock and crossing, routed and extracted, func and shift | slack >= 0 | -0.756 ns on 3 endpoints (u_replay capture select to output), all else met | runs/route-first-signoff, 761f283 |
+| Setup at placement, every clock pair (ideal clocks) | within 5% of each budget | worst +0.064 ns (clk_rx) | runs/placement-repaired, aef7656 |
+| Hold, slow and fast, routed | slack >= 0 | -0.007 ns on 1 endpoint (an SRAM address pin) | runs/route-first-signoff |
+| Skew within each clock and at rx-clock crossings (final database) | <= 0.6 ns | clk_rx 0.545, clk_rx_d2 0.255, clk_rx_d4 0.200, hclk 0.069, crossings 0.448 ns | `make check-clocks`, runs/route-first-signoff |
+| Insertion delay clk_rx / divided clocks with the divider (final database) | <= 2.7 / 3.0 ns | 3.36 / 3.37 and 3.25 ns, missed | `make check-clocks`; pending |
+| Static IR drop per rail, at slow on the workload | <= 3% | 0.21% (power 39.5 mW) | runs/route-first-signoff |
+| DRC and LVS (kit decks) | clean | DRC 1 marker (M2.b), LVS clean | runs/route-first-signoff |
 | Sample-to-bit latency | <= 2,400 clk_rx cycles | 2,326 | `signoff run --only bench`, runs/bench-integration |
 | Throughput | 1 bit per clk_rx_d4 cycle | 1.0 | `signoff run --only bench`, runs/bench-integration |
 | Dividers' phase after reset and after scan shift | designed phase | shown by the dividers run and the u_clkgen assertions | `signoff run --only bench` |
-| Static IR drop per rail | <= 3% | not yet run | pending |
-| Coverage (lines, branches) | 90% | 99.1%, 98.7% | `signoff run --only coverage`, commit e69ed0e |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 25 of 30 / 15 of 20, missed after three rounds of better tests | `signoff run --only mutants`; pending |
-| Cells | about 32,000 | 43,797 synthesized without ABC buffers; 54,488 placed after repair, 877,320 um2, 60.2% | runs/synthesis-span, runs/placement-repaired |
+| Gate-level simulation (synthesised and final netlists) | every run passes | pass | runs/route-first-signoff |
+| Coverage (lines, branches) | 90% | 99.1%, 98.8% | runs/route-first-signoff |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 25 of 30 / 15 of 20, missed after three rounds of better tests | runs/route-first-signoff; pending |
+| Cells | about 32,000 | 44,009 synthesised logic cells; 59,353 placed after repair, 998,092 um2, 64.3% | runs/synthesis-span, runs/route-first-signoff |
 
 ## Building and testing
 
@@ -67,7 +68,9 @@ Other entry points:
 | `make cases` | regenerates the bench's inputs in `tests/cases/` from the reference model |
 | `make units` | the unit benches, each comparing its RTL with the bit-true model |
 | `make flow-place`, `make flow-report` | the flow through placement, and its timing reports by clock pair |
-| `make flow-cts`, `make flow-groute` | clock-tree synthesis and global route on the placed database |
+| `make flow-cts`, `make flow-groute`, `make flow-route`, `make flow-final` | clock tree, global route, detailed route, and the final database with fill and GDS |
+| `make signoff` | everything to GDS, then the full `signoff run` and every own check (hours) |
+| `make check-clocks`, `make check-keepout` | skew and insertion delay, and the keep-out, on the final database |
 | `make flow-picture` | the layout picture of the placed design |
 | `make check-scan-fault`, `make check-four-state-fault` | each own check on a deliberately broken input, where it must fail |
 
