@@ -1180,26 +1180,30 @@ chain has not been written yet.
 Implementation status
 =====================
 
-The flow has been taken through placement, the clock tree and global
-route. The figures below are from the record "Placement with repair,
-timing-driven, and the clock tree" (commit aef7656), at the slow corner
-with 5% OCV for setup and the fast corner for hold. The clock tree figures
-are under Clock tree.
+The design has been routed to GDS and through one full sign-off run. The
+figures below come from the records "Placement with repair,
+timing-driven, and the clock tree" (commit aef7656) and "First route to
+GDS and full sign-off" (commit 761f283), at the slow corner with 5% OCV
+for setup and the fast corner for hold.
 
 ====================================  =================================  =====================
 Stage                                 Worst setup slack                  Worst hold slack
 ====================================  =================================  =====================
 placed, ideal clocks                  +0.064 ns (``clk_rx``)             -0.646 ns, unrepaired
-after the clock tree and its repair   -0.011 ns (``clk_rx`` to d2)       -0.021 ns
+after the clock tree and its repair   -0.073 ns                          +0.049 ns
+global route, repaired                -0.043 ns (``clk_rx`` to d2)       -0.001 ns
+routed and extracted (sign-off)       -0.756 ns on 3 endpoints           -0.007 ns on 1 endpoint
 ====================================  =================================  =====================
 
-At placement every clock pair meets its target in both modes, and in
-``shift`` every pair has more than 17.9 ns. After the clock tree the worst
-path is the derotator's lane adder into ``u_interp`` (two endpoints),
-within the flow's 5% target for that stage. Global route overflows by
-758, along the west bank column, so no detailed route has been started.
-Extraction, sign-off timing in both modes, static IR drop, DRC and LVS
-have not been run.
+To clear the global route's overflow the bank columns stand 50 um in from
+the die edges, which gives every channel a second exit and narrows the
+central gap to 397 um. The sign-off misses on the routed design share one
+cause: long nets of ``u_replay`` (the next read row shared by all eight
+banks, the capture selects and the capture registers' clock leaves in the
+channels) that the global-route estimate put within limits. The flow has
+no repair on extracted parasitics yet. Static IR drop is 0.21% at 39.5 mW,
+LVS is clean and DRC shows one Metal2 spacing marker on the south edge.
+The failing items, each with its figure, are in the pending list.
 
 Verification
 ============
