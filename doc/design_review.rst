@@ -15,10 +15,11 @@ is still missing.
 The bench runs are selected with ``+test=`` (``workload``, ``offsets``,
 ``windows``, ``backpressure``, ``ahb``, ``resets``, ``dividers``,
 ``levels``, ``sync``, ``gaps``), and all ten pass at commit e69ed0e.
-Sign-off checks are named as ``signoff`` reports them. Of these, ``sdc``,
-``constrained`` and ``exceptions`` pass in the early sign-off run on the
-placed database, and ``crossings``, ``slack``, ``gatesim`` and ``size``
-have not run yet.
+Sign-off checks are named as ``signoff`` reports them. The record "First
+route to GDS and full sign-off" gives the first full run on the routed
+design: ``sdc``, ``constrained``, ``exceptions``, ``crossings``,
+``gatesim``, ``size``, ``lvs`` and ``ir`` pass there, and ``slack`` misses
+on three endpoints of the replay line.
 
 First review
 ============
@@ -70,7 +71,8 @@ First review
        peak is accepted before then. Fixed.
      - bursts 20 us apart in ``workload``, noise-only and mid-preamble
        windows in ``windows``, all runs from all-ones and random start
-       states. The four-state simulation and ``gatesim`` have not run
+       states, the four-state simulation (``make check-four-state``) and
+       ``gatesim``, which pass
    * - R5
      - The bench cannot see decided bits, and the budget left out the
        matched filters' own span and adder stages. At the port the figure
@@ -130,8 +132,8 @@ First review
        meet at the synchroniser.
      - minor
      - Each Gray pointer is bound by the smaller period, 20 ns. Fixed.
-     - ``sdc``, ``constrained`` and ``exceptions`` in early sign-off.
-       ``crossings`` has not run
+     - ``sdc``, ``constrained`` and ``exceptions`` in early sign-off, and
+       ``crossings`` in the full run
    * - R11
      - SRAM input hold binds at the slow corner (0.85 ns address, 1.0 ns
        data), not at fast as planned. About 380 pins need about 0.7 ns
@@ -176,8 +178,9 @@ Second review
      - Each reset event passes to the other domain through a two-flop
        synchroniser that covers assertion as well, and running logic uses
        only that synchronous signal. Fixed.
-     - ``resets``, 48 ``hresetn`` trials around ``CONTROL`` writes in
-       ``sync``. ``crossings`` has not run
+     - ``resets``, 96 ``hresetn`` trials around ``CONTROL`` writes in
+       ``sync``, and the sign-off ``crossings`` check, which passes on the
+       routed design (First route to GDS and full sign-off)
    * - S3
      - Nothing aligned the interpolator's sample pairs to bit boundaries,
        so a burst arriving two ``clk_rx`` cycles later paired the second
@@ -255,8 +258,8 @@ Found during the work
      - None possible. The span is set to 3, which comes nearest 32,000
        (43,797 cells against 44,270 at span 4), with the same error
        rate as at 4 and 6. No logic is added to reach a size.
-     - the record "First synthesis and the matched-filter span".
-       ``size`` has not run
+     - the record "First synthesis and the matched-filter span", and
+       ``size``, which passes in the full run
    * - P3
      - Besides the Gray pointers, the FIFO storage (written on
        ``clk_rx_d4``) is read into the ``hclk`` output registers through a
@@ -266,8 +269,8 @@ Found during the work
      - They get the same ``set_max_delay`` of 20 ns with
        ``-ignore_clock_latency`` and no hold check, because the data is
        qualified by the Gray pointer that follows it. Fixed.
-     - ``sdc``, ``constrained`` and ``exceptions`` in early sign-off.
-       ``crossings`` has not run
+     - ``sdc``, ``constrained`` and ``exceptions`` in early sign-off, and
+       ``crossings`` in the full run
    * - P4
      - After scan shift only the phase counter restarts. The sample
        counter and the other registers keep the chain's contents, and the
