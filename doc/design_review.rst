@@ -140,11 +140,11 @@ First review
        each.
      - minor
      - Hold is repaired at both corners, and the channels leave about
-       10,000 um² for delay cells. Open. Hold is -0.021 ns after the clock
-       tree's repair, and no routed run exists yet.
-     - hold in the record "Placement with repair, timing-driven, and the
-       clock tree". Hold ``slack`` at both corners after routing, not run
-       yet
+       10,000 um² for delay cells. Open. Repaired at global route with a
+       0.05 ns margin, hold is -0.007 ns on one SRAM address pin once
+       routed and extracted.
+     - hold ``slack`` at both corners in the record "First route to GDS and
+       full sign-off"
 
 Second review
 =============
