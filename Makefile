@@ -22,9 +22,12 @@ units:
 cases:
 	$(PYTHON) tests/cases/make_cases.py
 
-# The README's picture: the placed layout, scaled down
-doc-picture: flow-picture
+# The README's pictures: the placed and the routed layout, scaled down
+doc-picture: flow-picture build/flow/final.odb
+	FLOW_DIR=build/flow PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui \
+		flow/scripts/picture.tcl > build/flow/logs/picture_final.log 2>&1
 	convert build/flow/reports/placed.png -resize 640x -colors 64 doc/images/placed.png
+	convert build/flow/reports/final.png -resize 640x -colors 64 doc/images/final.png
 
 clean:
 	rm -rf build/*

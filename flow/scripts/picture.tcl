@@ -1,7 +1,11 @@
 # Layout picture of the placed design, cells coloured by unit
 
 set flow_dir $::env(FLOW_DIR)
-read_db $flow_dir/placed.odb
+set stage placed
+if {[info exists ::env(PICTURE_STAGE)]} {
+  set stage $::env(PICTURE_STAGE)
+}
+read_db $flow_dir/$stage.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -87,6 +91,6 @@ foreach {group colour text} $legend {
 add_label -position [list [expr {0.5 * $width}] [expr {0.25 * $height}]] -anchor center -color white -size 14 keep-out
 
 file mkdir $flow_dir/reports
-save_image -area [list 0 0 $width $height] -width 1000 $flow_dir/reports/placed.png
-puts "wrote $flow_dir/reports/placed.png"
+save_image -area [list 0 0 $width $height] -width 1000 $flow_dir/reports/$stage.png
+puts "wrote $flow_dir/reports/$stage.png"
 exit

@@ -10,8 +10,9 @@ flat level of about 44,000 synthesized cells and nine two-port SRAMs, with three
 
 ![Placed brx: replay banks along the north edge, preamble buffer in the south-west corner, keep-out in the southern half](doc/images/placed.png)
 
-The placed design, cells coloured by unit (`make doc-picture`). The legend is written on the eight replay banks,
-where the darker colours read poorly.
+The placed design, cells coloured by unit (`make doc-picture`, which also draws the routed design with its fill as
+`doc/images/final.png`). The bank columns stand 50 um in from the die edges, so each bank channel has a second exit.
+The legend is written on the eight replay banks, where the darker colours read poorly.
 
 **The design is not signed off.** It has been routed to GDS and through one full sign-off run, which gave SIGNOFF
 FAIL (runs/route-first-signoff): setup misses by 0.756 ns on three endpoints and a few slew, capacitance and clock-slew
