@@ -82,3 +82,8 @@ within clk_rx 0.545, clk_rx_d2 0.255, clk_rx_d4 0.200, hclk 0.069 and at crossin
 0.448 ns (all within 0.6), and insertion delay clk_rx 3.36 ns (limit 2.7), clk_rx_d2
 3.37 and clk_rx_d4 3.25 ns with the divider (limit 3.0); ``make check-keepout``
 passes. Both fail on their deliberately broken inputs.
+
+The worst setup and hold paths of this run, as the sign-off tool reported them, are in
+``excerpts/route-first-signoff-setup.txt`` and ``excerpts/route-first-signoff-hold.txt``.
+The setup path also shows the five balance buffers on the clk_rx trunk that carry part
+of the insertion delay.
