@@ -4,7 +4,7 @@ First synthesis and the matched-filter span
 
 The whole RTL was synthesised by the flow's ORFS stage (flat, the area ABC script,
 slow corner libraries) at two matched-filter spans, from the same commit with only
-``MF_SPAN_BITS`` changed in a copy of the package (build/lead/span3 and span4).
+``MF_SPAN_BITS`` changed in a copy of the package.
 
 .. list-table::
    :header-rows: 1
