@@ -6,7 +6,7 @@ The self-checking bench (seven runs) was run through ``signoff run signoff/brx.t
 --only bench`` as soon as every unit had landed. The first run passed none of the
 seven. Each cause was found with a debug build of the same bench that prints the
 sequencer's states, the estimates, the first decided bits and the FIFO writes
-(build/lead/dbg, not kept).
+(not kept).
 
 .. list-table::
    :header-rows: 1
