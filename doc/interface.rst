@@ -308,7 +308,8 @@ Case                                               Outcome
 =================================================  =================================================================================
 register write during a burst                      read back at once, the burst in progress keeps its active set
 ``FRAME_LENGTH`` written mid-burst                 applies from the next burst, the current one keeps its length
-``ENABLE`` cleared during a burst                  the burst completes, then the receiver goes idle
+``ENABLE`` cleared after a preamble is confirmed   the burst completes, then the receiver goes idle
+``ENABLE`` cleared during acquisition              the search stops and a preamble not yet confirmed is missed
 window registers written while the window is open  applies when the transfer lands, a burst already found completes
 writes during a configuration transfer             each write lands in its register, the last set is always sent in a later transfer
 write then read of one register, back to back      the read returns the new value

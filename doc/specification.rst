@@ -1224,7 +1224,10 @@ Run               What it covers
                   throughput figures
 ``offsets``       six bursts at 7 dB, at all four arrival phases within a bit and at
                   100 kHz either way, random ``tready`` on both streams. Payload and
-                  descriptors bit-exact against the model's decisions
+                  descriptors bit-exact against the model's decisions. ``ENABLE`` cleared
+                  in the first preamble bits, at the preamble's end, in the sync word and
+                  in mid-payload of bursts 0 to 3. Each burst completes and the receiver
+                  stays idle until ``ENABLE`` is set again
 ``windows``       slot windows: noise only, closing mid-preamble, closing just after the
                   preamble, a normal window, and ``rx_valid`` low for 8 samples inside and
                   before a preamble
