@@ -1,66 +1,165 @@
-# Divided clocks delayed to the clk_rx tree's mean arrival
+# Branches of the clk_rx family's trees delayed to the latest one's mean arrival
 
 source flow/scripts/load.tcl
 set ::clock_tree_built 1
 load_stage cts
-estimate_parasitics -placement
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# The subtree under the always-open root gate spans both bank columns and the west
-# edge, and reaches its registers later than the divided clocks reach theirs. Every
-# crossing among the three clocks sees that difference as skew, so we add buffers
-# right after the d2 and d4 root gates until their mean arrival meets clk_rx's.
-proc mean_arrival {clock} {
-  estimate_parasitics -placement
-  mean_clock_arrival $clock slow
-}
-
-set target [mean_arrival clk_rx]
-puts [format "clk_rx mean arrival %.3f ns" $target]
-
-# Inserts one buffer between a root gate and everything that it drives.
-proc delay_gate {gate_inst name} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set net [[$gate_inst findITerm GCLK] getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [get_pins [$iterm getName]]
+# Trees
+# Every unit gate of the three root gates starts a tree behind its own buffer, and each
+# root gate's ungated registers hang on a tree beside those gates. Every path among the
+# three clocks is timed, so all of these trees are balanced to one mean arrival.
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
     }
   }
-  lassign [$gate_inst getLocation] x y
-  insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $loads \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name
+  return NULL
 }
 
-# The first buffer makes the gate's output faster, since it takes over the long wire
-# that the weak gate drove, so the delay of a step is measured on the second. The
-# rest follow at once, since each measurement times every register.
-foreach {clock gate} {clk_rx_d2 u_clkgen.u_gate_d2.u_icg clk_rx_d4 u_clkgen.u_gate_d4.u_icg} {
-  set gate_inst [$block findInst $gate]
-  if {$gate_inst eq "NULL"} {
-    error "root gate $gate not found"
+# {tree {driver head}}: the buffer whose output feeds the tree, and the tree's first buffer
+set trees [dict create]
+foreach gate {u_gate_root u_gate_d2 u_gate_d4} {
+  set root_buffer [$block findInst clkbuf_$gate]
+  foreach iterm [[output_net $root_buffer] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      set unit [lindex [split [$inst getName] .] 0]
+      set driver [$block findInst clkbuf_gate_$unit]
+      set tree $unit
+      foreach load [[output_net $driver] getITerms] {
+        if {[$load isInputSignal]} {
+          set inst [$load getInst]
+        }
+      }
+    } else {
+      set driver $root_buffer
+      set tree ${gate}_registers
+    }
+    dict set trees $tree [list $driver [$inst getName]]
   }
-  set arrival [mean_arrival $clock]
-  if {$target - $arrival < 0.05} {
-    puts [format "%s: no buffers, mean arrival %.3f ns" $clock $arrival]
-    continue
+}
+
+# The phase counter hangs on the clock trunk beside the root gates.
+dict set trees phase [list [$block findInst clkbuf_trunk_clk_rx] clkbuf_phase_clk_rx]
+
+# Register clock pins under a tree's head
+proc tree_registers {head} {
+  set registers {}
+  set pending [list [output_net $head]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend pending [output_net $inst]
+      } elseif {![[$inst getMaster] isBlock]} {
+        lappend registers [$inst getName]
+      }
+    }
   }
-  delay_gate $gate_inst ${clock}_balance_0
-  set first [mean_arrival $clock]
-  delay_gate $gate_inst ${clock}_balance_1
-  set second [mean_arrival $clock]
-  set step [expr {$second - $first}]
-  if {$step <= 0} {
-    error "a buffer after $gate did not delay $clock"
+  return $registers
+}
+
+# Balance items
+# Wires of different length below a tree's head spread its registers by up to 0.5 ns,
+# so we balance each branch below the head on its own: a delay buffer goes in front
+# of the branch's first buffer. A tree whose head drives registers is one item.
+set items [dict create]
+set members [dict create]
+dict for {tree pair} $trees {
+  set head [$block findInst [lindex $pair 1]]
+  set branches {}
+  set loads 0
+  foreach iterm [[output_net $head] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend branches [$iterm getInst]
+    }
   }
-  set count [expr {2 + max(0, round(($target - $second) / $step))}]
-  for {set index 2} {$index < $count} {incr index} {
-    delay_gate $gate_inst ${clock}_balance_$index
+  if {$loads == [llength $branches]} {
+    foreach branch $branches {
+      dict set items [$branch getName] [list $head [$branch getName]]
+      dict set members [$branch getName] [tree_registers $branch]
+    }
+  } else {
+    dict set items $tree $pair
+    dict set members $tree [tree_registers $head]
   }
-  puts [format "%s: %d buffers of %.3f ns, mean arrival %.3f ns" $clock $count $step [mean_arrival $clock]]
+}
+puts "[dict size $items] balance items"
+set trees $items
+
+# Mean arrival of each tree at the slow corner
+proc tree_means {} {
+  estimate_parasitics -placement
+  set arrival [dict create]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    if {$clock ni {clk_rx clk_rx_d2 clk_rx_d4}} continue
+    dict for {pin corners} $pins {
+      if {[dict exists $corners slow]} {
+        dict set arrival [[sta::sta_to_db_inst [$pin instance]] getName] [dict get $corners slow]
+      }
+    }
+  }
+  set means [dict create]
+  dict for {tree registers} $::members {
+    set sum 0.0
+    set count 0
+    foreach register $registers {
+      if {[dict exists $arrival $register]} {
+        set sum [expr {$sum + [dict get $arrival $register]}]
+        incr count
+      }
+    }
+    if {$count} {
+      dict set means $tree [expr {$sum / $count * 1e9}]
+    }
+  }
+  return $means
+}
+
+# Puts one buffer in front of a tree's head, beside the tree's driver.
+set delay_count 0
+proc delay_tree {tree} {
+  lassign [dict get $::trees $tree] driver head
+  set head_input [[$::block findInst $head] findITerm A]
+  lassign [$driver getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [[$head_input getNet] getName] -load_pins [get_pins $head/A] \
+    -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] -buffer_name clock_balance_$::delay_count
+  incr ::delay_count
+}
+
+# Rounds
+# The first round inserts what 0.15 ns a buffer would call for, rounded down, since a
+# buffer's delay varies with the wire that it takes over. Each later round adds one
+# buffer to every tree still more than 0.06 ns early, so no tree passes the target by
+# much.
+set means [tree_means]
+set target [tcl::mathfunc::max {*}[dict values $means]]
+puts [format "latest tree mean %.3f ns" $target]
+for {set round 1} {$round <= 12} {incr round} {
+  set added 0
+  dict for {tree mean} $means {
+    set count [expr {$round == 1 ? int(floor(($target - $mean) / 0.15)) : ($target - $mean > 0.06 ? 1 : 0)}]
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      delay_tree $tree
+    }
+    incr added $count
+  }
+  puts "round $round: $added buffers"
+  if {!$added} break
+  set means [tree_means]
+}
+dict for {tree mean} $means {
+  puts [format "  %-24s mean %.3f ns" $tree $mean]
 }
 
 global_connect
