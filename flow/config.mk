@@ -30,6 +30,11 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7353
 export SYNTH_HIERARCHICAL = 0
 
+# Without -nordff, Yosys merges the registers at the sine and reference tables'
+# addresses into ROM read ports and rebuilds them behind the tables, so the netlist's
+# registers no longer match the RTL's one for one.
+export SYNTH_ARGS = -nordff
+
 # Route
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

@@ -48,6 +48,7 @@ module brx_derot (
   logic [23:0] step;
   logic [23:0] start_phase;
   logic [15:0] trigger_index;
+  logic [13:0] trigger_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -59,11 +60,17 @@ module brx_derot (
 
   // The estimates are held from est_valid rising, so these copies are settled when armed rises.
   // start_phase is the phase at sample est_start - HISTORY, where the accumulator starts from zero.
+  // est_start is a multiple of four, so the trigger's two low bits are fixed and stay out of the
+  // register, which synthesis would otherwise replace by constants.
+  localparam logic [15:0] TRIGGER_OFFSET = HISTORY + 16'(NCO_LEAD + 1);
+
   always_ff @(posedge clk) begin
     step <= est_freq;
     start_phase <= {est_phase, 8'd0} - {est_freq[21:0], 2'd0};
-    trigger_index <= est_start - HISTORY - 16'(NCO_LEAD + 1);
+    trigger_word <= est_start[15:2] - TRIGGER_OFFSET[15:2] - 14'(TRIGGER_OFFSET[1:0] != 2'd0);
   end
+
+  assign trigger_index = {trigger_word, 2'd0 - TRIGGER_OFFSET[1:0]};
 
   // Lane parity alignment
   logic [11:0] held_i;
