@@ -10,7 +10,7 @@ FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 FLOW_SDC := constraints/brx_func.sdc constraints/brx_shift.sdc
 export FLOW_DIR
 
-.PHONY: flow-synth flow-place flow-report flow-cts flow-groute flow-route flow-final flow-picture flow-checks \
+.PHONY: flow-synth flow-place flow-report flow-cts flow-groute flow-route flow-eco flow-final flow-picture flow-checks \
 	flow-checks-fault check-floorplan check-floorplan-fault check-early-modes check-early-modes-fault check-clocks \
 	check-clocks-fault check-keepout check-keepout-fault signoff ci-flow flow-clean FORCE
 
@@ -20,13 +20,16 @@ export FLOW_DIR
 # the stamps keep make from redoing stages whose inputs read the same.
 FLOW_STAMP := bash flow/scripts/stamp.sh
 FLOW_STAGES := floorplan macros keepout pins rows scan pdn clkgen global_place chains detail_place repair_timing \
-	cts clock_balance cts_repair global_route route antennas final
+	cts clock_balance cts_repair global_route route antennas eco final
 
 $(FLOW_DIR)/stamps/synth: FORCE
 	@$(FLOW_STAMP) $@ design.json flow/config.mk $(FLOW_RTL)
 
 $(FLOW_DIR)/stamps/global_route: FORCE
 	@$(FLOW_STAMP) $@ flow/scripts/global_route.tcl flow/scripts/report.tcl flow/scripts/load.tcl $(FLOW_SDC)
+
+$(FLOW_DIR)/stamps/eco: FORCE
+	@$(FLOW_STAMP) $@ flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/load.tcl $(FLOW_SDC)
 
 $(FLOW_DIR)/stamps/%: FORCE
 	@$(FLOW_STAMP) $@ flow/scripts/$*.tcl flow/scripts/load.tcl $(FLOW_SDC)
@@ -66,7 +69,8 @@ $(FLOW_DIR)/cts_repair.odb: $(FLOW_DIR)/clock_balance.odb
 $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts_repair.odb
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/global_route.odb
 $(FLOW_DIR)/antennas.odb: $(FLOW_DIR)/route.odb
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/antennas.odb
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/antennas.odb
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb ;
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/stamps/%
@@ -93,8 +97,10 @@ flow-cts: $(FLOW_DIR)/cts_repair.odb
 
 flow-groute: $(FLOW_DIR)/global_route.odb
 
-# Detailed route, fill and stream-out, outside CI
+# Detailed route, repair on extracted parasitics, fill and stream-out, outside CI
 flow-route: $(FLOW_DIR)/route.odb
+
+flow-eco: $(FLOW_DIR)/eco.odb
 
 flow-final: $(FLOW_DIR)/final.gds
 

@@ -24,7 +24,7 @@ set_propagated_clock [all_clocks]
 # Parasitics
 # The routed databases are extracted with the kit's OpenRCX rules and its resistance
 # for each cut, earlier ones are estimated from their global routes or placement.
-if {$stage in {route antennas final}} {
+if {$stage in {route antennas eco final}} {
   foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }

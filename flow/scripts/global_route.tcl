@@ -75,7 +75,10 @@ source flow/scripts/report.tcl
 # Electrical repair first, then setup, then hold at both corners. The SRAM inputs
 # need the most hold delay at the slow corner, where their hold time is 0.85 to 1 ns.
 # Each round is legalised and its moved nets routed again.
-repair_design
+# The first routed run (runs/route-first-signoff) found the long u_replay nets 60%
+# over their global-route capacitance once extracted (next_read_row[1]: 482 fF against
+# the driver's 300), so electrical repair keeps a 30% margin on slew and capacitance.
+repair_design -slew_margin 30 -cap_margin 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_design.rpt
