@@ -10,6 +10,24 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
+# Net names
+# The clock tree stage names each of its buffers' output nets after the buffer, and
+# Verilog readers refuse a net and a cell of one name, so those nets take the clknet_
+# prefix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  regsub {^clkbuf_} $name clknet_ new_name
+  if {$new_name eq $name} {
+    set new_name clknet_$name
+  }
+  $net rename $new_name
+  incr renamed
+}
+puts "nets renamed apart from their cells: $renamed"
+
 save_stage final
 write_def $flow_dir/final.def
 write_verilog $flow_dir/final.v
