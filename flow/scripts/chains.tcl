@@ -67,10 +67,15 @@ puts "scan flip-flops: [llength $rx_flops] on the clk_rx family, [llength $hclk_
 proc chain_order {flops} {
   set band [expr {40 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set second_stages [dict create]
+  set names [dict create]
+  foreach inst $flops {
+    dict set names [regsub {\$.*$} [$inst getName] {}] 1
+  }
   set keyed {}
   foreach inst $flops {
     set name [$inst getName]
-    if {[regexp {^(.*)\.stage2((?:\\\[[0-9]+\\\])?)\$} $name -> prefix index]} {
+    # Synthesis names a synchroniser's second stage after its output, q.
+    if {[regexp {^(.*)\.(?:stage2|q)((?:\\\[[0-9]+\\\])?)\$} $name -> prefix index] && [dict exists $names $prefix.stage1$index]} {
       dict set second_stages $prefix.stage1$index $inst
       continue
     }
@@ -117,6 +122,9 @@ proc split_chains {order count} {
 set scan_enable [[$block findBTerm scan_en] getNet]
 proc stitch {chain index} {
   set block [ord::get_db_block]
+  if {[regexp {\.stage1(\\\[[0-9]+\\\])?\$} [[lindex $chain end] getName]]} {
+    error "chain $index would end on the synchroniser stage [[lindex $chain end] getName]"
+  }
   set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
   foreach inst $chain {
     [$inst findITerm SCE] connect $::scan_enable
