@@ -20,7 +20,7 @@ export FLOW_DIR
 # the stamps keep make from redoing stages whose inputs read the same.
 FLOW_STAMP := bash flow/scripts/stamp.sh
 FLOW_STAGES := floorplan macros keepout pins rows scan pdn clkgen global_place chains detail_place repair_timing \
-	cts clock_balance cts_repair global_route route antennas eco final
+	cts clock_balance cts_repair global_route route antennas eco eco_hold final
 
 $(FLOW_DIR)/stamps/synth: FORCE
 	@$(FLOW_STAMP) $@ design.json flow/config.mk $(FLOW_RTL)
@@ -70,7 +70,8 @@ $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts_repair.odb
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/global_route.odb
 $(FLOW_DIR)/antennas.odb: $(FLOW_DIR)/route.odb
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/antennas.odb
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb
+$(FLOW_DIR)/eco_hold.odb: $(FLOW_DIR)/eco.odb
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco_hold.odb
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb ;
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/stamps/%
@@ -100,7 +101,7 @@ flow-groute: $(FLOW_DIR)/global_route.odb
 # Detailed route, repair on extracted parasitics, fill and stream-out, outside CI
 flow-route: $(FLOW_DIR)/route.odb
 
-flow-eco: $(FLOW_DIR)/eco.odb
+flow-eco: $(FLOW_DIR)/eco_hold.odb
 
 flow-final: $(FLOW_DIR)/final.gds
 

@@ -67,7 +67,9 @@ proc partition {nodes} {
   return [concat [partition [lrange $sorted 0 [expr {$split - 1}]]] [partition [lrange $sorted $split end]]]
 }
 
-# A buffer for a group, at the group's centroid, driving a net of its own
+# A buffer for a group, at the group's centroid, driving a net of its own. The net
+# takes the clknet_ prefix, since Verilog and SPEF readers refuse a net and a cell of
+# one name.
 proc group_buffer {name members} {
   set x 0
   set y 0
@@ -80,7 +82,7 @@ proc group_buffer {name members} {
   set buffer [odb::dbInst_create $::block $::buffer_16 $name]
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block [regsub {^clkbuf_} $name clknet_]]
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
   foreach member $members {
@@ -200,7 +202,7 @@ lassign [group_buffer clkbuf_trunk_clk_rx $loads] trunk_input
 set port_buffer [odb::dbInst_create $block $buffer_16 clkbuf_port_clk_rx]
 $port_buffer setLocation [expr {[$pin_box xMax] + 2 * $dbu}] [$pin_box yMin]
 $port_buffer setPlacementStatus PLACED
-set port_wire [odb::dbNet_create $block clkbuf_port_clk_rx]
+set port_wire [odb::dbNet_create $block clknet_port_clk_rx]
 $port_wire setSigType CLOCK
 [$port_buffer findITerm X] connect $port_wire
 $trunk_input connect $port_wire

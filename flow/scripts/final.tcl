@@ -2,7 +2,7 @@
 
 source flow/scripts/load.tcl
 set ::clock_tree_built 1
-load_stage eco
+load_stage eco_hold
 
 # Plain fill cells only. The kit's decap cells break Metal1 spacing (M1.b) beside
 # some cells.
@@ -11,9 +11,10 @@ global_connect
 check_placement -verbose
 
 # Net names
-# The clock tree stage names each of its buffers' output nets after the buffer, and
-# Verilog readers refuse a net and a cell of one name, so those nets take the clknet_
-# prefix.
+# Up to commit d92f4f1 the clock tree stage named each of its buffers' output nets
+# after the buffer, and Verilog and SPEF readers refuse a net and a cell of one name,
+# so such nets take the clknet_ prefix. On databases from later commits this finds
+# nothing.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {
