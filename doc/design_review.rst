@@ -140,11 +140,11 @@ First review
        each.
      - minor
      - Hold is repaired at both corners, and the channels leave about
-       10,000 um² for delay cells. Open. Repaired at global route with a
-       0.05 ns margin, hold is -0.007 ns on one SRAM address pin once
-       routed and extracted.
-     - hold ``slack`` at both corners in the record "First route to GDS and
-       full sign-off"
+       10,000 um² for delay cells. Fixed. The eco_hold stage repairs hold
+       on extracted parasitics with the fast corner alone, and every SRAM
+       input meets hold at every corner in the third full run.
+     - hold ``slack`` at every corner in the record "Second route and full
+       sign-off"
 
 Second review
 =============
@@ -221,8 +221,9 @@ one-cycle NCO loop and the port budgets. They also recomputed the area
 670 um tall), the channels' routing capacity (about 150 nets against about
 250 tracks), the ``clk_rx`` insertion delay (about 2.4 ns at the slow corner
 through two clock gates at fanout 8) and the static IR drop (well under 1%
-on the planned grid), and found them sound. The insertion delay did not
-hold once the tree was built (P11), and the IR drop has not been measured.
+on the planned grid), and found them sound. The insertion delay held only
+once the rx family got trees of our own (P11), and the routed IR drop is
+0.17%.
 Global route overflows by 758 along the west bank column (record
 "Placement with repair, timing-driven, and the clock tree"), and the cause
 has not been traced yet, so the channel capacity stands unconfirmed.
@@ -354,7 +355,8 @@ Found during the work
        placement (worst +0.064 ns, on ``clk_rx``). Hold is left for after
        clock tree synthesis, as R11 plans. Fixed at placement.
      - the record "Placement with repair, timing-driven, and the clock
-       tree". ``slack`` after routing, not run yet
+       tree", and ``slack`` in the record "Second route and full sign-off",
+       where setup passes at every corner in both modes
    * - P11
      - The reviews found about 2.4 ns of ``clk_rx`` insertion sound. With
        the SRAM clock pins on the register tree and the ``clk_rx`` branch
@@ -362,6 +364,36 @@ Found during the work
        ``clk_rx`` and 3.56 ns for the divided clocks, against 2.7 and
        3.0 ns. Skew is within 0.6 ns.
      - serious
-     - Open.
-     - the clock report in the record "Placement with repair,
-       timing-driven, and the clock tree"
+     - Fixed. The tree builder's binary H-tree needed eight levels below
+       detect's gate and padded the other branches to match. The rx
+       family's trees are now built by our own stage with up to eight
+       branches a level and balanced branch by branch. Routed, insertion
+       is 2.39 ns for ``clk_rx`` and 2.32 and 2.26 ns for the divided
+       clocks, and skew is 0.53 ns at most.
+     - ``make check-clocks`` on the final database, and the records
+       "Clock insertion delay" and "Second route and full sign-off"
+   * - P12
+     - The global-route estimate put the long ``u_replay`` nets within their
+       limits, and extracted they missed setup by 0.756 ns and 70 slew and
+       capacitance limits. The own clock trees then named each buffer's net
+       after the buffer, so the SPEF reader dropped the parasitics of 954
+       clock nets and the first ECO repaired hold against clock wires it
+       could not see (fast-corner hold -0.124 ns at sign-off).
+     - serious
+     - Global route repairs with 30% margins, an eco stage repairs on
+       extracted parasitics, and an eco_hold stage repairs hold with the
+       fast corner alone after naming the nets apart. Open: one repair
+       buffer of the eco stage, sized without parasitics, drives 557 fF,
+       and shift-mode hold misses by 0.018 ns on two sample inputs.
+     - ``slack`` and ``electrical`` in the record "Second route and full
+       sign-off"
+   * - P13
+     - Synthesis names a synchroniser's second stage ``q``, which the
+       chain order did not recognise, and the ``hclk`` chain of the second
+       route ended on ``u_ahb.u_sync_status_request.stage1``.
+     - serious
+     - Fixed. The chain order pairs ``stage1`` with ``stage2`` or ``q``
+       and stops if a chain would end on a first stage. The routed
+       database's chain was mended by the eco_hold stage.
+     - ``crossings`` in the third full run of the record "Second route and
+       full sign-off", and the scan shift simulation of the final netlist

@@ -1121,89 +1121,110 @@ the three trees have the same structure. The divided clocks' limit
 includes the dividers, which costs nothing extra here because a root gate
 stands in each tree.
 
-The flow builds one tree from the ``clk_rx`` pin through all three root
-gates, with the generated clocks removed while it is built. With them in
-place, the tree builder took the d2 gate for a sink of its own and put 32
-buffers (3.3 ns) in front of it. The SRAM clock pins are left out of the
-build and then joined to the nearest net of their own unit gate's tree that
-has fewer than 8 loads, so no SRAM gets a tree of its own. The ``clk_rx``
-branch reaches the replay banks in both bank columns and arrives about
-0.65 ns after the divided ones. The flow therefore adds ``sg13g2_buf_8``
-stages right after the d2 and d4 root gates (10 and 11, about 0.094 ns
-each) until their mean register arrival meets that of ``clk_rx``.
+The tree builder's H-tree branches in two at every level. detect's 1,755
+registers span 1,830 by 556 um, and the builder reached them in eight
+levels below the unit gate, then padded every other branch with delay
+buffers to match, which left ``clk_rx`` at 3.55 ns of insertion delay. So
+the flow builds the rx family's trees itself and leaves only ``hclk`` to
+the tree builder:
 
-The record "Placement with repair, timing-driven, and the clock tree" gives
-these register clock arrivals at the slow corner, with placement
-parasitics:
+* A ``sg13g2_buf_16`` follows every gate, so the weak gate cell drives
+  only a few microns of wire.
+* Below each unit gate's buffer, the registers and SRAM clock pins are
+  split along the longer side of their box into groups of eight, each
+  group under a buffer at its centroid, and the buffers are grouped the
+  same way until one is left. A unit of 1,755 registers is four buffers
+  deep, one of 450 three.
+* Each root gate's own registers get such a tree beside the unit gates,
+  and the phase counter gets a buffer of its own on the trunk.
+* The ``clk_rx`` pin drives a buffer beside it, and a second one beside the
+  root gates takes the 850 um wire from the west edge.
 
-=============  =========  ========  ========  ========  ========
-Clock          Registers  Min       Mean      Max       Skew
-=============  =========  ========  ========  ========  ========
-``clk_rx``     1,344      3.064 ns  3.207 ns  3.541 ns  0.477 ns
-``clk_rx_d2``  3,039      3.062 ns  3.238 ns  3.558 ns  0.496 ns
-``clk_rx_d4``  2,152      3.091 ns  3.194 ns  3.237 ns  0.146 ns
-rx family      6,535      3.062 ns  3.217 ns  3.558 ns  0.496 ns
-``hclk``       599        1.102 ns  1.190 ns  1.233 ns  0.131 ns
-=============  =========  ========  ========  ========  ========
+The trees then differ by up to 0.8 ns in mean arrival, and the branches
+below one tree's head by up to 0.5 ns. The balancing stage puts
+``sg13g2_buf_8`` delay buffers in front of each early branch below a
+tree's head (52 branches) until every branch's mean register arrival is
+within 0.06 ns of the latest. Because every path among the three clocks is
+timed, all three clocks are balanced to that one arrival. The SRAM clock
+pins are on the register tree, as the review asks (R11).
 
-Skew meets 0.6 ns within each clock and across the rx family, so at every
-crossing as well. Insertion delay misses both limits, 3.54 ns against
-2.7 ns for ``clk_rx`` and 3.56 ns against 3.0 ns for the divided clocks,
-because the replay branch spans both bank columns. The review had
-estimated 2.4 ns. No routed tree has been measured yet.
+The record "Clock insertion delay" gives the arrivals at the slow corner on
+placement parasitics, and "Second route and full sign-off" the routed
+ones:
+
+=============================================  ==========  ==========
+Figure                                         Placement   Routed
+=============================================  ==========  ==========
+skew within ``clk_rx``                         0.43 ns     0.38 ns
+skew within ``clk_rx_d2``                      0.15 ns     0.53 ns
+skew within ``clk_rx_d4``                      0.23 ns     0.19 ns
+skew within ``hclk``                           0.08 ns     0.16 ns
+insertion delay, ``clk_rx``                    2.63 ns     2.39 ns
+insertion delay, ``clk_rx_d2``                 2.67 ns     2.32 ns
+insertion delay, ``clk_rx_d4``                 2.75 ns     2.26 ns
+skew at the rx-family crossings                0.27 ns     0.42 ns
+=============================================  ==========  ==========
 
 Scan
 ====
 
 The design has full scan with ``sg13g2_sdfrbpq_1``. All 7,134 flops are
 replaced before the power grid is built, and the chains are stitched by
-location after global placement. At commit aef7656 there are eight
-chains:
+location after global placement. In the database of the record "Second
+route and full sign-off" there are eight chains:
 
-======  =========  ==========================  ====================
-Chain   Clock      Flops                       Shift time at 25 MHz
-======  =========  ==========================  ====================
-0 to 6  rx family  934 each, 929 on chain 6    37.4 us
-7       ``hclk``   599                         24.0 us
-======  =========  ==========================  ====================
+======  =========  ================================  ====================
+Chain   Clock      Flops                             Shift time at 25 MHz
+======  =========  ================================  ====================
+0 to 6  rx family  933 each, 932 on chain 6          37.3 us
+7       ``hclk``   599                               24.0 us
+======  =========  ================================  ====================
 
 No chain mixes the rx family with ``hclk``, which avoids lock-up latches. A
 synchroniser's second stage always follows its first stage directly, and no
-chain ends on a first stage. The phase counter is the only register off
-the chains.
+chain ends on a first stage. Synthesis names the second stage after the
+synchroniser's output ``q``, so the chain order pairs ``stage1`` with
+``stage2`` or ``q``. The phase counter is the only register off the chains.
 
 In ``shift`` both clock pins run at 25 MHz and the dividers are bypassed as
-described under Modes. The chains exist only in the placed database, since
-the RTL ties ``scan_out`` low, and the scan shift simulation through each
-chain has not been written yet.
+described under Modes. The chains exist only in the layout, since the RTL
+ties ``scan_out`` low. The project's scan shift simulation loads the final
+netlist, shifts a pattern through every chain and compares every bit.
 
 Implementation status
 =====================
 
-The design has been routed to GDS and through one full sign-off run. The
-figures below come from the records "Placement with repair,
-timing-driven, and the clock tree" (commit aef7656) and "First route to
-GDS and full sign-off" (commit 761f283), at the slow corner with 5% OCV
-for setup and the fast corner for hold.
+The design has been routed to GDS twice and judged by three full sign-off
+runs. The figures below come from the record "Second route and full
+sign-off", at the slow corner with 5% OCV for setup and the fast corner for
+hold, except where a row says otherwise.
 
-====================================  =================================  =====================
+====================================  =================================  ===================================
 Stage                                 Worst setup slack                  Worst hold slack
-====================================  =================================  =====================
-placed, ideal clocks                  +0.064 ns (``clk_rx``)             -0.646 ns, unrepaired
-after the clock tree and its repair   -0.073 ns                          +0.049 ns
-global route, repaired                -0.043 ns (``clk_rx`` to d2)       -0.001 ns
-routed and extracted (sign-off)       -0.756 ns on 3 endpoints           -0.007 ns on 1 endpoint
-====================================  =================================  =====================
+====================================  =================================  ===================================
+placed, ideal clocks                  +0.765 ns                          not repaired yet
+after the clock trees and repair      +0.013 ns                          +0.050 ns
+global route, repaired                -0.178 ns (``clk_rx`` to d2)       -0.146 ns
+routed and extracted, before ECOs     -0.014 ns                          -0.283 ns (slow, SRAM inputs)
+final database (sign-off)             met at every corner, both modes    -0.018 ns (shift mode, 2 endpoints)
+====================================  =================================  ===================================
 
-To clear the global route's overflow the bank columns stand 50 um in from
-the die edges, which gives every channel a second exit and narrows the
-central gap to 397 um. The sign-off misses on the routed design share one
-cause: long nets of ``u_replay`` (the next read row shared by all eight
-banks, the capture selects and the capture registers' clock leaves in the
-channels) that the global-route estimate put within limits. The flow has
-no repair on extracted parasitics yet. Static IR drop is 0.21% at 39.5 mW,
-LVS is clean and DRC shows one Metal2 spacing marker on the south edge.
-The failing items, each with its figure, are in the pending list.
+Global route repairs with 30% margins on slew and capacitance, which the
+long ``u_replay`` nets needed once extracted. Two ECO stages then work on
+the routed database with extracted parasitics: the eco stage repairs slew,
+capacitance, setup and hold, and the eco_hold stage repairs hold with the
+fast corner alone, puts a delay cell behind each sample input for shift
+mode, and keeps scan chains off synchroniser first stages. Both route
+again only the nets that changed. Static IR drop is 0.17% at 35.8 mW, and
+LVS is clean. The items that still fail, each with its figure and cause,
+are in the pending list.
+
+RTL freeze
+==========
+
+The RTL is frozen from commit 10b632f on. Every later change to ``rtl/``
+needs a reason from a report, a review or a failing test, and its commit
+message names that reason.
 
 Verification
 ============
