@@ -63,3 +63,30 @@ figure.
      - 0
      - 1 (M2.b)
      - 998,092
+   * - ``clock-insertion.rst``
+     - 97ea88b
+     - clock trees (four trials)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``route-second-signoff.rst`` (eco database)
+     - 0333eaa
+     - GDS, full sign-off
+     - met (extracted)
+     - 0
+     - -0.124 (fast)
+     - 0
+     - 1 (M2.b)
+     - 979,090
+   * - ``route-second-signoff.rst`` (eco_hold database)
+     - 065f42c
+     - GDS, full sign-off
+     - +0.159 (extracted)
+     - 0
+     - -0.018 (shift, fast)
+     - 0
+     - 1 (M2.b)
+     - 979,850

@@ -14,10 +14,17 @@ The placed design, cells coloured by unit (`make doc-picture`, which also draws 
 `doc/images/final.png`). The bank columns stand 50 um in from the die edges, so each bank channel has a second exit.
 The legend is written on the eight replay banks, where the darker colours read poorly.
 
-**The design is not signed off.** It has been routed to GDS and through one full sign-off run, which gave SIGNOFF
-FAIL (runs/route-first-signoff): setup misses by 0.756 ns on three endpoints and a few slew, capacitance and clock-slew
-limits are exceeded, all on long nets of the replay line; clock insertion delay misses its limits; one DRC marker, two
-antenna nets and a register mismatch against the RTL remain. Every miss stands in `signoff/pending` with its figure.
+**The design is not signed off.** It has been routed to GDS twice and judged by three full sign-off runs. The
+latest (runs/route-second-signoff) gave SIGNOFF FAIL, whose one item outside the pending list, a hold miss
+in shift mode at fast (-0.018 ns on two sample inputs), joined the list during the run. The RTL now matches the netlist register for register,
+setup is met in both modes at every corner, and the clock trees meet every skew and insertion-delay target.
+Still open are that hold miss, one ECO repair buffer's net over its slew and capacitance limits and two SRAM read-data
+pins about 4 fF over theirs, six replay clock pins over the clock-slew limit at typical, one DRC marker (M2.b) beside a scan
+pin and the mutant bar (25 of 30 against 26). The committed flow rebuilds this database from the chains stage on,
+since the chain order and the clock nets' names changed after it was built. Every miss stands in `signoff/pending` with its figure and cause.
+
+The RTL is frozen from commit 10b632f on: a change to `rtl/` now needs a reason from a report, a review or a failing
+test, named in its commit message.
 
 ## Targets
 
@@ -26,20 +33,21 @@ otherwise. "Run" names the record in `runs/` or the command that gave the figure
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Setup, every clock and crossing, routed and extracted, func and shift | slack >= 0 | -0.756 ns on 3 endpoints (u_replay capture select to output), all else met | runs/route-first-signoff, 761f283 |
-| Setup at placement, every clock pair (ideal clocks) | within 5% of each budget | worst +0.064 ns (clk_rx) | runs/placement-repaired, aef7656 |
-| Hold, slow and fast, routed | slack >= 0 | -0.007 ns on 1 endpoint (an SRAM address pin) | runs/route-first-signoff |
-| Skew within each clock and at rx-clock crossings (final database) | <= 0.6 ns | clk_rx 0.545, clk_rx_d2 0.255, clk_rx_d4 0.200, hclk 0.069, crossings 0.448 ns | `make check-clocks`, runs/route-first-signoff |
-| Insertion delay clk_rx / divided clocks with the divider (final database) | <= 2.7 / 3.0 ns | 3.36 / 3.37 and 3.25 ns, missed | `make check-clocks`; pending |
-| Static IR drop per rail, at slow on the workload | <= 3% | 0.21% (power 39.5 mW) | runs/route-first-signoff |
-| DRC and LVS (kit decks) | clean | DRC 1 marker (M2.b), LVS clean | runs/route-first-signoff |
+| Setup, every clock and crossing, routed and extracted, func and shift | slack >= 0 | met at slow, typical and fast in both modes | runs/route-second-signoff, 065f42c |
+| Setup at placement, every clock pair (ideal clocks) | within 5% of each budget | worst +0.765 ns | runs/route-second-signoff, 10b632f |
+| Hold, every corner, routed, func and shift | slack >= 0 | met at every corner in func; in shift, -0.018 ns at fast on 2 endpoints (rx_q to u_in.sample_q) | runs/route-second-signoff |
+| Skew within each clock and at rx-clock crossings (final database) | <= 0.6 ns | clk_rx 0.381, clk_rx_d2 0.530, clk_rx_d4 0.191, hclk 0.158, crossings 0.415 ns | `make check-clocks`, runs/route-second-signoff |
+| Insertion delay clk_rx / divided clocks with the divider (final database) | <= 2.7 / 3.0 ns | 2.39 / 2.32 and 2.26 ns | `make check-clocks`, runs/clock-insertion, runs/route-second-signoff |
+| Static IR drop per rail, at slow on the workload | <= 3% | 0.17% on VDD, 0.12% on VSS (power 35.8 mW) | runs/route-second-signoff |
+| DRC and LVS (kit decks) | clean | DRC 1 marker (M2.b beside a scan pin), LVS clean | runs/route-second-signoff |
 | Sample-to-bit latency | <= 2,400 clk_rx cycles | 2,326 | `signoff run --only bench`, runs/bench-integration |
 | Throughput | 1 bit per clk_rx_d4 cycle | 1.0 | `signoff run --only bench`, runs/bench-integration |
 | Dividers' phase after reset and after scan shift | designed phase | shown by the dividers run and the u_clkgen assertions | `signoff run --only bench` |
-| Gate-level simulation (synthesised and final netlists) | every run passes | pass | runs/route-first-signoff |
-| Coverage (lines, branches) | 90% | 99.1%, 98.8% | runs/route-first-signoff |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 25 of 30 / 15 of 20, missed after three rounds of better tests | runs/route-first-signoff; pending |
-| Cells | about 32,000 | 44,009 synthesised logic cells; 59,353 placed after repair, 998,092 um2, 64.3% | runs/synthesis-span, runs/route-first-signoff |
+| Gate-level simulation (synthesised and final netlists) | every run passes | pass | runs/route-second-signoff |
+| Final netlist against the RTL, register by register | equal | equal (the `rtl` check) | runs/route-second-signoff |
+| Coverage (lines, branches) | 90% | 99.1%, 98.8% | runs/route-second-signoff |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 25 of 30 / 15 of 20, missed after four rounds of better tests | runs/route-second-signoff; pending |
+| Cells | about 32,000 | 43,862 synthesised logic cells; 58,676 placed, 979,850 um2, 63.7% | runs/synthesis-span, runs/route-second-signoff |
 
 ## Building and testing
 
@@ -69,7 +77,7 @@ Other entry points:
 | `make cases` | regenerates the bench's inputs in `tests/cases/` from the reference model |
 | `make units` | the unit benches, each comparing its RTL with the bit-true model |
 | `make flow-place`, `make flow-report` | the flow through placement, and its timing reports by clock pair |
-| `make flow-cts`, `make flow-groute`, `make flow-route`, `make flow-final` | clock tree, global route, detailed route, and the final database with fill and GDS |
+| `make flow-cts`, `make flow-groute`, `make flow-route`, `make flow-eco`, `make flow-final` | clock tree, global route, detailed route, the two ECO stages on extracted parasitics, and the final database with fill and GDS |
 | `make signoff` | everything to GDS, then the full `signoff run` and every own check (hours) |
 | `make check-clocks`, `make check-keepout` | skew and insertion delay, and the keep-out, on the final database |
 | `make flow-picture` | the layout picture of the placed design |
