@@ -31,6 +31,12 @@ $(FLOW_DIR)/stamps/global_route: FORCE
 $(FLOW_DIR)/stamps/eco: FORCE
 	@$(FLOW_STAMP) $@ flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/load.tcl $(FLOW_SDC)
 
+$(FLOW_DIR)/stamps/eco_hold: FORCE
+	@$(FLOW_STAMP) $@ flow/scripts/eco_hold.tcl flow/scripts/extract.tcl flow/scripts/load.tcl $(FLOW_SDC)
+
+$(FLOW_DIR)/stamps/pins $(FLOW_DIR)/stamps/pdn: FORCE
+	@$(FLOW_STAMP) $@ flow/scripts/$(notdir $@).tcl flow/scripts/straps.tcl flow/scripts/load.tcl $(FLOW_SDC)
+
 $(FLOW_DIR)/stamps/%: FORCE
 	@$(FLOW_STAMP) $@ flow/scripts/$*.tcl flow/scripts/load.tcl $(FLOW_SDC)
 

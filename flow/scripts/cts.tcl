@@ -47,11 +47,11 @@ proc location {object} {
 }
 
 # Splits the nodes along the longer side of their box, in halves that are whole groups
-# of eight, until each part holds eight nodes at most.
-proc partition {nodes} {
-  if {[llength $nodes] <= 8} {
-    return [list $nodes]
-  }
+# of eight, until each part holds eight nodes at most. With a span limit, a part whose
+# box is wider and taller than that in sum is halved again: groups of eight cut by
+# count alone reached 1,150 um at the leaves, and their long wires broke the clock
+# slew limit at typical (runs/route-second-signoff).
+proc span {nodes} {
   set xs {}
   set ys {}
   foreach node $nodes {
@@ -60,11 +60,25 @@ proc partition {nodes} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [list $width $height]
+}
+
+proc partition {nodes {max_span 0}} {
+  lassign [span $nodes] width height
+  set count [llength $nodes]
+  if {$count <= 8} {
+    if {$max_span <= 0 || $count < 2 || $width + $height <= $max_span} {
+      return [list $nodes]
+    }
+    set split [expr {$count / 2}]
+  } else {
+    set groups [expr {($count + 7) / 8}]
+    set split [expr {8 * ($groups / 2)}]
+  }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $axis $nodes]
-  set groups [expr {([llength $nodes] + 7) / 8}]
-  set split [expr {8 * ($groups / 2)}]
-  return [concat [partition [lrange $sorted 0 [expr {$split - 1}]]] [partition [lrange $sorted $split end]]]
+  return [concat [partition [lrange $sorted 0 [expr {$split - 1}]] $max_span] \
+    [partition [lrange $sorted $split end] $max_span]]
 }
 
 # A buffer for a group, at the group's centroid, driving a net of its own. The net
@@ -102,7 +116,9 @@ proc build_tree {tree iterms} {
   }
   set level 0
   while {1} {
-    set groups [partition $nodes]
+    # Leaves span 150 um at most, in database units
+    set max_span [expr {$level == 0 ? 150 * $::dbu : 0}]
+    set groups [partition $nodes $max_span]
     puts "tree $tree level $level: [llength $nodes] nodes in [llength $groups] groups"
     set next {}
     set index 0

@@ -15,14 +15,18 @@ set reports $flow_dir/reports
 file mkdir $reports
 
 # Extraction
-# A session of its own extracts the routed design and writes a SPEF, which this one
-# reads for both corners. The router stopped on wires that it could not read back
-# (DRT-1010) when the extraction ran in the session that routes again.
+# A session of its own extracts the routed design and writes a SPEF, with a copy for
+# each corner, which this one reads. The router stopped on wires that it could not read
+# back (DRT-1010) when the extraction ran in the session that routes again. Placement
+# estimates go first, so that nets that a repair creates or changes get estimated
+# wires; without them the resizer saw such nets bare (EST-0027) and sized one fanout
+# buffer sg13g2_buf_1 for a net that came out 557 fF long (runs/route-second-signoff).
 proc extract {stage} {
   exec env FLOW_EXTRACT_STAGE=$stage openroad -no_init -no_splash -threads [ord::thread_count] -exit \
     -log $::flow_dir/logs/extract_$stage.log flow/scripts/extract.tcl >@ stdout 2>@ stderr
-  read_spef -corner slow $::flow_dir/$stage.spef
-  read_spef -corner fast $::flow_dir/$stage.spef
+  estimate_parasitics -placement
+  read_spef -corner slow $::flow_dir/$stage.slow.spef
+  read_spef -corner fast $::flow_dir/$stage.fast.spef
 }
 
 proc worst_slack_at {corner delay} {
@@ -68,65 +72,91 @@ proc net_signatures {} {
   return $signatures
 }
 
-set before [net_signatures]
-set placed_before [dict create]
-foreach inst [$block getInsts] {
-  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
-}
-
-# Repair
-# Electrical first, then setup, then hold at both corners. The hold margin is small,
-# since these are the sign-off parasitics.
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 0.02
-
-# Only new and resized cells move: every other cell is locked while the placement is
-# legalised, then set back.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $placed_before $name]} continue
-  lassign [dict get $placed_before $name] master status
-  if {$master ne [[$inst getMaster] getName] || $status ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-global_connect
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Wires of every net whose pins changed or moved go, and the router lays them again.
-set after [net_signatures]
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# One round: repair, legalise the new and resized cells, route again the nets whose
+# pins changed or moved, and mend antennas. The first round repairs slew,
+# capacitance, setup and hold at both corners; the hold margin is small, since these
+# are the sign-off parasitics.
+proc repair_round {round} {
+  set block $::block
+  set reports $::reports
+  set before [net_signatures]
+  set placed_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
   }
-  incr rerouted
-}
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $placed_before]}] cells added, $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-detailed_route -output_drc $reports/eco_drc.rpt -output_maze $flow_dir/logs/eco_maze.log -verbose 1
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  if {$round == 1} {
+    repair_timing -setup -repair_tns 100
+    repair_timing -hold -hold_margin 0.02
+  }
 
-# Rerouted nets can break the antenna rule again.
-for {set round 1} {$round <= 2} {incr round} {
-  set violations [check_antennas -report_file $reports/eco_antennas_$round.rpt]
-  puts "ECO antenna round $round: $violations nets break a rule"
-  if {!$violations} break
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  # Only new and resized cells move: every other cell is locked while the placement
+  # is legalised, then set back.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed_before $name]} continue
+    lassign [dict get $placed_before $name] master status
+    if {$master ne [[$inst getMaster] getName] || $status ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
   global_connect
-  detailed_route -output_drc $reports/eco_drc.rpt -output_maze $flow_dir/logs/eco_maze.log -verbose 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Wires of every net whose pins changed or moved go, and the router lays them again.
+  set after [net_signatures]
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  puts "ECO round $round: [expr {[llength [$block getInsts]] - [dict size $placed_before]}] cells added,\
+    $rerouted nets to route again"
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco_$round.rpt
+
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  detailed_route -output_drc $reports/eco_drc.rpt -output_maze $::flow_dir/logs/eco_maze.log -verbose 1
+
+  # Rerouted nets can break the antenna rule again.
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set violations [check_antennas -report_file $reports/eco_antennas_${round}_$pass.rpt]
+    puts "ECO round $round, antenna pass $pass: $violations nets break a rule"
+    if {!$violations} break
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    global_connect
+    detailed_route -output_drc $reports/eco_drc.rpt -output_maze $::flow_dir/logs/eco_maze.log -verbose 1
+  }
+}
+
+# Slew and capacitance misses at either corner. Fanout is left out: the resizer counts
+# the SRAM antenna diodes as loads, which the sign-off does not.
+proc electrical_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# A second round, if the first left slew or capacitance misses once its new wires are
+# extracted, repairs those alone.
+repair_round 1
+save_stage eco_round1
+extract eco_round1
+eco_report "extracted, after round 1"
+set misses [electrical_misses]
+puts "ECO round 1 left $misses slew and capacitance misses"
+if {$misses} {
+  repair_round 2
 }
 
 save_stage eco

@@ -44,7 +44,8 @@ puts "nets renamed apart from their cells: $renamed"
 write_db $flow_dir/eco_named.odb
 exec env FLOW_EXTRACT_STAGE=eco_named openroad -no_init -no_splash -threads [ord::thread_count] -exit \
   -log $flow_dir/logs/extract_eco_named.log flow/scripts/extract.tcl >@ stdout 2>@ stderr
-read_spef $flow_dir/eco_named.spef
+estimate_parasitics -placement
+read_spef $flow_dir/eco_named.fast.spef
 
 proc net_signatures {} {
   set signatures [dict create]
@@ -145,7 +146,10 @@ for {set index 0} {$index < 8} {incr index} {
 # Sample inputs in shift mode
 # In shift mode the sample inputs count from the mean clock arrival, and u_in's input
 # registers sit on the root gate's own tree, which arrives later, so each input gets
-# a delay cell behind its port buffer.
+# a delay cell behind its port buffer. The third full run found sg13g2_dlygate4sd1_1
+# 0.018 ns short at fast (runs/route-second-signoff), so the cell is
+# sg13g2_dlygate4sd3_1; in func mode these inputs arrive 3.2 ns into the 7.353 ns
+# period, which leaves over 3 ns of setup slack at slow for its longer delay.
 set delays 0
 foreach port [concat [get_ports {rx_i[*]}] [get_ports {rx_q[*]}] [get_ports rx_valid]] {
   set net [port_buffer_net [get_full_name $port] in]
@@ -156,7 +160,7 @@ foreach port [concat [get_ports {rx_i[*]}] [get_ports {rx_q[*]}] [get_ports rx_v
     }
   }
   lassign [[lindex [$net getITerms] 0] getAvgXY] found x y
-  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [$net getName] -load_pins $loads \
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [$net getName] -load_pins $loads \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name sample_delay_$delays
   incr delays
 }

@@ -1,6 +1,7 @@
 # Power grid: Metal1 rails, TopMetal1 straps and pins, Metal5 over the SRAMs
 
 source flow/scripts/load.tcl
+source flow/scripts/straps.tcl
 load_stage scan
 
 # Supplies
@@ -16,7 +17,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The block's supply pins are the TopMetal1 straps. TopMetal2 belongs to the chip.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM grid

@@ -1,6 +1,7 @@
 # Pin placement by edge, away from the SRAMs
 
 source flow/scripts/load.tcl
+source flow/scripts/straps.tcl
 load_stage keepout
 
 set block [ord::get_db_block]
@@ -25,6 +26,17 @@ set south [get_ports {scan_en scan_mode scan_in[*] scan_out[*]}]
 set_io_pin_constraint -pin_names $south \
   -region [format "bottom:%.2f-%.2f" [expr {0.60 * $width}] [expr {0.90 * $width}]]
 
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -corner_avoidance 20
+# Metal2 pins on the south and north edges stay 1 um clear of the via stacks that join
+# the edge rails to each TopMetal1 strap. The first and last straps lie over 13 um from
+# the west and east edges, so the Metal3 pins there meet none.
+set exclusions {}
+set clearance [expr {$strap_width / 2 + 1.0}]
+foreach centre [strap_centres $width] {
+  foreach edge {bottom top} {
+    lappend exclusions -exclude [format "%s:%.2f-%.2f" $edge [expr {$centre - $clearance}] [expr {$centre + $clearance}]]
+  }
+}
+
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -corner_avoidance 20 {*}$exclusions
 
 save_stage pins
