@@ -168,7 +168,9 @@ module brx_ahb (
 
   // Configuration transfer
   // The request toggles one cycle after the hold registers are loaded, so the held data is settled
-  // before the toggle can reach the receiving side.
+  // before the toggle can reach the receiving side. After hresetn the defaults wait for the echo of
+  // the reset flag, because the receiving side's acknowledge survives hresetn and is cleared only
+  // once that side has seen the reset.
   logic config_pending;
   logic hold_loaded;
   logic config_request;
@@ -177,6 +179,7 @@ module brx_ahb (
   logic transfer_busy;
   logic rx_reset_flag;
   logic rx_in_reset_seen;
+  logic hclk_reset_flag;
 
   assign transfer_busy = hold_load | hold_loaded | (config_request != config_ack_seen);
 
@@ -188,11 +191,16 @@ module brx_ahb (
       config_request <= 1'b0;
     end else begin
       config_pending <= (config_pending & ~hold_load) | config_write | rx_in_reset_seen;
-      hold_load <= config_pending & ~transfer_busy & ~rx_in_reset_seen;
+      hold_load <= config_pending & ~transfer_busy & ~rx_in_reset_seen & ~hclk_reset_flag;
       hold_loaded <= hold_load;
       if (hold_loaded)
         config_request <= ~config_request;
     end
+
+  // The hold registers load only once the receiving side has acknowledged the last request, as it
+  // takes them without synchronisers.
+  a_hold_acknowledged : assert property (@(posedge hclk) disable iff (!hresetn || scan_en)
+    hold_load |-> config_request == config_ack);
 
   brx_sync u_sync_config_ack (
     .clk   (hclk),
@@ -204,7 +212,6 @@ module brx_ahb (
   // Reset flags between the domains
   // Each flag is held until the other side echoes it, so a reset shorter than a synchroniser's
   // latency is still seen.
-  logic hclk_reset_flag;
   logic hclk_reset_echo;
 
   always_ff @(posedge hclk or negedge hresetn)

@@ -54,8 +54,21 @@ module brx_ahb_rx (
     .q     (config_request_seen)
   );
 
+  // While hresetn is seen, the acknowledge returns to 0 with the requester's toggle, and the
+  // active set takes the defaults at once, so the sequencer stays idle when the level falls.
   always_ff @(posedge clk_rx_d2 or negedge rst_n)
     if (!rst_n) begin
+      config_ack <= 1'b0;
+      cfg_enable <= CONTROL_RESET[0];
+      cfg_window_always <= CONTROL_RESET[1];
+      cfg_detect_threshold <= DETECT_THRESHOLD_RESET;
+      cfg_sync_word <= SYNC_WORD_RESET;
+      cfg_sync_errors <= SYNC_ERRORS_RESET;
+      cfg_sync_limit <= SYNC_LIMIT_RESET;
+      cfg_frame_words <= FRAME_WORDS_RESET;
+      cfg_window_start <= '0;
+      cfg_window_length <= '0;
+    end else if (hclk_reset_seen) begin
       config_ack <= 1'b0;
       cfg_enable <= CONTROL_RESET[0];
       cfg_window_always <= CONTROL_RESET[1];
