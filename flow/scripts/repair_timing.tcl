@@ -37,6 +37,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "SRAM read data buffers: $sram_buffers"
+global_connect
 
 # Wires are estimated from the placement with the platform's layer values, which
 # read setup about 0.6 ns pessimistic against the built tree.
