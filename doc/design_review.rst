@@ -397,3 +397,20 @@ Found during the work
        database's chain was mended by the eco_hold stage.
      - ``crossings`` in the third full run of the record "Second route and
        full sign-off", and the scan shift simulation of the final netlist
+   * - P14
+     - An ``hresetn`` pulse shorter than one ``hclk`` cycle, or any
+       ``hresetn`` after an odd number of configuration transfers, leaves
+       the receiving side's acknowledge at 1 while the requester restarts
+       from 0. ``STATUS[2]`` then fell and rose again after the reset, and
+       the hold registers could load while the receiving side was still
+       taking them, so the active set could hold a mix for a few
+       ``clk_rx_d2`` cycles. The old trials missed it, since their pulses
+       spanned clock edges.
+     - serious
+     - Fixed in the RTL after the freeze. The receiving side clears its
+       acknowledge and takes the defaults while it sees the reset, and
+       the requester waits for the echo of its reset flag. The old RTL
+       fails the new ``STATUS`` checks in 101 of 1,440 trials, and the
+       assertion ``a_hold_acknowledged`` under a study of such pulses.
+     - ``sync`` (1,440 trials with pulses between two edges, both
+       parities) and the assertion ``a_hold_acknowledged``

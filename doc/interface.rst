@@ -176,9 +176,15 @@ filler bits the count is 224. The sync word is sent bit 63 first.
 ``STATUS[1:0]`` is the sequencer state (0 idle, 1 acquire, 2 estimate,
 3 detect). ``STATUS[2]`` is high from a register write, an ``hresetn`` or an
 rx reset until the receiver has taken the resulting configuration
-transfer. After ``hresetn`` the defaults are sent at once, so ``STATUS``
-reads 0x0000_0004 for about 8 ``hclk`` cycles and then 0 while the rx
-family runs. ``STATUS[3]`` is high while the rx family is in reset, as seen
+transfer. After ``hresetn`` the defaults are sent as soon as the rx family
+has seen the reset. ``STATUS[2]`` then reads 1 from the first cycle after
+``hresetn`` rises until the defaults are taken, and 0 after that, and it
+does not fall and rise again before the next write or reset. With ``hclk``
+at 50 MHz and ``clk_rx`` at 136 MHz it is back at 0 within 12 ``hclk``
+cycles of ``hresetn`` rising, also after a pulse shorter than one ``hclk``
+cycle. A read whose address phase ends at the k-th rising edge of ``hclk``
+after ``hresetn`` rises is counted as cycle k. ``STATUS[1:0]`` comes from the status snapshot (below), so in those
+cycles it can still show the state from before the reset. ``STATUS[3]`` is high while the rx family is in reset, as seen
 on ``hclk`` through a synchroniser, from about three ``hclk`` cycles after
 ``rst_rx_n`` falls.
 

@@ -929,7 +929,15 @@ been seen and the pointers agree. Both pointers then start at zero
 together, and no stale word can be delivered.
 
 The registers are back at their defaults, with ``ENABLE`` at 0, and the
-receiver stays idle until software enables it.
+receiver stays idle until software enables it. The receiving side of the
+configuration transfer takes the defaults into its active set while it
+sees the reset, and clears its acknowledge, which the reset does not reach
+otherwise. The requester sends the defaults only once the echo of its
+reset flag has returned, so request and acknowledge start from 0 together.
+Before this was so, an acknowledge left at 1 by an odd number of transfers
+made ``STATUS[2]`` fall and rise again after the reset, and let the hold
+registers load while the receiving side was still taking them. The RTL
+assertion ``a_hold_acknowledged`` holds the requester to this.
 
 Both resets together
 --------------------
@@ -1267,9 +1275,12 @@ Run               What it covers
                   threshold 0xF0, starting on all eight replay banks and all four arrival
                   phases, where decisions are marginal (617 model errors in 16,384 bits).
                   Payload and descriptors bit-exact against the model
-``sync``          ``hresetn`` 0 to 11 cycles after a ``CONTROL`` write, with and without a
-                  write after it (96 trials, ``STATUS`` must settle). A sync word after 32
-                  filler bits with limits 224 and 223.
+``sync``          ``hresetn`` 0 to 11 cycles after a ``CONTROL`` write, over 1 or 3 ``hclk``
+                  edges or for 6 ns between two edges, at four 1 ns shifts, after an even
+                  and an odd number of transfers, with and without a write after it (1,440
+                  trials). ``STATUS`` is read in every cycle after the reset, and bit 2
+                  must be 1 at first, fall within 12 cycles and not rise again. A sync
+                  word after 32 filler bits with limits 224 and 223.
                   ``hresetn`` during a sync search
 ``gaps``          one invalid sample at each of five decimated positions around the peak
                   confirmation and one at an odd index. Burst missed or delivered as the model
