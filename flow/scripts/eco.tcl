@@ -11,6 +11,7 @@ set ::clock_tree_built 1
 load_stage antennas
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set reports $flow_dir/reports
 file mkdir $reports
 
@@ -86,6 +87,9 @@ proc repair_round {round} {
   }
 
   global_route -start_incremental
+  if {$round > 1} {
+    drive_long_nets
+  }
   repair_design -slew_margin 10 -cap_margin 10
   if {$round == 1} {
     repair_timing -setup -repair_tns 100
@@ -139,6 +143,54 @@ proc repair_round {round} {
     global_connect
     detailed_route -output_drc $reports/eco_drc.rpt -output_maze $::flow_dir/logs/eco_maze.log -verbose 1
   }
+}
+
+# Long nets
+# The resizer models a wire as a Steiner tree between its pins, so it finds nothing
+# to do on a net that detours around the banks, such as a weak gate's 300 um link
+# across a bank row that came out at 170 fF (runs/route-third-signoff). Each net that
+# still breaks a slew or capacitance limit once extracted gets a stronger driver: a
+# small buffer becomes an sg13g2_buf_4, and any other driver gets one beside it.
+proc drive_long_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $report "\n"] {
+    if {![string match "*(VIOLATED)*" $line]} continue
+    set pin [get_pins [lindex $line 0]]
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set nets [$net getName] $net
+  }
+  set resized 0
+  set buffered 0
+  dict for {name net} $nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master in {sg13g2_buf_1 sg13g2_buf_2}} {
+      replace_cell [$inst getName] sg13g2_buf_4
+      incr resized
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [$iterm getName]]
+      }
+    }
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $name -load_pins $loads \
+      -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] -buffer_name drive_$buffered
+    incr buffered
+  }
+  puts "long nets: [dict size $nets], $resized buffers resized, $buffered buffers added"
 }
 
 # Slew and capacitance misses at either corner. Fanout is left out: the resizer counts
