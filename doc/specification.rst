@@ -1234,6 +1234,11 @@ The RTL is frozen from commit 10b632f on. Every later change to ``rtl/``
 needs a reason from a report, a review or a failing test, and its commit
 message names that reason.
 
+One change has been made since. Commit 37f9abd holds the configuration
+transfer after ``hresetn`` until the receiving side has seen the reset
+(P14 in the design review), for the failing ``STATUS`` checks of the
+``sync`` run and the assertion ``a_hold_acknowledged``.
+
 Verification
 ============
 
