@@ -613,6 +613,13 @@ um² at two, and we plan 10,000 um². Channels A and B have 4 x 702.83 x 60 =
 168,700 um² between them, and the delay cells take about 6% of that, next
 to the capture and write registers.
 
+The read data leave each macro on its south edge, and some of their
+loads stand a few hundred microns away across the bank rows. Extracted,
+such nets reached 75 fF at the slow corner against the pins' 64 fF limit
+in the second route. After placement each read-data net with a load more
+than 100 um from its pin gets an ``sg13g2_buf_4`` beside the pin (119
+nets in the third route).
+
 Crossings
 =========
 
@@ -1068,6 +1075,13 @@ and the south span starts east of both the preamble buffer and the keep-out
 (1,061 um). The east edge carries 166 pins over 609 um, a pitch of 3.7 um.
 Horizontal pins are on Metal3 and vertical ones on Metal2.
 
+The Metal1 rail along the south edge carries a via stack up to each
+TopMetal1 stripe (see Power grid), whose Metal2 is 1.84 um wide. A scan pin
+placed 0.02 um from one broke the Metal2 spacing rule (M2.b) in the first
+two routed runs, so south and north pins keep 1 um clear of every stripe,
+at x = 13.6 + 75.6 k um. The first and last stripes lie over 13 um from the
+west and east edges, so the Metal3 pins there meet none.
+
 Power grid
 ==========
 
@@ -1135,6 +1149,12 @@ the tree builder:
   group under a buffer at its centroid, and the buffers are grouped the
   same way until one is left. A unit of 1,755 registers is four buffers
   deep, one of 450 three.
+* A leaf group whose box measures over 150 um in width plus height is
+  halved again. Cut by count alone, the leaf groups of the second route
+  spanned up to 1,150 um (the root gate's own registers, spread from the
+  west pins to the banks), and six clock pins on such leaves broke the
+  150 ps clock slew limit at the typical corner. The rule raises the
+  leaves from 867 to 1,001.
 * Each root gate's own registers get such a tree beside the unit gates,
   and the phase counter gets a buffer of its own on the trunk.
 * The ``clk_rx`` pin drives a buffer beside it, and a second one beside the
