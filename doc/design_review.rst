@@ -8,7 +8,9 @@ through it and recomputed its budgets from the kit's Liberty and LEF files,
 and reported only faults they could show with a failing case. A second
 review of the fixed plan found five more cases. All findings were fixed in
 the plan before the RTL was written. The P rows were found while the units
-were written, and P11 at the clock tree. Each row says whether it is
+were written, P11 to P13 at the clock tree and the first routes, P14 by a
+study of short ``hresetn`` pulses, and P15 to P17 from the third full
+sign-off run. Each row says whether it is
 fixed, names the run, assertion or check that covers it now, and says what
 is still missing.
 
@@ -382,9 +384,10 @@ Found during the work
      - serious
      - Global route repairs with 30% margins, an eco stage repairs on
        extracted parasitics, and an eco_hold stage repairs hold with the
-       fast corner alone after naming the nets apart. Open: one repair
-       buffer of the eco stage, sized without parasitics, drives 557 fF,
-       and shift-mode hold misses by 0.018 ns on two sample inputs.
+       fast corner alone after naming the nets apart. The eco stage's
+       repair buffer that was sized without parasitics (557 fF) and the
+       shift-mode hold miss on two sample inputs (0.018 ns) are answered
+       in P17 and by a longer delay cell (``sg13g2_dlygate4sd3_1``).
      - ``slack`` and ``electrical`` in the record "Second route and full
        sign-off"
    * - P13
@@ -414,3 +417,31 @@ Found during the work
        assertion ``a_hold_acknowledged`` under a study of such pulses.
      - ``sync`` (1,440 trials with pulses between two edges, both
        parities) and the assertion ``a_hold_acknowledged``
+   * - P15
+     - The pin stage placed ``scan_in[1]`` 0.02 um from the Metal2 of the
+       via stack that joins the south edge's Metal1 rail to a TopMetal1
+       stripe, which broke M2.b in every routed run so far.
+     - minor
+     - Fixed. South and north pins keep 1 um clear of every stripe
+       (``flow/scripts/straps.tcl``, shared with the power grid stage).
+     - ``drc`` in the record "Third route and full sign-off"
+   * - P16
+     - The own clock trees grouped sinks by count alone, and leaf groups
+       spanned up to 1,150 um. Six clock pins broke the 150 ps clock slew
+       limit at the typical corner.
+     - minor
+     - Fixed. A leaf group wider and taller than 150 um in sum is halved
+       again (1,001 leaves instead of 867).
+     - ``clocks`` in the record "Third route and full sign-off"
+   * - P17
+     - Nets that detour around the bank rows came out longer than any
+       estimate: SRAM read data at 75 fF against 64, and a few gates' and
+       buffers' links across a bank row over their limits. Our extraction
+       also lacked the sign-off's capacitance scale of 1.12 at slow.
+     - serious
+     - Read data with a load over 100 um away get a buffer beside the pin
+       at placement. The eco stage reads corner copies of the SPEF with
+       the scale, estimates the wires of the nets it changes, and in a
+       second round gives each net that still misses a stronger driver.
+     - ``electrical`` and ``slack`` in the record "Third route and full
+       sign-off"

@@ -200,7 +200,7 @@ module brx_ahb (
   // The hold registers load only once the receiving side has acknowledged the last request, as it
   // takes them without synchronisers.
   a_hold_acknowledged : assert property (@(posedge hclk) disable iff (!hresetn || scan_en)
-    hold_load |-> config_request == config_ack);
+    !hold_load || config_request == config_ack);
 
   brx_sync u_sync_config_ack (
     .clk   (hclk),
