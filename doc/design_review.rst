@@ -431,7 +431,7 @@ Found during the work
        limit at the typical corner.
      - minor
      - Fixed. A leaf group wider and taller than 150 um in sum is halved
-       again (1,001 leaves instead of 867).
+       again (954 leaves in the third route, 867 in the second).
      - ``clocks`` in the record "Third route and full sign-off"
    * - P17
      - Nets that detour around the bank rows came out longer than any

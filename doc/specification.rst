@@ -617,7 +617,7 @@ The read data leave each macro on its south edge, and some of their
 loads stand a few hundred microns away across the bank rows. Extracted,
 such nets reached 75 fF at the slow corner against the pins' 64 fF limit
 in the second route. After placement each read-data net with a load more
-than 100 um from its pin gets an ``sg13g2_buf_4`` beside the pin (119
+than 100 um from its pin gets an ``sg13g2_buf_4`` beside the pin (82
 nets in the third route).
 
 Crossings
@@ -1161,8 +1161,8 @@ the tree builder:
   halved again. Cut by count alone, the leaf groups of the second route
   spanned up to 1,150 um (the root gate's own registers, spread from the
   west pins to the banks), and six clock pins on such leaves broke the
-  150 ps clock slew limit at the typical corner. The rule raises the
-  leaves from 867 to 1,001.
+  150 ps clock slew limit at the typical corner. With the rule the third
+  route has 954 leaves, against 867 in the second.
 * Each root gate's own registers get such a tree beside the unit gates,
   and the phase counter gets a buffer of its own on the trunk.
 * The ``clk_rx`` pin drives a buffer beside it, and a second one beside the

@@ -143,15 +143,18 @@ for {set index 0} {$index < 8} {incr index} {
   puts "chain $index: [$last getName] moved to the head"
 }
 
-# Sample inputs in shift mode
-# In shift mode the sample inputs count from the mean clock arrival, and u_in's input
-# registers sit on the root gate's own tree, which arrives later, so each input gets
-# a delay cell behind its port buffer. The third full run found sg13g2_dlygate4sd1_1
-# 0.018 ns short at fast (runs/route-second-signoff), so the cell is
-# sg13g2_dlygate4sd3_1; in func mode these inputs arrive 3.2 ns into the 7.353 ns
-# period, which leaves over 3 ns of setup slack at slow for its longer delay.
+# Sample inputs and the rx reset in shift mode
+# In shift mode the sample inputs and rst_rx_n count from the mean clock arrival, and
+# u_in's input registers and u_clkgen's reset synchroniser sit on the root gate's own
+# tree, which arrives later, so each of these inputs gets a delay cell behind its port
+# buffer. The third full run found sg13g2_dlygate4sd1_1 0.018 ns short at fast
+# (runs/route-second-signoff), so the cell is sg13g2_dlygate4sd3_1; in func mode the
+# sample inputs arrive 3.2 ns into the 7.353 ns period, which leaves over 3 ns of
+# setup slack at slow, and rst_rx_n has a 7.353 ns bound without clock latency. The
+# reset was added after the fourth full run found its removal check in shift mode
+# 0.044 ns short at fast (runs/route-third-signoff).
 set delays 0
-foreach port [concat [get_ports {rx_i[*]}] [get_ports {rx_q[*]}] [get_ports rx_valid]] {
+foreach port [concat [get_ports {rx_i[*]}] [get_ports {rx_q[*]}] [get_ports rx_valid] [get_ports rst_rx_n]] {
   set net [port_buffer_net [get_full_name $port] in]
   set loads {}
   foreach iterm [$net getITerms] {
@@ -164,7 +167,7 @@ foreach port [concat [get_ports {rx_i[*]}] [get_ports {rx_q[*]}] [get_ports rx_v
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name sample_delay_$delays
   incr delays
 }
-puts "sample input delay cells: $delays"
+puts "input delay cells: $delays"
 
 # Hold at the fast corner
 report_worst_slack -min -digits 3
