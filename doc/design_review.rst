@@ -16,12 +16,10 @@ is still missing.
 
 The bench runs are selected with ``+test=`` (``workload``, ``offsets``,
 ``windows``, ``backpressure``, ``ahb``, ``resets``, ``dividers``,
-``levels``, ``sync``, ``gaps``), and all ten pass at commit e69ed0e.
-Sign-off checks are named as ``signoff`` reports them. The record "First
-route to GDS and full sign-off" gives the first full run on the routed
-design: ``sdc``, ``constrained``, ``exceptions``, ``crossings``,
-``gatesim``, ``size``, ``lvs`` and ``ir`` pass there, and ``slack`` misses
-on three endpoints of the replay line.
+``levels``, ``sync``, ``gaps``), and all ten pass at commit dd7f38c.
+Sign-off checks are named as ``signoff`` reports them. The record "Third
+route and full sign-off" gives the latest full run on the routed design,
+in which every check passes but the mutant bar.
 
 First review
 ============

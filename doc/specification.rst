@@ -1177,20 +1177,20 @@ timed, all three clocks are balanced to that one arrival. The SRAM clock
 pins are on the register tree, as the review asks (R11).
 
 The record "Clock insertion delay" gives the arrivals at the slow corner on
-placement parasitics, and "Second route and full sign-off" the routed
+placement parasitics, and "Third route and full sign-off" the routed
 ones:
 
 =============================================  ==========  ==========
 Figure                                         Placement   Routed
 =============================================  ==========  ==========
-skew within ``clk_rx``                         0.43 ns     0.38 ns
-skew within ``clk_rx_d2``                      0.15 ns     0.53 ns
-skew within ``clk_rx_d4``                      0.23 ns     0.19 ns
-skew within ``hclk``                           0.08 ns     0.16 ns
-insertion delay, ``clk_rx``                    2.63 ns     2.39 ns
-insertion delay, ``clk_rx_d2``                 2.67 ns     2.32 ns
-insertion delay, ``clk_rx_d4``                 2.75 ns     2.26 ns
-skew at the rx-family crossings                0.27 ns     0.42 ns
+skew within ``clk_rx``                         0.43 ns     0.39 ns
+skew within ``clk_rx_d2``                      0.15 ns     0.50 ns
+skew within ``clk_rx_d4``                      0.23 ns     0.18 ns
+skew within ``hclk``                           0.08 ns     0.06 ns
+insertion delay, ``clk_rx``                    2.63 ns     2.36 ns
+insertion delay, ``clk_rx_d2``                 2.67 ns     2.29 ns
+insertion delay, ``clk_rx_d4``                 2.75 ns     2.20 ns
+skew at the rx-family crossings                0.27 ns     0.53 ns
 =============================================  ==========  ==========
 
 Scan
@@ -1198,7 +1198,7 @@ Scan
 
 The design has full scan with ``sg13g2_sdfrbpq_1``. All 7,134 flops are
 replaced before the power grid is built, and the chains are stitched by
-location after global placement. In the database of the record "Second
+location after global placement. In the database of the record "Third
 route and full sign-off" there are eight chains:
 
 ======  =========  ================================  ====================
@@ -1222,30 +1222,31 @@ netlist, shifts a pattern through every chain and compares every bit.
 Implementation status
 =====================
 
-The design has been routed to GDS twice and judged by three full sign-off
-runs. The figures below come from the record "Second route and full
-sign-off", at the slow corner with 5% OCV for setup and the fast corner for
-hold, except where a row says otherwise.
+The design has been routed to GDS three times and judged by five full
+sign-off runs. The figures below come from the record "Third route and
+full sign-off", at the slow corner with 5% OCV for setup and the fast
+corner for hold, except where a row says otherwise.
 
 ====================================  =================================  ===================================
 Stage                                 Worst setup slack                  Worst hold slack
 ====================================  =================================  ===================================
-placed, ideal clocks                  +0.765 ns                          not repaired yet
-after the clock trees and repair      +0.013 ns                          +0.050 ns
-global route, repaired                -0.178 ns (``clk_rx`` to d2)       -0.146 ns
-routed and extracted, before ECOs     -0.014 ns                          -0.283 ns (slow, SRAM inputs)
-final database (sign-off)             met at every corner, both modes    -0.018 ns (shift mode, 2 endpoints)
+placed, ideal clocks                  +0.701 ns                          not repaired yet
+after the clock trees and repair      +0.072 ns                          +0.050 ns
+global route, repaired                +0.014 ns (``clk_rx`` to d2)       +0.012 ns
+routed and extracted, before ECOs     -0.151 ns                          -0.055 ns (slow)
+final database (sign-off)             +0.023 ns, met in every mode       +0.030 ns, met in every mode
 ====================================  =================================  ===================================
 
 Global route repairs with 30% margins on slew and capacitance, which the
 long ``u_replay`` nets needed once extracted. Two ECO stages then work on
-the routed database with extracted parasitics: the eco stage repairs slew,
-capacitance, setup and hold, and the eco_hold stage repairs hold with the
-fast corner alone, puts a delay cell behind each sample input for shift
-mode, and keeps scan chains off synchroniser first stages. Both route
-again only the nets that changed. Static IR drop is 0.17% at 35.8 mW, and
-LVS is clean. The items that still fail, each with its figure and cause,
-are in the pending list.
+the routed database with extracted parasitics, each corner read with the
+sign-off's capacitance scale (1.12 at slow, 0.88 at fast). The eco stage
+repairs slew, capacitance, setup and hold, and in a second round gives a
+stronger driver to each net that the resizer's Steiner estimate could not
+see, such as the links that detour around the bank rows. The eco_hold
+stage repairs hold with the fast corner alone and puts a delay cell behind
+each sample input and ``rst_rx_n`` for shift mode. Both route again only
+the nets that changed. The pending list holds what still fails.
 
 RTL freeze
 ==========
@@ -1320,19 +1321,23 @@ descriptor. In runs without resets, ``PEAKS_DETECTED`` must equal the sum
 of the three burst counters. The design review names the runs that cover
 each finding.
 
-All ten runs pass at commit e69ed0e in Verilator, from random and all-ones
-start states. After three rounds of added tests the mutant run catches 25
+All ten runs pass at commit d5dad2d in Verilator, from random and all-ones
+start states. After five rounds of added tests the mutant run catches 25
 of 30 mutants against a bar of 26 (15 of 20 in control logic), and the
-miss stands in the pending list. One survivor sits on the late-estimate
-branch, which the ports cannot reach. One flushes the correlator in the
-cycle of a peak confirmation, which leaves the estimates as they were. The
-other three change internal flags (the NCO start delay chain, a lost reset
-on a one-cycle transfer flag, the framer's clock-gate hold) whose effect no
-specified port behaviour shows. Line and branch coverage were 99.1% and
-98.7% with the first ten runs (commit e69ed0e). The four-state simulation
-of the RTL (``make check-four-state``) and the scan shift simulation of the
-placed database (``make check-scan``) pass. Gate-level simulation has not
-been run.
+miss stands in the pending list. The fifth round's ``hresetn`` pulses
+between two ``hclk`` edges catch the lost reset of the transfer flag that
+survived before. One survivor sits on the late-estimate branch, which the
+ports cannot reach. One flushes the correlator in the cycle of a peak
+confirmation, which leaves the estimates as they were. Two change internal
+flags (the NCO start delay chain, which the interpolator's start index
+hides, and the framer's clock-gate hold) whose effect no specified port
+behaviour shows. The last, the estimator's period bit in its idle state,
+was proved equivalent by the sign-off tool before commit 37f9abd and is
+undecided within its time limit since. In the fifth full run of the record
+"Third route and full sign-off", line and branch coverage are 99.1% and 98.8%,
+and gate-level simulation of the synthesised and final netlists passes.
+The four-state simulation of the RTL (``make check-four-state``) and the
+scan shift simulation of the final database (``make check-scan``) pass.
 
 Internal timing rules are RTL assertions in the units: the replay capture
 spacing, the read not meeting the write, the dividers' edges, no

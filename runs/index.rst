@@ -90,3 +90,21 @@ figure.
      - 0
      - 1 (M2.b)
      - 979,850
+   * - ``route-third-signoff.rst`` (fourth run, stopped)
+     - d5dad2d
+     - GDS, full sign-off
+     - +0.023 (extracted)
+     - 0
+     - -0.044 (removal, shift, fast)
+     - 0
+     - \-
+     - \-
+   * - ``route-third-signoff.rst`` (fifth run)
+     - dd7f38c
+     - GDS, full sign-off
+     - +0.023 (extracted)
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 987,358

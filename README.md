@@ -14,17 +14,18 @@ The placed design, cells coloured by unit (`make doc-picture`, which also draws 
 `doc/images/final.png`). The bank columns stand 50 um in from the die edges, so each bank channel has a second exit.
 The legend is written on the eight replay banks, where the darker colours read poorly.
 
-**The design is not signed off.** It has been routed to GDS twice and judged by three full sign-off runs. The
-latest (runs/route-second-signoff) gave SIGNOFF FAIL, whose one item outside the pending list, a hold miss
-in shift mode at fast (-0.018 ns on two sample inputs), joined the list during the run. The RTL now matches the netlist register for register,
-setup is met in both modes at every corner, and the clock trees meet every skew and insertion-delay target.
-Still open are that hold miss, one ECO repair buffer's net over its slew and capacitance limits and two SRAM read-data
-pins about 4 fF over theirs, six replay clock pins over the clock-slew limit at typical, one DRC marker (M2.b) beside a scan
-pin and the mutant bar (25 of 30 against 26). The committed flow rebuilds this database from the chains stage on,
-since the chain order and the clock nets' names changed after it was built. Every miss stands in `signoff/pending` with its figure and cause.
+**The design is not signed off.** It has been routed to GDS three times and judged by five full sign-off runs. The
+latest (the fifth, runs/route-third-signoff) gave SIGNOFF OPEN: 27 checks passed, and the mutant bar, which stands on the pending list, is the only item open. Every check that judges the layout, timing and function
+passes there: setup and hold in both modes at every corner (worst setup +0.023 ns, worst hold +0.030 ns), slew,
+capacitance and fanout, clock slew and port skew, crossings, equivalence, the register-by-register `rtl` check,
+gate-level simulation, antennas, routing, LVS, IR drop and DRC, where no marker is left. The only item left open is the mutant bar: 25 of
+30 caught against 26 after five rounds of better tests, with the survivors and their reasons in `signoff/pending`. The
+committed flow rebuilds this database: `make flow-final` finds every stage up to date in the cache that the run used.
 
 The RTL is frozen from commit 10b632f on: a change to `rtl/` now needs a reason from a report, a review or a failing
-test, named in its commit message.
+test, named in its commit message. One change has been made since (commit 37f9abd, P14 in the design review): after
+`hresetn` the configuration transfer waits until the receiving side has seen the reset, which the `sync` run's new
+checks of `STATUS` after short `hresetn` pulses called for.
 
 ## Targets
 
@@ -33,21 +34,21 @@ otherwise. "Run" names the record in `runs/` or the command that gave the figure
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Setup, every clock and crossing, routed and extracted, func and shift | slack >= 0 | met at slow, typical and fast in both modes | runs/route-second-signoff, 065f42c |
-| Setup at placement, every clock pair (ideal clocks) | within 5% of each budget | worst +0.765 ns | runs/route-second-signoff, 10b632f |
-| Hold, every corner, routed, func and shift | slack >= 0 | met at every corner in func; in shift, -0.018 ns at fast on 2 endpoints (rx_q to u_in.sample_q) | runs/route-second-signoff |
-| Skew within each clock and at rx-clock crossings (final database) | <= 0.6 ns | clk_rx 0.381, clk_rx_d2 0.530, clk_rx_d4 0.191, hclk 0.158, crossings 0.415 ns | `make check-clocks`, runs/route-second-signoff |
-| Insertion delay clk_rx / divided clocks with the divider (final database) | <= 2.7 / 3.0 ns | 2.39 / 2.32 and 2.26 ns | `make check-clocks`, runs/clock-insertion, runs/route-second-signoff |
-| Static IR drop per rail, at slow on the workload | <= 3% | 0.17% on VDD, 0.12% on VSS (power 35.8 mW) | runs/route-second-signoff |
-| DRC and LVS (kit decks) | clean | DRC 1 marker (M2.b beside a scan pin), LVS clean | runs/route-second-signoff |
+| Setup, every clock and crossing, routed and extracted, func and shift | slack >= 0 | met at slow, typical and fast in both modes, worst +0.023 ns (func, slow) | runs/route-third-signoff, dd7f38c |
+| Setup at placement, every clock pair (ideal clocks) | within 5% of each budget | worst +0.701 ns | runs/route-third-signoff, dd7f38c |
+| Hold and removal, every corner, routed, func and shift | slack >= 0 | met at every corner in both modes, worst +0.030 ns (fast) | runs/route-third-signoff, dd7f38c |
+| Skew within each clock and at rx-clock crossings (final database) | <= 0.6 ns | clk_rx 0.389, clk_rx_d2 0.496, clk_rx_d4 0.176, hclk 0.057, crossings 0.529 ns | `make check-clocks`, runs/route-third-signoff, dd7f38c |
+| Insertion delay clk_rx / divided clocks with the divider (final database) | <= 2.7 / 3.0 ns | 2.36 / 2.29 and 2.20 ns | `make check-clocks`, runs/clock-insertion, runs/route-third-signoff |
+| Static IR drop per rail, at slow on the workload | <= 3% | 0.19% on VDD, 0.12% on VSS (power 37.4 mW) | runs/route-third-signoff, dd7f38c |
+| DRC and LVS (kit decks) | clean | DRC no marker (862 rules), LVS clean | runs/route-third-signoff, dd7f38c |
 | Sample-to-bit latency | <= 2,400 clk_rx cycles | 2,326 | `signoff run --only bench`, runs/bench-integration |
 | Throughput | 1 bit per clk_rx_d4 cycle | 1.0 | `signoff run --only bench`, runs/bench-integration |
 | Dividers' phase after reset and after scan shift | designed phase | shown by the dividers run and the u_clkgen assertions | `signoff run --only bench` |
-| Gate-level simulation (synthesised and final netlists) | every run passes | pass | runs/route-second-signoff |
-| Final netlist against the RTL, register by register | equal | equal (the `rtl` check) | runs/route-second-signoff |
-| Coverage (lines, branches) | 90% | 99.1%, 98.8% | runs/route-second-signoff |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 25 of 30 / 15 of 20, missed after four rounds of better tests | runs/route-second-signoff; pending |
-| Cells | about 32,000 | 43,862 synthesised logic cells; 58,676 placed, 979,850 um2, 63.7% | runs/synthesis-span, runs/route-second-signoff |
+| Gate-level simulation (synthesised and final netlists) | every run passes | pass | runs/route-third-signoff, dd7f38c |
+| Final netlist against the RTL, register by register | equal | equal (the `rtl` check) | runs/route-third-signoff, dd7f38c |
+| Coverage (lines, branches) | 90% | 99.1%, 98.8% | runs/route-third-signoff, dd7f38c |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 25 of 30 / 15 of 20, missed after five rounds of better tests | runs/route-third-signoff; pending |
+| Cells | about 32,000 | 43,683 logic cells by the sign-off's count (buffers and ties aside); 58,674 placed, 987,358 um2, 63.9% | runs/synthesis-span, runs/route-third-signoff |
 
 ## Building and testing
 
