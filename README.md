@@ -15,12 +15,12 @@ The placed design, cells coloured by unit (`make doc-picture`, which also draws 
 The legend is written on the eight replay banks, where the darker colours read poorly.
 
 **The design is not signed off.** It has been routed to GDS three times and judged by five full sign-off runs. The
-latest (the fifth, runs/route-third-signoff) gave SIGNOFF OPEN: 27 checks passed, and the mutant bar, which stands on the pending list, is the only item open. Every check that judges the layout, timing and function
-passes there: setup and hold in both modes at every corner (worst setup +0.023 ns, worst hold +0.030 ns), slew,
-capacitance and fanout, clock slew and port skew, crossings, equivalence, the register-by-register `rtl` check,
-gate-level simulation, antennas, routing, LVS, IR drop and DRC, where no marker is left. The only item left open is the mutant bar: 25 of
-30 caught against 26 after five rounds of better tests, with the survivors and their reasons in `signoff/pending`. The
-committed flow rebuilds this database: `make flow-final` finds every stage up to date in the cache that the run used.
+latest (the fifth, runs/route-third-signoff) gave SIGNOFF OPEN with 27 checks passed. Setup and hold are met in both
+modes at every corner (worst setup +0.023 ns, worst hold +0.030 ns), and slew, capacitance, fanout, clock slew, port
+skew, crossings, equivalence, the register-by-register `rtl` check, gate-level simulation, antennas, routing, LVS, IR
+drop and DRC (no marker) all pass. The one open item is the mutant bar: 25 of 30 caught against 26 after five rounds
+of better tests, with the survivors and their reasons in `signoff/pending`. The committed flow rebuilds this database,
+and `make flow-final` found every stage up to date in the cache that the run used.
 
 The RTL is frozen from commit 10b632f on: a change to `rtl/` now needs a reason from a report, a review or a failing
 test, named in its commit message. One change has been made since (commit 37f9abd, P14 in the design review): after
