@@ -10,7 +10,7 @@ SIGNOFF_JOBS ?= 8
 test: function units ci-flow check-scan check-four-state
 
 function:
-	signoff run signoff/brx.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run signoff/brx.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 units:
 	$(PYTHON) tests/unit/front/run.py

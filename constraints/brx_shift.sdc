@@ -10,8 +10,8 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # scan_mode opens the d2 and d4 root gates through their test enable, so every register
 # of the clk_rx family shifts on clk_rx itself and no divided clock is defined here.
 set_case_analysis 1 [get_ports scan_mode]
-# scan_en selects the scan input of every flip-flop and opens every unit clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free and timed as a port under the 40% budget below, so that its
+# tree to every scan enable and unit clock gate is checked in this mode.
 
 # Drive, load and on-chip variation
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -42,6 +42,10 @@ set_input_delay {*}$hclk_outside -max 16.0 $hclk_inputs
 set_input_delay {*}$hclk_outside -min 0.0 $hclk_inputs
 set_output_delay {*}$hclk_outside -max 16.0 $hclk_outputs
 set_output_delay {*}$hclk_outside -min 0.0 $hclk_outputs
+
+# scan_en also reaches the hclk chain, so it is timed against hclk as well.
+set_input_delay {*}$hclk_outside -max 16.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$hclk_outside -min 0.0 -add_delay [get_ports scan_en]
 
 # hclk crossings
 # No chain mixes the two clocks, so the only paths between them are the functional

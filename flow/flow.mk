@@ -7,7 +7,8 @@ FLOW_ORFS_NETLIST := $(FLOW_ORFS_WORK)/results/ihp-sg13g2/brx/base/1_2_yosys.v
 FLOW_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 FLOW_CONFIG := $(abspath flow/config.mk)
 FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-FLOW_SDC := constraints/brx_func.sdc constraints/brx_shift.sdc
+# The constraints source the sign-off's port budget helper, so it is an input of every stage.
+FLOW_SDC := constraints/brx_func.sdc constraints/brx_shift.sdc /opt/signoff/sdc.tcl
 export FLOW_DIR
 
 .PHONY: flow-synth flow-place flow-report flow-cts flow-groute flow-route flow-eco flow-final flow-picture flow-checks \
@@ -20,10 +21,10 @@ export FLOW_DIR
 # the stamps keep make from redoing stages whose inputs read the same.
 FLOW_STAMP := bash flow/scripts/stamp.sh
 FLOW_STAGES := floorplan macros keepout pins rows scan pdn clkgen global_place chains detail_place repair_timing \
-	cts clock_balance cts_repair global_route route antennas eco eco_hold final
+	cts clock_balance cts_repair global_route route antennas eco eco_hold hold_shift final
 
 $(FLOW_DIR)/stamps/synth: FORCE
-	@$(FLOW_STAMP) $@ design.json flow/config.mk $(FLOW_RTL)
+	@$(FLOW_STAMP) $@ design.json flow/config.mk constraints/brx_func.sdc $(FLOW_RTL)
 
 $(FLOW_DIR)/stamps/global_route: FORCE
 	@$(FLOW_STAMP) $@ flow/scripts/global_route.tcl flow/scripts/report.tcl flow/scripts/load.tcl $(FLOW_SDC)
@@ -32,10 +33,18 @@ $(FLOW_DIR)/stamps/eco: FORCE
 	@$(FLOW_STAMP) $@ flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/load.tcl $(FLOW_SDC)
 
 $(FLOW_DIR)/stamps/eco_hold: FORCE
-	@$(FLOW_STAMP) $@ flow/scripts/eco_hold.tcl flow/scripts/extract.tcl flow/scripts/load.tcl $(FLOW_SDC)
+	@$(FLOW_STAMP) $@ flow/scripts/eco_hold.tcl flow/scripts/eco_procs.tcl flow/scripts/setup_guard.tcl \
+		flow/scripts/extract.tcl flow/scripts/load.tcl $(FLOW_SDC)
 
-$(FLOW_DIR)/stamps/pins $(FLOW_DIR)/stamps/pdn: FORCE
-	@$(FLOW_STAMP) $@ flow/scripts/$(notdir $@).tcl flow/scripts/straps.tcl flow/scripts/load.tcl $(FLOW_SDC)
+$(FLOW_DIR)/stamps/hold_shift: FORCE
+	@$(FLOW_STAMP) $@ flow/scripts/hold_shift.tcl flow/scripts/eco_procs.tcl flow/scripts/setup_guard.tcl \
+		flow/scripts/load.tcl $(FLOW_SDC)
+
+$(FLOW_DIR)/stamps/pins: FORCE
+	@$(FLOW_STAMP) $@ flow/scripts/pins.tcl flow/pin_table.csv flow/scripts/straps.tcl flow/scripts/load.tcl $(FLOW_SDC)
+
+$(FLOW_DIR)/stamps/pdn: FORCE
+	@$(FLOW_STAMP) $@ flow/scripts/pdn.tcl flow/scripts/straps.tcl flow/scripts/load.tcl $(FLOW_SDC)
 
 $(FLOW_DIR)/stamps/%: FORCE
 	@$(FLOW_STAMP) $@ flow/scripts/$*.tcl flow/scripts/load.tcl $(FLOW_SDC)
@@ -77,7 +86,8 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/global_route.odb
 $(FLOW_DIR)/antennas.odb: $(FLOW_DIR)/route.odb
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/antennas.odb
 $(FLOW_DIR)/eco_hold.odb: $(FLOW_DIR)/eco.odb
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco_hold.odb
+$(FLOW_DIR)/hold_shift.odb: $(FLOW_DIR)/eco_hold.odb
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/hold_shift.odb
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb ;
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/stamps/%
@@ -107,7 +117,7 @@ flow-groute: $(FLOW_DIR)/global_route.odb
 # Detailed route, repair on extracted parasitics, fill and stream-out, outside CI
 flow-route: $(FLOW_DIR)/route.odb
 
-flow-eco: $(FLOW_DIR)/eco_hold.odb
+flow-eco: $(FLOW_DIR)/hold_shift.odb
 
 flow-final: $(FLOW_DIR)/final.gds
 

@@ -59,7 +59,7 @@ proc tree_registers {head} {
       set inst [$iterm getInst]
       if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
         lappend pending [output_net $inst]
-      } elseif {![[$inst getMaster] isBlock]} {
+      } else {
         lappend registers [$inst getName]
       }
     }
@@ -98,10 +98,15 @@ puts "[dict size $items] balance items"
 set trees $items
 
 # Mean arrival of each tree at the slow corner
-proc tree_means {} {
+# The SRAM clock pins count with the registers, since the replay capture and the
+# preamble buffer's paths start and end on them.
+proc tree_means {{members ""}} {
+  if {$members eq ""} {
+    set members $::members
+  }
   estimate_parasitics -placement
   set arrival [dict create]
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  dict for {clock pins} [::clock_arrival::latencies] {
     if {$clock ni {clk_rx clk_rx_d2 clk_rx_d4}} continue
     dict for {pin corners} $pins {
       if {[dict exists $corners slow]} {
@@ -110,7 +115,7 @@ proc tree_means {} {
     }
   }
   set means [dict create]
-  dict for {tree registers} $::members {
+  dict for {tree registers} $members {
     set sum 0.0
     set count 0
     foreach register $registers {
@@ -128,8 +133,11 @@ proc tree_means {} {
 
 # Puts one buffer in front of a tree's head, beside the tree's driver.
 set delay_count 0
-proc delay_tree {tree} {
-  lassign [dict get $::trees $tree] driver head
+proc delay_tree {tree {trees ""}} {
+  if {$trees eq ""} {
+    set trees $::trees
+  }
+  lassign [dict get $trees $tree] driver head
   set head_input [[$::block findInst $head] findITerm A]
   lassign [$driver getLocation] x y
   insert_buffer -buffer_cell sg13g2_buf_8 -net [[$head_input getNet] getName] -load_pins [get_pins $head/A] \
@@ -158,6 +166,60 @@ for {set round 1} {$round <= 12} {incr round} {
   if {!$added} break
   set means [tree_means]
 }
+dict for {tree mean} $means {
+  puts [format "  %-24s mean %.3f ns" $tree $mean]
+}
+
+# Branches within each item
+# Means alike can still hide branches apart: the third routed run's worst path ran
+# between two branches of one u_replay item whose clocks came 0.38 ns apart
+# (runs/route-third-signoff). Below each item's first buffer, every branch more than
+# 0.1 ns earlier than the item's latest branch gets buffers in front of it, in the
+# same rounds as above.
+set branches [dict create]
+set branch_members [dict create]
+dict for {item pair} $trees {
+  set top [$block findInst [lindex $pair 1]]
+  set children {}
+  foreach iterm [[output_net $top] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend children [$iterm getInst]
+    }
+  }
+  if {[llength $children] < 2} continue
+  foreach child $children {
+    dict set branches [$child getName] [list $top [$child getName] $item]
+    dict set branch_members [$child getName] [tree_registers $child]
+  }
+}
+puts "[dict size $branches] branches below the balance items"
+set branch_means [tree_means $branch_members]
+for {set round 1} {$round <= 8} {incr round} {
+  set latest [dict create]
+  dict for {branch mean} $branch_means {
+    set item [lindex [dict get $branches $branch] 2]
+    if {![dict exists $latest $item] || $mean > [dict get $latest $item]} {
+      dict set latest $item $mean
+    }
+  }
+  set added 0
+  dict for {branch mean} $branch_means {
+    set gap [expr {[dict get $latest [lindex [dict get $branches $branch] 2]] - $mean}]
+    set count [expr {$round == 1 ? int(floor($gap / 0.15)) : ($gap > 0.1 ? 1 : 0)}]
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      delay_tree $branch $branches
+    }
+    incr added $count
+  }
+  puts "branch round $round: $added buffers"
+  if {!$added} break
+  set branch_means [tree_means $branch_members]
+}
+dict for {branch mean} $branch_means {
+  puts [format "  %-24s %-24s mean %.3f ns" [lindex [dict get $branches $branch] 2] $branch $mean]
+}
+set means [tree_means]
 dict for {tree mean} $means {
   puts [format "  %-24s mean %.3f ns" $tree $mean]
 }

@@ -30,7 +30,11 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 # their buffer trees for shift mode.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
-repair_design
+
+# Data slews are held to half the kit's 2.5 ns limit. The third routed run's worst path
+# spent 5 of its 6.5 ns in small drivers on 86 to 190 fF, with slews up to 1.43 ns
+# (runs/route-third-signoff), which no later repair undid.
+repair_design -slew_margin 50 -cap_margin 20
 
 # New cells join the supplies before legalisation.
 global_connect

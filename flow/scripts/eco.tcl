@@ -55,28 +55,14 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
   > $reports/eco_before_hold.rpt
 
-# What each net touched, before the repair: its pins and where their cells stand
-proc net_signatures {} {
-  set signatures [dict create]
-  foreach net [$::block getNets] {
-    if {[$net isSpecial]} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]:[$inst getLocation]:[$inst getOrient]"
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getName]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
+source flow/scripts/eco_procs.tcl
 
 # One round: repair, legalise the new and resized cells, route again the nets whose
 # pins changed or moved, and mend antennas. The first round repairs slew,
 # capacitance, setup and hold at both corners; the hold margin is small, since these
-# are the sign-off parasitics.
+# are the sign-off parasitics. Setup is repaired to a margin of 0.1 ns in each round,
+# since the sign-off's parasitics differ from ours by a few tens of picoseconds on
+# the worst paths.
 proc repair_round {round} {
   set block $::block
   set reports $::reports
@@ -91,8 +77,8 @@ proc repair_round {round} {
     drive_long_nets
   }
   repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100
   if {$round == 1} {
-    repair_timing -setup -repair_tns 100
     repair_timing -hold -hold_margin 0.02
   }
 
@@ -199,15 +185,16 @@ proc electrical_misses {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
-# A second round, if the first left slew or capacitance misses once its new wires are
-# extracted, repairs those alone.
+# A second round follows if the first left slew or capacitance misses, or less than
+# 0.05 ns of setup slack at slow, once its new wires are extracted.
 repair_round 1
 save_stage eco_round1
 extract eco_round1
 eco_report "extracted, after round 1"
 set misses [electrical_misses]
-puts "ECO round 1 left $misses slew and capacitance misses"
-if {$misses} {
+set setup_slack [worst_slack_at slow max]
+puts [format "ECO round 1 left %d slew and capacitance misses, worst setup %.3f ns at slow" $misses $setup_slack]
+if {$misses || $setup_slack < 0.05} {
   repair_round 2
 }
 

@@ -47,28 +47,10 @@ exec env FLOW_EXTRACT_STAGE=eco_named openroad -no_init -no_splash -threads [ord
 estimate_parasitics -placement
 read_spef $flow_dir/eco_named.fast.spef
 
-proc net_signatures {} {
-  set signatures [dict create]
-  foreach net [$::block getNets] {
-    if {[$net isSpecial]} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]:[$inst getLocation]:[$inst getOrient]"
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getName]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
+source flow/scripts/eco_procs.tcl
 
 set before [net_signatures]
-set placed_before [dict create]
-foreach inst [$block getInsts] {
-  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
-}
+set placed_before [placement_snapshot]
 global_route -start_incremental
 
 # Scan chain ends
@@ -169,53 +151,20 @@ foreach port [concat [get_ports {rx_i[*]}] [get_ports {rx_q[*]}] [get_ports rx_v
 }
 puts "input delay cells: $delays"
 
-# Hold at the fast corner
+# Hold at the fast corner, with slow setup guarded
+set guarded [guard_setup eco_named $flow_dir/eco_named.slow.spef]
 report_worst_slack -min -digits 3
 repair_timing -hold -hold_margin 0.05
 report_worst_slack -min -digits 3
+if {[llength $guarded]} {
+  unset_dont_touch $guarded
+}
 
-# Only new cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $placed_before $name]} continue
-  lassign [dict get $placed_before $name] master status
-  if {$master ne [[$inst getMaster] getName] || $status ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-global_connect
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-set after [net_signatures]
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
+# Only new cells move, and only the nets whose pins changed are routed again.
+legalise_changed $placed_before
+set rerouted [clear_changed_nets $before]
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $placed_before]}] cells added, $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco_hold.rpt
-
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-detailed_route -output_drc $reports/eco_hold_drc.rpt -output_maze $flow_dir/logs/eco_hold_maze.log -verbose 1
-
-for {set round 1} {$round <= 2} {incr round} {
-  set violations [check_antennas -report_file $reports/eco_hold_antennas_$round.rpt]
-  puts "ECO antenna round $round: $violations nets break a rule"
-  if {!$violations} break
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-  global_connect
-  detailed_route -output_drc $reports/eco_hold_drc.rpt -output_maze $flow_dir/logs/eco_hold_maze.log -verbose 1
-}
+route_changed eco_hold
 
 write_db $flow_dir/eco_hold.odb

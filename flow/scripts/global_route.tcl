@@ -77,8 +77,9 @@ source flow/scripts/report.tcl
 # Each round is legalised and its moved nets routed again.
 # The first routed run (runs/route-first-signoff) found the long u_replay nets 60%
 # over their global-route capacitance once extracted (next_read_row[1]: 482 fF against
-# the driver's 300), so electrical repair keeps a 30% margin on slew and capacitance.
-repair_design -slew_margin 30 -cap_margin 30
+# the driver's 300), so electrical repair keeps a 30% margin on capacitance. Slews
+# are held to half the kit's limit, as at placement.
+repair_design -slew_margin 50 -cap_margin 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_design.rpt
