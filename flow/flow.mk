@@ -13,7 +13,7 @@ export FLOW_DIR
 
 .PHONY: flow-synth flow-place flow-report flow-cts flow-groute flow-route flow-eco flow-final flow-picture flow-checks \
 	flow-checks-fault check-floorplan check-floorplan-fault check-early-modes check-early-modes-fault check-clocks \
-	check-clocks-fault check-keepout check-keepout-fault signoff ci-flow flow-clean FORCE
+	check-clocks-fault check-keepout check-keepout-fault signoff ci-flow flow-clean flow-hold-report FORCE
 
 # Stamps
 # Every stage depends on a stamp that holds the hash of its inputs and is rewritten
@@ -120,6 +120,12 @@ flow-route: $(FLOW_DIR)/route.odb
 flow-eco: $(FLOW_DIR)/hold_shift.odb
 
 flow-final: $(FLOW_DIR)/final.gds
+
+# Hold buffers of the final database by stage, clock pair and pin kind, in each mode
+flow-hold-report: $(FLOW_DIR)/final.odb
+	for mode in func shift; do \
+		FLOW_MODE=$$mode $(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/hold_report_$$mode.log flow/scripts/hold_report.tcl || exit 1; \
+	done
 
 # The GDS is streamed from the final DEF as ORFS does it, with the kit's cell and
 # SRAM layouts. The layer file names its LEFs relative to the DEF's folder, or the

@@ -35,6 +35,37 @@ proc clock_port {iterm} {
   return ""
 }
 
+# Root clock gate of a clk_rx family flip-flop: u_gate_root, u_gate_d2 or u_gate_d4
+proc root_gate {iterm} {
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[regexp {^u_clkgen\.(u_gate_(?:root|d2|d4))\.} [$inst getName] -> gate]} {
+      return $gate
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
 # Scan flip-flops by clock
 # The divider's phase counter stays off the chains so that it holds its reset phase
 # through shift. Its scan enable and scan input are tied low.
@@ -46,6 +77,7 @@ foreach inst [$block getInsts] {
 }
 set rx_flops {}
 set hclk_flops {}
+set rx_groups [dict create u_gate_root {} u_gate_d2 {} u_gate_d4 {}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} continue
   if {[string match u_clkgen.phase* [$inst getName]]} {
@@ -55,7 +87,14 @@ foreach inst [$block getInsts] {
   }
   set port [clock_port [$inst findITerm CLK]]
   switch $port {
-    clk_rx {lappend rx_flops $inst}
+    clk_rx {
+      lappend rx_flops $inst
+      set gate [root_gate [$inst findITerm CLK]]
+      if {![dict exists $rx_groups $gate]} {
+        error "scan flip-flop [$inst getName] is behind no root clock gate"
+      }
+      dict lappend rx_groups $gate $inst
+    }
     hclk {lappend hclk_flops $inst}
     default {error "scan flip-flop [$inst getName] has no clock from a port"}
   }
@@ -143,7 +182,17 @@ proc stitch {chain index} {
   puts "chain $index: [llength $chain] flip-flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
 }
 
-set rx_chains [split_chains [chain_order $rx_flops] 7]
+# The clk_rx family's flip-flops are ordered clock by clock, so that a chain changes
+# from one root gate's tree to another's at most once. Stitched by location alone, the
+# third routed run's chains crossed between the trees about 700 times, and the hold
+# repair in functional mode gave those scan paths over 700 buffers (hold_report.tcl
+# on runs/route-third-signoff).
+set rx_order {}
+foreach gate {u_gate_root u_gate_d2 u_gate_d4} {
+  puts "scan flip-flops behind $gate: [llength [dict get $rx_groups $gate]]"
+  lappend rx_order {*}[chain_order [dict get $rx_groups $gate]]
+}
+set rx_chains [split_chains $rx_order 7]
 if {[llength $rx_chains] != 7} {
   error "expected seven clk_rx chains, got [llength $rx_chains]"
 }
