@@ -12,9 +12,32 @@ Ports
 =====
 
 Each input is assumed to be driven by an ``sg13g2_buf_4`` and each output
-to drive 10 fF. Budgets are the external delay in functional mode, measured
-from the clock at the port. In scan shift each port other than the scan
-ports gets 40% of the 40 ns period each way.
+to drive 10 fF. Budgets are the external delay in functional mode. They
+count from the mean arrival of the port's clock at the block's registers,
+not from the edge at the clock pin. The constraints set every port delay
+against the register whose clock arrives nearest that mean at each corner
+(``at_mean_arrival`` from the sign-off's SDC helper). In scan shift each
+port other than the scan ports gets 40% of the 40 ns period each way,
+counted from the same reference.
+
+The chip's clock tree must balance the block's insertion delay, that is,
+deliver each edge to the block's clock pin this much earlier than to the
+registers that drive or capture the block's ports:
+
+===========  ===========  ===========
+Clock        Slow corner  Fast corner
+===========  ===========  ===========
+``clk_rx``   2.12 ns      0.95 ns
+``hclk``     1.13 ns      0.48 ns
+===========  ===========  ===========
+
+These are the mean register arrivals in functional mode, on extracted
+parasitics, from the sign-off report of the fifth full run in the record
+"Third route and full sign-off" (commit dd7f38c). They will move a little
+with each routed run. For example, at the slow corner a sample must settle
+at the pin within 3.2 ns of the ``clk_rx`` edge reaching the block's
+registers, which is 2.12 + 3.2 = 5.32 ns after that edge reaches the
+``clk_rx`` pin.
 
 Samples and clocks
 ------------------
