@@ -49,9 +49,9 @@ to = ["u_clkgen.u_reset_sync.q", "u_clkgen.u_reset_sync.stage1"]
 reason = "the receiver reset pin is asserted asynchronously and released through the reset synchroniser in u_clkgen"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_cdc.rx_running"]
-reason = "the receiver side's reset state resets the hclk side of the FIFOs, released through a synchroniser on hclk"
+reason = "the receiver side's running flag, a clk_rx_d4 register cleared by rst_rx_n, reaches hclk as data through the two-flop u_sync_rx_running, which hresetn resets; the hclk side uses it only to hold back a new packet or descriptor while the rx family is in reset"
 
 [[crossing]]
 scheme = "qualified"
