@@ -970,81 +970,108 @@ The nine macros take 866,400 um². The floorplan stage reads the
 synthesised cell area after it has removed the ABC buffers. At commit
 aef7656 (span 3, the run of the record "Placement with repair,
 timing-driven, and the clock tree") that is 696,519 um² in 44,229
-instances, against the first estimate of 640,000 um²:
+instances, against the first estimate of 640,000 um². The third column is
+the built design, the database of the fifth full run in the record "Third
+route and full sign-off" (commit dd7f38c), with the corridors described
+under Bank placement:
 
-===========================  ===============  ===================
-Item                         First estimate   Synthesis, aef7656
-===========================  ===============  ===================
-cell area                    640,000 um²      696,519 um²
-core area                    2,789,600 um²    2,897,758 um²
-core width W                 1,867 um         1,902.24 um
-core height H                1,494 um         1,523.34 um
-central gap, W - 1,405.66    462 um           497 um
-bank block south edge        826 um (0.55 H)  855 um (0.56 H)
-keep-out halo, x             824 to 1,044 um  841 to 1,061 um
-keep-out halo, y             264 to 484 um    271 to 491 um
-room between block and halo  342 um           365 um
-standard-cell density        34%              35%
-===========================  ===============  ===================
+===========================  ===============  ===================  ======================
+Item                         First estimate   Synthesis, aef7656   Third route, dd7f38c
+===========================  ===============  ===================  ======================
+cell area                    640,000 um²      696,519 um²          697,991 um²
+core area                    2,789,600 um²    2,897,758 um²        2,899,221 um²
+core width W                 1,867 um         1,902.24 um          1,903.20 um
+core height H                1,494 um         1,523.34 um          1,523.34 um
+corridor beside each column  none             none                 50 um
+central gap                  462 um           497 um               397.5 um
+bank block south edge        826 um (0.55 H)  855 um (0.56 H)      855.5 um (0.56 H)
+keep-out halo, x             824 to 1,044 um  841 to 1,061 um      841.6 to 1,061.6 um
+keep-out halo, y             264 to 484 um    271 to 491 um        270.8 to 490.8 um
+room between block and halo  342 um           365 um               365 um
+standard-cell density        34%              35%                  36%
+===========================  ===============  ===================  ======================
 
 The core is ``(cells + 866,400) / 0.54`` at 1.25:1, and W is
 ``sqrt(1.25 x core)``. The flow rounds W to the 0.48 um site grid and H to
-whole 3.78 um rows. The die equals the core with no margin, and the banks
-and the preamble buffer sit flush with the die edges. The bank block is
-``4 x 136.97 + 2 x 60 = 668 um`` tall, and the standard-cell density leaves
-out the macros and the 220 um square of the keep-out. The floorplan stage
-reports 53.9% utilisation with the SRAMs. After scan replacement, port
-buffering, tie cells and timing repair, the placed design has 54,488
-standard cells of 877,320 um², 60.2% with the SRAMs. Of these, 5,718 are
-tie cells, one for each tied pin, and 1,495 are buffers from the electrical
-repair. The block is therefore well above the specification's 32,000
-placed cells, for the reasons given under Unit sizes.
+whole 3.78 um rows. The die equals the core with no margin. The banks sit
+flush with the north edge and 50 um in from the west and east edges, and
+the preamble buffer sits flush with the south and west edges. The central
+gap is W less two bank widths (1,405.66 um) and, in the built design, the
+two corridors. The bank block is ``4 x 136.97 + 2 x 60 = 668 um`` tall,
+and the standard-cell density leaves out the macros, the 220 um square of
+the keep-out and the corridors. The floorplan stage reports 54.0%
+utilisation with the SRAMs in the third route.
+
+After scan replacement, port buffering, tie cells and timing repair, the
+placed design at commit aef7656 had 54,488 standard cells of 877,320 um²,
+60.2% with the SRAMs. Of these, 5,718 were tie cells, one for each tied
+pin, and 1,495 buffers from the electrical repair. With the clock trees,
+hold buffers and ECO cells, the final database of the fifth full run has
+58,674 cells of 987,358 um², 63.9% with the SRAMs. The block is therefore
+well above the specification's 32,000 placed cells, for the reasons given
+under Unit sizes.
 
 .. code-block:: text
 
    north
-   +-----------------------------+----------------+-----------------------------+
-   | u_ram_0 R0   (pins down)    |                | u_ram_4 R0   (pins down)    |
-   |       channel A             |                |       channel A             |
-   | u_ram_1 MX   (pins up)      |  central gap   | u_ram_5 MX   (pins up)      |
-   | u_ram_2 R0   (pins down)    |  8:1 pipeline  | u_ram_6 R0   (pins down)    |
-   |       channel B             |                |       channel B             |
-   | u_ram_3 MX   (pins up)      |                | u_ram_7 MX   (pins up)      |
-   +-----------------------------+  u_derot       +-----------------------------+
-   |                              u_interp           u_trellis  u_sync          |
-   |  u_in  u_hb  u_detect           u_clkgen                     u_cdc  u_ahb  | east pins
-   |  west pins                                                                 |
-   |                              +-------------+                               |
-   |                              |  keep-out   |                               |
-   | u_ram_pre MX (pins up)       |  200 x 200  |                               |
-   +------------------------------+-------------+-------------------------------+
-   south                                               scan pins
+   +--------+-------------------------+--------------+-------------------------+--------+
+   |        | u_ram_0 R0  (pins down) |              | u_ram_4 R0  (pins down) |        |
+   |        |        channel A        |              |        channel A        |        |
+   |        | u_ram_1 MX  (pins up)   | central gap  | u_ram_5 MX  (pins up)   |        |
+   |corridor| u_ram_2 R0  (pins down) | 8:1 pipeline | u_ram_6 R0  (pins down) |corridor|
+   |        |        channel B        |              |        channel B        |        |
+   |        | u_ram_3 MX  (pins up)   |              | u_ram_7 MX  (pins up)   |        |
+   +--------+-------------------------+   u_derot    +-------------------------+--------+
+   |                                 u_interp            u_trellis  u_sync              |
+   |  u_in  u_hb  u_detect              u_clkgen                      u_cdc  u_ahb      | east pins
+   |  west pins                                                                         |
+   |                                 +-------------+                                    |
+   |                                 |  keep-out   |                                    |
+   | u_ram_pre MX (pins up)          |  200 x 200  |                                    |
+   +---------------------------------+-------------+------------------------------------+
+   south                                                  scan pins
 
 The sketch is not to scale. The flow places the banks with fixed
-coordinates and orientations, with the row tops at H, H - 197, H - 334 and
+coordinates and orientations, the west column at x = 50 um and the east
+column ending at W - 50 um, with the row tops at H, H - 197, H - 334 and
 H - 531 um.
 
 Bank placement
 --------------
 
 The eight banks are placed in two columns of four, flush with the north
-edge. The west column is flush with the west edge and the east column with
-the east edge, which leaves the central gap. From the north, row 1 is R0
-(pins down), row 2 MX (pins up), row 3 R0 and row 4 MX. Rows 1 and 2 share
-channel A and rows 3 and 4 share channel B, each 60 um wide. Rows 2 and 3
-sit back to back with no channel between them.
+edge. Each column stands 50 um in from its die edge, which leaves a
+corridor beside it, and the central gap lies between the columns (x = 753
+to 1,150 um in the built design). From the north, row 1 is R0 (pins down),
+row 2 MX (pins up), row 3 R0 and row 4 MX. Rows 1 and 2 share channel A
+and rows 3 and 4 share channel B, each 60 um wide. Rows 2 and 3 sit back to
+back with no channel between them.
 
 Channels A and B hold the capture registers, the write registers and the
-hold delay cells of their four banks and open into the central gap. About
-150 nets leave each channel for the gap (read data of four banks after
-capture, the write bus and the read addresses). A 60 um channel has about
-142 horizontal Metal3 tracks (0.42 um) and 125 Metal5 tracks (0.48 um), so
-about 267 in all. The central gap holds the 8:1 read pipeline, with
-``u_derot`` and ``u_interp`` at its mouth, and the paths from the banks to
-the interpolator stay inside the gap and away from the keep-out.
+hold delay cells of their four banks. Each channel opens into the central
+gap at one end and into its corridor at the other. About 150 nets leave
+each channel for the gap (read data of four banks after capture, the write
+bus and the read addresses). A 60 um channel has 142 horizontal tracks on
+each of Metal3 and Metal5 (0.42 um pitch), about 284 in all. The central
+gap holds the 8:1 read pipeline, with ``u_derot`` and ``u_interp`` at its
+mouth, and the paths from the banks to the interpolator stay inside the
+gap and away from the keep-out.
 
-Only Metal5 crosses a bank, and it runs horizontally, so no vertical route
-crosses the bank block.
+A bank blocks Metal1 to Metal4, and only horizontal Metal5 crosses it, so
+no vertical route crosses the bank block. The corridors were added after
+the first placement with a clock tree (record "Placement with repair,
+timing-driven, and the clock tree"), whose global route overflowed by 758,
+all in gcells over the banks. With the columns flush with the die edges,
+a channel could be left only through its mouth on the gap. The placer
+counts wire length straight across the SRAMs and put some logic in
+channel B (the derotator's sine-table registers among it), whose routes
+then tried to cross bank row 4. The corridors give every channel a second
+exit and carry routes round the bank block to the logic south of it.
+Placement blockages keep them free of cells from the bank block's south
+edge to the north edge. The gap shrinks from 497 to 397.5 um and still
+holds the 8:1 pipeline. Global route has had no overflow since, from the
+record "First route to GDS and full sign-off" to the third route (P18 in
+the design review).
 
 Preamble buffer and logic
 -------------------------
@@ -1114,20 +1141,27 @@ followpins and vias stop at the keep-out's edge.
 Static IR drop must be 3% of each rail or less at the slow corner, which is
 32.4 mV at 1.08 V. The block's share is measured from its TopMetal1 pins,
 because the chip's own grid drop above those pins adds to it and is the
-chip's share of the total. It has not been measured yet.
+chip's share of the total. The fifth full run of the record "Third route
+and full sign-off" (commit dd7f38c) measures 2.04 mV (0.19%) on ``VDD`` and
+1.3 mV (0.12%) on ``VSS``, on the workload's 37.4 mW with every TopMetal1
+pin held at the ideal supply. The worst point on both rails is the clock
+buffer ``clkbuf_2_0_u_replay`` at about (761, 1,147) um, in the central
+gap just east of bank 2. The integration notes give the chip's share.
 
 Clock tree
 ==========
 
 The three root gates and the phase counter of ``u_clkgen`` are placed side
-by side at (0.45 W, 0.5 H), about (826 to 884, 760) um, at the mouth of the
-central gap. The placed registers' centre of mass is at (0.55 W, 0.37 H),
-but we keep the gates where they are, because the insertion delay follows
-the farthest sinks (the bank channels at the north edge and the preamble
-buffer in the south-west), not the mean. The tree runs from the west pin to the three root gates,
-then through the unit gates to the registers. The SRAM clock pins hang on
-the register tree, not on a separate macro tree. IHP's fanout limit of 8
-applies to the tree.
+by side in one row, centred on (0.45 W, 0.5 H). In the third route they
+span x = 827 to 885 um at y = 759.8 um, 96 um south of the bank block and
+under the west half of the central gap's mouth. The register mass centre
+after global route in that run is at (0.54 W, 0.36 H), over the 7,131
+flip-flops and 13 clock gates. We keep the gates where they are, because
+the insertion delay follows the farthest sinks (the bank channels at the
+north edge and the preamble buffer in the south-west), not the mean. The
+tree runs from the west pin to the three root gates, then through the unit
+gates to the registers. The SRAM clock pins hang on the register tree, not
+on a separate macro tree. IHP's fanout limit of 8 applies to the tree.
 
 ================================================  ======
 Target                                            Value
@@ -1196,10 +1230,10 @@ skew at the rx-family crossings                0.27 ns     0.53 ns
 Scan
 ====
 
-The design has full scan with ``sg13g2_sdfrbpq_1``. All 7,134 flops are
-replaced before the power grid is built, and the chains are stitched by
+The design has full scan with ``sg13g2_sdfrbpq_1``. All 7,131 flip-flops
+are replaced before the power grid is built, and the chains are stitched by
 location after global placement. In the database of the record "Third
-route and full sign-off" there are eight chains:
+route and full sign-off" eight chains hold 7,129 of them:
 
 ======  =========  ================================  ====================
 Chain   Clock      Flops                             Shift time at 25 MHz
@@ -1212,7 +1246,8 @@ No chain mixes the rx family with ``hclk``, which avoids lock-up latches. A
 synchroniser's second stage always follows its first stage directly, and no
 chain ends on a first stage. Synthesis names the second stage after the
 synchroniser's output ``q``, so the chain order pairs ``stage1`` with
-``stage2`` or ``q``. The phase counter is the only register off the chains.
+``stage2`` or ``q``. The phase counter's two flip-flops are the only
+registers off the chains.
 
 In ``shift`` both clock pins run at 25 MHz and the dividers are bypassed as
 described under Modes. The chains exist only in the layout, since the RTL
