@@ -9,8 +9,9 @@ and reported only faults they could show with a failing case. A second
 review of the fixed plan found five more cases. All findings were fixed in
 the plan before the RTL was written. The P rows were found while the units
 were written, P11 to P13 at the clock tree and the first routes, P14 by a
-study of short ``hresetn`` pulses, and P15 to P17 from the third full
-sign-off run. Each row says whether it is
+study of short ``hresetn`` pulses, P15 to P17 from the third full
+sign-off run, and P18, the corridors beside the bank columns, at the first
+global route with a clock tree. Each row says whether it is
 fixed, names the run, assertion or check that covers it now, and says what
 is still missing.
 
@@ -223,10 +224,14 @@ one-cycle NCO loop and the port budgets. They also recomputed the area
 through two clock gates at fanout 8) and the static IR drop (well under 1%
 on the planned grid), and found them sound. The insertion delay held only
 once the rx family got trees of our own (P11), and the routed IR drop is
-0.17%.
-Global route overflows by 758 along the west bank column (record
-"Placement with repair, timing-driven, and the clock tree"), and the cause
-has not been traced yet, so the channel capacity stands unconfirmed.
+0.19% on ``VDD`` in the fifth full run of the record "Third route and
+full sign-off". The global route of the record "Placement with repair,
+timing-driven, and the clock tree" overflowed by 758 over the banks,
+because a channel could then be left only through the central gap. The
+corridors of P18 answer it, and global route has had no overflow in any
+run since, first in the record "First route to GDS and full sign-off"
+(commit 761f283) and last in the third route (Metal2 at 56%, Metal3 at
+46%), so the routed runs confirm the channels' capacity.
 
 Found during the work
 =====================
@@ -443,3 +448,22 @@ Found during the work
        second round gives each net that still misses a stronger driver.
      - ``electrical`` and ``slack`` in the record "Third route and full
        sign-off"
+   * - P18
+     - With both bank columns flush with the die edges, a channel could be
+       left only through its mouth on the central gap. The placer, which
+       counts wire length straight across the SRAMs, put logic in channel B
+       (the derotator's sine-table registers among it), and its routes
+       tried to cross bank row 4, where no vertical layer passes. Global
+       route overflowed by 758, all in gcells over the banks, and no
+       detailed route could start.
+     - serious
+     - Fixed. Each bank column stands 50 um in from its die edge, with a
+       placement blockage over the corridor, so every channel has a second
+       exit and routes pass round the bank block. The central gap shrinks
+       from 497 to 397.5 um. Holding the channels' cells in place, moving
+       them in after placement and placement fences were tried at global
+       route and dropped.
+     - global route overflow 0 in the record "First route to GDS and full
+       sign-off" and in every routed run since, ``routing`` in the record
+       "Third route and full sign-off", and the bank positions in the
+       floorplan targets check
