@@ -43,7 +43,7 @@ otherwise. "Run" names the record in `runs/` or the command that gave the figure
 | DRC and LVS (kit decks) | clean | DRC no marker (862 rules), LVS clean | runs/route-third-signoff, dd7f38c |
 | Sample-to-bit latency | <= 2,400 clk_rx cycles | 2,326 | `signoff run --only bench`, runs/bench-integration |
 | Throughput | 1 bit per clk_rx_d4 cycle | 1.0 | `signoff run --only bench`, runs/bench-integration |
-| Dividers' phase after reset and after scan shift | designed phase | shown by the dividers run and the u_clkgen assertions | `signoff run --only bench` |
+| Dividers' phase after reset and after scan shift | designed phase | shown by the dividers run and the u_clkgen assertions | the `bench` check of runs/route-third-signoff, dd7f38c |
 | Gate-level simulation (synthesised and final netlists) | every run passes | pass | runs/route-third-signoff, dd7f38c |
 | Final netlist against the RTL, register by register | equal | equal (the `rtl` check) | runs/route-third-signoff, dd7f38c |
 | Coverage (lines, branches) | 90% | 99.1%, 98.8% | runs/route-third-signoff, dd7f38c |
