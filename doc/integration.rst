@@ -1,0 +1,304 @@
+==========================================
+Hannayite-BRX receiver: integration notes
+==========================================
+
+``brx`` is delivered as one flat hard block of 1,903.20 x 1,523.34 um in
+IHP SG13G2, with nine two-port SRAMs inside. It takes samples from the DDC
+on its west edge on ``clk_rx`` and serves the fabric on its east edge on
+``hclk``, and it holds the keep-out of the chip's process and supply monitor
+in its southern half. The ports and registers are specified in the
+interface document and the inside of the block in the specification.
+
+Unless a figure says otherwise, it comes from the final database of the
+fifth full sign-off run in the record "Third route and full sign-off"
+(commit dd7f38c). The insertion delays, the IR drop, the power and the
+routes over the keep-out will move a little with every routed run, so the
+chip should take them again from the run it integrates.
+
+Outline and boundary
+====================
+
+The outline is the die box from (0, 0) to (1,903.20, 1,523.34) um, and the
+core fills it with no margin, so the block's cells, rails and pins reach
+the outline on every side:
+
+=====  ==================================================================================
+Edge   What lies at the edge
+=====  ==================================================================================
+west   the preamble buffer SRAM from 0 to 137 um, the sample, ``clk_rx`` and ``rst_rx_n``
+       pins on Metal3 from 533 to 762 um, cell rows up to 855 um, and above that a 50 um
+       corridor that carries routes on Metal2 to Metal5 but no cells
+east   the AHB, ``hclk``, ``hresetn`` and stream pins on Metal3 from 152 to 762 um, cell
+       rows up to 855 um, and above that a corridor like the west one
+south  the preamble buffer from 0 to 703 um, then cell rows, whose ``VSS`` rail carries a
+       via stack up to each ``VSS`` strap, and the scan pins on Metal2 from 1,142 to
+       1,713 um
+north  the eight replay banks (50 to 753 and 1,150 to 1,853 um), the corridors' routes,
+       and cell rows in the central gap, whose ``VDD`` rail carries a via stack up to
+       each ``VDD`` strap there
+=====  ==================================================================================
+
+The GDS reaches slightly past the outline. We measured it with a KLayout
+query of the fifth run's GDS: the n-wells and implants of the edge rows
+reach up to 0.24 um past the west and east edges and 0.39 um past the
+north edge, the edge rails 0.22 um past the south and north edges, and the
+via stacks on those rails 0.63 um past them on TopMetal1. The widest
+spacing rules that meet these shapes are 1.80 um between n-wells of
+different nets (NW.b1) and 1.64 um on TopMetal1 (TM1.b). The largest
+overhang and the widest rule together come to 0.63 + 1.80 = 2.43 um.
+
+The chip must therefore keep its own cells and shapes on every layer up
+to TopMetal1 at least 2.5 um from the outline. Only the chip's wires that
+join the block's pins may cross that ring, and the chip's TopMetal2 may
+run over the whole block (see Supplies). The block has been checked alone
+(DRC and LVS clean in the fifth run), and no check has yet been run with
+neighbours beside it. Its DRC did not check metal density, and the block
+holds filler cells but no metal fill, so the chip's density fill and check
+must cover it.
+
+Pins
+====
+
+The west edge faces the DDC and the east edge the fabric. Horizontal pins
+are on Metal3 and the south pins on Metal2, at least 2 um apart and 20 um
+clear of the corners:
+
+=====  ====================  ===============================================================  =====
+Edge   Span                  Pins                                                             Count
+=====  ====================  ===============================================================  =====
+west   533 to 762 um         ``rx_i``, ``rx_q``, ``rx_valid``, ``clk_rx``, ``rst_rx_n``       27
+east   152 to 762 um         AHB-Lite, ``hclk``, ``hresetn``, ``m_axis_*``, ``desc_*``        166
+south  1,142 to 1,713 um     ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``            18
+=====  ====================  ===============================================================  =====
+
+The pin table ``flow/pin_table.csv`` gives every pin's edge and place. No
+pin sits on the north edge. The south pins keep 1 um clear of the via
+stacks under the ``VSS`` straps.
+
+Supplies
+========
+
+The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V nominal, with
+the SRAMs' ``VDD!`` and ``VDDARRAY!`` joined to ``VDD`` inside. Its supply
+pins are its TopMetal1 straps, 2.2 um wide, running the full height of the
+block:
+
+=======  =====  ======================================
+Net      Count  Centres
+=======  =====  ======================================
+``VSS``  26     x = 13.6 + 75.6 k um (k = 0 to 24), and 1,880.18 um
+``VDD``  25     x = 51.4 + 75.6 k um (k = 0 to 24)
+=======  =====  ======================================
+
+TopMetal1 belongs to the block over its whole outline. TopMetal2 belongs
+to the chip, and the block draws nothing on it. The chip may run its own
+TopMetal2 grid and signals over the block anywhere, and must feed every
+strap from its grid through TopVia2, along the strap's length. The sign-off
+analysis holds every strap at the ideal supply, so a strap that the chip
+leaves unfed raises the block's drop above the figures below.
+
+The specification allows 3% static IR drop per rail at the slow corner,
+32.4 mV at 1.08 V, for the block and the chip's grid together. The block
+takes its drop from the TopMetal1 pins down, and the chip's grid up to
+those pins gets the rest:
+
+=======  ===============  ==============
+Rail     Block's drop     Left for chip
+=======  ===============  ==============
+``VDD``  2.04 mV (0.19%)  30.4 mV
+``VSS``  1.30 mV (0.12%)  31.1 mV
+=======  ===============  ==============
+
+The drop is at the slow corner with the block drawing 37.4 mW on the
+sustained workload, about 35 mA. The worst point on both rails is the clock
+buffer ``clkbuf_2_0_u_replay`` in the central gap beside bank 2. The power
+section lists what the figure leaves out.
+
+Monitor keep-out
+================
+
+The chip's process and supply monitor takes a 200 um square centred at
+(951.6, 380.8) um in block coordinates, that is (0.5 W, 0.25 H). The chip
+must place the block so that this point falls at the die centre. With its
+10 um halo, the block keeps a 220 um square from (841.6, 270.8) to
+(1,061.6, 490.8) um.
+
+========================  ================================================================
+Inside the 220 um square  Block's use
+========================  ================================================================
+cells                     none, behind a hard placement blockage widened to whole sites and
+                          rows (841.44 to 1,061.76 by 268.38 to 491.40 um)
+Metal1 to Metal4          none, behind routing obstructions over the square, with the
+                          rails and their vias stopped at its edge
+Metal5                    signal routes of the block, about 2,200 um² of the 48,400 um²
+                          by the KLayout query
+TopMetal1                 six supply straps, ``VSS`` at x = 845.2, 920.8 and 996.4 um and
+                          ``VDD`` at 883.0, 958.6 and 1,034.2 um, with no via below them
+TopMetal2                 the chip's
+========================  ================================================================
+
+The n-wells of the cells beside the square reach 0.08 um into the halo and
+nothing further. ``make check-keepout`` checks the rest on the final
+database and passed on the fifth run's. The routing obstructions are in the
+database and the DEF but not in the GDS, which has no blockage layer, so
+the keep-out must be taken from these figures or the DEF.
+
+The monitor's own layout stays on Metal1 to Metal4 inside the 200 um
+square, and the block gives it no supply or signal there. It reaches the
+chip through via stacks from its Metal4 up through Metal5 and TopMetal1 to
+the chip's TopMetal2, and its supply comes the same way from the chip's
+TopMetal2 grid, or through TopVia1 from the block's straps that cross it.
+Each stack needs a Metal5 landing clear of the block's Metal5 routes, and
+a stack to TopMetal2 also a TopMetal1 landing between the straps. The block
+reserves no Metal5 landing today. The chip team should give us the stack
+positions, so that we can block Metal5 there before routing. Until then,
+every position must be checked against the GDS of the run in use.
+
+Clocks
+======
+
+The chip drives two clock pins. ``clk_rx`` (136 MHz) enters on the west
+edge and is the root of ``clk_rx_d2`` and ``clk_rx_d4``, which the block
+divides itself. ``hclk`` (50 MHz) enters on the east edge and is
+asynchronous to ``clk_rx``. Every input, the clocks included, is timed as
+driven by an ``sg13g2_buf_4``.
+
+The port budgets of the interface document count from the mean arrival of
+the port's clock at the block's registers, not from the edge at the pin,
+because the constraints set every port delay against the register nearest
+that mean (``at_mean_arrival``). The chip's tree must therefore deliver
+each edge to the block's pin earlier than to its own registers on those
+paths by the block's insertion delay. The means in functional mode, on
+extracted parasitics, are:
+
+=============  ========  ========  ========  ============================
+Clock          Slow      Typical   Fast      Port registers off the mean
+=============  ========  ========  ========  ============================
+``clk_rx``     2.12 ns   1.38 ns   0.95 ns   0.15 ns at slow, 0.03 at fast
+``hclk``       1.13 ns   0.72 ns   0.48 ns   0.03 ns at slow, 0.02 at fast
+``clk_rx_d2``  2.14 ns   1.38 ns   0.95 ns   no port
+``clk_rx_d4``  2.14 ns   1.39 ns   0.96 ns   no port
+=============  ========  ========  ========  ============================
+
+The last column is the sign-off's largest offset of a register on a port
+path from that mean. In scan shift the means differ from these by 0.02 ns
+at most. The divided clocks have no port, and we balance them to
+``clk_rx`` inside the block, so the chip sees only the two pins. For
+example, with ``clk_rx`` at the DDC's registers 2.12 ns after the block's
+pin at the slow corner, a sample may take the whole 3.2 ns of its budget
+from the DDC's clock edge.
+
+Resets
+======
+
+Each clock domain has its own reset pin, and either can be applied alone:
+
+============  ===========  ==============================================  ==================================================
+Reset         Domain       Assertion and release                           Seen from outside
+============  ===========  ==============================================  ==================================================
+``rst_rx_n``  rx family    asserted and released at any time, released     AHB registers kept and still served, ``STATUS[3]``
+                           inside after two ``clk_rx`` edges               high, FIFO contents delivered, cut burst closed
+``hresetn``   ``hclk``     asserted asynchronously, released               registers to defaults, both ``tvalid`` low at once,
+                           synchronously to ``hclk`` within its 10 ns      the receiver drops its burst
+                           input budget
+============  ===========  ==============================================  ==================================================
+
+No port accepts a transfer while the logic behind it is in reset. The
+interface document gives the whole sequence at the ports for each case.
+
+At power-up both resets are low, and the chip may release them in either
+order. Both clocks must run through the release, because each domain sees
+the other's reset and release only through synchronisers, and neither side
+accepts a transfer until both are out of reset and each has seen the
+other's release. The receiver then stays idle with the register defaults
+until software sets ``CONTROL.ENABLE``.
+
+The first access after each reset:
+
+* After ``hresetn`` rises, an AHB transfer whose address phase is in the
+  first ``hclk`` cycle is taken normally. ``STATUS[2]`` reads 1 until the
+  receiver has taken the defaults, and 0 within 12 ``hclk`` cycles.
+* After ``rst_rx_n`` rises, the first sample taken is the one present at
+  the third ``clk_rx`` edge (``n = 1``). The AHB slave never stopped, and
+  the block sends the stored configuration again, about 26 ``clk_rx``
+  cycles after the release. ``STATUS[2]`` stays high until it has landed.
+  A new packet or descriptor is offered about 2 ``clk_rx_d4`` and 2
+  ``hclk`` cycles after the release.
+* A register written while the rx family is in reset is stored and sent
+  when it leaves reset.
+
+After scan shift both resets must be applied before functional use,
+because the registers leave scan with the chains' contents.
+
+Scan
+====
+
+Every flip-flop but the two of the divider's phase counter is on one of
+eight chains, stitched by location in the layout:
+
+======  ==========  =================  ===========================
+Chain   Clock pin   Flip-flops         Shift time at 25 MHz
+======  ==========  =================  ===========================
+0 to 5  ``clk_rx``  933 each           37.3 us
+6       ``clk_rx``  932                37.3 us
+7       ``hclk``    599                24.0 us
+======  ==========  =================  ===========================
+
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. No chain mixes the two
+clocks, so the block needs no lock-up latch, and the tester may drive both
+clock pins from one clock or from two.
+
+In shift ``scan_mode`` and ``scan_en`` are both high and both clock pins
+run at 25 MHz. ``scan_mode`` forces the d2 and d4 root gates open, so every
+register of the rx family shifts on ``clk_rx``. It also holds the phase
+counter at zero and bypasses the rx reset synchroniser, so that
+``rst_rx_n`` acts on the domain directly. ``scan_en`` selects every
+flip-flop's scan input and opens every unit clock gate. Both resets must
+stay high while shifting.
+
+The shift constraints give each clock 40 ns with 1.2 ns setup uncertainty.
+The chip has 16 ns of each period outside every port, ``rst_rx_n``
+included, counted from the mean register arrival, and the minimum input
+delay is zero. An input must therefore not change before the edge has
+reached the block's registers, the insertion delay above after the edge at
+the pin. Paths between ``clk_rx`` and ``hclk`` are bounded at 40 ns.
+
+In functional mode ``scan_mode`` and ``scan_en`` must be held low. Each
+``scan_out`` then follows the last flip-flop of its chain, so it toggles in
+normal operation, while the RTL ties it low.
+
+Only shift is constrained and signed off. Capture with ``scan_mode`` high
+and ``scan_en`` low is not timed, and no test patterns come with the
+block. The project's scan shift simulation (``make check-scan``) shifts a
+pattern through every chain of the final netlist and compares every bit,
+and it passed on the fifth run's database.
+
+Power
+=====
+
+On the sustained workload (the bench's ``workload`` run, eight bursts
+20 us apart, 278 us in all) the final netlist draws 37.4 mW at the slow
+corner, with extracted parasitics, ``clk_rx`` at 136 MHz and ``hclk`` at
+50 MHz:
+
+=================  =======
+Part               Power
+=================  =======
+clock network      14.2 mW
+registers          16.3 mW
+logic              5.5 mW
+SRAMs              1.4 mW
+=================  =======
+
+Of the total, 27.8 mW is internal, 9.6 mW switching and 0.07 mW leakage.
+
+What these figures leave out:
+
+* The SRAMs' share is an estimate. It rests on the kit's Liberty for the
+  macro, which gives a fixed energy per pin transition, and DRC and LVS
+  treat the macro as a black box.
+* The activity comes from a simulation without cell delays, so glitch
+  power is left out.
+* Power and IR drop were analysed at the slow corner only.
+* The IR drop is static. Dynamic drop has not been analysed, and neither
+  have current density in the straps or the SRAMs' own supply networks.

@@ -97,5 +97,5 @@ Other entry points:
 | `flow/` | ORFS synthesis settings and the project's own OpenROAD stages |
 | `scripts/` | the floorplan targets check |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the run table and records |
