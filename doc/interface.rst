@@ -16,7 +16,7 @@ to drive 10 fF. Budgets are the external delay in functional mode. They
 count from the mean arrival of the port's clock at the block's registers,
 not from the edge at the clock pin. The constraints set every port delay
 against the register whose clock arrives nearest that mean at each corner
-(``at_mean_arrival`` from the sign-off's SDC helper). In scan shift each
+(``at_mean_arrival`` from the sign-off's SDC procedures). In scan shift each
 port other than the scan ports gets 40% of the 40 ns period each way,
 counted from the same reference.
 
