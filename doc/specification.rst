@@ -1107,8 +1107,42 @@ south  0.60 to 0.90 W  1,141 to 1,712 um  ``scan_en``, ``scan_mode``, ``scan_in`
 No pin sits against a macro. The west and east spans end below the bank
 block (855 um), the west span starts above the preamble buffer (137 um),
 and the south span starts east of both the preamble buffer and the keep-out
-(1,061 um). The east edge carries 166 pins over 609 um, a pitch of 3.7 um.
-Horizontal pins are on Metal3 and vertical ones on Metal2.
+(1,061 um). Horizontal pins are on Metal3 and vertical ones on Metal2.
+
+The pin table ``flow/pin_table.csv`` gives every signal pin its edge, layer
+and interface, in order along the edge: west and east from south to north,
+south from west to east. The pin stage places the pins from it, and the same
+table is the pin order handed to the chip. Each interface is one group in
+bit order, and one free slot separates two groups:
+
+=====  ============================================================================
+Edge   Order
+=====  ============================================================================
+west   ``rx_i[0..11]``, ``rx_valid``, ``clk_rx``, ``rst_rx_n``, ``rx_q[0..11]``
+east   data stream (``m_axis_tdata[0..31]``, ``tvalid``, ``tlast``, ``tready``),
+       then the descriptor stream in the same order, then AHB-Lite
+       (``hrdata[0..31]``, ``hreadyout``, ``hresp``, ``hclk``, ``hresetn``,
+       ``hsel``, ``hready``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``,
+       ``hprot``, ``hmastlock``, ``haddr[0..11]``, ``hwdata[0..31]``)
+south  ``scan_mode``, ``scan_en``, ``scan_in[0..7]``, ``scan_out[0..7]``
+=====  ============================================================================
+
+The data stream comes first from the south because its FIFO sits in the
+south-east corner, with the descriptor FIFO north-west of it and the AHB-Lite
+slave north of both. The pins are spread evenly over each span on the
+routing tracks, at 8.40 um on the west edge, 3.36 um on the east edge and
+31.68 um on the south edge.
+
+Block boundary
+--------------
+
+The outline is the die area, and nothing of the block lies outside it apart
+from the pin and cell shapes that the GDS draws up to 0.63 um past the
+edge. Every signal pin touches the edge on its layer. The Metal1 rails and
+the TopMetal1 stripes end at the core edge. The chip keeps its own shapes on
+Metal1 to TopMetal1 at least 2.5 um from the outline, and routes to a pin
+only along the pin's own track from outside. TopMetal2 over the block
+belongs to the chip.
 
 The Metal1 rail along the south edge carries a via stack up to each
 TopMetal1 stripe (see Power grid), whose Metal2 is 1.84 um wide. A scan pin
