@@ -64,7 +64,7 @@ The test command is
 
     make test
 
-which runs `signoff run signoff/brx.toml --only lock,design,bench,mutants`, the unit benches under `tests/unit/`,
+which runs `signoff run signoff/brx.toml --only lock,design,bench,mutants,coverage`, the unit benches under `tests/unit/`,
 and the flow through placement with its checks (`make ci-flow`: synthesis, floorplan, placement and repair, a check
 for unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies in both modes, the
 floorplan targets check and `signoff run --early` on the placed database in both modes), then the scan shift
