@@ -13,7 +13,8 @@ export FLOW_DIR
 
 .PHONY: flow-synth flow-place flow-report flow-cts flow-groute flow-route flow-eco flow-final flow-picture flow-checks \
 	flow-checks-fault check-floorplan check-floorplan-fault check-early-modes check-early-modes-fault check-clocks \
-	check-clocks-fault check-keepout check-keepout-fault signoff ci-flow flow-clean flow-hold-report FORCE
+	check-clocks-fault check-keepout check-keepout-fault signoff ci-flow flow-clean flow-hold-report \
+	flow-pair-report FORCE
 
 # Stamps
 # Every stage depends on a stamp that holds the hash of its inputs and is rewritten
@@ -120,6 +121,15 @@ flow-route: $(FLOW_DIR)/route.odb
 flow-eco: $(FLOW_DIR)/hold_shift.odb
 
 flow-final: $(FLOW_DIR)/final.gds
+
+# Worst setup path at slow and worst hold path at fast of each clock pair, in each mode,
+# with the parasitics of the last sign-off run
+FLOW_SIGNOFF_DIR ?= build/signoff/brx
+flow-pair-report: $(FLOW_DIR)/final.odb
+	for mode in func shift; do for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+		FLOW_MODE=$$mode FLOW_PAIR_CORNER=$$corner FLOW_PAIR_SPEF=$(FLOW_SIGNOFF_DIR)/parasitics/$$corner.spef \
+		$(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/pairs_$${mode}_$$corner.log flow/scripts/pair_report.tcl || exit 1; \
+	done; done
 
 # Hold buffers of the final database by stage, clock pair and pin kind, in each mode
 flow-hold-report: $(FLOW_DIR)/final.odb
