@@ -34,3 +34,4 @@ clean:
 
 include flow/flow.mk
 include scripts/checks.mk
+include flow/handoff.mk
