@@ -108,3 +108,12 @@ figure.
      - 0
      - 0
      - 987,358
+   * - ``handoff-views.rst``
+     - 148f507
+     - hand-off views of the dd7f38c database
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

@@ -57,6 +57,7 @@ The project needs these tools on the machine, all used where they are installed:
 - `signoff`, the machine's sign-off command. It is the project's sign-off; nothing in this repository wraps or
   repeats its checks.
 - OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5.046, Icarus Verilog 13.
+- KLayout for the GDS, and OpenSTA (`sta`) and `tclsh` with tcllib's `json` package for the hand-off views.
 - The IHP SG13G2 kit under `$PDK_ROOT/ihp-sg13g2` (standard cells and `RM_IHPSG13_2P_256x32_c2_bm_bist`).
 - Python 3.11 with NumPy.
 
@@ -82,7 +83,26 @@ Other entry points:
 | `make signoff` | everything to GDS, then the full `signoff run` and every own check (hours) |
 | `make check-clocks`, `make check-keepout` | skew and insertion delay, and the keep-out, on the final database |
 | `make flow-picture` | the layout picture of the placed design |
-| `make check-scan-fault`, `make check-four-state-fault` | each own check on a deliberately broken input, where it must fail |
+| `make handoff` | the hand-off views from the final database, read back against each other (below) |
+| `make handoff-compare` | each port group's timing in the models against flat routed timing at slow and fast |
+| `make check-scan-fault`, `make check-four-state-fault`, `make handoff-fault` | each own check on a deliberately broken input, where it must fail |
+
+## Hand-off views
+
+`make handoff` writes the views for chip integration into `build/handoff/` from `build/flow/final.odb` and
+`final.gds`, in about six minutes once the database is routed. None of them is committed. Their notes, in
+`brx_notes.txt`, say what each model covers and that the GDS holds the SRAM layouts. The comparison with flat
+timing is in `runs/handoff-views.rst`.
+
+| File | Contents |
+| --- | --- |
+| `brx.gds` | the final GDS with fill and the SRAM layouts |
+| `brx.lef` | outline, signal pins, VDD and VSS on TopMetal1, obstructions per layer, open on Metal1 to Metal4 over the monitor's keep-out |
+| `lib/brx_<corner>.lib` | functional-mode timing model at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, with the clock pins' insertion delay |
+| `verilog/brx.v`, `verilog/brx_lvs.v` | netlist without fill, and the netlist with supply connections for LVS |
+| `spef/brx_<corner>.spef` | extracted parasitics, capacitance scaled by 1.12 at slow and 0.88 at fast |
+| `sdc/brx_func.sdc`, `sdc/brx_shift.sdc` | stand-alone constraints, port delays counted from the clock edge at the port |
+| `brx_pins.csv` | the pin table `flow/pin_table.csv` with each pin's edge, layer and centre as placed |
 
 ## Layout of the repository
 
@@ -94,7 +114,7 @@ Other entry points:
 | `tests/cases/` | the bench's inputs, with their generator |
 | `tests/unit/` | unit benches |
 | `constraints/` | SDC for `func` and `shift` |
-| `flow/` | ORFS synthesis settings and the project's own OpenROAD stages |
+| `flow/` | ORFS synthesis settings, the project's own OpenROAD stages, and the hand-off views' scripts in `flow/handoff/` |
 | `scripts/` | the floorplan targets check |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface and design review |
