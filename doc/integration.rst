@@ -60,20 +60,25 @@ Pins
 ====
 
 The west edge faces the DDC and the east edge the fabric. Horizontal pins
-are on Metal3 and the south pins on Metal2, at least 2 um apart and 20 um
-clear of the corners:
+are on Metal3 and the south pins on Metal2, 0.72 um long from the edge,
+on the routing tracks. The pin table ``flow/pin_table.csv`` is the pin
+order: it lists every signal pin with its edge, layer and interface, in
+order along the edge (west and east from south to north, south from west to
+east). Each interface is one group in bit order, one free slot apart from
+the next, and the groups are spread evenly over each edge's span:
 
-=====  ====================  ===============================================================  =====
-Edge   Span                  Pins                                                             Count
-=====  ====================  ===============================================================  =====
-west   533 to 762 um         ``rx_i``, ``rx_q``, ``rx_valid``, ``clk_rx``, ``rst_rx_n``       27
-east   152 to 762 um         AHB-Lite, ``hclk``, ``hresetn``, ``m_axis_*``, ``desc_*``        166
-south  1,142 to 1,713 um     ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``            18
-=====  ====================  ===============================================================  =====
+=====  ====================  =======  ==================================================================  =====
+Edge   Span                  Pitch    Order                                                               Count
+=====  ====================  =======  ==================================================================  =====
+west   533 to 762 um         8.40 um  ``rx_i[0..11]``, ``rx_valid``, ``clk_rx``, ``rst_rx_n``,               27
+                                      ``rx_q[0..11]``
+east   152 to 762 um         3.36 um  data stream, descriptor stream, AHB-Lite                            166
+south  1,142 to 1,713 um     31.68 um ``scan_mode``, ``scan_en``, ``scan_in[0..7]``, ``scan_out[0..7]``   18
+=====  ====================  =======  ==================================================================  =====
 
-The pin table ``flow/pin_table.csv`` gives every pin's edge and place. No
-pin sits on the north edge. The south pins keep 1 um clear of the via
-stacks under the ``VSS`` straps.
+``make handoff`` writes the same order with each pin's layer and position
+as placed (``brx_pins.csv``). No pin sits on the north edge. The south pins
+keep 1 um clear of the via stacks under the ``VSS`` straps.
 
 Supplies
 ========
@@ -302,3 +307,39 @@ What these figures leave out:
 * Power and IR drop were analysed at the slow corner only.
 * The IR drop is static. Dynamic drop has not been analysed, and neither
   have current density in the straps or the SRAMs' own supply networks.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views from the final routed database into
+``build/handoff/`` and reads them back against each other: the abstract's
+pins, both netlists' ports, the three timing models' pins and the pin table
+must agree, and each stand-alone SDC must read onto the netlist without an
+unmatched object.
+
+=========================  ==================================================================
+View                       Contents
+=========================  ==================================================================
+``brx.gds``                layout with fill, the nine SRAM layouts inside it
+``brx.lef``                outline, signal pins, TopMetal1 supply pins, obstructions per layer
+                           with the keep-out square open on Metal1 to Metal4
+``lib/brx_<corner>.lib``   timing model in functional mode at slow, typical and fast, from
+                           extracted parasitics, with the clock pins' insertion delay
+``verilog/brx.v``          netlist without fill
+``verilog/brx_lvs.v``      netlist with supply connections, for the chip's LVS
+``spef/brx_<corner>.spef`` parasitics at each corner
+``sdc/brx_func.sdc``,      stand-alone constraints, port delays as plain numbers from the clock
+``sdc/brx_shift.sdc``      edge at the port
+``brx_pins.csv``           the pin order with each pin's layer and position
+``brx_notes.txt``          what the models leave out
+=========================  ==================================================================
+
+The timing models carry no on-chip variation, since ``write_timing_model``
+sets the derates aside, and each output keeps only its latest
+clock-to-output, which a chip-level tool also uses for hold. The chip must
+therefore take output hold from flat timing or from the earliest output
+figures in the record "Hand-off views", and keep the setup and hold margins
+that the record lists. The scan ports on the divided clocks and the two
+mode pins have no arcs in the functional model. The fast model reads the
+SRAM's fast view, which the kit characterises at -55 C, against -40 C for
+the cells.
