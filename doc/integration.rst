@@ -338,7 +338,7 @@ The timing models carry no on-chip variation, since ``write_timing_model``
 sets the derates aside, and each output keeps only its latest
 clock-to-output, which a chip-level tool also uses for hold. The chip must
 therefore take output hold from flat timing or from the earliest output
-figures in the record "Hand-off views", and keep the setup and hold margins
+figures in the record "Hand-off views against flat timing", and keep the setup and hold margins
 that the record lists. The scan ports on the divided clocks and the two
 mode pins have no arcs in the functional model. The fast model reads the
 SRAM's fast view, which the kit characterises at -55 C, against -40 C for

@@ -79,7 +79,8 @@ Other entry points:
 | `make cases` | regenerates the bench's inputs in `tests/cases/` from the reference model |
 | `make units` | the unit benches, each comparing its RTL with the bit-true model |
 | `make flow-place`, `make flow-report` | the flow through placement, and its timing reports by clock pair |
-| `make flow-cts`, `make flow-groute`, `make flow-route`, `make flow-eco`, `make flow-final` | clock tree, global route, detailed route, the two ECO stages on extracted parasitics, and the final database with fill and GDS |
+| `make flow-cts`, `make flow-groute`, `make flow-route`, `make flow-eco`, `make flow-final` | clock tree, global route, detailed route, the three ECO stages on extracted parasitics (repair, functional hold, shift-mode hold), and the final database with fill and GDS |
+| `make flow-pair-report`, `make flow-hold-report` | the worst setup and hold path of each clock pair on the sign-off's parasitics, and the hold buffers by stage, clock pair and pin kind |
 | `make signoff` | everything to GDS, then the full `signoff run` and every own check (hours) |
 | `make check-clocks`, `make check-keepout` | skew and insertion delay, and the keep-out, on the final database |
 | `make flow-picture` | the layout picture of the placed design |
