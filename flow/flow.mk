@@ -220,9 +220,10 @@ check-keepout-fault: $(FLOW_DIR)/final.odb
 # Builds whatever the checkout lacks up to the GDS, then runs the sign-off tool and our
 # own checks. Every part runs even when an earlier one fails, and the target fails if
 # any did.
-# The sign-off run has a line of its own, so that make -n does not start it.
+# The sign-off run has a line of its own, so that make -n does not start it. It writes
+# its figures to runs/signoff.csv, which the next run's record check compares with.
 signoff: $(FLOW_DIR)/final.gds
-	signoff run signoff/brx.toml -j $(SIGNOFF_JOBS); echo $$? > $(FLOW_DIR)/signoff.status
+	signoff run signoff/brx.toml -j $(SIGNOFF_JOBS) --record; echo $$? > $(FLOW_DIR)/signoff.status
 	status=$$(cat $(FLOW_DIR)/signoff.status 2>/dev/null || echo 1); \
 	$(MAKE) --no-print-directory check-clocks || status=1; \
 	$(MAKE) --no-print-directory check-keepout || status=1; \
