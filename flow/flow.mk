@@ -11,7 +11,8 @@ FLOW_SDC := constraints/brx_func.sdc constraints/brx_shift.sdc
 export FLOW_DIR
 
 .PHONY: flow-synth flow-place flow-report flow-cts flow-groute flow-route flow-eco flow-final flow-picture flow-checks \
-	flow-checks-fault check-floorplan check-floorplan-fault check-early-modes check-early-modes-fault check-clocks \
+	flow-checks-fault check-floorplan check-floorplan-routed check-floorplan-fault check-floorplan-routed-fault \
+	check-early-modes check-early-modes-fault check-clocks \
 	check-clocks-fault check-keepout check-keepout-fault signoff ci-flow flow-clean FORCE
 
 # Stamps
@@ -161,12 +162,38 @@ flow-checks-fault: $(FLOW_DIR)/placed.odb
 check-floorplan: $(FLOW_DIR)/placed.odb
 	$(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
-# The floorplan check must fail on a copy with one bank moved and turned.
+# The same with the routed wires of the final database
+check-floorplan-routed: $(FLOW_DIR)/placed.odb $(FLOW_DIR)/final.odb
+	FLOW_ROUTED=$(FLOW_DIR)/final.odb $(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/check_floorplan_routed.log \
+		scripts/check_floorplan.tcl
+
+# The floorplan check must fail on a copy with one bank moved and turned, and on a copy
+# of the route stages in which global route may use TopMetal1.
 check-floorplan-fault: $(FLOW_DIR)/placed.odb
 	$(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/floorplan_fault.log flow/scripts/floorplan_fault.tcl
 	@if FLOW_PLACED=$(FLOW_DIR)/fault/placed.odb $(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/check_floorplan_fault.log \
 		scripts/check_floorplan.tcl; then echo "floorplan check passed a moved macro"; exit 1; \
 	else echo "floorplan check failed on the moved macro, as it must"; fi
+	rm -rf $(FLOW_DIR)/fault/scripts && mkdir -p $(FLOW_DIR)/fault/scripts
+	cp flow/scripts/global_route.tcl flow/scripts/route.tcl flow/scripts/antennas.tcl flow/scripts/eco.tcl \
+		flow/scripts/eco_hold.tcl $(FLOW_DIR)/fault/scripts/
+	sed -i 's/-signal Metal2-Metal5/-signal Metal2-TopMetal1/' $(FLOW_DIR)/fault/scripts/global_route.tcl
+	@if FLOW_ROUTE_SCRIPTS=$(FLOW_DIR)/fault/scripts $(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/check_floorplan_layers.log \
+		scripts/check_floorplan.tcl > /dev/null; then echo "floorplan check passed routing on TopMetal1"; exit 1; \
+	elif grep "^FAIL layers in global_route.tcl" $(FLOW_DIR)/logs/check_floorplan_layers.log; then \
+		echo "floorplan check failed on routing layers up to TopMetal1, as it must"; \
+	else echo "floorplan check could not run on the route stages' copy"; exit 1; fi
+
+# The routed check must fail on a copy of the final database with a signal net on
+# TopMetal1 and on Metal1 outside its cells.
+check-floorplan-routed-fault: $(FLOW_DIR)/placed.odb $(FLOW_DIR)/final.odb
+	$(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/routing_fault.log flow/scripts/routing_fault.tcl
+	@if FLOW_ROUTED=$(FLOW_DIR)/fault/routed.odb $(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/check_floorplan_routed_fault.log \
+		scripts/check_floorplan.tcl > /dev/null; then echo "floorplan check passed a signal on TopMetal1 and Metal1"; exit 1; \
+	elif grep "^FAIL signals up to Metal5" $(FLOW_DIR)/logs/check_floorplan_routed_fault.log && \
+		grep "^FAIL Metal1 pin access only" $(FLOW_DIR)/logs/check_floorplan_routed_fault.log; then \
+		echo "floorplan check failed on the signal on TopMetal1 and Metal1, as it must"; \
+	else echo "floorplan check could not run on the routed copy"; exit 1; fi
 
 # Clock trees and keep-out of the routed design, against the specification's targets
 FLOW_CLOCKS_STAGE ?= final
@@ -200,7 +227,7 @@ signoff: $(FLOW_DIR)/final.gds
 	status=$$(cat $(FLOW_DIR)/signoff.status 2>/dev/null || echo 1); \
 	$(MAKE) --no-print-directory check-clocks || status=1; \
 	$(MAKE) --no-print-directory check-keepout || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-routed || status=1; \
 	$(MAKE) --no-print-directory check-scan || status=1; \
 	$(MAKE) --no-print-directory check-four-state || status=1; \
 	test $$status -eq 0

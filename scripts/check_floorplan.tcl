@@ -190,26 +190,112 @@ judge "pin sides" [expr {[llength $misplaced] == 0}] "$pin_count pins, [llength 
 
 # Routing layers
 # Signals route on Metal1 to Metal5. The grid uses Metal5 and TopMetal1, and TopMetal2
-# belongs to the chip.
-set config [read [open flow/config.mk]]
-set max_layer ""
-regexp -line {^export MAX_ROUTING_LAYER = (\S+)} $config -> max_layer
-set min_layer ""
-regexp -line {^export MIN_ROUTING_LAYER = (\S+)} $config -> min_layer
-judge "routing layers" [expr {$max_layer eq "Metal5" && $min_layer in {Metal1 Metal2}}] "flow/config.mk: $min_layer to $max_layer"
+# belongs to the chip. Every stage that routes must set its layers within that range.
+proc routing_level {layer_name} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+    return 0
+  }
+  return [$layer getRoutingLevel]
+}
 
-set signal_high 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[[$shape getTechLayer] getName] in {TopMetal1 TopMetal2}} {
-      incr signal_high
+set script_dir flow/scripts
+if {[info exists ::env(FLOW_ROUTE_SCRIPTS)]} {
+  set script_dir $::env(FLOW_ROUTE_SCRIPTS)
+}
+foreach script {global_route route antennas eco eco_hold} {
+  set file $script_dir/$script.tcl
+  if {![file readable $file]} {
+    judge "layers in $script.tcl" 0 "$file cannot be read"
+    continue
+  }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set ranges {}
+  set passed 1
+  foreach line [regexp -all -inline -line {^\s*set_routing_layers\s.*$} $text] {
+    foreach {option range} [lrange [string trim $line] 1 end] {
+      lappend ranges "$option $range"
+      if {![regexp {^(\S+)-(\S+)$} $range -> bottom top] || $option ni {-signal -clock}} {
+        set passed 0
+        continue
+      }
+      set bottom_level [routing_level $bottom]
+      set top_level [routing_level $top]
+      if {$bottom_level < 1 || $top_level < $bottom_level || $top_level > [routing_level Metal5]} {
+        set passed 0
+      }
     }
   }
+  if {![llength $ranges]} {
+    set passed 0
+  }
+  judge "layers in $script.tcl" $passed [join [lsort -unique $ranges] ", "]
 }
-judge "signals on Metal5 and below" [expr {$signal_high == 0}] "$signal_high signal shapes above Metal5"
+
+# Routed wires
+# Given a routed database, every signal wire must stay on Metal5 and below. Metal1 stays
+# with the cells and the followpins, so a signal may use it only inside a cell of its own
+# net, for pin access.
+if {[info exists ::env(FLOW_ROUTED)]} {
+  set routed_db [odb::dbDatabase_create]
+  odb::read_db $routed_db $::env(FLOW_ROUTED)
+  set routed_block [[$routed_db getChip] getBlock]
+  set metal5 [routing_level Metal5]
+  set wire_counts [dict create]
+  set above {}
+  set metal1 {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$routed_block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set walker [odb::dbWirePathItr]
+    $walker begin $wire
+    while {[$walker getNextPath $path]} {
+      while {[$walker getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layer [$via getTopLayer]
+        } else {
+          set layer [$shape getTechLayer]
+        }
+        dict incr wire_counts [$layer getName]
+        if {[$layer getRoutingLevel] > $metal5} {
+          lappend above "[$net getName] on [$layer getName]"
+        }
+        if {[$shape isVia] || [$layer getRoutingLevel] != 1} continue
+        set inside 0
+        foreach iterm [$net getITerms] {
+          set box [[$iterm getInst] getBBox]
+          if {[$shape xMin] >= [$box xMin] && [$shape xMax] <= [$box xMax] && \
+              [$shape yMin] >= [$box yMin] && [$shape yMax] <= [$box yMax]} {
+            set inside 1
+          }
+        }
+        if {!$inside} {
+          lappend metal1 [format "%s (%.2f, %.2f)" [$net getName] [expr {double([$shape xMin]) / $dbu}] \
+            [expr {double([$shape yMin]) / $dbu}]]
+        }
+      }
+    }
+  }
+  set counts {}
+  dict for {layer count} $wire_counts {
+    lappend counts "$layer $count"
+  }
+  puts "signal shapes by layer, vias by upper layer, in $::env(FLOW_ROUTED): [join $counts ", "]"
+  judge "signals up to Metal5" [expr {![llength $above]}] "[llength $above] signal shapes above Metal5 [lrange $above 0 4]"
+  judge "Metal1 pin access only" [expr {![llength $metal1]}] "[llength $metal1] Metal1 signal shapes outside their cells [lrange $metal1 0 4]"
+} else {
+  puts "routed wires: no routed database given, so only the stages' settings are checked"
+}
 
 set top_metal2 0
 set supply_layers {}
