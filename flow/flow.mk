@@ -197,15 +197,25 @@ check-floorplan-routed-fault: $(FLOW_DIR)/placed.odb $(FLOW_DIR)/final.odb
 
 # Clock trees and keep-out of the routed design, against the specification's targets
 FLOW_CLOCKS_STAGE ?= final
+FLOW_CLOCKS_CORNER ?= slow
 check-clocks: $(FLOW_DIR)/$(FLOW_CLOCKS_STAGE).odb
-	FLOW_CLOCKS_STAGE=$(FLOW_CLOCKS_STAGE) $(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/check_clocks.log scripts/check_clocks.tcl
+	FLOW_CLOCKS_STAGE=$(FLOW_CLOCKS_STAGE) FLOW_CLOCKS_CORNER=$(FLOW_CLOCKS_CORNER) $(FLOW_OPENROAD) \
+		-log $(FLOW_DIR)/logs/check_clocks.log scripts/check_clocks.tcl
 
-# The clock check must fail with one clk_rx leaf buffer 20 times slower.
+# The clock check must fail on each bad input: a clk_rx leaf buffer 20 times slower, a
+# delay cell in front of an SRAM clock pin, and one in front of a crossing's capturing
+# register that keeps its own clock's skew within the limit.
 check-clocks-fault: $(FLOW_DIR)/$(FLOW_CLOCKS_STAGE).odb
-	@if FLOW_CLOCKS_FAULT=1 FLOW_CLOCKS_STAGE=$(FLOW_CLOCKS_STAGE) $(FLOW_OPENROAD) \
-		-log $(FLOW_DIR)/logs/check_clocks_fault.log scripts/check_clocks.tcl; then \
-		echo "clock check passed a slow leaf buffer"; exit 1; \
-	else echo "clock check failed on the slow leaf buffer, as it must"; fi
+	@for fault in leaf sram crossing; do \
+		log=$(FLOW_DIR)/logs/check_clocks_$$fault.log; \
+		if FLOW_CLOCKS_FAULT=$$fault FLOW_CLOCKS_STAGE=$(FLOW_CLOCKS_STAGE) $(FLOW_OPENROAD) -log $$log \
+			scripts/check_clocks.tcl > /dev/null; then \
+			echo "clock check passed the $$fault fault"; exit 1; \
+		elif grep -q "^check_clocks: FAIL" $$log; then \
+			grep "^fault:\|MISSED\|^NOT MEASURED\|^check_clocks" $$log; \
+			echo "clock check failed on the $$fault fault, as it must"; \
+		else echo "clock check could not run with the $$fault fault"; exit 1; fi; \
+	done
 
 check-keepout: $(FLOW_DIR)/final.odb
 	$(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/check_keepout.log scripts/check_keepout.tcl
