@@ -1177,21 +1177,29 @@ timed, all three clocks are balanced to that one arrival. The SRAM clock
 pins are on the register tree, as the review asks (R11).
 
 The record "Clock insertion delay" gives the arrivals at the slow corner on
-placement parasitics, and "Third route and full sign-off" the routed
-ones:
+placement parasitics. The routed ones come from the record "Clock check on the
+final database", which measures the final database of "Third route and full
+sign-off" with the sign-off's extraction and counts the SRAM clock pins and every
+register of each crossing. The placement column took one path per crossing endpoint
+and left the SRAMs out.
 
 =============================================  ==========  ==========
 Figure                                         Placement   Routed
 =============================================  ==========  ==========
-skew within ``clk_rx``                         0.43 ns     0.39 ns
-skew within ``clk_rx_d2``                      0.15 ns     0.50 ns
+skew within ``clk_rx``                         0.43 ns     0.37 ns
+skew within ``clk_rx_d2``                      0.15 ns     0.49 ns
 skew within ``clk_rx_d4``                      0.23 ns     0.18 ns
 skew within ``hclk``                           0.08 ns     0.06 ns
-insertion delay, ``clk_rx``                    2.63 ns     2.36 ns
-insertion delay, ``clk_rx_d2``                 2.67 ns     2.29 ns
-insertion delay, ``clk_rx_d4``                 2.75 ns     2.20 ns
-skew at the rx-family crossings                0.27 ns     0.53 ns
+insertion delay, ``clk_rx``                    2.63 ns     2.38 ns
+insertion delay, ``clk_rx_d2``                 2.67 ns     2.33 ns
+insertion delay, ``clk_rx_d4``                 2.75 ns     2.24 ns
+skew at the rx-family crossings                0.27 ns     0.51 ns
 =============================================  ==========  ==========
+
+The clock gates' enables are crossings too, from ``clk_rx_d2`` registers into the
+gates of ``u_derot``, ``u_replay``, ``u_trellis``, ``u_sync`` and ``u_cdc``. A gate's
+clock pin leads its registers by 1.3 to 1.6 ns, so the check shows these crossings
+without holding them to 0.6 ns, and the sign-off times each enable.
 
 Scan
 ====

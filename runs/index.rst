@@ -108,3 +108,12 @@ figure.
      - 0
      - 0
      - 987,358
+   * - ``clock-check.rst`` (final database of the fifth run)
+     - a23c4a5
+     - own clock check
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

@@ -37,8 +37,8 @@ otherwise. "Run" names the record in `runs/` or the command that gave the figure
 | Setup, every clock and crossing, routed and extracted, func and shift | slack >= 0 | met at slow, typical and fast in both modes, worst +0.023 ns (func, slow) | runs/route-third-signoff, dd7f38c |
 | Setup at placement, every clock pair (ideal clocks) | within 5% of each budget | worst +0.701 ns | runs/route-third-signoff, dd7f38c |
 | Hold and removal, every corner, routed, func and shift | slack >= 0 | met at every corner in both modes, worst +0.030 ns (fast) | runs/route-third-signoff, dd7f38c |
-| Skew within each clock and at rx-clock crossings (final database) | <= 0.6 ns | clk_rx 0.389, clk_rx_d2 0.496, clk_rx_d4 0.176, hclk 0.057, crossings 0.529 ns | `make check-clocks`, runs/route-third-signoff, dd7f38c |
-| Insertion delay clk_rx / divided clocks with the divider (final database) | <= 2.7 / 3.0 ns | 2.36 / 2.29 and 2.20 ns | `make check-clocks`, runs/clock-insertion, runs/route-third-signoff |
+| Skew within each clock, SRAM clock pins included, and at every rx-clock crossing (final database) | <= 0.6 ns | clk_rx 0.370, clk_rx_d2 0.492, clk_rx_d4 0.179, hclk 0.059, crossings 0.471 (data) and 0.511 (reset) ns | `make check-clocks`, runs/clock-check, a23c4a5 on the dd7f38c database |
+| Insertion delay clk_rx / divided clocks with the divider (final database) | <= 2.7 / 3.0 ns | 2.38 / 2.33 and 2.24 ns | `make check-clocks`, runs/clock-check, a23c4a5 on the dd7f38c database |
 | Static IR drop per rail, at slow on the workload | <= 3% | 0.19% on VDD, 0.12% on VSS (power 37.4 mW) | runs/route-third-signoff, dd7f38c |
 | DRC and LVS (kit decks) | clean | DRC no marker (862 rules), LVS clean | runs/route-third-signoff, dd7f38c |
 | Sample-to-bit latency | <= 2,400 clk_rx cycles | 2,326 | `signoff run --only bench`, runs/bench-integration |
@@ -80,7 +80,7 @@ Other entry points:
 | `make flow-place`, `make flow-report` | the flow through placement, and its timing reports by clock pair |
 | `make flow-cts`, `make flow-groute`, `make flow-route`, `make flow-eco`, `make flow-final` | clock tree, global route, detailed route, the two ECO stages on extracted parasitics, and the final database with fill and GDS |
 | `make signoff` | everything to GDS, then the full `signoff run` and every own check (hours) |
-| `make check-clocks`, `make check-keepout` | skew and insertion delay, and the keep-out, on the final database |
+| `make check-clocks`, `make check-keepout`, `make check-floorplan-routed` | skew and insertion delay, the keep-out, and the floorplan targets with the routed wires' layers, on the final database |
 | `make flow-picture` | the layout picture of the placed design |
 | `make check-scan-fault`, `make check-four-state-fault` | each own check on a deliberately broken input, where it must fail |
 
