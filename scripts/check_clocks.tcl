@@ -137,6 +137,7 @@ proc clock_names {clocks} {
 
 set crossing_pins [dict create]
 set clock_pin_of [dict create]
+set unclocked {}
 set port_endpoints 0
 set unchecked_endpoints [dict create]
 foreach endpoint [sta::endpoints] {
@@ -165,8 +166,12 @@ foreach endpoint [sta::endpoints] {
   } else {
     set kind data
   }
+  set launch_clocks [clock_names [get_property $endpoint clock_domains]]
+  if {![dict size [dict get $arrival $clock_pin]] && [llength $launch_clocks]} {
+    lappend unclocked "[get_full_name $endpoint] takes data from $launch_clocks at an unclocked $clock_pin"
+  }
   foreach to [dict keys [dict get $arrival $clock_pin]] {
-    foreach from [clock_names [get_property $endpoint clock_domains]] {
+    foreach from $launch_clocks {
       if {$from eq $to || $from ni $rx_family || $to ni $rx_family} continue
       dict lappend crossing_pins "$from $to $kind" $endpoint
       dict set clock_pin_of [get_full_name $endpoint] $clock_pin
@@ -179,7 +184,7 @@ foreach endpoint [sta::endpoints] {
 # the fan-in of its endpoints. Input ports launch too, but their budgets count from the
 # mean arrival and are judged by the sign-off's port skew.
 set crossings [dict create]
-set unmeasured {}
+set unmeasured $unclocked
 foreach key [lsort [dict keys $crossing_pins]] {
   lassign $key from to kind
   set endpoints [dict get $crossing_pins $key]
