@@ -12,9 +12,9 @@ FLOW_SDC := constraints/brx_func.sdc constraints/brx_shift.sdc /opt/signoff/sdc.
 export FLOW_DIR
 
 .PHONY: flow-synth flow-place flow-report flow-cts flow-groute flow-route flow-eco flow-final flow-picture flow-checks \
-	flow-checks-fault check-floorplan check-floorplan-fault check-early-modes check-early-modes-fault check-clocks \
-	check-clocks-fault check-keepout check-keepout-fault signoff ci-flow flow-clean flow-hold-report \
-	flow-pair-report FORCE
+	flow-checks-fault check-floorplan check-floorplan-routed check-floorplan-fault check-floorplan-routed-fault \
+	check-early-modes check-early-modes-fault check-clocks check-clocks-fault check-keepout check-keepout-fault \
+	signoff ci-flow flow-clean flow-hold-report flow-pair-report FORCE
 
 # Stamps
 # Every stage depends on a stamp that holds the hash of its inputs and is rewritten
@@ -187,24 +187,60 @@ flow-checks-fault: $(FLOW_DIR)/placed.odb
 check-floorplan: $(FLOW_DIR)/placed.odb
 	$(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
-# The floorplan check must fail on a copy with one bank moved and turned.
+# The same with the routed wires of the final database
+check-floorplan-routed: $(FLOW_DIR)/placed.odb $(FLOW_DIR)/final.odb
+	FLOW_ROUTED=$(FLOW_DIR)/final.odb $(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/check_floorplan_routed.log \
+		scripts/check_floorplan.tcl
+
+# The floorplan check must fail on a copy with one bank moved and turned, and on a copy
+# of the route stages in which global route may use TopMetal1.
 check-floorplan-fault: $(FLOW_DIR)/placed.odb
 	$(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/floorplan_fault.log flow/scripts/floorplan_fault.tcl
 	@if FLOW_PLACED=$(FLOW_DIR)/fault/placed.odb $(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/check_floorplan_fault.log \
 		scripts/check_floorplan.tcl; then echo "floorplan check passed a moved macro"; exit 1; \
 	else echo "floorplan check failed on the moved macro, as it must"; fi
+	rm -rf $(FLOW_DIR)/fault/scripts && mkdir -p $(FLOW_DIR)/fault/scripts
+	cp flow/scripts/global_route.tcl flow/scripts/route.tcl flow/scripts/antennas.tcl flow/scripts/eco.tcl \
+		flow/scripts/eco_procs.tcl $(FLOW_DIR)/fault/scripts/
+	sed -i 's/-signal Metal2-Metal5/-signal Metal2-TopMetal1/' $(FLOW_DIR)/fault/scripts/global_route.tcl
+	@if FLOW_ROUTE_SCRIPTS=$(FLOW_DIR)/fault/scripts $(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/check_floorplan_layers.log \
+		scripts/check_floorplan.tcl > /dev/null; then echo "floorplan check passed routing on TopMetal1"; exit 1; \
+	elif grep "^FAIL layers in global_route.tcl" $(FLOW_DIR)/logs/check_floorplan_layers.log; then \
+		echo "floorplan check failed on routing layers up to TopMetal1, as it must"; \
+	else echo "floorplan check could not run on the route stages' copy"; exit 1; fi
+
+# The routed check must fail on a copy of the final database with a signal net on
+# TopMetal1 and on Metal1 outside its cells.
+check-floorplan-routed-fault: $(FLOW_DIR)/placed.odb $(FLOW_DIR)/final.odb
+	$(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/routing_fault.log flow/scripts/routing_fault.tcl
+	@if FLOW_ROUTED=$(FLOW_DIR)/fault/routed.odb $(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/check_floorplan_routed_fault.log \
+		scripts/check_floorplan.tcl > /dev/null; then echo "floorplan check passed a signal on TopMetal1 and Metal1"; exit 1; \
+	elif grep "^FAIL signals up to Metal5" $(FLOW_DIR)/logs/check_floorplan_routed_fault.log && \
+		grep "^FAIL Metal1 pin access only" $(FLOW_DIR)/logs/check_floorplan_routed_fault.log; then \
+		echo "floorplan check failed on the signal on TopMetal1 and Metal1, as it must"; \
+	else echo "floorplan check could not run on the routed copy"; exit 1; fi
 
 # Clock trees and keep-out of the routed design, against the specification's targets
 FLOW_CLOCKS_STAGE ?= final
+FLOW_CLOCKS_CORNER ?= slow
 check-clocks: $(FLOW_DIR)/$(FLOW_CLOCKS_STAGE).odb
-	FLOW_CLOCKS_STAGE=$(FLOW_CLOCKS_STAGE) $(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/check_clocks.log scripts/check_clocks.tcl
+	FLOW_CLOCKS_STAGE=$(FLOW_CLOCKS_STAGE) FLOW_CLOCKS_CORNER=$(FLOW_CLOCKS_CORNER) $(FLOW_OPENROAD) \
+		-log $(FLOW_DIR)/logs/check_clocks.log scripts/check_clocks.tcl
 
-# The clock check must fail with one clk_rx leaf buffer 20 times slower.
+# The clock check must fail on each bad input: a clk_rx leaf buffer 20 times slower, a
+# delay cell in front of an SRAM clock pin, and one in front of a crossing's capturing
+# register that keeps its own clock's skew within the limit.
 check-clocks-fault: $(FLOW_DIR)/$(FLOW_CLOCKS_STAGE).odb
-	@if FLOW_CLOCKS_FAULT=1 FLOW_CLOCKS_STAGE=$(FLOW_CLOCKS_STAGE) $(FLOW_OPENROAD) \
-		-log $(FLOW_DIR)/logs/check_clocks_fault.log scripts/check_clocks.tcl; then \
-		echo "clock check passed a slow leaf buffer"; exit 1; \
-	else echo "clock check failed on the slow leaf buffer, as it must"; fi
+	@for fault in leaf sram crossing; do \
+		log=$(FLOW_DIR)/logs/check_clocks_$$fault.log; \
+		if FLOW_CLOCKS_FAULT=$$fault FLOW_CLOCKS_STAGE=$(FLOW_CLOCKS_STAGE) $(FLOW_OPENROAD) -log $$log \
+			scripts/check_clocks.tcl > /dev/null; then \
+			echo "clock check passed the $$fault fault"; exit 1; \
+		elif grep -q "^check_clocks: FAIL" $$log; then \
+			grep "^fault:\|MISSED\|^NOT MEASURED\|^check_clocks" $$log; \
+			echo "clock check failed on the $$fault fault, as it must"; \
+		else echo "clock check could not run with the $$fault fault"; exit 1; fi; \
+	done
 
 check-keepout: $(FLOW_DIR)/final.odb
 	$(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/check_keepout.log scripts/check_keepout.tcl
@@ -227,7 +263,7 @@ signoff: $(FLOW_DIR)/final.gds
 	status=$$(cat $(FLOW_DIR)/signoff.status 2>/dev/null || echo 1); \
 	$(MAKE) --no-print-directory check-clocks || status=1; \
 	$(MAKE) --no-print-directory check-keepout || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-routed || status=1; \
 	$(MAKE) --no-print-directory check-scan || status=1; \
 	$(MAKE) --no-print-directory check-four-state || status=1; \
 	test $$status -eq 0

@@ -117,3 +117,12 @@ figure.
      - \-
      - \-
      - \-
+   * - ``clock-check.rst`` (final database of the fifth run)
+     - a23c4a5
+     - own clock check
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
