@@ -2,7 +2,7 @@
 
 source flow/scripts/load.tcl
 set ::clock_tree_built 1
-load_stage hold_shift
+load_stage eco_drive
 
 # Plain fill cells only. The kit's decap cells break Metal1 spacing (M1.b) beside
 # some cells.
