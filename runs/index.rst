@@ -108,3 +108,12 @@ figure.
      - 0
      - 0
      - 987,358
+   * - ``decap-fill.rst``
+     - 259a1f6
+     - fill with decaps, GDS, kit DRC deck in parts
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 Metal1; 8 NW.b and 2,068 M2.b between abutting SRAM banks, as with plain fill
+     - \-

@@ -19,8 +19,10 @@ latest (the fifth, runs/route-third-signoff) gave SIGNOFF OPEN with 27 checks pa
 modes at every corner (worst setup +0.023 ns, worst hold +0.030 ns), and slew, capacitance, fanout, clock slew, port
 skew, crossings, equivalence, the register-by-register `rtl` check, gate-level simulation, antennas, routing, LVS, IR
 drop and DRC (no marker) all pass. The one open item is the mutant bar: 25 of 30 caught against 26 after five rounds
-of better tests, with the survivors and their reasons in `signoff/pending`. The committed flow rebuilds this database,
-and `make flow-final` found every stage up to date in the cache that the run used.
+of better tests, with the survivors and their reasons in `signoff/pending`. The committed flow rebuilds this database
+up to the fill, and `make flow-final` found every stage up to date in the cache that the run used. The final stage has
+since filled the gaps with decap cells where they fit (runs/decap-fill, 68,863 decaps, about 2.2 nF). That database
+passes the kit's Metal1 rules but has not been through a full sign-off run.
 
 The RTL is frozen from commit 10b632f on: a change to `rtl/` now needs a reason from a report, a review or a failing
 test, named in its commit message. One change has been made since (commit 37f9abd, P14 in the design review): after
