@@ -348,7 +348,13 @@ dict for {key crossing} $crossings {
   set launches [dict get $crossing launches]
   set captures [dict get $crossing captures]
   if {![llength $launches]} {
-    lappend unmeasured "$from to $to ($kind), [dict get $crossing endpoints] endpoints without a launching clock pin"
+    # Scan inputs reach the first flip-flop of a chain on a divided clock, with their
+    # budget against clk_rx, and only ports may launch such a crossing.
+    if {[dict get $crossing ports]} {
+      puts [format "%-22s %-5s only %d input ports, shown only" "$from > $to" $kind [dict get $crossing ports]]
+    } else {
+      lappend unmeasured "$from to $to ($kind), [dict get $crossing endpoints] endpoints without a launching clock pin"
+    }
     continue
   }
   lassign [span $launches $from] launch_first launch_low launch_last launch_high
