@@ -217,8 +217,8 @@ foreach key [lsort [dict keys $crossing_pins]] {
 
 # Bad inputs for the check's own test
 # leaf: one clk_rx leaf buffer 20 times slower. sram: a delay cell in front of one SRAM
-# clock pin. crossing: two delay cells in front of the earliest capturing register of
-# the clk_rx_d2 to clk_rx_d4 data crossing, which keep clk_rx_d4 within its skew limit.
+# clock pin. crossing: two delay cells in front of the latest capturing register of the
+# clk_rx_d2 to clk_rx_d4 data crossing.
 proc delay_clock_pin {pin_name cells} {
   set block [ord::get_db_block]
   set clock_pin [sta::sta_to_db_pin [get_pins $pin_name]]
@@ -258,7 +258,7 @@ switch $fault {
     foreach pin [dict get $crossings "clk_rx_d2 clk_rx_d4 data" captures] {
       lappend times [list $pin [dict get $arrival $pin clk_rx_d4]]
     }
-    delay_clock_pin [lindex [lsort -real -index 1 $times] 0 0] {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+    delay_clock_pin [lindex [lsort -real -decreasing -index 1 $times] 0 0] {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
   }
   default {
     error "check_clocks: no fault $fault"
