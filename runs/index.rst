@@ -135,3 +135,12 @@ figure.
      - \-
      - 0 Metal1; 8 NW.b and 2,068 M2.b between abutting SRAM banks, as with plain fill
      - \-
+   * - ``route-fourth-signoff.rst`` (sixth run, clean rebuild)
+     - 373437e
+     - GDS, full sign-off
+     - +0.506 (extracted)
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 976,935

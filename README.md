@@ -14,15 +14,25 @@ The placed design, cells coloured by unit (`make doc-picture`, which also draws 
 `doc/images/final.png`). The bank columns stand 50 um in from the die edges, so each bank channel has a second exit.
 The legend is written on the eight replay banks, where the darker colours read poorly.
 
-**The design is not signed off.** It has been routed to GDS three times and judged by five full sign-off runs. The
-latest (the fifth, runs/route-third-signoff) gave SIGNOFF OPEN with 27 checks passed. Setup and hold are met in both
-modes at every corner (worst setup +0.023 ns, worst hold +0.030 ns), and slew, capacitance, fanout, clock slew, port
-skew, crossings, equivalence, the register-by-register `rtl` check, gate-level simulation, antennas, routing, LVS, IR
-drop and DRC (no marker) all pass. The one open item is the mutant bar: 25 of 30 caught against 26 after five rounds
-of better tests, with the survivors and their reasons in `signoff/pending`. The committed flow rebuilds this database
-up to the fill, and `make flow-final` found every stage up to date in the cache that the run used. The final stage has
-since filled the gaps with decap cells where they fit (runs/decap-fill, 68,863 decaps, about 2.2 nF). That database
-passes the kit's Metal1 rules but has not been through a full sign-off run.
+**The design is not signed off.** It has been routed to GDS four times and judged by six full sign-off runs. The
+latest, the sixth (runs/route-fourth-signoff, commit 373437e), ran `make signoff` on a rebuild from a clean checkout
+into an empty build folder. It gave SIGNOFF FAIL with 27 checks passed, on one open item and one miss. Setup and hold
+are met in both modes at every corner (worst setup +0.506 ns, worst hold +0.009 ns), and slew, fanout, clock slew,
+port skew, crossings, equivalence, the register-by-register `rtl` check, gate-level simulation, antennas, routing, LVS,
+IR drop and DRC (no marker) all pass. Still open:
+
+- Capacitance: one pin, `u_replay.capture_word[116]` Q, at 301.7 fF against 300 at slow. The eco stage's last round
+  routed that net again after its own extraction. A new last ECO stage, `eco_drive`, gives every net within 3% of a
+  slew or capacitance limit a stronger driver on a fresh extraction. It is in the flow but has not yet been through a
+  full sign-off run (see the record).
+- Mutants: 25 of 30 caught against 26 after five rounds of better tests. Scoreboards inside the top-level bench cannot
+  help, since the sign-off's design check fails a bench that reaches inside the design. The survivors and their reasons
+  are in `signoff/pending`.
+- The final stage now places decap cells where they fit (runs/decap-fill). They pass the kit's Metal1 rules and LVS on
+  the third route's database, and have not been through a full sign-off run either.
+- The kit's full DRC deck, run outside the sign-off, finds 8 NW.b and 2,068 M2.b markers where two replay banks abut
+  (y = 1,189.4 um, both columns). The sign-off's DRC does not report them. The banks need a gap, which changes the
+  floorplan.
 
 The RTL is frozen from commit 10b632f on: a change to `rtl/` now needs a reason from a report, a review or a failing
 test, named in its commit message. One change has been made since (commit 37f9abd, P14 in the design review): after
@@ -36,21 +46,21 @@ otherwise. "Run" names the record in `runs/` or the command that gave the figure
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Setup, every clock and crossing, routed and extracted, func and shift | slack >= 0 | met at slow, typical and fast in both modes, worst +0.023 ns (func, slow) | runs/route-third-signoff, dd7f38c |
-| Setup at placement, every clock pair (ideal clocks) | within 5% of each budget | worst +0.701 ns | runs/route-third-signoff, dd7f38c |
-| Hold and removal, every corner, routed, func and shift | slack >= 0 | met at every corner in both modes, worst +0.030 ns (fast) | runs/route-third-signoff, dd7f38c |
-| Skew within each clock, SRAM clock pins included, and at every rx-clock crossing (final database) | <= 0.6 ns | clk_rx 0.370, clk_rx_d2 0.492, clk_rx_d4 0.179, hclk 0.059, crossings 0.471 (data) and 0.511 (reset) ns | `make check-clocks`, runs/clock-check, a23c4a5 on the dd7f38c database |
-| Insertion delay clk_rx / divided clocks with the divider (final database) | <= 2.7 / 3.0 ns | 2.38 / 2.33 and 2.24 ns | `make check-clocks`, runs/clock-check, a23c4a5 on the dd7f38c database |
-| Static IR drop per rail, at slow on the workload | <= 3% | 0.19% on VDD, 0.12% on VSS (power 37.4 mW) | runs/route-third-signoff, dd7f38c |
-| DRC and LVS (kit decks) | clean | DRC no marker (862 rules), LVS clean | runs/route-third-signoff, dd7f38c |
+| Setup, every clock and crossing, routed and extracted, func and shift | slack >= 0 | met at slow, typical and fast in both modes, worst +0.506 ns (func, slow) | runs/route-fourth-signoff, 373437e |
+| Setup at placement, every clock pair (ideal clocks) | within 5% of each budget | worst +0.729 ns | runs/route-fourth-signoff, 373437e |
+| Hold and removal, every corner, routed, func and shift | slack >= 0 | met at every corner in both modes, worst +0.009 ns (fast) | runs/route-fourth-signoff, 373437e |
+| Skew within each clock, SRAM clock pins included, and at every rx-clock crossing (final database) | <= 0.6 ns | clk_rx 0.376, clk_rx_d2 0.475, clk_rx_d4 0.190, hclk 0.154, crossings 0.378 (data) and 0.219 (reset) ns | `make check-clocks` at 57726f1, runs/route-fourth-signoff |
+| Insertion delay clk_rx / divided clocks with the divider (final database) | <= 2.7 / 3.0 ns | 2.34 / 2.45 and 2.25 ns | `make check-clocks` at 57726f1, runs/route-fourth-signoff |
+| Static IR drop per rail, at slow on the workload | <= 3% | 0.21% on VDD, 0.11% on VSS (power 37.5 mW) | runs/route-fourth-signoff, 373437e |
+| DRC and LVS (kit decks) | clean | sign-off DRC no marker (862 rules), LVS clean; the kit's full deck outside the sign-off finds markers between abutting banks | runs/route-fourth-signoff, 373437e; runs/decap-fill |
 | Sample-to-bit latency | <= 2,400 clk_rx cycles | 2,326 | `signoff run --only bench`, runs/bench-integration |
 | Throughput | 1 bit per clk_rx_d4 cycle | 1.0 | `signoff run --only bench`, runs/bench-integration |
-| Dividers' phase after reset and after scan shift | designed phase | shown by the dividers run and the u_clkgen assertions | the `bench` check of runs/route-third-signoff, dd7f38c |
-| Gate-level simulation (synthesised and final netlists) | every run passes | pass | runs/route-third-signoff, dd7f38c |
-| Final netlist against the RTL, register by register | equal | equal (the `rtl` check) | runs/route-third-signoff, dd7f38c |
-| Coverage (lines, branches) | 90% | 99.1%, 98.8% | runs/route-third-signoff, dd7f38c |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 25 of 30 / 15 of 20, missed after five rounds of better tests | runs/route-third-signoff; pending |
-| Cells | about 32,000 | 43,683 logic cells by the sign-off's count (buffers and ties aside); 58,674 placed, 987,358 um2, 63.9% | runs/synthesis-span, runs/route-third-signoff |
+| Dividers' phase after reset and after scan shift | designed phase | shown by the dividers run and the u_clkgen assertions | the `bench` check of runs/route-fourth-signoff, 373437e |
+| Gate-level simulation (synthesised and final netlists) | every run passes | pass | runs/route-fourth-signoff, 373437e |
+| Final netlist against the RTL, register by register | equal | equal (the `rtl` check) | runs/route-fourth-signoff, 373437e |
+| Coverage (lines, branches) | 90% | 99.1%, 98.8% | runs/route-fourth-signoff, 373437e |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 25 of 30 / 15 of 20, missed after five rounds of better tests | runs/route-fourth-signoff; pending |
+| Cells | about 32,000 | 43,683 logic cells by the sign-off's count (buffers and ties aside); 58,022 placed, 976,935 um2, 63.6% | runs/synthesis-span, runs/route-fourth-signoff |
 
 ## Building and testing
 
