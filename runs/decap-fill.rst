@@ -201,5 +201,7 @@ Not run
   on it was stopped after 3 minutes.
 * The Metal1 rules in tiling mode (``-rd run_mode=tiling``, two threads) were stopped
   by the 25 minute limit while still in M1.b.
-* ``signoff run`` was not run on the decap database, so its DRC, LVS, power and IR
-  drop checks have not seen the decaps yet.
+* A whole ``signoff run`` was not run on the decap database, so its DRC, power and IR
+  drop checks have not seen the decaps yet. Its LVS check alone did
+  (``signoff run signoff/brx.toml --only lvs``, with the third route's synthesised
+  netlist beside the decap database and GDS): 10 of 10 items passed in 693 s.
