@@ -11,16 +11,19 @@ the plan before the RTL was written. The P rows were found while the units
 were written, P11 to P13 at the clock tree and the first routes, P14 by a
 study of short ``hresetn`` pulses, P15 to P17 from the third full
 sign-off run, and P18, the corridors beside the bank columns, at the first
-global route with a clock tree. Each row says whether it is
+global route with a clock tree. The Q rows come from a review of the third
+route's database, its records and the project's own checks, and from the
+fourth route. Each row says whether it is
 fixed, names the run, assertion or check that covers it now, and says what
 is still missing.
 
 The bench runs are selected with ``+test=`` (``workload``, ``offsets``,
 ``windows``, ``backpressure``, ``ahb``, ``resets``, ``dividers``,
 ``levels``, ``sync``, ``gaps``), and all ten pass at commit dd7f38c.
-Sign-off checks are named as ``signoff`` reports them. The record "Third
-route and full sign-off" gives the latest full run on the routed design,
-in which every check passes but the mutant bar.
+Sign-off checks are named as ``signoff`` reports them. The record "Fourth
+route: clean rebuild and sign-off" gives the latest full run on the routed
+design, in which every check passes but the mutant bar and one pin's
+capacitance.
 
 First review
 ============
@@ -467,3 +470,139 @@ Found during the work
        sign-off" and in every routed run since, ``routing`` in the record
        "Third route and full sign-off", and the bank positions in the
        floorplan targets check
+
+Review of the routed design
+===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The own clock check took one path per endpoint, so its worst
+       crossing was the reset synchroniser's path and every other launcher
+       into those endpoints went unmeasured. It left the SRAM clock pins
+       out and counted skipped pairs without printing them.
+     - serious
+     - Fixed. Each crossing's figure bounds every launching and capturing
+       register, the SRAM pins count in skew, insertion and crossings, and
+       a pair that cannot be measured is printed and fails the check. The
+       extraction uses the sign-off's rules and scale. The clock balance
+       stage counts the SRAM pins too.
+     - ``make check-clocks`` and ``make check-clocks-fault`` (three faults)
+       in the records "Own clock check" and "Fourth route: clean rebuild
+       and sign-off"
+   * - Q2
+     - The floorplan check read ``MAX_ROUTING_LAYER`` in ``flow/config.mk``,
+       which only synthesis uses.
+     - minor
+     - Fixed. It reads the route stages' layer settings and, on the routed
+       database, the wires themselves.
+     - ``make check-floorplan``, ``make check-floorplan-routed`` and their
+       fault targets
+   * - Q3
+     - ``scan_en`` was held by case analysis in shift mode, so its tree to
+       about 7,100 scan enables and the unit gates' test enables was never
+       timed.
+     - serious
+     - Fixed. Shift mode times it as a port under the 40% budget, against
+       ``clk_rx`` and ``hclk``.
+     - ``slack`` in shift mode and the pair report in the record "Fourth
+       route: clean rebuild and sign-off" (setup +14.9 ns, hold met)
+   * - Q4
+     - Shift-mode hold was mended only by delay cells named in the eco_hold
+       stage, and every repair loaded the functional constraints, so a
+       rebuild could bring shift misses that no stage fixed.
+     - serious
+     - Fixed. The ``hold_shift`` stage repairs hold in shift mode at the
+       fast corner, and both hold stages leave alone the nets of paths
+       under 0.3 ns of slow setup slack. The named delay cells stay, with
+       their reasons in their records.
+     - ``slack`` (hold in shift mode) in the record "Fourth route: clean
+       rebuild and sign-off"
+   * - Q5
+     - The worst path (+0.023 ns) spent about 5 of its 6.5 ns in small
+       drivers on 86 to 190 fF, and its capture clock came 0.38 ns before
+       the launch through two branches of one ``u_replay`` tree. No repair
+       aimed at a setup margin on extracted parasitics.
+     - serious
+     - Fixed. Slews are held to half the kit's limit at placement and
+       global route, the eco stage repairs setup to a 0.1 ns margin in each
+       round, and the clock balance evens the branches below each balance
+       item.
+     - ``slack`` in the record "Fourth route: clean rebuild and sign-off"
+       (+0.506 ns)
+   * - Q6
+     - The clock tree stage added 2,133 hold buffers, unclassified.
+     - minor
+     - The hold report classes them. Scan hops between trees were the
+       largest class; the chains are now stitched clock by clock, and the
+       scan class fell from 902 to 106. The data crossings between trees
+       (about 650) and the SRAM inputs (about 800) are still repaired by
+       buffers; useful skew at the crossing leaves has not been tried.
+     - ``make flow-hold-report`` in the record "Fourth route: clean
+       rebuild and sign-off"
+   * - Q7
+     - The final fill was plain, since decap cells were taken to break
+       M1.b beside some cells.
+     - minor
+     - No neighbour breaks it: the closest approach is 0.235 um against
+       0.18. The final stage places decaps wherever they fit. Not yet
+       through a full sign-off run.
+     - Metal1 rules and ``lvs`` in the record "Decap cells as fill"
+   * - Q8
+     - Pin order was left to ``place_pins`` within the edge spans.
+     - minor
+     - Fixed. The pin table ``flow/pin_table.csv`` places every pin by
+       interface and in bit order, and is the hand-off pin order.
+     - pin sides in the floorplan check, the pin order check of
+       ``make handoff``
+   * - Q9
+     - The interface document counted the port budgets from the clock at
+       the port, while the constraints count them from the mean register
+       clock arrival.
+     - minor
+     - Fixed in the interface document, with the insertion delay per
+       corner that the chip's tree must balance.
+     - the stand-alone SDC of ``make handoff`` against the committed SDC
+       in the record "Hand-off views against flat timing"
+   * - Q10
+     - The reason on the ``u_cdc.rx_running`` crossing said it resets the
+       ``hclk`` side, which it does not: it reaches ``hclk`` as data
+       through ``u_sync_rx_running``.
+     - minor
+     - Fixed. Listed as a synchroniser crossing with a true reason.
+     - ``crossings`` in the record "Fourth route: clean rebuild and
+       sign-off"
+   * - Q11
+     - The stage stamps left out the SDC's sourced helper, and CI left
+       out coverage.
+     - minor
+     - Fixed. Every stamp covers the helper, and ``make test`` runs
+       ``coverage``.
+     - the clean rebuild in the record "Fourth route: clean rebuild and
+       sign-off", CI
+   * - Q12
+     - The kit's full DRC deck, run outside the sign-off, finds 8 NW.b and
+       2,068 M2.b markers where two replay banks abut at y = 1,189.4 um in
+       both columns. Each SRAM keeps its Metal2 30 nm and its NWell 5 nm
+       inside its edge. The sign-off's DRC does not report them.
+     - serious
+     - Not fixed. The banks need a gap between rows 2 and 3 of each
+       column, which changes the floorplan.
+     - the kit deck in parts in the record "Decap cells as fill"
+   * - Q13
+     - The sixth full run found one pin, ``u_replay.capture_word[116]`` Q,
+       at 301.7 fF against 300. The eco stage's last round routed its net
+       again after its own extraction, and no later stage looked at it.
+     - minor
+     - The ``eco_drive`` stage gives every net within 3% of a slew or
+       capacitance limit a stronger driver on a fresh extraction. Not yet
+       through a full sign-off run.
+     - ``electrical`` in the record "Fourth route: clean rebuild and
+       sign-off" (on the pending list)
