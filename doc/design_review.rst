@@ -495,7 +495,7 @@ Review of the routed design
        extraction uses the sign-off's rules and scale. The clock balance
        stage counts the SRAM pins too.
      - ``make check-clocks`` and ``make check-clocks-fault`` (three faults)
-       in the records "Own clock check" and "Fourth route: clean rebuild
+       in the records "Clock check on the final database" and "Fourth route: clean rebuild
        and sign-off"
    * - Q2
      - The floorplan check read ``MAX_ROUTING_LAYER`` in ``flow/config.mk``,
