@@ -10,10 +10,10 @@ in its southern half. The ports and registers are specified in the
 interface document and the inside of the block in the specification.
 
 Unless a figure says otherwise, it comes from the final database of the
-fifth full sign-off run in the record "Third route and full sign-off"
-(commit dd7f38c). The insertion delays, the IR drop, the power and the
-routes over the keep-out will move a little with every routed run, so the
-chip should take them again from the run it integrates.
+sixth full sign-off run in the record "Fourth route: clean rebuild and
+sign-off" (commit 373437e). The insertion delays, the IR drop, the power
+and the routes over the keep-out will move a little with every routed run,
+so the chip should take them again from the run it integrates.
 
 Outline and boundary
 ====================
@@ -39,7 +39,7 @@ north  the eight replay banks (50 to 753 and 1,150 to 1,853 um), the corridors' 
 =====  ==================================================================================
 
 The GDS reaches slightly past the outline. We measured it with a KLayout
-query of the fifth run's GDS: the n-wells and implants of the edge rows
+query of the sixth run's GDS: the n-wells and implants of the edge rows
 reach up to 0.24 um past the west and east edges and 0.39 um past the
 north edge, the edge rails 0.22 um past the south and north edges, and the
 via stacks on those rails 0.63 um past them on TopMetal1. The widest
@@ -51,7 +51,7 @@ The chip must therefore keep its own cells and shapes on every layer up
 to TopMetal1 at least 2.5 um from the outline. Only the chip's wires that
 join the block's pins may cross that ring, and the chip's TopMetal2 may
 run over the whole block (see Supplies). The block has been checked alone
-(DRC and LVS clean in the fifth run), and no check has yet been run with
+(DRC and LVS clean in the sixth run), and no check has yet been run with
 neighbours beside it. Its DRC did not check metal density, and the block
 holds filler cells but no metal fill, so the chip's density fill and check
 must cover it.
@@ -110,14 +110,15 @@ those pins gets the rest:
 =======  ===============  ==============
 Rail     Block's drop     Left for chip
 =======  ===============  ==============
-``VDD``  2.04 mV (0.19%)  30.4 mV
-``VSS``  1.30 mV (0.12%)  31.1 mV
+``VDD``  2.22 mV (0.21%)  30.2 mV
+``VSS``  1.18 mV (0.11%)  31.2 mV
 =======  ===============  ==============
 
-The drop is at the slow corner with the block drawing 37.4 mW on the
-sustained workload, about 35 mA. The worst point on both rails is the clock
-buffer ``clkbuf_2_0_u_replay`` in the central gap beside bank 2. The power
-section lists what the figure leaves out.
+The drop is at the slow corner with the block drawing 37.5 mW on the
+sustained workload, about 35 mA. The worst points are two clock balance
+buffers 7.6 um apart in the central gap, beside the south end of bank 1
+(``clock_balance_31516565`` on ``VDD`` and ``clock_balance_31416564`` on
+``VSS``). The power section lists what the figure leaves out.
 
 Monitor keep-out
 ================
@@ -144,7 +145,7 @@ TopMetal2                 the chip's
 
 The n-wells of the cells beside the square reach 0.08 um into the halo and
 nothing further. ``make check-keepout`` checks the rest on the final
-database and passed on the fifth run's. The routing obstructions are in the
+database and passed on the sixth run's. The routing obstructions are in the
 database and the DEF but not in the GDS, which has no blockage layer, so
 the keep-out must be taken from these figures or the DEF.
 
@@ -179,17 +180,17 @@ extracted parasitics, are:
 =============  ========  ========  ========  ============================
 Clock          Slow      Typical   Fast      Port registers off the mean
 =============  ========  ========  ========  ============================
-``clk_rx``     2.12 ns   1.38 ns   0.95 ns   0.15 ns at slow, 0.03 at fast
-``hclk``       1.13 ns   0.72 ns   0.48 ns   0.03 ns at slow, 0.02 at fast
-``clk_rx_d2``  2.14 ns   1.38 ns   0.95 ns   no port
-``clk_rx_d4``  2.14 ns   1.39 ns   0.96 ns   no port
+``clk_rx``     2.10 ns   1.35 ns   0.93 ns   0.12 ns at slow, 0.06 at fast
+``hclk``       1.15 ns   0.74 ns   0.50 ns   0.08 ns at slow, 0.04 at fast
+``clk_rx_d2``  2.22 ns   1.44 ns   0.99 ns   no port
+``clk_rx_d4``  2.13 ns   1.39 ns   0.96 ns   no port
 =============  ========  ========  ========  ============================
 
 The last column is the sign-off's largest offset of a register on a port
-path from that mean. In scan shift the means differ from these by 0.02 ns
+path from that mean. In scan shift the means differ from these by 0.07 ns
 at most. The divided clocks have no port, and we balance them to
 ``clk_rx`` inside the block, so the chip sees only the two pins. For
-example, with ``clk_rx`` at the DDC's registers 2.12 ns after the block's
+example, with ``clk_rx`` at the DDC's registers 2.10 ns after the block's
 pin at the slow corner, a sample may take the whole 3.2 ns of its budget
 from the DDC's clock edge.
 
@@ -239,7 +240,10 @@ Scan
 ====
 
 Every flip-flop but the two of the divider's phase counter is on one of
-eight chains, stitched by location in the layout:
+eight chains, stitched in the layout. The rx family is stitched clock by
+clock (the flip-flops behind the ``clk_rx`` root gate first, then those of
+``clk_rx_d2`` and ``clk_rx_d4``), so a chain passes from one clock tree to
+another at most once:
 
 ======  ==========  =================  ===========================
 Chain   Clock pin   Flip-flops         Shift time at 25 MHz
@@ -276,26 +280,26 @@ Only shift is constrained and signed off. Capture with ``scan_mode`` high
 and ``scan_en`` low is not timed, and no test patterns come with the
 block. The project's scan shift simulation (``make check-scan``) shifts a
 pattern through every chain of the final netlist and compares every bit,
-and it passed on the fifth run's database.
+and it passed on the sixth run's database.
 
 Power
 =====
 
 On the sustained workload (the bench's ``workload`` run, eight bursts
-20 us apart, 278 us in all) the final netlist draws 37.4 mW at the slow
+20 us apart, 278 us in all) the final netlist draws 37.5 mW at the slow
 corner, with extracted parasitics, ``clk_rx`` at 136 MHz and ``hclk`` at
 50 MHz:
 
 =================  =======
 Part               Power
 =================  =======
-clock network      14.2 mW
-registers          16.3 mW
-logic              5.5 mW
+clock network      14.3 mW
+registers          16.4 mW
+logic              5.4 mW
 SRAMs              1.4 mW
 =================  =======
 
-Of the total, 27.8 mW is internal, 9.6 mW switching and 0.07 mW leakage.
+Of the total, 27.7 mW is internal, 9.7 mW switching and 0.07 mW leakage.
 
 What these figures leave out:
 

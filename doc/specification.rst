@@ -617,8 +617,8 @@ The read data leave each macro on its south edge, and some of their
 loads stand a few hundred microns away across the bank rows. Extracted,
 such nets reached 75 fF at the slow corner against the pins' 64 fF limit
 in the second route. After placement each read-data net with a load more
-than 100 um from its pin gets an ``sg13g2_buf_4`` beside the pin (82
-nets in the third route).
+than 100 um from its pin gets an ``sg13g2_buf_4`` beside the pin (69
+nets in the fourth route).
 
 Crossings
 =========
@@ -1006,8 +1006,9 @@ After scan replacement, port buffering, tie cells and timing repair, the
 placed design at commit aef7656 had 54,488 standard cells of 877,320 um²,
 60.2% with the SRAMs. Of these, 5,718 were tie cells, one for each tied
 pin, and 1,495 buffers from the electrical repair. With the clock trees,
-hold buffers and ECO cells, the final database of the fifth full run has
-58,674 cells of 987,358 um², 63.9% with the SRAMs. The block is therefore
+hold buffers and ECO cells, the final database of the sixth full run, in
+the record "Fourth route: clean rebuild and sign-off" (commit 373437e), has
+58,022 cells of 976,935 um², 63.6% with the SRAMs. The block is therefore
 well above the specification's 32,000 placed cells, for the reasons given
 under Unit sizes.
 
@@ -1070,7 +1071,7 @@ exit and carry routes round the bank block to the logic south of it.
 Placement blockages keep them free of cells from the bank block's south
 edge to the north edge. The gap shrinks from 497 to 397.5 um and still
 holds the 8:1 pipeline. Global route has had no overflow since, from the
-record "First route to GDS and full sign-off" to the third route (P18 in
+record "First route to GDS and full sign-off" to the fourth route (P18 in
 the design review).
 
 Preamble buffer and logic
@@ -1175,12 +1176,14 @@ followpins and vias stop at the keep-out's edge.
 Static IR drop must be 3% of each rail or less at the slow corner, which is
 32.4 mV at 1.08 V. The block's share is measured from its TopMetal1 pins,
 because the chip's own grid drop above those pins adds to it and is the
-chip's share of the total. The fifth full run of the record "Third route
-and full sign-off" (commit dd7f38c) measures 2.04 mV (0.19%) on ``VDD`` and
-1.3 mV (0.12%) on ``VSS``, on the workload's 37.4 mW with every TopMetal1
-pin held at the ideal supply. The worst point on both rails is the clock
-buffer ``clkbuf_2_0_u_replay`` at about (761, 1,147) um, in the central
-gap just east of bank 2. The integration notes give the chip's share.
+chip's share of the total. The sixth full run, in the record "Fourth
+route: clean rebuild and sign-off" (commit 373437e), measures 2.22 mV
+(0.21%) on ``VDD`` and 1.18 mV (0.11%) on ``VSS``, on the workload's
+37.5 mW with every TopMetal1 pin held at the ideal supply. The worst points
+are two clock balance buffers 7.6 um apart in the central gap, just
+east of the south end of bank 1: ``clock_balance_31516565`` on ``VDD`` at
+(758.4, 1,198.7) um and ``clock_balance_31416564`` on ``VSS`` at (758.4,
+1,194.2) um. The integration notes give the chip's share.
 
 Clock tree
 ==========
@@ -1230,7 +1233,7 @@ the tree builder:
   spanned up to 1,150 um (the root gate's own registers, spread from the
   west pins to the banks), and six clock pins on such leaves broke the
   150 ps clock slew limit at the typical corner. With the rule the third
-  route has 954 leaves, against 867 in the second.
+  route has 954 leaves and the fourth 955, against 867 in the second.
 * Each root gate's own registers get such a tree beside the unit gates,
   and the phase counter gets a buffer of its own on the trunk.
 * The ``clk_rx`` pin drives a buffer beside it, and a second one beside the
@@ -1245,23 +1248,24 @@ timed, all three clocks are balanced to that one arrival. The SRAM clock
 pins are on the register tree, as the review asks (R11).
 
 The record "Clock insertion delay" gives the arrivals at the slow corner on
-placement parasitics. The routed ones come from the record "Clock check on the
-final database", which measures the final database of "Third route and full
-sign-off" with the sign-off's extraction and counts the SRAM clock pins and every
-register of each crossing. The placement column took one path per crossing endpoint
-and left the SRAMs out.
+placement parasitics. The routed ones come from the own clock check on the final
+database of the sixth full run, in the record "Fourth route: clean rebuild and
+sign-off" (commit 373437e). The check uses the sign-off's extraction and counts the
+SRAM clock pins and every register of each crossing, as the record "Clock check on
+the final database" describes. The placement column took one path per crossing
+endpoint and left the SRAMs out.
 
 =============================================  ==========  ==========
 Figure                                         Placement   Routed
 =============================================  ==========  ==========
-skew within ``clk_rx``                         0.43 ns     0.37 ns
-skew within ``clk_rx_d2``                      0.15 ns     0.49 ns
-skew within ``clk_rx_d4``                      0.23 ns     0.18 ns
-skew within ``hclk``                           0.08 ns     0.06 ns
-insertion delay, ``clk_rx``                    2.63 ns     2.38 ns
-insertion delay, ``clk_rx_d2``                 2.67 ns     2.33 ns
-insertion delay, ``clk_rx_d4``                 2.75 ns     2.24 ns
-skew at the rx-family crossings                0.27 ns     0.51 ns
+skew within ``clk_rx``                         0.43 ns     0.38 ns
+skew within ``clk_rx_d2``                      0.15 ns     0.48 ns
+skew within ``clk_rx_d4``                      0.23 ns     0.19 ns
+skew within ``hclk``                           0.08 ns     0.15 ns
+insertion delay, ``clk_rx``                    2.63 ns     2.34 ns
+insertion delay, ``clk_rx_d2``                 2.67 ns     2.45 ns
+insertion delay, ``clk_rx_d4``                 2.75 ns     2.25 ns
+skew at the rx-family crossings                0.27 ns     0.38 ns
 =============================================  ==========  ==========
 
 The clock gates' enables are crossings too, from ``clk_rx_d2`` registers into the
@@ -1273,9 +1277,16 @@ Scan
 ====
 
 The design has full scan with ``sg13g2_sdfrbpq_1``. All 7,131 flip-flops
-are replaced before the power grid is built, and the chains are stitched by
-location after global placement. In the database of the record "Third
-route and full sign-off" eight chains hold 7,129 of them:
+are replaced before the power grid is built, and the chains are stitched
+after global placement (``flow/scripts/chains.tcl``). The rx family is
+stitched clock by clock: the 1,326 flip-flops behind the ``clk_rx`` root
+gate first, then the 3,052 behind the d2 gate and the 2,152 behind the d4
+gate, each group by location in bands of 40 um. A chain therefore passes
+from one tree to another at most once (chains 1 and 4 do). Stitched by
+location alone, the chains of the third route crossed between the trees
+about 700 times, and in functional mode each such hop is a hold check
+between two trees. In the database of the record "Fourth route: clean
+rebuild and sign-off" eight chains hold 7,129 of them:
 
 ======  =========  ================================  ====================
 Chain   Clock      Flops                             Shift time at 25 MHz
@@ -1299,31 +1310,57 @@ netlist, shifts a pattern through every chain and compares every bit.
 Implementation status
 =====================
 
-The design has been routed to GDS three times and judged by five full
-sign-off runs. The figures below come from the record "Third route and
-full sign-off", at the slow corner with 5% OCV for setup and the fast
-corner for hold, except where a row says otherwise.
+The design has been routed to GDS four times and judged by six full
+sign-off runs. The figures below come from the sixth run, in the record
+"Fourth route: clean rebuild and sign-off" (commit 373437e), at the slow
+corner with 5% OCV for setup and the fast corner for hold, except where a
+row says otherwise.
 
 ====================================  =================================  ===================================
 Stage                                 Worst setup slack                  Worst hold slack
 ====================================  =================================  ===================================
-placed, ideal clocks                  +0.701 ns                          not repaired yet
-after the clock trees and repair      +0.072 ns                          +0.050 ns
-global route, repaired                +0.014 ns (``clk_rx`` to d2)       +0.012 ns
-routed and extracted, before ECOs     -0.151 ns                          -0.055 ns (slow)
-final database (sign-off)             +0.023 ns, met in every mode       +0.030 ns, met in every mode
+placed, ideal clocks                  +0.729 ns                          not repaired yet
+after the clock trees and repair      +0.099 ns                          +0.045 ns
+global route, repaired                +0.018 ns (``clk_rx`` to itself)   +0.035 ns
+routed and extracted, before ECOs     -0.524 ns                          -0.265 ns
+final database (sign-off)             +0.506 ns, met in every mode       +0.009 ns, met in every mode
 ====================================  =================================  ===================================
 
-Global route repairs with 30% margins on slew and capacitance, which the
-long ``u_replay`` nets needed once extracted. Two ECO stages then work on
-the routed database with extracted parasitics, each corner read with the
-sign-off's capacitance scale (1.12 at slow, 0.88 at fast). The eco stage
-repairs slew, capacitance, setup and hold, and in a second round gives a
-stronger driver to each net that the resizer's Steiner estimate could not
-see, such as the links that detour around the bank rows. The eco_hold
-stage repairs hold with the fast corner alone and puts a delay cell behind
-each sample input and ``rst_rx_n`` for shift mode. Both route again only
-the nets that changed. The pending list holds what still fails.
+Global route repairs with margins of 50% on slew and 30% on capacitance,
+which the long ``u_replay`` nets needed once extracted. Four ECO stages
+then work on the routed database with extracted parasitics, each corner
+read with the sign-off's capacitance scale (1.12 at slow, 0.88 at fast):
+
+* The eco stage repairs slew, capacitance, setup (to a margin of 0.1 ns)
+  and hold, and in a second round gives a stronger driver to each net that
+  the resizer's Steiner estimate could not see, such as the links that
+  detour around the bank rows.
+* The eco_hold stage repairs hold with the fast corner alone and puts a
+  delay cell behind each sample input and ``rst_rx_n`` for shift mode.
+* The hold_shift stage repairs hold in shift mode at the fast corner,
+  which the earlier repairs leave out, since they load the functional
+  constraints. Both hold stages leave alone the nets on paths with less
+  than 0.3 ns of setup slack at slow.
+* The eco_drive stage extracts the database again and gives each net
+  within 3% of a slew or capacitance limit at either corner a stronger
+  driver, in up to two passes.
+
+Each of them routes again only the nets that changed. The final stage then
+places decap cells in every gap they fit and plain fill in the rest.
+
+The sixth run's database holds 1,641 hold buffers, against 2,385 in the
+third route. With the chains stitched clock by clock (see Scan), only 106
+of them sit on scan inputs, and shift mode needed one. Most of the rest
+serve the SRAM inputs (797, see SRAM connections) and the data crossings
+between the trees (about 650).
+
+The sixth run gave SIGNOFF FAIL on one pin, ``u_replay.capture_word[116]``
+at 301.7 fF against its 300 fF limit, with the mutant bar still open (see
+Verification). The eco stage's last round had routed that net again after
+its own extraction, and the eco_drive stage was added for it. Neither
+eco_drive nor the decap fill has been through a full sign-off run yet,
+since the sixth run's database was built before them and has plain fill.
+The pending list holds what still fails.
 
 RTL freeze
 ==========
