@@ -67,14 +67,14 @@ order along the edge (west and east from south to north, south from west to
 east). Each interface is one group in bit order, one free slot apart from
 the next, and the groups are spread evenly over each edge's span:
 
-=====  ====================  =======  ==================================================================  =====
-Edge   Span                  Pitch    Order                                                               Count
-=====  ====================  =======  ==================================================================  =====
-west   533 to 762 um         8.40 um  ``rx_i[0..11]``, ``rx_valid``, ``clk_rx``, ``rst_rx_n``,               27
-                                      ``rx_q[0..11]``
-east   152 to 762 um         3.36 um  data stream, descriptor stream, AHB-Lite                            166
-south  1,142 to 1,713 um     31.68 um ``scan_mode``, ``scan_en``, ``scan_in[0..7]``, ``scan_out[0..7]``   18
-=====  ====================  =======  ==================================================================  =====
+=====  ====================  ========  ==================================================================  =====
+Edge   Span                  Pitch     Order                                                               Count
+=====  ====================  ========  ==================================================================  =====
+west   533 to 762 um         8.40 um   ``rx_i[0..11]``, ``rx_valid``, ``clk_rx``, ``rst_rx_n``,               27
+                                       ``rx_q[0..11]``
+east   152 to 762 um         3.36 um   data stream, descriptor stream, AHB-Lite                            166
+south  1,142 to 1,713 um     31.68 um  ``scan_mode``, ``scan_en``, ``scan_in[0..7]``, ``scan_out[0..7]``   18
+=====  ====================  ========  ==================================================================  =====
 
 ``make handoff`` writes the same order with each pin's layer and position
 as placed (``brx_pins.csv``). No pin sits on the north edge. The south pins
@@ -321,22 +321,22 @@ pins, both netlists' ports, the three timing models' pins and the pin table
 must agree, and each stand-alone SDC must read onto the netlist without an
 unmatched object.
 
-=========================  ==================================================================
-View                       Contents
-=========================  ==================================================================
-``brx.gds``                layout with fill, the nine SRAM layouts inside it
-``brx.lef``                outline, signal pins, TopMetal1 supply pins, obstructions per layer
-                           with the keep-out square open on Metal1 to Metal4
-``lib/brx_<corner>.lib``   timing model in functional mode at slow, typical and fast, from
-                           extracted parasitics, with the clock pins' insertion delay
-``verilog/brx.v``          netlist without fill
-``verilog/brx_lvs.v``      netlist with supply connections, for the chip's LVS
-``spef/brx_<corner>.spef`` parasitics at each corner
-``sdc/brx_func.sdc``,      stand-alone constraints, port delays as plain numbers from the clock
-``sdc/brx_shift.sdc``      edge at the port
-``brx_pins.csv``           the pin order with each pin's layer and position
-``brx_notes.txt``          what the models leave out
-=========================  ==================================================================
+===========================  ==================================================================
+View                         Contents
+===========================  ==================================================================
+``brx.gds``                  layout with fill, the nine SRAM layouts inside it
+``brx.lef``                  outline, signal pins, TopMetal1 supply pins, obstructions per layer
+                             with the keep-out square open on Metal1 to Metal4
+``lib/brx_<corner>.lib``     timing model in functional mode at slow, typical and fast, from
+                             extracted parasitics, with the clock pins' insertion delay
+``verilog/brx.v``            netlist without fill
+``verilog/brx_lvs.v``        netlist with supply connections, for the chip's LVS
+``spef/brx_<corner>.spef``   parasitics at each corner
+``sdc/brx_func.sdc``,        stand-alone constraints, port delays as plain numbers from the clock
+``sdc/brx_shift.sdc``        edge at the port
+``brx_pins.csv``             the pin order with each pin's layer and position
+``brx_notes.txt``            what the models leave out
+===========================  ==================================================================
 
 The timing models carry no on-chip variation, since ``write_timing_model``
 sets the derates aside, and each output keeps only its latest
