@@ -1242,8 +1242,10 @@ the tree builder:
 The trees then differ by up to 0.8 ns in mean arrival, and the branches
 below one tree's head by up to 0.5 ns. The balancing stage puts
 ``sg13g2_buf_8`` delay buffers in front of each early branch below a
-tree's head (52 branches) until every branch's mean register arrival is
-within 0.06 ns of the latest. Because every path among the three clocks is
+tree's head (46 balance items in the fourth route) until every item's mean
+arrival, SRAM clock pins included, is within 0.06 ns of the latest. Below
+each item, every branch more than 0.1 ns earlier than the item's latest
+branch then gets buffers in front of it. Because every path among the three clocks is
 timed, all three clocks are balanced to that one arrival. The SRAM clock
 pins are on the register tree, as the review asks (R11).
 

@@ -130,14 +130,14 @@ pin that the path ends on. Functional mode, this route against the third:
 The third route's chains, stitched by location across all three trees, crossed
 between them often, and in functional mode each such hop is a hold check between two
 trees. The third route's figures come from the same report run on its final
-database. Stitched clock by clock, the scan class fell from 893 to 106
+database. Stitched clock by clock, the scan class fell from 902 to 106
 buffers. Shift mode needed one buffer (``hold_shift``, an SRAM input).
 
 What is left has two causes. The SRAM inputs need 0.85 to 1 ns of hold at the slow
 corner and their drivers sit close, so most SRAM address and data pins take one or
 two buffers; that is the macro's own requirement. The data crossings between the
 trees take about 650 buffers, because the crossing registers of two trees arrive up
-to 0.47 ns apart (the clock check's crossing figures) and many crossing paths are a
+to 0.38 ns apart (the clock check's crossing figures) and many crossing paths are a
 single register-to-register wire. Bringing the two trees' arrivals together at the
 crossing registers, by useful skew at those leaves, is the next fix at the cause; it
 was not tried here.
