@@ -22,7 +22,7 @@ export FLOW_DIR
 # the stamps keep make from redoing stages whose inputs read the same.
 FLOW_STAMP := bash flow/scripts/stamp.sh
 FLOW_STAGES := floorplan macros keepout pins rows scan pdn clkgen global_place chains detail_place repair_timing \
-	cts clock_balance cts_repair global_route route antennas eco eco_hold hold_shift eco_drive final
+	cts clock_balance cts_repair global_route route antennas eco eco_hold hold_shift final
 
 $(FLOW_DIR)/stamps/synth: FORCE
 	@$(FLOW_STAMP) $@ design.json flow/config.mk constraints/brx_func.sdc $(FLOW_RTL)
@@ -37,10 +37,6 @@ $(FLOW_DIR)/stamps/eco: FORCE
 $(FLOW_DIR)/stamps/eco_hold: FORCE
 	@$(FLOW_STAMP) $@ flow/scripts/eco_hold.tcl flow/scripts/eco_procs.tcl flow/scripts/setup_guard.tcl \
 		flow/scripts/extract.tcl flow/scripts/load.tcl $(FLOW_SDC)
-
-$(FLOW_DIR)/stamps/eco_drive: FORCE
-	@$(FLOW_STAMP) $@ flow/scripts/eco_drive.tcl flow/scripts/eco_procs.tcl flow/scripts/extract.tcl \
-		flow/scripts/load.tcl $(FLOW_SDC)
 
 $(FLOW_DIR)/stamps/hold_shift: FORCE
 	@$(FLOW_STAMP) $@ flow/scripts/hold_shift.tcl flow/scripts/eco_procs.tcl flow/scripts/setup_guard.tcl \
@@ -93,8 +89,7 @@ $(FLOW_DIR)/antennas.odb: $(FLOW_DIR)/route.odb
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/antennas.odb
 $(FLOW_DIR)/eco_hold.odb: $(FLOW_DIR)/eco.odb
 $(FLOW_DIR)/hold_shift.odb: $(FLOW_DIR)/eco_hold.odb
-$(FLOW_DIR)/eco_drive.odb: $(FLOW_DIR)/hold_shift.odb
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco_drive.odb
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/hold_shift.odb
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb ;
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/stamps/%
@@ -124,7 +119,7 @@ flow-groute: $(FLOW_DIR)/global_route.odb
 # Detailed route, repair on extracted parasitics, fill and stream-out, outside CI
 flow-route: $(FLOW_DIR)/route.odb
 
-flow-eco: $(FLOW_DIR)/eco_drive.odb
+flow-eco: $(FLOW_DIR)/hold_shift.odb
 
 flow-final: $(FLOW_DIR)/final.gds
 

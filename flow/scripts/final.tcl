@@ -2,7 +2,7 @@
 
 source flow/scripts/load.tcl
 set ::clock_tree_built 1
-load_stage eco_drive
+load_stage hold_shift
 
 # Fill
 # Decap cells take every gap they fit, and plain fill the one to three sites left.
