@@ -601,8 +601,9 @@ Review of the routed design
        at 301.7 fF against 300. The eco stage's last round routed its net
        again after its own extraction, and no later stage looked at it.
      - minor
-     - The ``eco_drive`` stage gives every net within 3% of a slew or
-       capacitance limit a stronger driver on a fresh extraction. Not yet
-       through a full sign-off run.
+     - Not fixed. A last ECO stage that put an ``sg13g2_buf_4`` on every
+       net near its limit weakened strong drivers and was dropped. The
+       fix sizes the driver up or splits the wire, as a third round of the
+       eco stage.
      - ``electrical`` in the record "Fourth route: clean rebuild and
        sign-off" (on the pending list)

@@ -1343,9 +1343,6 @@ read with the sign-off's capacitance scale (1.12 at slow, 0.88 at fast):
   which the earlier repairs leave out, since they load the functional
   constraints. Both hold stages leave alone the nets on paths with less
   than 0.3 ns of setup slack at slow.
-* The eco_drive stage extracts the database again and gives each net
-  within 3% of a slew or capacitance limit at either corner a stronger
-  driver, in up to two passes.
 
 Each of them routes again only the nets that changed. The final stage then
 places decap cells in every gap they fit and plain fill in the rest.
@@ -1359,10 +1356,11 @@ between the trees (about 650).
 The sixth run gave SIGNOFF FAIL on one pin, ``u_replay.capture_word[116]``
 at 301.7 fF against its 300 fF limit, with the mutant bar still open (see
 Verification). The eco stage's last round had routed that net again after
-its own extraction, and the eco_drive stage was added for it. Neither
-eco_drive nor the decap fill has been through a full sign-off run yet,
-since the sixth run's database was built before them and has plain fill.
-The pending list holds what still fails.
+its own extraction, and no later stage looked at it. A stage that put a
+stronger driver on such nets was tried and dropped (see the record). The
+decap fill has not been through a full sign-off run yet, since the sixth
+run's database was built before it and has plain fill. The pending list
+holds what still fails.
 
 RTL freeze
 ==========

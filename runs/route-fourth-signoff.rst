@@ -4,9 +4,10 @@ Fourth route: clean rebuild and sign-off
 
 The design was rebuilt from a clean checkout into an empty build folder with the
 fixes that the review of the third route asked for, taken to GDS and judged by
-``make signoff``. The first sign-off run on it (the sixth in all) found one pin
-1.7 fF over its capacitance limit, which a new last ECO stage, ``eco_drive``, answers,
-and the seventh run on the database with that stage closes this record.
+``make signoff``. The sign-off run on it (the sixth in all) found one pin 1.7 fF over
+its capacitance limit and the mutant bar still open. A last ECO stage tried for the
+pin was dropped before its first full run, and the decap fill was judged on this
+database by the checks that it can change.
 
 What changed since the third route
 ==================================
@@ -49,12 +50,11 @@ was stopped once more at its sign-off line to add ``--record`` (commit f0a0687; 
 stage input changed), so the sixth run was started by a second
 ``make signoff`` on the same database.
 
-For the seventh run a clone of commit 701fd95 took a copy of that build folder. Its
-only new stage inputs are ``eco_drive.tcl``, the final stage's new source stage and
-the eco stamp's added ``eco_procs.tcl``, whose content the eco stage had already run
-with. The eco stamp was written anew and the eco, eco_hold and hold_shift databases
-marked newer than it by hand, and ``make signoff`` rebuilt ``eco_drive``, the final
-stage and the GDS, then ran the sign-off.
+The decap fill (below) was judged on a copy of this build folder in a clone of commit
+977b572, whose only changed stage input is the final stage's fill. The eco stamp now
+also lists ``eco_procs.tcl``, whose content the eco stage had run with, so that stamp
+was written anew and the eco, eco_hold and hold_shift databases marked newer than it
+by hand; ``make flow-final`` then rebuilt only the final stage and the GDS.
 
 Stages
 ======
@@ -170,7 +170,19 @@ worst path of every clock pair in both modes, on the run's own parasitics, is in
 
 The capacitance miss is a net that the eco stage's second round routed again after its
 own extraction: our final extraction of the eco stage shows it at 300 fF, and no later
-stage looks at it. The ``eco_drive`` stage below is the fix.
+stage looks at it.
+
+A last ECO stage, ``eco_drive``, was written for it (commit 701fd95) and run on a copy
+of this database: on a fresh extraction it gave every net within 3% of a slew or
+capacitance limit an ``sg13g2_buf_4``, beside the driver, or in place of a smaller
+buffer. Its first pass found 54 such nets, added 37 buffers and resized 17, and its
+second pass found 43, most of them the outputs of its own new buffers. Many of the
+first pass's drivers were ``sg13g2_buf_8`` and ``sg13g2_buf_16`` of the reset and
+enable fan-out trees, behind which a ``sg13g2_buf_4`` only weakens the net. One pass of
+incremental routing took about 45 minutes. The run was stopped in its second pass and
+the stage dropped (commit 977b572). The next fix sizes the driver up, or splits the
+wire where the wire itself makes the slew, and runs as a third round of the eco
+stage on its own extraction.
 
 Own checks on this database: the keep-out check, the routed floorplan check (pins by
 side, routing layers, no signal wire above Metal5, Metal1 only for pin access), the

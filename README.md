@@ -22,14 +22,14 @@ port skew, crossings, equivalence, the register-by-register `rtl` check, gate-le
 IR drop and DRC (no marker) all pass. Still open:
 
 - Capacitance: one pin, `u_replay.capture_word[116]` Q, at 301.7 fF against 300 at slow. The eco stage's last round
-  routed that net again after its own extraction. A new last ECO stage, `eco_drive`, gives every net within 3% of a
-  slew or capacitance limit a stronger driver on a fresh extraction. It is in the flow but has not yet been through a
-  full sign-off run (see the record).
+  routed that net again after its own extraction, and no later stage looked at it. A last ECO stage that put a
+  stronger driver on every net near its limit was tried and dropped (see the record); the fix is a third round of the
+  eco stage that sizes the driver up or splits the wire.
 - Mutants: 25 of 30 caught against 26 after five rounds of better tests. Scoreboards inside the top-level bench cannot
   help, since the sign-off's design check fails a bench that reaches inside the design. The survivors and their reasons
   are in `signoff/pending`.
 - The final stage now places decap cells where they fit (runs/decap-fill). They pass the kit's Metal1 rules and LVS on
-  the third route's database, and have not been through a full sign-off run either.
+  the third route's database, and have not been through a full sign-off run.
 - The kit's full DRC deck, run outside the sign-off, finds 8 NW.b and 2,068 M2.b markers where two replay banks abut
   (y = 1,189.4 um, both columns). The sign-off's DRC does not report them. The banks need a gap, which changes the
   floorplan.
