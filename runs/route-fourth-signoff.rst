@@ -36,8 +36,10 @@ What changed since the third route
   shift mode at the fast corner with the same guard. The delay cells behind the sample
   inputs and ``rst_rx_n`` stay, with their reasons in ``route-second-signoff.rst`` and
   ``route-third-signoff.rst``.
-* Stamps: every stage's stamp covers the SDC's sourced helper, the pin table and the
-  ECO procedures, and synthesis covers the functional SDC.
+* Stamps: every stage's stamp covers the SDC's sourced helper, the pin stage's covers
+  the pin table, the hold stages' cover the ECO procedures, and synthesis covers the
+  functional SDC. The eco stage's stamp has covered the ECO procedures only since
+  commit 701fd95.
 
 How it was run
 ==============
