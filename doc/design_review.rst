@@ -553,8 +553,10 @@ Review of the routed design
      - minor
      - No neighbour breaks it: the closest approach is 0.235 um against
        0.18. The final stage places decaps wherever they fit. Not yet
-       through a full sign-off run.
-     - Metal1 rules and ``lvs`` in the record "Decap cells as fill"
+       through a whole ``make signoff``.
+     - Metal1 rules and ``lvs`` in the record "Decap cells as fill", and
+       ``drc``, ``lvs``, ``ir`` and ``slack`` on the sixth run's database
+       in the record "Fourth route: clean rebuild and sign-off"
    * - Q8
      - Pin order was left to ``place_pins`` within the edge spans.
      - minor

@@ -1358,8 +1358,9 @@ at 301.7 fF against its 300 fF limit, with the mutant bar still open (see
 Verification). The eco stage's last round had routed that net again after
 its own extraction, and no later stage looked at it. A stage that put a
 stronger driver on such nets was tried and dropped (see the record). The
-decap fill has not been through a full sign-off run yet, since the sixth
-run's database was built before it and has plain fill. The pending list
+decap fill has been judged on the sixth run's database by a sign-off run of
+the checks that fill can change (DRC, LVS, IR drop, power, timing, routing),
+which all pass, but not yet by a whole ``make signoff``. The pending list
 holds what still fails.
 
 RTL freeze

@@ -144,3 +144,12 @@ figure.
      - 0
      - 0
      - 976,935
+   * - ``route-fourth-signoff.rst`` (decap fill on the sixth run's database)
+     - 977b572
+     - fill with decaps, GDS, sign-off checks that fill can change
+     - +0.506 (extracted)
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 976,935 (decaps 820,488 more)

@@ -242,3 +242,44 @@ netlist without an unmatched object.
    * - clock skew, worst crossing (own check)
      - 0.389 ns, 0.529 ns (one path per endpoint)
      - 0.475 ns, 0.378 ns (every launching and capturing register)
+
+Decap fill on this database
+===========================
+
+The final stage now places decap cells in every gap that they fit, and plain fill in
+the rest (the record "Decap cells as fill"). On a copy of the sixth run's database it
+placed:
+
+.. code-block:: text
+
+   master              count     area_um2
+   sg13g2_decap_8      57659     732315.4
+   sg13g2_decap_4      12149      88172.6
+   sg13g2_fill_2       14891      54036.5
+   sg13g2_fill_1       15520      28159.5
+
+That is 820,488 um2 of decap cells, 28% of the core, about 2.2 nF by the estimate in
+that record. Dynamic IR drop, which the decaps are for, is not analysed; only the
+static drop is checked.
+
+``signoff run signoff/brx.toml -j 8 --only`` with the checks that fill can change, and
+the timing and electrical checks, ran on it (``--out build/signoff/decap``, commit
+977b572). It ends in SIGNOFF FAIL only through the goals check's error:
+
+.. code-block:: text
+
+   passed      placement, size, structure, antenna, crossings, parasitics, grid, corners,
+               slack (42 of 42), macros, exceptions, constrained, clocks, sdc, power, lvs,
+               ir, routing
+   open        electrical: the same pin as the sixth run, 301.7 fF (on the pending list)
+               drc (862 rules, no marker, 3,395 s)
+   error       goals: the latency and throughput goals read the bench's figures, and the
+               bench was not in this run; the die area goal passed
+
+The static IR drop on ``VDD`` rose from 0.21% (2.21 mV) to 0.31% (3.33 mV) with the
+decaps, at the same 37.5 mW; ``VSS`` went from 0.11% to 0.12%. Why ``VDD`` rose was not
+looked into. Both stay far under the 3% limit.
+
+The keep-out check and the routed floorplan check pass on it. The sign-off's mutant,
+bench, coverage, equivalence, ``rtl`` and gate-level checks were not run on it, since
+the fill changes no logic.

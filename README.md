@@ -28,8 +28,9 @@ IR drop and DRC (no marker) all pass. Still open:
 - Mutants: 25 of 30 caught against 26 after five rounds of better tests. Scoreboards inside the top-level bench cannot
   help, since the sign-off's design check fails a bench that reaches inside the design. The survivors and their reasons
   are in `signoff/pending`.
-- The final stage now places decap cells where they fit (runs/decap-fill). They pass the kit's Metal1 rules and LVS on
-  the third route's database, and have not been through a full sign-off run.
+- The final stage now places decap cells where they fit (runs/decap-fill, 69,808 cells). On the sixth run's database
+  they pass the sign-off's DRC (no marker), LVS, IR drop (0.31% on VDD), power, timing and routing checks in a run of
+  those checks alone (runs/route-fourth-signoff), but no whole `make signoff` has run with them yet.
 - The kit's full DRC deck, run outside the sign-off, finds 8 NW.b and 2,068 M2.b markers where two replay banks abut
   (y = 1,189.4 um, both columns). The sign-off's DRC does not report them. The banks need a gap, which changes the
   floorplan.
