@@ -1285,8 +1285,9 @@ stitched clock by clock: the 1,326 flip-flops behind the ``clk_rx`` root
 gate first, then the 3,052 behind the d2 gate and the 2,152 behind the d4
 gate, each group by location in bands of 40 um. A chain therefore passes
 from one tree to another at most once (chains 1 and 4 do). Stitched by
-location alone, the chains of the third route crossed between the trees
-about 700 times, and in functional mode each such hop is a hold check
+location alone, the chains of the third route passed between the trees
+many times (the hops were not counted; the hold repair gave their scan
+paths 902 buffers), and in functional mode each such hop is a hold check
 between two trees. In the database of the record "Fourth route: clean
 rebuild and sign-off" eight chains hold 7,129 of them:
 

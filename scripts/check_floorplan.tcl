@@ -51,13 +51,16 @@ judge "utilisation 54%" [expr {abs($utilisation - 54.0) < 1.0}] [format "%.1f%% 
 
 # Macros
 # Banks 0 to 3 fill the west column and 4 to 7 the east one, rows 1 to 4 from the
-# north, R0 and MX alternating, channels of 60 um between rows 1 and 2 and rows 3 and 4.
+# north, R0 and MX alternating, channels of 60 um between rows 1 and 2 and rows 3 and 4,
+# and a gap of 2 um between rows 2 and 3.
 set sram_width 702.83
 set sram_height 136.97
 set channel 60.0
 set corridor 50.0
-set row_top [list $height [expr {$height - $sram_height - $channel}] [expr {$height - 2 * $sram_height - $channel}] \
-  [expr {$height - 3 * $sram_height - 2 * $channel}]]
+set back_gap 2.0
+set row_top [list $height [expr {$height - $sram_height - $channel}] \
+  [expr {$height - 2 * $sram_height - $channel - $back_gap}] \
+  [expr {$height - 3 * $sram_height - 2 * $channel - $back_gap}]]
 set row_orient {R0 MX R0 MX}
 set found 0
 foreach inst [$block getInsts] {
@@ -86,6 +89,32 @@ foreach inst [$block getInsts] {
   }
 }
 judge "macro count" [expr {$found == 9}] "$found of 9 SRAMs placed by name"
+
+# SRAM spacing
+# Each SRAM keeps its NWell 5 nm and its Metal2 30 nm inside its edge, so two SRAMs
+# closer than the kit's NWell spacing between different nets (NW.b1, 1.8 um) break it.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set closest 1e9
+set closest_pair ""
+for {set i 0} {$i < [llength $macros]} {incr i} {
+  for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+    set a [[lindex $macros $i] getBBox]
+    set b [[lindex $macros $j] getBBox]
+    set dx [expr {max(0, max([$a xMin], [$b xMin]) - min([$a xMax], [$b xMax]))}]
+    set dy [expr {max(0, max([$a yMin], [$b yMin]) - min([$a yMax], [$b yMax]))}]
+    set gap [expr {double(max($dx, $dy)) / $dbu}]
+    if {$gap < $closest} {
+      set closest $gap
+      set closest_pair "[[lindex $macros $i] getName] and [[lindex $macros $j] getName]"
+    }
+  }
+}
+judge "SRAM spacing" [expr {$closest >= 1.8}] [format "closest %.2f um, %s" $closest $closest_pair]
 
 # Keep-out
 # 200 um square at (0.5 W, 0.25 H) with a 10 um halo

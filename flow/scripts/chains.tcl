@@ -184,9 +184,9 @@ proc stitch {chain index} {
 
 # The clk_rx family's flip-flops are ordered clock by clock, so that a chain changes
 # from one root gate's tree to another's at most once. Stitched by location alone, the
-# third routed run's chains crossed between the trees about 700 times, and the hold
-# repair in functional mode gave those scan paths over 700 buffers (hold_report.tcl
-# on runs/route-third-signoff).
+# third routed run's chains passed between the trees many times (how often was not
+# counted), and the hold repair in functional mode gave its scan paths 902 buffers
+# (hold_report.tcl on runs/route-third-signoff).
 set rx_order {}
 foreach gate {u_gate_root u_gate_d2 u_gate_d4} {
   puts "scan flip-flops behind $gate: [llength [dict get $rx_groups $gate]]"

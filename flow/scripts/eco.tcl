@@ -58,12 +58,13 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -f
 source flow/scripts/eco_procs.tcl
 
 # One round: repair, legalise the new and resized cells, route again the nets whose
-# pins changed or moved, and mend antennas. The first round repairs slew,
-# capacitance, setup and hold at both corners; the hold margin is small, since these
-# are the sign-off parasitics. Setup is repaired to a margin of 0.1 ns in each round,
-# since the sign-off's parasitics differ from ours by a few tens of picoseconds on
-# the worst paths.
-proc repair_round {round} {
+# pins changed or moved, and mend antennas. A full round repairs slew and capacitance
+# and then setup at both corners; the first also repairs hold, with a small margin,
+# since these are the sign-off parasitics. Setup is repaired to a margin of 0.1 ns,
+# since the sign-off's parasitics differ from ours by a few tens of picoseconds on the
+# worst paths. An electrical round only drives the nets near a limit (drive_long_nets)
+# and repairs slew and capacitance, so that it adds no new setup or hold paths.
+proc repair_round {round kind} {
   set block $::block
   set reports $::reports
   set before [net_signatures]
@@ -73,16 +74,19 @@ proc repair_round {round} {
   }
 
   global_route -start_incremental
+  set ::driven 0
   if {$round > 1} {
-    drive_long_nets
+    set ::driven [drive_long_nets $::near]
   }
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100
+  if {$kind eq "full"} {
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100
+  }
   if {$round == 1} {
     repair_timing -hold -hold_margin 0.02
   }
 
-  # Only new and resized cells move: every other cell is locked while the placement
+# Only new and resized cells move: every other cell is locked while the placement
   # is legalised, then set back.
   set locked {}
   foreach inst [$block getInsts] {
@@ -134,35 +138,73 @@ proc repair_round {round} {
 # Long nets
 # The resizer models a wire as a Steiner tree between its pins, so it finds nothing
 # to do on a net that detours around the banks, such as a weak gate's 300 um link
-# across a bank row that came out at 170 fF (runs/route-third-signoff). Each net that
-# still breaks a slew or capacitance limit once extracted gets a stronger driver: a
-# small buffer becomes an sg13g2_buf_4, and any other driver gets one beside it.
-proc drive_long_nets {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set report [sta::redirect_string_end]
+# across a bank row that came out at 170 fF (runs/route-third-signoff). Each net with
+# a pin near a slew or capacitance limit once extracted gets a stronger driver: the
+# driver takes the next drive strength of its own cell where the kit has one (a
+# buffer or inverter at least the fourth), and
+# otherwise an sg13g2_buf_8 stands beside it and drives the loads. A buffer that
+# is already the strongest of its kind is left and reported, since a buffer beside it
+# would weaken the net (the eco_drive stage tried before the sixth full run put an
+# sg13g2_buf_4 behind strong buffers and did not converge). Clock nets are left to
+# the tree.
+proc stronger_master {name} {
+  if {![regexp {^(sg13g2_[a-z0-9]+?)_([0-9]+)$} $name -> base size]} {
+    return ""
+  }
+  # Buffers and inverters go to at least the fourth size, as the small buffers that
+  # the repairs place on long nets did before.
+  set least [expr {[regexp {^sg13g2_(buf|inv)$} $base] ? 4 : 2}]
+  foreach candidate {2 4 8 16} {
+    if {$candidate <= $size || $candidate < $least} continue
+    set master_name ${base}_$candidate
+    # The platform lists sg13g2_dfrbp_2 as a cell not to use.
+    if {$master_name in {sg13g2_dfrbp_2}} continue
+    if {[[ord::get_db] findMaster $master_name] ne "NULL"} {
+      return $master_name
+    }
+  }
+  return ""
+}
+
+proc drive_long_nets {pins} {
   set nets [dict create]
-  foreach line [split $report "\n"] {
-    if {![string match "*(VIOLATED)*" $line]} continue
-    set pin [get_pins [lindex $line 0]]
+  dict for {pin_name kind} $pins {
+    set pin [get_pins $pin_name]
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     dict set nets [$net getName] $net
   }
   set resized 0
   set buffered 0
+  set left 0
   dict for {name net} $nets {
+    if {[$net getSigType] eq "CLOCK"} {
+      puts "long net $name: clock net, left to the tree"
+      incr left
+      continue
+    }
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
       }
     }
-    if {$driver eq ""} continue
+    if {$driver eq ""} {
+      puts "long net $name: driven by a port, left"
+      incr left
+      continue
+    }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {$master in {sg13g2_buf_1 sg13g2_buf_2}} {
-      replace_cell [$inst getName] sg13g2_buf_4
+    set stronger [stronger_master $master]
+    if {$stronger ne ""} {
+      replace_cell [$inst getName] $stronger
+      puts "long net $name: [$inst getName] $master sized up to $stronger"
       incr resized
+      continue
+    }
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      puts "long net $name: [$inst getName] is $master, the strongest of its kind, left"
+      incr left
       continue
     }
     set loads {}
@@ -172,30 +214,71 @@ proc drive_long_nets {} {
       }
     }
     lassign [$driver getAvgXY] found x y
-    insert_buffer -buffer_cell sg13g2_buf_4 -net $name -load_pins $loads \
-      -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] -buffer_name drive_$buffered
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $name -load_pins $loads \
+      -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] -buffer_name drive_${::round}_$buffered
+    puts "long net $name: [$inst getName] $master has no stronger size, sg13g2_buf_8 beside it"
     incr buffered
   }
-  puts "long nets: [dict size $nets], $resized buffers resized, $buffered buffers added"
+  puts "long nets: [dict size $nets], $resized drivers sized up, $buffered buffers added, $left left"
+  return [expr {$resized + $buffered}]
 }
 
-# Slew and capacitance misses at either corner. Fanout is left out: the resizer counts
-# the SRAM antenna diodes as loads, which the sign-off does not.
-proc electrical_misses {} {
-  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+# Pins near a limit
+# Every pin whose slew or capacitance is above the given share of its limit at either
+# corner, on the parasitics loaded. The eco stage of the sixth full run left a flop's
+# output at 300.0 fF of its 300 fF once extracted, and the sign-off's extraction read
+# 301.7 fF there (runs/route-fourth-signoff); the rounds below therefore aim at 90%.
+# The reports list every checked pin, so none is missed past a count.
+proc near_limit_pins {share} {
+  set pins [dict create]
+  foreach kind {max_capacitance max_slew} {
+    sta::redirect_string_begin
+    report_check_types -$kind -max_count 10000000 -digits 4
+    set report [sta::redirect_string_end]
+    set checked 0
+    foreach line [split $report "\n"] {
+      if {[llength $line] < 4 || ![string is double -strict [lindex $line 1]]} continue
+      lassign $line pin limit value
+      incr checked
+      if {$limit > 0 && $value > $share * $limit} {
+        dict set pins $pin $kind
+        puts [format "near limit: %s %s %.3f of %.3f" $kind $pin $value $limit]
+      }
+    }
+    if {$checked == 0} {
+      error "eco: no $kind checks read from report_check_types"
+    }
+  }
+  return $pins
 }
 
-# A second round follows if the first left slew or capacitance misses, or less than
-# 0.05 ns of setup slack at slow, once its new wires are extracted.
-repair_round 1
-save_stage eco_round1
-extract eco_round1
-eco_report "extracted, after round 1"
-set misses [electrical_misses]
-set setup_slack [worst_slack_at slow max]
-puts [format "ECO round 1 left %d slew and capacitance misses, worst setup %.3f ns at slow" $misses $setup_slack]
-if {$misses || $setup_slack < 0.05} {
-  repair_round 2
+# A second, full round follows if the first left a pin above 90% of its slew or
+# capacitance limit, or less than 0.05 ns of setup slack at slow, once its new wires
+# are extracted. Electrical rounds follow while pins near a limit remain and the last
+# electrical round before changed a driver, up to the fourth round.
+set round 1
+set kind full
+set near [dict create]
+repair_round 1 full
+while 1 {
+  save_stage eco_round$round
+  extract eco_round$round
+  eco_report "extracted, after round $round"
+  set near [near_limit_pins 0.9]
+  set setup_slack [worst_slack_at slow max]
+  puts [format "ECO round %d left %d pins above 90%% of a slew or capacitance limit, worst setup %.3f ns at slow" \
+    $round [dict size $near] $setup_slack]
+  if {$round >= 4} break
+  if {$round == 1 && ([dict size $near] || $setup_slack < 0.05)} {
+    incr round
+    repair_round $round full
+  } elseif {$round > 1 && [dict size $near] && ($kind eq "full" || $::driven)} {
+    incr round
+    set kind electrical
+    repair_round $round electrical
+  } else {
+    break
+  }
 }
 
 save_stage eco

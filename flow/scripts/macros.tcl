@@ -18,12 +18,17 @@ set channel 60.0
 # Banks 0 to 3 form the west column and 4 to 7 the east one, from the north down.
 # Rows 1 and 2 face each other across channel A and rows 3 and 4 across channel B,
 # with rows 2 and 3 back to back. R0 keeps the pins on the lower edge and MX turns
-# them up.
+# them up. Each SRAM keeps its Metal2 30 nm and its NWell 5 nm inside its edge, so
+# abutting banks broke the kit's Metal2 and NWell spacing (M2.b, NW.b) in the kit's
+# full deck (record "Decap cells as fill"). Rows 2 and 3 stand 2 um apart, above
+# the NWell spacing between different nets (1.8 um); the 2 um halo of the row cut
+# keeps cells out of the gap.
+set back_gap 2.0
 set row_bottom [list \
   [expr {$height - $sram_height}] \
   [expr {$height - 2 * $sram_height - $channel}] \
-  [expr {$height - 3 * $sram_height - $channel}] \
-  [expr {$height - 4 * $sram_height - 2 * $channel}]]
+  [expr {$height - 3 * $sram_height - $channel - $back_gap}] \
+  [expr {$height - 4 * $sram_height - 2 * $channel - $back_gap}]]
 set row_orient {R0 MX R0 MX}
 
 # Each column stands 50 um in from its die edge. No vertical route can cross a bank, so
