@@ -1034,8 +1034,8 @@ under Unit sizes.
 
 The sketch is not to scale. The flow places the banks with fixed
 coordinates and orientations, the west column at x = 50 um and the east
-column ending at W - 50 um, with the row tops at H, H - 197, H - 334 and
-H - 531 um.
+column ending at W - 50 um, with the row tops at H, H - 197, H - 336 and
+H - 533 um.
 
 Bank placement
 --------------
@@ -1046,7 +1046,12 @@ corridor beside it, and the central gap lies between the columns (x = 753
 to 1,150 um in the built design). From the north, row 1 is R0 (pins down),
 row 2 MX (pins up), row 3 R0 and row 4 MX. Rows 1 and 2 share channel A
 and rows 3 and 4 share channel B, each 60 um wide. Rows 2 and 3 sit back to
-back with no channel between them.
+back, 2 um apart, with no channel between them. Each SRAM layout keeps its
+Metal2 30 nm and its NWell 5 nm inside its edge, so that abutting banks
+broke the kit's Metal2 and NWell spacing rules (M2.b, NW.b) in the kit's
+full deck (record "Decap cells as fill"); 2 um is above the NWell spacing
+between different nets (NW.b1, 1.8 um), and the row cut's 2 um halo keeps
+cells out of the gap (design review Q12).
 
 Channels A and B hold the capture registers, the write registers and the
 hold delay cells of their four banks. Each channel opens into the central

@@ -25,9 +25,19 @@ file mkdir $reports
 proc extract {stage} {
   exec env FLOW_EXTRACT_STAGE=$stage openroad -no_init -no_splash -threads [ord::thread_count] -exit \
     -log $::flow_dir/logs/extract_$stage.log flow/scripts/extract.tcl >@ stdout 2>@ stderr
+  set ::extracted $stage
+  load_parasitics
+}
+
+# Placement estimates for every net, then the last extraction's SPEF over them. Sizing a
+# driver up with replace_cell leaves its nets' parasitics marked invalid, and the next
+# repair then stopped with EST-0104 (inconsistent parasitics state) in the first run of
+# the electrical rounds; loading the parasitics again clears the mark, and the sized
+# nets keep their extracted wires.
+proc load_parasitics {} {
   estimate_parasitics -placement
-  read_spef -corner slow $::flow_dir/$stage.slow.spef
-  read_spef -corner fast $::flow_dir/$stage.fast.spef
+  read_spef -corner slow $::flow_dir/$::extracted.slow.spef
+  read_spef -corner fast $::flow_dir/$::extracted.fast.spef
 }
 
 proc worst_slack_at {corner delay} {
@@ -77,6 +87,7 @@ proc repair_round {round kind} {
   set ::driven 0
   if {$round > 1} {
     set ::driven [drive_long_nets $::near]
+    load_parasitics
   }
   repair_design -slew_margin 10 -cap_margin 10
   if {$kind eq "full"} {
