@@ -14,7 +14,7 @@ export FLOW_DIR
 .PHONY: flow-synth flow-place flow-report flow-cts flow-groute flow-route flow-eco flow-final flow-picture flow-checks \
 	flow-checks-fault check-floorplan check-floorplan-routed check-floorplan-fault check-floorplan-routed-fault \
 	check-early-modes check-early-modes-fault check-clocks check-clocks-fault check-keepout check-keepout-fault \
-	signoff ci-flow flow-clean flow-hold-report flow-pair-report FORCE
+	signoff ci-flow flow-clean flow-hold-report flow-pair-report check-kit-drc check-kit-drc-fault FORCE
 
 # Stamps
 # Every stage depends on a stamp that holds the hash of its inputs and is rewritten
@@ -267,7 +267,41 @@ signoff: $(FLOW_DIR)/final.gds
 	$(MAKE) --no-print-directory check-floorplan-routed || status=1; \
 	$(MAKE) --no-print-directory check-scan || status=1; \
 	$(MAKE) --no-print-directory check-four-state || status=1; \
+	$(MAKE) --no-print-directory check-kit-drc || status=1; \
 	test $$status -eq 0
+
+# The kit's NWell and Metal tables on the final GDS
+# The sign-off's DRC reads the SRAM layouts as black boxes, and so cannot see the space
+# between two of them; the kit's full deck found NW.b and M2.b markers where two replay
+# banks abutted (record "Decap cells as fill"). These two tables take about 8 minutes
+# on the whole block. The deck exits non-zero on any marker, so its own status is left
+# to the count, which fails on a marker, a missing report or an unfinished run.
+FLOW_KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+FLOW_KIT_TABLES = --table=nwell --table=metaln --mp=1
+check-kit-drc: $(FLOW_DIR)/final.gds
+	rm -rf $(FLOW_DIR)/kit_drc
+	-$(PYTHON_EXE) $(FLOW_KIT_DRC) --path=$(abspath $<) --topcell=brx $(FLOW_KIT_TABLES) \
+		--run_dir=$(abspath $(FLOW_DIR)/kit_drc) > $(FLOW_DIR)/logs/kit_drc.log 2>&1
+	python3 scripts/kit_drc_count.py $(FLOW_DIR)/kit_drc/final_brx_nwell_metaln.lyrdb \
+		$(FLOW_DIR)/kit_drc/final_brx_nwell_metaln.log
+
+# The same tables on two SRAMs back to back: abutting, as rows 2 and 3 stood before, the
+# check must fail; 2 um apart, as they stand now, it must pass.
+FLOW_KIT_PAIR = $(FLOW_DIR)/fault/kit_drc
+check-kit-drc-fault:
+	rm -rf $(FLOW_KIT_PAIR) && mkdir -p $(FLOW_KIT_PAIR)
+	for gap in 0 2; do \
+		$(PYTHON_EXE) scripts/kit_drc_pair.py $(FLOW_SRAM)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds $$gap \
+			$(FLOW_KIT_PAIR)/pair$$gap.gds || exit 1; \
+		$(PYTHON_EXE) $(FLOW_KIT_DRC) --path=$(abspath $(FLOW_KIT_PAIR))/pair$$gap.gds --topcell=pair $(FLOW_KIT_TABLES) \
+			--run_dir=$(abspath $(FLOW_KIT_PAIR))/run$$gap > $(FLOW_KIT_PAIR)/run$$gap.log 2>&1; \
+	done
+	@if python3 scripts/kit_drc_count.py $(FLOW_KIT_PAIR)/run0/pair0_pair_nwell_metaln.lyrdb \
+		$(FLOW_KIT_PAIR)/run0/pair0_pair_nwell_metaln.log; then \
+		echo "kit deck check passed two abutting SRAMs"; exit 1; \
+	else echo "kit deck check failed on two abutting SRAMs, as it must"; fi
+	python3 scripts/kit_drc_count.py $(FLOW_KIT_PAIR)/run2/pair2_pair_nwell_metaln.lyrdb \
+		$(FLOW_KIT_PAIR)/run2/pair2_pair_nwell_metaln.log
 
 ci-flow: flow-checks check-floorplan flow-report
 	signoff run signoff/brx.toml --early $(FLOW_DIR)/placed.odb
