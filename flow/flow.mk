@@ -255,7 +255,8 @@ check-keepout-fault: $(FLOW_DIR)/final.odb
 
 # Sign-off
 # Builds whatever the checkout lacks up to the GDS, then runs the sign-off tool and our
-# own checks. Every part runs even when an earlier one fails, and the target fails if
+# own checks, the scan shift simulation on the final database (make test runs it on the
+# placed one). Every part runs even when an earlier one fails, and the target fails if
 # any did.
 # The sign-off run has a line of its own, so that make -n does not start it. It writes
 # its figures to runs/signoff.csv, which the next run's record check compares with.
@@ -265,7 +266,7 @@ signoff: $(FLOW_DIR)/final.gds
 	$(MAKE) --no-print-directory check-clocks || status=1; \
 	$(MAKE) --no-print-directory check-keepout || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-routed || status=1; \
-	$(MAKE) --no-print-directory check-scan || status=1; \
+	$(MAKE) --no-print-directory check-scan CHECKS_SCAN_DB=$(FLOW_DIR)/final.odb || status=1; \
 	$(MAKE) --no-print-directory check-four-state || status=1; \
 	$(MAKE) --no-print-directory check-kit-drc || status=1; \
 	test $$status -eq 0
