@@ -595,17 +595,26 @@ Review of the routed design
        both columns. Each SRAM keeps its Metal2 30 nm and its NWell 5 nm
        inside its edge. The sign-off's DRC does not report them.
      - serious
-     - Not fixed. The banks need a gap between rows 2 and 3 of each
-       column, which changes the floorplan.
-     - the kit deck in parts in the record "Decap cells as fill"
+     - Fixed. Rows 2 and 3 of each bank column stand 2 um apart, above
+       the NWell spacing between different nets (NW.b1, 1.8 um). The
+       floorplan check holds the positions and the closest SRAM spacing,
+       and a new own check runs the kit's NWell and Metal tables on the
+       final GDS inside ``make signoff``.
+     - the kit deck in parts in the record "Decap cells as fill";
+       ``make check-kit-drc`` and ``make check-kit-drc-fault`` and the
+       floorplan check's SRAM spacing in the record "Fifth route: clean
+       rebuild and sign-off"
    * - Q13
      - The sixth full run found one pin, ``u_replay.capture_word[116]`` Q,
        at 301.7 fF against 300. The eco stage's last round routed its net
        again after its own extraction, and no later stage looked at it.
      - minor
-     - Not fixed. A last ECO stage that put an ``sg13g2_buf_4`` on every
+     - Fixed. A last ECO stage that put an ``sg13g2_buf_4`` on every
        net near its limit weakened strong drivers and was dropped. The
-       fix sizes the driver up or splits the wire, as a third round of the
-       eco stage.
-     - ``electrical`` in the record "Fourth route: clean rebuild and
-       sign-off" (on the pending list)
+       eco stage now lists every pin above 90% of a slew or capacitance
+       limit after each round's extraction and sizes the net's driver up
+       within its own cell, in a second full round and in electrical
+       rounds after it.
+     - ``electrical`` in the records "Fourth route: clean rebuild and
+       sign-off" (failed) and "Fifth route: clean rebuild and sign-off"
+       (passed)

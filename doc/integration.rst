@@ -10,8 +10,8 @@ in its southern half. The ports and registers are specified in the
 interface document and the inside of the block in the specification.
 
 Unless a figure says otherwise, it comes from the final database of the
-sixth full sign-off run in the record "Fourth route: clean rebuild and
-sign-off" (commit 373437e). The insertion delays, the IR drop, the power
+seventh full sign-off run in the record "Fifth route: clean rebuild and
+sign-off" (commit c429c42, release 1.0). The insertion delays, the IR drop, the power
 and the routes over the keep-out will move a little with every routed run,
 so the chip should take them again from the run it integrates.
 
@@ -51,7 +51,7 @@ The chip must therefore keep its own cells and shapes on every layer up
 to TopMetal1 at least 2.5 um from the outline. Only the chip's wires that
 join the block's pins may cross that ring, and the chip's TopMetal2 may
 run over the whole block (see Supplies). The block has been checked alone
-(DRC and LVS clean in the sixth run), and no check has yet been run with
+(DRC and LVS clean in the sixth and seventh runs), and no check has yet been run with
 neighbours beside it. Its DRC did not check metal density, and the block
 holds filler cells but no metal fill, so the chip's density fill and check
 must cover it.
@@ -110,15 +110,20 @@ those pins gets the rest:
 =======  ===============  ==============
 Rail     Block's drop     Left for chip
 =======  ===============  ==============
-``VDD``  2.22 mV (0.21%)  30.2 mV
-``VSS``  1.18 mV (0.11%)  31.2 mV
+``VDD``  5.83 mV (0.54%)  26.6 mV
+``VSS``  1.43 mV (0.13%)  31.0 mV
 =======  ===============  ==============
 
-The drop is at the slow corner with the block drawing 37.5 mW on the
-sustained workload, about 35 mA. The worst points are two clock balance
-buffers 7.6 um apart in the central gap, beside the south end of bank 1
-(``clock_balance_31516565`` on ``VDD`` and ``clock_balance_31416564`` on
-``VSS``). The power section lists what the figure leaves out.
+The drop is at the slow corner with the block drawing 37.3 mW on the
+sustained workload, about 35 mA. The worst point on ``VDD`` is a clock
+balance buffer in the central gap beside the north end of bank 2, just
+below the 2 um gap between banks 1 and 2 (``clock_balance_30716797`` at
+(758.4, 1,183.6) um); on
+``VSS`` it is a clock balance buffer in the logic south of the bank block
+(``clock_balance_1016500`` at (946.5, 771.4) um). The ``VDD`` drop rose
+from 0.21% in the sixth run, with plain fill, to 0.31% with decaps on the
+same database and 0.54% here; the cause was not analysed. The power
+section lists what the figure leaves out.
 
 Monitor keep-out
 ================
@@ -145,7 +150,7 @@ TopMetal2                 the chip's
 
 The n-wells of the cells beside the square reach 0.08 um into the halo and
 nothing further. ``make check-keepout`` checks the rest on the final
-database and passed on the sixth run's. The routing obstructions are in the
+database and passed on the sixth and seventh runs'. The routing obstructions are in the
 database and the DEF but not in the GDS, which has no blockage layer, so
 the keep-out must be taken from these figures or the DEF.
 
@@ -180,17 +185,17 @@ extracted parasitics, are:
 =============  ========  ========  ========  ============================
 Clock          Slow      Typical   Fast      Port registers off the mean
 =============  ========  ========  ========  ============================
-``clk_rx``     2.10 ns   1.35 ns   0.93 ns   0.12 ns at slow, 0.06 at fast
-``hclk``       1.15 ns   0.74 ns   0.50 ns   0.08 ns at slow, 0.04 at fast
-``clk_rx_d2``  2.22 ns   1.44 ns   0.99 ns   no port
-``clk_rx_d4``  2.13 ns   1.39 ns   0.96 ns   no port
+``clk_rx``     2.02 ns   1.30 ns   0.89 ns   0.14 ns at slow, 0.05 at fast
+``hclk``       1.15 ns   0.73 ns   0.50 ns   0.07 ns at slow, 0.03 at fast
+``clk_rx_d2``  2.10 ns   1.36 ns   0.93 ns   no port
+``clk_rx_d4``  2.05 ns   1.34 ns   0.92 ns   no port
 =============  ========  ========  ========  ============================
 
 The last column is the sign-off's largest offset of a register on a port
-path from that mean. In scan shift the means differ from these by 0.07 ns
+path from that mean. In scan shift the means differ from these by 0.05 ns
 at most. The divided clocks have no port, and we balance them to
 ``clk_rx`` inside the block, so the chip sees only the two pins. For
-example, with ``clk_rx`` at the DDC's registers 2.10 ns after the block's
+example, with ``clk_rx`` at the DDC's registers 2.02 ns after the block's
 pin at the slow corner, a sample may take the whole 3.2 ns of its budget
 from the DDC's clock edge.
 
@@ -279,27 +284,30 @@ normal operation, while the RTL ties it low.
 Only shift is constrained and signed off. Capture with ``scan_mode`` high
 and ``scan_en`` low is not timed, and no test patterns come with the
 block. The project's scan shift simulation (``make check-scan``) shifts a
-pattern through every chain of the final netlist and compares every bit,
-and it passed on the sixth run's database.
+pattern through every chain and compares every bit. On the seventh run's
+final database it passed on all eight chains (run with
+``CHECKS_SCAN_DB=build/flow/final.odb``; ``make signoff`` runs it on the
+final database from commit 5318521 on, and ran it on the placed one
+before).
 
 Power
 =====
 
 On the sustained workload (the bench's ``workload`` run, eight bursts
-20 us apart, 278 us in all) the final netlist draws 37.5 mW at the slow
+20 us apart, 278 us in all) the final netlist draws 37.3 mW at the slow
 corner, with extracted parasitics, ``clk_rx`` at 136 MHz and ``hclk`` at
 50 MHz:
 
 =================  =======
 Part               Power
 =================  =======
-clock network      14.3 mW
+clock network      14.1 mW
 registers          16.4 mW
-logic              5.4 mW
+logic              5.5 mW
 SRAMs              1.4 mW
 =================  =======
 
-Of the total, 27.7 mW is internal, 9.7 mW switching and 0.07 mW leakage.
+Of the total, 27.6 mW is internal, 9.6 mW switching and 0.08 mW leakage.
 
 What these figures leave out:
 

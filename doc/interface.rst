@@ -27,16 +27,16 @@ registers that drive or capture the block's ports:
 ===========  ===========  ===========
 Clock        Slow corner  Fast corner
 ===========  ===========  ===========
-``clk_rx``   2.10 ns      0.93 ns
+``clk_rx``   2.02 ns      0.89 ns
 ``hclk``     1.15 ns      0.50 ns
 ===========  ===========  ===========
 
 These are the mean register arrivals in functional mode, on extracted
-parasitics, from the sign-off report of the sixth full run in the record
-"Fourth route: clean rebuild and sign-off" (commit 373437e). They will move
+parasitics, from the sign-off report of the seventh full run in the record
+"Fifth route: clean rebuild and sign-off" (commit c429c42). They will move
 a little with each routed run. For example, at the slow corner a sample must
 settle at the pin within 3.2 ns of the ``clk_rx`` edge reaching the block's
-registers, which is 2.10 + 3.2 = 5.30 ns after that edge reaches the
+registers, which is 2.02 + 3.2 = 5.22 ns after that edge reaches the
 ``clk_rx`` pin.
 
 Samples and clocks

@@ -1006,9 +1006,9 @@ After scan replacement, port buffering, tie cells and timing repair, the
 placed design at commit aef7656 had 54,488 standard cells of 877,320 um²,
 60.2% with the SRAMs. Of these, 5,718 were tie cells, one for each tied
 pin, and 1,495 buffers from the electrical repair. With the clock trees,
-hold buffers and ECO cells, the final database of the sixth full run, in
-the record "Fourth route: clean rebuild and sign-off" (commit 373437e), has
-58,022 cells of 976,935 um², 63.6% with the SRAMs. The block is therefore
+hold buffers and ECO cells, the final database of the seventh full run, in
+the record "Fifth route: clean rebuild and sign-off" (commit c429c42), has
+58,055 cells of 977,160 um², 63.6% with the SRAMs. The block is therefore
 well above the specification's 32,000 placed cells, for the reasons given
 under Unit sizes.
 
@@ -1181,14 +1181,16 @@ followpins and vias stop at the keep-out's edge.
 Static IR drop must be 3% of each rail or less at the slow corner, which is
 32.4 mV at 1.08 V. The block's share is measured from its TopMetal1 pins,
 because the chip's own grid drop above those pins adds to it and is the
-chip's share of the total. The sixth full run, in the record "Fourth
-route: clean rebuild and sign-off" (commit 373437e), measures 2.22 mV
-(0.21%) on ``VDD`` and 1.18 mV (0.11%) on ``VSS``, on the workload's
-37.5 mW with every TopMetal1 pin held at the ideal supply. The worst points
-are two clock balance buffers 7.6 um apart in the central gap, just
-east of the south end of bank 1: ``clock_balance_31516565`` on ``VDD`` at
-(758.4, 1,198.7) um and ``clock_balance_31416564`` on ``VSS`` at (758.4,
-1,194.2) um. The integration notes give the chip's share.
+chip's share of the total. The seventh full run, in the record "Fifth
+route: clean rebuild and sign-off" (commit c429c42), measures 5.83 mV
+(0.54%) on ``VDD`` and 1.43 mV (0.13%) on ``VSS``, on the workload's
+37.3 mW with every TopMetal1 pin held at the ideal supply and with the
+decap fill. The worst ``VDD`` point is ``clock_balance_30716797`` at
+(758.4, 1,183.6) um, in the central gap beside the north end of bank 2,
+near where the sixth run's worst points lay (0.21% with plain fill); the
+worst ``VSS`` point is ``clock_balance_1016500`` at (946.5, 771.4) um.
+Why the ``VDD`` figure rose was not analysed. The integration notes give
+the chip's share.
 
 Clock tree
 ==========
@@ -1256,8 +1258,8 @@ pins are on the register tree, as the review asks (R11).
 
 The record "Clock insertion delay" gives the arrivals at the slow corner on
 placement parasitics. The routed ones come from the own clock check on the final
-database of the sixth full run, in the record "Fourth route: clean rebuild and
-sign-off" (commit 373437e). The check uses the sign-off's extraction and counts the
+database of the seventh full run, in the record "Fifth route: clean rebuild and
+sign-off" (commit c429c42). The check uses the sign-off's extraction and counts the
 SRAM clock pins and every register of each crossing, as the record "Clock check on
 the final database" describes. The placement column took one path per crossing
 endpoint and left the SRAMs out.
@@ -1265,13 +1267,13 @@ endpoint and left the SRAMs out.
 =============================================  ==========  ==========
 Figure                                         Placement   Routed
 =============================================  ==========  ==========
-skew within ``clk_rx``                         0.43 ns     0.38 ns
-skew within ``clk_rx_d2``                      0.15 ns     0.48 ns
-skew within ``clk_rx_d4``                      0.23 ns     0.19 ns
-skew within ``hclk``                           0.08 ns     0.15 ns
-insertion delay, ``clk_rx``                    2.63 ns     2.34 ns
-insertion delay, ``clk_rx_d2``                 2.67 ns     2.45 ns
-insertion delay, ``clk_rx_d4``                 2.75 ns     2.25 ns
+skew within ``clk_rx``                         0.43 ns     0.53 ns
+skew within ``clk_rx_d2``                      0.15 ns     0.33 ns
+skew within ``clk_rx_d4``                      0.23 ns     0.32 ns
+skew within ``hclk``                           0.08 ns     0.14 ns
+insertion delay, ``clk_rx``                    2.63 ns     2.36 ns
+insertion delay, ``clk_rx_d2``                 2.67 ns     2.23 ns
+insertion delay, ``clk_rx_d4``                 2.75 ns     2.26 ns
 skew at the rx-family crossings                0.27 ns     0.38 ns
 =============================================  ==========  ==========
 
@@ -1318,21 +1320,23 @@ netlist, shifts a pattern through every chain and compares every bit.
 Implementation status
 =====================
 
-The design has been routed to GDS four times and judged by six full
-sign-off runs. The figures below come from the sixth run, in the record
-"Fourth route: clean rebuild and sign-off" (commit 373437e), at the slow
-corner with 5% OCV for setup and the fast corner for hold, except where a
-row says otherwise.
+The design has been routed to GDS five times and judged by seven full
+sign-off runs. The figures below come from the seventh run, in the record
+"Fifth route: clean rebuild and sign-off" (commit c429c42, release 1.0), at
+the slow corner with 5% OCV for setup and the fast corner for hold, except
+where a row says otherwise.
 
-====================================  =================================  ===================================
-Stage                                 Worst setup slack                  Worst hold slack
-====================================  =================================  ===================================
-placed, ideal clocks                  +0.729 ns                          not repaired yet
-after the clock trees and repair      +0.099 ns                          +0.045 ns
-global route, repaired                +0.018 ns (``clk_rx`` to itself)   +0.035 ns
-routed and extracted, before ECOs     -0.524 ns                          -0.265 ns
-final database (sign-off)             +0.506 ns, met in every mode       +0.009 ns, met in every mode
-====================================  =================================  ===================================
+====================================  =======================================  ===================================
+Stage                                 Worst setup slack                        Worst hold slack
+====================================  =======================================  ===================================
+placed, ideal clocks                  +0.578 ns                                not repaired yet
+after the clock trees and repair      +0.080 ns                                +0.048 ns
+global route, repaired                -0.008 ns (``clk_rx`` to ``clk_rx_d2``,  +0.028 ns
+                                      within its 5% target)
+routed and extracted, before ECOs     +0.101 ns                                -0.246 ns
+final database (sign-off)             +0.231 ns (a reset recovery check),      +0.048 ns, met in every mode
+                                      met in every mode
+====================================  =======================================  ===================================
 
 Global route repairs with margins of 50% on slew and 30% on capacitance,
 which the long ``u_replay`` nets needed once extracted. Four ECO stages
@@ -1340,9 +1344,13 @@ then work on the routed database with extracted parasitics, each corner
 read with the sign-off's capacitance scale (1.12 at slow, 0.88 at fast):
 
 * The eco stage repairs slew, capacitance, setup (to a margin of 0.1 ns)
-  and hold, and in a second round gives a stronger driver to each net that
-  the resizer's Steiner estimate could not see, such as the links that
-  detour around the bank rows.
+  and hold. After each round's extraction it lists every pin above 90% of
+  a slew or capacitance limit; a second, full round then sizes those nets'
+  drivers up within their own cells (or puts an ``sg13g2_buf_8`` beside a
+  driver that has no stronger size) and repairs again, and electrical
+  rounds follow while such pins remain, up to the fourth round. These are
+  the nets that the resizer's Steiner estimate cannot see, such as the
+  links that detour around the bank rows.
 * The eco_hold stage repairs hold with the fast corner alone and puts a
   delay cell behind each sample input and ``rst_rx_n`` for shift mode.
 * The hold_shift stage repairs hold in shift mode at the fast corner,
@@ -1353,21 +1361,17 @@ read with the sign-off's capacitance scale (1.12 at slow, 0.88 at fast):
 Each of them routes again only the nets that changed. The final stage then
 places decap cells in every gap they fit and plain fill in the rest.
 
-The sixth run's database holds 1,641 hold buffers, against 2,385 in the
-third route. With the chains stitched clock by clock (see Scan), only 106
-of them sit on scan inputs, and shift mode needed one. Most of the rest
-serve the SRAM inputs (797, see SRAM connections) and the data crossings
-between the trees (about 650).
+The seventh run's database holds 1,672 hold buffers (1,641 in the sixth
+run). With the chains stitched clock by clock (see Scan), 123 of them sit
+on scan inputs, and shift mode needed none. Most of the rest serve the
+SRAM inputs (759, see SRAM connections) and the data crossings between the
+trees (about 660).
 
-The sixth run gave SIGNOFF FAIL on one pin, ``u_replay.capture_word[116]``
-at 301.7 fF against its 300 fF limit, with the mutant bar still open (see
-Verification). The eco stage's last round had routed that net again after
-its own extraction, and no later stage looked at it. A stage that put a
-stronger driver on such nets was tried and dropped (see the record). The
-decap fill has been judged on the sixth run's database by a sign-off run of
-the checks that fill can change (DRC, LVS, IR drop, power, timing, routing),
-which all pass, but not yet by a whole ``make signoff``. The pending list
-holds what still fails.
+The seventh run gave SIGNOFF OPEN: every check of the sign-off tool passed
+but the mutant bar, which is on the pending list (see Verification). The
+capacitance miss of the sixth run is gone, and the bank rows that abutted
+now stand 2 um apart (see Bank placement). The pending list holds what
+still fails.
 
 RTL freeze
 ==========
@@ -1458,7 +1462,9 @@ undecided within its time limit since. In the fifth full run of the record
 "Third route and full sign-off", line and branch coverage are 99.1% and 98.8%,
 and gate-level simulation of the synthesised and final netlists passes.
 The four-state simulation of the RTL (``make check-four-state``) and the
-scan shift simulation of the final database (``make check-scan``) pass.
+scan shift simulation (``make check-scan``) pass, the latter on the final
+database of the seventh full run (record "Fifth route: clean rebuild and
+sign-off").
 
 Internal timing rules are RTL assertions in the units: the replay capture
 spacing, the read not meeting the write, the dividers' edges, no

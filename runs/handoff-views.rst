@@ -201,12 +201,92 @@ that reach no port. Note that the fast model reads the SRAM at -55 C
 (fast_1p32V_m55C, the kit's only fast view) while the cells are at -40 C, so any
 SRAM arc in the fast model is an estimate for a colder die than the rest.
 
+On the fifth route's database
+=============================
+
+The views were written again from the final database of the fifth route (record "Fifth
+route: clean rebuild and sign-off", commit c429c42), in the clean clone after its
+``make flow-final``, with ``make handoff`` and then ``make handoff-compare``. The read-back
+passed with the committed pin table ``flow/pin_table.csv`` in place of the provisional
+one above:
+
+.. code-block:: text
+
+   hand-off views agree: 211 ports in the netlists, abstract, 3 models, pin table and pin order
+   build/handoff/sdc/brx_func.sdc: 4 clocks, 101 inputs, 110 outputs
+   build/handoff/sdc/brx_shift.sdc: 2 clocks, 101 inputs, 110 outputs
+
+The models' clock pins carry clk_rx 1.769 to 2.302 ns and hclk 0.884 to 1.024 ns of
+insertion delay at slow, 0.803 to 1.068 and 0.401 to 0.460 ns at fast. The comparison,
+as ``make handoff-compare`` printed it ("committed" is flat timing with the committed SDC,
+"noderate" the same without the 5% derates, "standalone" flat timing with the stand-alone
+SDC; "diff" is the model less flat):
+
+.. code-block:: text
+
+   done
+   slow_1p08V_125C, committed SDC:
+   group           check          flat    model     diff    slack  sram  endpoint
+   samples         setup        -0.022   -0.144   -0.122    1.830  no    u_in.sample_q[8]$_DFF_PN0_/D
+   samples         hold          1.113    0.918   -0.195    3.960  no    u_in.sample_i[11]$_DFF_PN0_/D
+   ahb_inputs      setup         2.721    2.673   -0.048    5.460  no    u_ahb.hold_detect_threshold[9]$_DFFE_PN0P_/RESET_B
+   ahb_inputs      hold          0.762    0.505   -0.257   10.300  no    u_ahb.sync_word[29]$_DFFE_PN1P_/D
+   ahb_outputs     output        6.282    5.793   -0.489    4.342  no    hrdata[6]
+   ahb_outputs     output_min    1.867    5.793   +3.926   10.710  no    hrdata[4]
+   stream_outputs  output        2.276    1.980   -0.296   10.350  no    desc_tdata[15]
+   stream_outputs  output_min    1.499    1.980   +0.481    8.342  no    m_axis_tdata[21]
+   tready          setup         4.008    3.916   -0.092    5.169  no    u_cdc.desc_tdata[10]$_DFFE_PN0P_/D
+   tready          hold          0.341    0.065   -0.277    9.723  no    u_cdc.desc_tvalid$_DFFE_PN0P_/D
+   slow_1p08V_125C, noderate SDC:
+   group           check          flat    model     diff    slack  sram  endpoint
+   samples         setup        -0.198   -0.144   +0.053    2.106  no    u_in.sample_q[8]$_DFF_PN0_/D
+   samples         hold          0.971    0.918   -0.053    4.203  no    u_in.sample_i[11]$_DFF_PN0_/D
+   ahb_inputs      setup         2.482    2.673   +0.191    5.747  no    u_ahb.hold_detect_threshold[9]$_DFFE_PN0P_/RESET_B
+   ahb_inputs      hold          0.694    0.505   -0.189   10.430  no    u_ahb.sync_word[29]$_DFFE_PN1P_/D
+   ahb_outputs     output        5.983    5.793   -0.190    4.582  no    hrdata[6]
+   ahb_outputs     output_min    1.965    5.793   +3.828   10.750  no    hrdata[4]
+   stream_outputs  output        2.168    1.980   -0.188   10.400  no    desc_tdata[15]
+   stream_outputs  output_min    1.578    1.980   +0.402    8.363  no    m_axis_tdata[21]
+   tready          setup         3.723    3.916   +0.193    5.503  no    u_cdc.desc_tdata[10]$_DFFE_PN0P_/D
+   tready          hold          0.256    0.065   -0.192    9.866  no    u_cdc.desc_tvalid$_DFFE_PN0P_/D
+   slow_1p08V_125C, standalone SDC:
+   group           check          flat    model     diff    slack  sram  endpoint
+   samples         setup        -0.024   -0.144   -0.121    1.830  no    u_in.sample_q[8]$_DFF_PN0_/D
+   samples         hold          1.113    0.918   -0.195    2.884  no    u_in.sample_i[11]$_DFF_PN0_/D
+   ahb_inputs      setup         2.721    2.673   -0.048    5.460  no    u_ahb.hold_detect_threshold[9]$_DFFE_PN0P_/RESET_B
+   ahb_inputs      hold          0.752    0.505   -0.247    9.665  no    u_ahb.sync_word[29]$_DFFE_PN1P_/D
+   ahb_outputs     output        6.282    5.793   -0.489    4.342  no    hrdata[6]
+   ahb_outputs     output_min    1.867    5.793   +3.926   11.340  no    hrdata[4]
+   stream_outputs  output        2.276    1.980   -0.296   10.350  no    desc_tdata[15]
+   stream_outputs  output_min    1.499    1.980   +0.481    8.974  no    m_axis_tdata[21]
+   tready          setup         4.008    3.916   -0.092    5.168  no    u_cdc.desc_tdata[10]$_DFFE_PN0P_/D
+   tready          hold          0.336    0.065   -0.272    9.091  no    u_cdc.desc_tvalid$_DFFE_PN0P_/D
+   fast_1p32V_m40C, committed SDC:
+   group           check          flat    model     diff    slack  sram  endpoint
+   samples         setup        -0.065   -0.120   -0.055    3.061  no    u_in.sample_q[8]$_DFF_PN0_/D
+   samples         hold          0.513    0.432   -0.081    3.484  no    u_in.sample_i[11]$_DFF_PN0_/D
+   ahb_inputs      setup         0.963    0.933   -0.030    7.913  no    u_ahb.hold_detect_threshold[9]$_DFFE_PN0P_/RESET_B
+   ahb_inputs      hold          0.336    0.248   -0.088   10.090  no    u_ahb.sync_word[29]$_DFFE_PN1P_/D
+   ahb_outputs     output        2.352    2.178   -0.174    7.573  no    hrdata[6]
+   ahb_outputs     output_min    0.783    2.178   +1.394   10.260  no    hrdata[4]
+   stream_outputs  output        0.921    0.816   -0.106   11.000  no    desc_tdata[15]
+   stream_outputs  output_min    0.642    0.816   +0.174    8.117  no    m_axis_tlast
+   tready          setup         1.328    1.283   -0.045    8.552  no    u_cdc.desc_tdata[10]$_DFFE_PN0P_/D
+   tready          hold          0.185    0.090   -0.095    9.240  no    u_cdc.desc_tvalid$_DFFE_PN0P_/D
+
+The differences have the causes given above. The model again lacks OCV (up to 0.49 ns
+on the latest ``hrdata`` output at slow against flat with derates, 0.19 ns without), and
+its one clock-to-output per output again reads up to 3.9 ns late for the earliest
+``hrdata`` bit at slow, so the chip must take hold on the outputs from the
+``output_min`` rows or from flat timing. No worst path passes an SRAM. The typical model
+was written and not compared.
+
 Not covered
 ===========
 
-* The pin table is a provisional one written from the database's own pins, since the
-  committed ``flow/pin_table.csv`` has not landed yet. Its agreement with the database is
-  therefore by construction until the committed table replaces it.
+* On the third route's database the pin table was a provisional one written from the
+  database's own pins, since the committed ``flow/pin_table.csv`` had not landed, so its
+  agreement there was by construction. The fifth route's views use the committed table.
 * The models are of the functional mode only. Scan inputs and outputs on chains of the
   divided clocks (``scan_in[0]`` to ``[5]``, ``scan_out[0]`` to ``[4]``) have no arcs,
   because write_timing_model relates arcs only to clocks defined on ports, and neither

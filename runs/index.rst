@@ -153,3 +153,21 @@ figure.
      - 0
      - 0
      - 976,935 (decaps 820,488 more)
+   * - ``route-fifth-signoff.rst`` (seventh run, clean rebuild)
+     - c429c42
+     - GDS, full sign-off, hand-off views
+     - +0.231 (extracted, recovery); +0.393 on data
+     - 0
+     - +0.048
+     - 0
+     - 0; kit NWell and Metal tables 0
+     - 977,160
+   * - ``release-1.0.rst``
+     - c429c42
+     - release 1.0, SIGNOFF OPEN (mutants)
+     - +0.231
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 977,160

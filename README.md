@@ -14,26 +14,25 @@ The placed design, cells coloured by unit (`make doc-picture`, which also draws 
 `doc/images/final.png`). The bank columns stand 50 um in from the die edges, so each bank channel has a second exit.
 The legend is written on the eight replay banks, where the darker colours read poorly.
 
-**The design is not signed off.** It has been routed to GDS four times and judged by six full sign-off runs. The
-latest, the sixth (runs/route-fourth-signoff, commit 373437e), ran `make signoff` on a rebuild from a clean checkout
-into an empty build folder. It gave SIGNOFF FAIL with 27 checks passed, on one open item and one miss. Setup and hold
-are met in both modes at every corner (worst setup +0.506 ns, worst hold +0.009 ns), and slew, fanout, clock slew,
-port skew, crossings, equivalence, the register-by-register `rtl` check, gate-level simulation, antennas, routing, LVS,
-IR drop and DRC (no marker) all pass. Still open:
+**Release 1.0, commit c429c42 (tag `v1.0`). The design is not signed off:** `make signoff` on a rebuild from a
+clean checkout into an empty build folder gives SIGNOFF OPEN, in which every check of the sign-off tool passes but the
+mutant bar, which stands on the pending list. Only SIGNOFF PASS is a sign-off. That run, the seventh full sign-off run
+(runs/route-fifth-signoff, runs/release-1.0), met setup and hold in both modes at every corner (worst setup
++0.231 ns, a reset recovery check; worst hold +0.048 ns), and slew, capacitance, fanout, clock slew, port skew,
+crossings, equivalence, the register-by-register `rtl` check, gate-level simulation, antennas, routing, LVS, IR drop
+(0.54% on VDD) and DRC (862 rules, no marker) all pass, as do the project's own checks, among them the kit's own
+NWell and Metal tables on the whole GDS. Inside that `make signoff` the scan shift simulation ran on the placed
+database; run afterwards on the final one it passed too, and `make signoff` now runs it there (commit 5318521).
+`make handoff` builds every hand-off view from that database and reads them back. Still open:
 
-- Capacitance: one pin, `u_replay.capture_word[116]` Q, at 301.7 fF against 300 at slow. The eco stage's last round
-  routed that net again after its own extraction, and no later stage looked at it. A last ECO stage that put a
-  stronger driver on every net near its limit was tried and dropped (see the record); the fix is a third round of the
-  eco stage that sizes the driver up or splits the wire.
-- Mutants: 25 of 30 caught against 26 after five rounds of better tests. Scoreboards inside the top-level bench cannot
-  help, since the sign-off's design check fails a bench that reaches inside the design. The survivors and their reasons
-  are in `signoff/pending`.
-- The final stage now places decap cells where they fit (runs/decap-fill, 69,808 cells). On the sixth run's database
-  they pass the sign-off's DRC (no marker), LVS, IR drop (0.31% on VDD), power, timing and routing checks in a run of
-  those checks alone (runs/route-fourth-signoff), but no whole `make signoff` has run with them yet.
-- The kit's full DRC deck, run outside the sign-off, finds 8 NW.b and 2,068 M2.b markers where two replay banks abut
-  (y = 1,189.4 um, both columns). The sign-off's DRC does not report them. The banks need a gap, which changes the
-  floorplan.
+- Mutants: 25 of 30 caught against 26 after five rounds of better tests (control 15 of 20). Scoreboards inside the
+  top-level bench cannot help, since the sign-off's design check fails a bench that reaches inside the design, and
+  the mutants run on a flattened netlist. The survivors and the reason no test reaches each are in `signoff/pending`.
+  Since something is open, `signoff run --release` was not run.
+- About 1,670 hold buffers, most on SRAM inputs (the macro's own hold need) and on data crossings between the clock
+  trees; useful skew at the crossing leaves has not been tried.
+- Dynamic IR drop is not analysed (the decaps are placed for it); the typical-corner timing model was written but
+  not compared with flat timing.
 
 The RTL is frozen from commit 10b632f on: a change to `rtl/` now needs a reason from a report, a review or a failing
 test, named in its commit message. One change has been made since (commit 37f9abd, P14 in the design review): after
@@ -47,21 +46,22 @@ otherwise. "Run" names the record in `runs/` or the command that gave the figure
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Setup, every clock and crossing, routed and extracted, func and shift | slack >= 0 | met at slow, typical and fast in both modes, worst +0.506 ns (func, slow) | runs/route-fourth-signoff, 373437e |
-| Setup at placement, every clock pair (ideal clocks) | within 5% of each budget | worst +0.729 ns | runs/route-fourth-signoff, 373437e |
-| Hold and removal, every corner, routed, func and shift | slack >= 0 | met at every corner in both modes, worst +0.009 ns (fast) | runs/route-fourth-signoff, 373437e |
-| Skew within each clock, SRAM clock pins included, and at every rx-clock crossing (final database) | <= 0.6 ns | clk_rx 0.376, clk_rx_d2 0.475, clk_rx_d4 0.190, hclk 0.154, crossings 0.378 (data) and 0.219 (reset) ns | `make check-clocks` at 57726f1, runs/route-fourth-signoff |
-| Insertion delay clk_rx / divided clocks with the divider (final database) | <= 2.7 / 3.0 ns | 2.34 / 2.45 and 2.25 ns | `make check-clocks` at 57726f1, runs/route-fourth-signoff |
-| Static IR drop per rail, at slow on the workload | <= 3% | 0.21% on VDD, 0.11% on VSS (power 37.5 mW) | runs/route-fourth-signoff, 373437e |
-| DRC and LVS (kit decks) | clean | sign-off DRC no marker (862 rules), LVS clean; the kit's full deck outside the sign-off finds markers between abutting banks | runs/route-fourth-signoff, 373437e; runs/decap-fill |
+| Setup, every clock and crossing, routed and extracted, func and shift | slack >= 0 | met at slow, typical and fast in both modes; worst +0.231 ns (func, slow, recovery of the `u_replay` registers from the rx reset synchroniser), worst data path +0.393 ns | runs/route-fifth-signoff, c429c42 |
+| Setup at placement, every clock pair (ideal clocks) | within 5% of each budget | worst +0.578 ns | runs/route-fifth-signoff, c429c42 |
+| Hold and removal, every corner, routed, func and shift | slack >= 0 | met at every corner in both modes, worst +0.048 ns (fast) | runs/route-fifth-signoff, c429c42 |
+| Slew, capacitance and fanout, every corner | within the kit's limits | met (19 of 19 items) | runs/route-fifth-signoff, c429c42 |
+| Skew within each clock, SRAM clock pins included, and at every rx-clock crossing (final database) | <= 0.6 ns | clk_rx 0.533, clk_rx_d2 0.331, clk_rx_d4 0.315, hclk 0.137, crossings 0.380 (data) and 0.310 (reset) ns | `make check-clocks` in `make signoff`, runs/route-fifth-signoff, c429c42 |
+| Insertion delay clk_rx / divided clocks with the divider (final database) | <= 2.7 / 3.0 ns | 2.36 / 2.23 and 2.26 ns | `make check-clocks` in `make signoff`, runs/route-fifth-signoff, c429c42 |
+| Static IR drop per rail, at slow on the workload | <= 3% | 0.54% on VDD, 0.13% on VSS (power 37.3 mW, with decaps) | runs/route-fifth-signoff, c429c42 |
+| DRC and LVS (kit decks) | clean | sign-off DRC no marker (862 rules; the SRAMs are black boxes to it), LVS clean; the kit's NWell and Metal tables on the whole GDS (`make check-kit-drc`) no marker | runs/route-fifth-signoff, c429c42 |
 | Sample-to-bit latency | <= 2,400 clk_rx cycles | 2,326 | `signoff run --only bench`, runs/bench-integration |
 | Throughput | 1 bit per clk_rx_d4 cycle | 1.0 | `signoff run --only bench`, runs/bench-integration |
-| Dividers' phase after reset and after scan shift | designed phase | shown by the dividers run and the u_clkgen assertions | the `bench` check of runs/route-fourth-signoff, 373437e |
-| Gate-level simulation (synthesised and final netlists) | every run passes | pass | runs/route-fourth-signoff, 373437e |
-| Final netlist against the RTL, register by register | equal | equal (the `rtl` check) | runs/route-fourth-signoff, 373437e |
-| Coverage (lines, branches) | 90% | 99.1%, 98.8% | runs/route-fourth-signoff, 373437e |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 25 of 30 / 15 of 20, missed after five rounds of better tests | runs/route-fourth-signoff; pending |
-| Cells | about 32,000 | 43,683 logic cells by the sign-off's count (buffers and ties aside); 58,022 placed, 976,935 um2, 63.6% | runs/synthesis-span, runs/route-fourth-signoff |
+| Dividers' phase after reset and after scan shift | designed phase | shown by the dividers run and the u_clkgen assertions | the `bench` check of runs/route-fifth-signoff, c429c42 |
+| Gate-level simulation (synthesised and final netlists) | every run passes | pass (20 of 20 items) | runs/route-fifth-signoff, c429c42 |
+| Final netlist against the RTL, register by register | equal | equal (the `rtl` check) | runs/route-fifth-signoff, c429c42 |
+| Coverage (lines, branches) | 90% | 99.1%, 98.8% | runs/route-fifth-signoff, c429c42 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 25 of 30 / 15 of 20, missed after five rounds of better tests | runs/route-fifth-signoff, c429c42; pending |
+| Cells | about 32,000 | 43,683 logic cells by the sign-off's count (buffers and ties aside); 58,055 placed, 977,160 um2, 63.6% | runs/synthesis-span, runs/route-fifth-signoff |
 
 ## Building and testing
 
@@ -96,10 +96,11 @@ Other entry points:
 | `make flow-pair-report`, `make flow-hold-report` | the worst setup and hold path of each clock pair on the sign-off's parasitics, and the hold buffers by stage, clock pair and pin kind |
 | `make signoff` | everything to GDS, then the full `signoff run` and every own check (hours) |
 | `make check-clocks`, `make check-keepout`, `make check-floorplan-routed` | skew and insertion delay, the keep-out, and the floorplan targets with the routed wires' layers, on the final database |
+| `make check-kit-drc` | the kit's own NWell and Metal DRC tables on the final GDS (about 8 minutes), which see the space between SRAMs that the sign-off's DRC reads as black boxes |
 | `make flow-picture` | the layout picture of the placed design |
 | `make handoff` | the hand-off views from the final database, read back against each other (below) |
 | `make handoff-compare` | each port group's timing in the models against flat routed timing at slow and fast |
-| `make check-scan-fault`, `make check-four-state-fault`, `make handoff-fault` | each own check on a deliberately broken input, where it must fail |
+| `make check-scan-fault`, `make check-four-state-fault`, `make handoff-fault`, `make check-kit-drc-fault` | each own check on a deliberately broken input, where it must fail |
 
 ## Hand-off views
 
@@ -129,7 +130,7 @@ timing is in `runs/handoff-views.rst`.
 | `tests/unit/` | unit benches |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | ORFS synthesis settings, the project's own OpenROAD stages, and the hand-off views' scripts in `flow/handoff/` |
-| `scripts/` | the floorplan targets check |
+| `scripts/` | the project's own checks: floorplan targets, clocks, keep-out, scan shift, four-state simulation, the kit-deck count |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the run table and records |
