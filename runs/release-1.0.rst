@@ -31,6 +31,8 @@ order.
      - every view written and read back: 211 ports agree in the netlists, the abstract,
        the three timing models, the pin table and the pin order, and both stand-alone
        SDCs read onto the netlist without an unmatched object
+   * - ``.ci/run`` (``make test``) on another clean clone, with an empty ``HOME``
+     - passed: "1 passed, 0 failed", 20 min 56 s beside the sign-off run
    * - ``make handoff-compare``
      - the models against flat timing, in the record "Hand-off views against flat
        timing"

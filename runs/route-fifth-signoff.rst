@@ -57,11 +57,12 @@ Stages
        +0.578 ns (ideal clocks)
    * - clock trees, balance and repair
      - 1,103 own buffers, 304 balance buffers in 47 items and 24 below them; 1,384
-       hold buffers of smaller cells (504 in the fourth route, for the same +1.2% of
-       area); setup +0.080 ns, hold +0.048 ns (placement parasitics)
+       hold buffers (504 in the fourth route; the repair reported +1.2% of area in
+       both, so this route's buffers are smaller on average; their masters were not
+       counted); setup +0.080 ns, hold +0.048 ns (placement parasitics)
    * - global route and repair
-     - overflow 0, Metal2 at 55%, Metal3 at 46%; 84 SRAM antenna diodes and 4 more;
-       worst pair -0.008 ns (``clk_rx`` to ``clk_rx_d2``, within its 5% target),
+     - overflow 0, Metal2 at 55%, Metal3 at 46%; 654 SRAM antenna diodes, 88 diodes
+       from antenna repair; 243 hold buffers (69 in the fourth route); worst pair -0.008 ns (``clk_rx`` to ``clk_rx_d2``, within its 5% target),
        hold +0.028 ns
    * - detailed route, antennas
      - 0 violations, 0 antenna nets
