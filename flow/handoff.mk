@@ -124,9 +124,9 @@ handoff-fault: $(HANDOFF_ALL)
 # Model against flat timing
 # Each port group's worst setup, hold and clock-to-output in the model against the flat
 # routed timing of the committed SDC, with and without its derates, and against the
-# stand-alone SDC, at the slow and fast corners. Outside the hand-off target.
+# stand-alone SDC, at each corner. Outside the hand-off target.
 handoff-compare: $(HANDOFF_ALL)
-	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
 		for variant in committed noderate standalone; do \
 			HANDOFF_CORNER=$$corner HANDOFF_COMPARE=$$variant $(HANDOFF_OPENROAD) \
 				-log $(HANDOFF_LOGS)/compare_$${corner}_$$variant.log flow/handoff/compare.tcl > /dev/null || exit 1; \
