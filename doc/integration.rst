@@ -122,8 +122,11 @@ below the 2 um gap between banks 1 and 2 (``clock_balance_30716797`` at
 ``VSS`` it is a clock balance buffer in the logic south of the bank block
 (``clock_balance_1016500`` at (946.5, 771.4) um). The ``VDD`` drop rose
 from 0.21% in the sixth run, with plain fill, to 0.31% with decaps on the
-same database and 0.54% here; the cause was not analysed. The power
-section lists what the figure leaves out.
+same database and 0.54% here. At that point the analysis carries almost
+no current along the rail under two decap cells, although the rail is one
+wire, and the pins west of them read 4.0 mV more than those east of them
+(record "Fifth route: rebuild on a new machine"). Elsewhere the drop stays
+under 2.2 mV. The power section lists what the figure leaves out.
 
 Monitor keep-out
 ================

@@ -1189,8 +1189,12 @@ decap fill. The worst ``VDD`` point is ``clock_balance_30716797`` at
 (758.4, 1,183.6) um, in the central gap beside the north end of bank 2,
 near where the sixth run's worst points lay (0.21% with plain fill); the
 worst ``VSS`` point is ``clock_balance_1016500`` at (946.5, 771.4) um.
-Why the ``VDD`` figure rose was not analysed. The integration notes give
-the chip's share.
+The rails there run 52 um from their west end to the first TopMetal1 via
+stack, and in the analysis's network the rail carries almost no current
+where it passes under two decap cells, so the west end reads 4.0 mV more
+than the pins just east of them (record "Fifth route: rebuild on a new
+machine"). The database draws that rail as one wire. The integration notes
+give the chip's share.
 
 Clock tree
 ==========

@@ -171,3 +171,12 @@ figure.
      - 0
      - 0
      - 977,160
+   * - ``route-fifth-rebuild.rst`` (eighth run, rebuild on a new machine)
+     - 33383cc
+     - GDS, full sign-off, hand-off views; every figure as in the seventh run
+     - +0.231 (extracted, recovery); +0.393 on data
+     - 0
+     - +0.048
+     - 0
+     - 0; kit NWell and Metal tables 0
+     - 977,160

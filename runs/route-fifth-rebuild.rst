@@ -1,0 +1,177 @@
+=======================================
+Fifth route: rebuild on a new machine
+=======================================
+
+The build folders of the seventh full run were lost with the machine it ran on, so we
+rebuilt the design from a clean checkout of commit 33383cc on a new one. The stage inputs
+are those of release 1.0 (commit c429c42). This eighth full run decided two things: that
+one command gives the same design again, and what the static IR figure comes from. The
+typical-corner timing model was also compared with flat timing for the first time.
+
+What was run
+============
+
+A clone with ``build/`` linked to an empty cache folder, at six threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Commit
+     - Time
+     - Result
+   * - ``make flow-final``
+     - 33383cc
+     - 3 h 10 min
+     - ``final.odb`` and ``final.gds``
+   * - ``make signoff``
+     - 33383cc
+     - 1 h 31 min (DRC 4,786 s)
+     - SIGNOFF OPEN, 28 passed, open: ``mutants``; every own check passed and the target
+       exited 0
+   * - ``make handoff``
+     - 33383cc
+     - 6 min 36 s
+     - every view written and read back (211 ports, both SDCs without an unmatched object)
+   * - ``make handoff-compare``
+     - 588f0a6
+     - 6 min 12 s
+     - the three models against flat timing, below
+   * - ``.ci/run`` on another clean clone, with an empty ``HOME``
+     - 33383cc
+     - 20 min 6 s
+     - passed, "1 passed, 0 failed"
+
+The same design again
+=====================
+
+Every figure matched the seventh run's. The sign-off's figures agree with
+``runs/signoff.csv`` to the digits it keeps, the clock check's output
+(``runs/excerpts/route-fifth-signoff-clocks.txt``) is the same line for line, and so is
+the hold-buffer report by stage, clock pair and pin kind. The mutant check drew the same
+30 mutants and left the same five survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Seventh run
+     - This run
+   * - setup, worst (func, slow)
+     - +0.231 ns
+     - +0.231 ns
+   * - hold, worst (fast)
+     - +0.048 ns
+     - +0.048 ns
+   * - clock skew clk_rx, worst crossing
+     - 0.533, 0.380 ns
+     - 0.533, 0.380 ns
+   * - power, IR drop on ``VDD``
+     - 37.29 mW, 0.54%
+     - 37.29 mW, 0.54% (5.83 mV)
+   * - cells, area, wire
+     - 58,055, 977,160 um2, 2.42 m
+     - 58,055, 977,160 um2, 2.42 m
+   * - DRC, kit tables, LVS
+     - none, none, clean
+     - none, none, clean
+   * - mutants
+     - 25 of 30, control 15 of 20
+     - 25 of 30, control 15 of 20
+
+Each proof of a mutant ran under ``prlimit --cpu=20``. A separate mutant run with
+``patience`` raised from 3 to 10 gave the same 20 s limit, so more patience cannot give the
+undecided survivor in ``brx_detect_estimator.sv`` more time.
+
+Static IR drop
+==============
+
+The drop on ``VDD`` is under 1.2 mV almost everywhere. Two spots stand out: 5.8 mV in the
+central gap at (758, 1,183) um and 2.2 mV at (800, 300) um
+(``runs/excerpts/route-fifth-rebuild-ir.txt``). We looked at the first from the
+sign-off's ``ir/VDD.voltage.csv`` and ``ir/VDD.current.csv`` and the supply wires in the
+database.
+
+The Metal1 rails of rows 311 to 313 in the central gap begin at x = 755.0 um. The Metal5
+straps of the bank column stop at 746.7 um, so the first connection to the grid is the
+TopMetal1 via stack at 807.4 um. The rails' west ends hold two sg13g2_buf_16 clock buffers
+(``clkbuf_2_0_u_replay`` and ``clkbuf_leaf_40_u_derot``) and the balance buffers beside
+them. In the analysis's network the rail at y = 1,183.14 um carries up to 117 uA on either
+side of x = 794 um, but only 19 nA between 793.7 and 795.2 um, where it passes under the
+decap cells ``FILLER_312_1653`` (sg13g2_decap_4) and ``FILLER_313_1651``
+(sg13g2_decap_8). The pins step there from 1.60 to 5.65 mV, and the buffers at the west
+end read 5.7 to 5.83 mV. In the database the rail is one wire from 755.0 to 1,148.2 um,
+so the step comes from the way the network joins those decap cells' pins to the rail, and
+not from a break in the metal. It fits the rise from 0.21% to 0.31% that came with the
+decaps on one database in the sixth run. We did not take this further, since either figure is far under the 3%
+limit. The second spot was not examined.
+
+Timing models at the typical corner
+===================================
+
+``make handoff-compare`` now includes typ_1p20V_25C. The typical model sits between the
+slow and fast ones, and the same three causes as in the record "Hand-off views against
+flat timing" explain its differences from flat timing: no OCV in the model, no clock port
+driver, and one clock-to-output per output. Worst figures of each group in ns, flat with
+the committed SDC (``runs/excerpts/route-fifth-rebuild-compare.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Check
+     - Typical flat
+     - Typical model
+     - Slow flat
+     - Slow model
+   * - sample inputs
+     - setup
+     - -0.051
+     - -0.130
+     - -0.022
+     - -0.144
+   * - sample inputs
+     - hold
+     - 0.725
+     - 0.602
+     - 1.113
+     - 0.918
+   * - AHB-Lite inputs
+     - setup
+     - 1.606
+     - 1.572
+     - 2.721
+     - 2.673
+   * - AHB-Lite outputs
+     - latest output
+     - 3.768
+     - 3.477
+     - 6.282
+     - 5.793
+   * - AHB-Lite outputs
+     - earliest output
+     - 1.169
+     - 3.477
+     - 1.867
+     - 5.793
+   * - stream outputs
+     - latest output
+     - 1.415
+     - 1.238
+     - 2.276
+     - 1.980
+   * - TREADY inputs
+     - hold
+     - 0.241
+     - 0.085
+     - 0.341
+     - 0.065
+
+No figure rests on the SRAM Liberty. The slow figures differ from the earlier record's,
+which came from the third route's database.
+
+Not checked
+===========
+
+Dynamic IR drop, and the second IR spot. The typical SPEF and model were read only by the
+comparison.

@@ -31,8 +31,13 @@ database; run afterwards on the final one it passed too, and `make signoff` now 
   Since something is open, `signoff run --release` was not run.
 - About 1,670 hold buffers, most on SRAM inputs (the macro's own hold need) and on data crossings between the clock
   trees; useful skew at the crossing leaves has not been tried.
-- Dynamic IR drop is not analysed (the decaps are placed for it); the typical-corner timing model was written but
-  not compared with flat timing.
+- Dynamic IR drop is not analysed (the decaps are placed for it). The static figure's worst point sits where the
+  analysis carries almost no current along one rail under two decap cells, which the database draws as one wire
+  (runs/route-fifth-rebuild); this was not taken further, since the figure is far under its limit.
+
+The design was rebuilt on a new machine from a clean checkout of commit 33383cc with `make flow-final` and
+`make signoff`, and every figure came out as in the seventh run (runs/route-fifth-rebuild). That run also compared
+the typical-corner timing model with flat timing.
 
 The RTL is frozen from commit 10b632f on: a change to `rtl/` now needs a reason from a report, a review or a failing
 test, named in its commit message. One change has been made since (commit 37f9abd, P14 in the design review): after
