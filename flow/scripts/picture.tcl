@@ -63,34 +63,49 @@ dict for {name unit} $unit_of {
   }
 }
 
-# Legend
-# The eight banks carry the legend, one unit group each in its highlight colour,
-# since a label at a unit's centre would fall among another unit's cells where the
-# unit is split (u_replay sits in both bank channels).
-set legend {
-  0 #00ff00 {u_in, u_hb}
-  1 #ffff00 u_replay
-  2 #00ffff u_detect
-  3 #ff00ff u_derot
-  4 #ff0000 u_interp
-  5 #008000 u_trellis
-  6 #800080 {u_sync, u_cdc, u_ahb}
-  7 #0000ff u_clkgen
-}
-set banks {}
+# Macros
+# Each SRAM is labelled with its role. A unit name written on a bank would read as if
+# the bank were that unit.
 foreach inst [$block getInsts] {
-  if {[regexp {u_replay.*u_ram_([0-7])\.u_macro$} [$inst getName] -> bank]} {
-    set box [$inst getBBox]
-    dict set banks $bank [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  if {[regexp {^u_replay\.u_ram_([0-7])\.} $name -> bank]} {
+    set text "replay bank $bank (SRAM)"
+  } elseif {[regexp {^u_detect\.u_ram_pre\.} $name]} {
+    set text "preamble buffer (SRAM)"
+  } else {
+    set text "$name (SRAM)"
   }
-}
-foreach {group colour text} $legend {
-  add_label -position [dict get $banks $group] -anchor center -color $colour -size 16 $text
+  set box [$inst getBBox]
+  set centre [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  add_label -position $centre -anchor center -color white -size 16 $text
 }
 add_label -position [list [expr {0.5 * $width}] [expr {0.25 * $height}]] -anchor center -color white -size 14 keep-out
 
+# Key
+# No corner of the die is free of cells, so the key takes a strip below it, in the
+# GUI's colours of the eight highlight groups. Label positions are in microns and
+# text sizes in pixels, so the spacing suits the 1,000-pixel image.
+set highlight_colour {#00ff00 #ffff00 #00ffff #ff00ff #ff0000 #008000 #800080 #0000ff}
+set key [dict create]
+dict for {unit group} $colour {
+  dict lappend key $group $unit
+}
+set strip 180
+set column_width 440
+
+# The longest entry goes last, where it has the rest of the strip to run into.
+set entry 0
+foreach group {0 1 2 3 4 5 7 6} {
+  set x [expr {30 + ($entry % 4) * $column_width}]
+  set y [expr {-50 - ($entry / 4) * 80}]
+  incr entry
+  add_label -position [list $x $y] -anchor "left center" -color [lindex $highlight_colour $group] -size 26 "\u25a0"
+  add_label -position [list [expr {$x + 70}] $y] -anchor "left center" -color white -size 16 [join [dict get $key $group] ", "]
+}
+
 file mkdir $flow_dir/reports
-save_image -area [list 0 0 $width $height] -width 1000 $flow_dir/reports/$stage.png
+save_image -area [list 0 -$strip $width $height] -width 1000 $flow_dir/reports/$stage.png
 puts "wrote $flow_dir/reports/$stage.png"
 exit

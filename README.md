@@ -8,11 +8,13 @@ through asynchronous FIFOs on `hclk`, and an AHB-Lite slave holds the configurat
 flat level of about 44,000 synthesized cells and nine two-port SRAMs, with three related clocks (`clk_rx`,
 `clk_rx_d2`, `clk_rx_d4`) and an asynchronous `hclk`, in two modes (`func`, `shift`).
 
-![Placed brx: replay banks along the north edge, preamble buffer in the south-west corner, keep-out in the southern half](doc/images/placed.png)
+![Placed brx: replay banks 0 to 7 along the north edge, preamble buffer in the south-west corner, keep-out in the southern half](doc/images/placed.png)
 
-The placed design, cells coloured by unit (`make doc-picture`, which also draws the routed design with its fill as
-`doc/images/final.png`). The bank columns stand 50 um in from the die edges, so each bank channel has a second exit.
-The legend is written on the eight replay banks, where the darker colours read poorly.
+The placed design of the release 1.0 rebuild (commit 33383cc, runs/route-fifth-rebuild), cells coloured by unit as
+the key below the die gives. The labelled blocks are the nine SRAMs: replay banks 0 to 7 in two columns, and the
+preamble buffer. The bank columns stand 50 um in from the die edges, so each bank channel has a second exit. The
+picture's script, that of `make doc-picture`, was run on copies of that rebuild's placed and final databases, and it
+also draws the routed design with its fill (grey) as `doc/images/final.png`.
 
 **Release 1.0, commit c429c42 (tag `v1.0`). The design is not signed off:** `make signoff` on a rebuild from a
 clean checkout into an empty build folder gives SIGNOFF OPEN, in which every check of the sign-off tool passes but the
