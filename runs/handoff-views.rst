@@ -278,8 +278,10 @@ The differences have the causes given above. The model again lacks OCV (up to 0.
 on the latest ``hrdata`` output at slow against flat with derates, 0.19 ns without), and
 its one clock-to-output per output again reads up to 3.9 ns late for the earliest
 ``hrdata`` bit at slow, so the chip must take hold on the outputs from the
-``output_min`` rows or from flat timing. No worst path passes an SRAM. The typical model
-was written and not compared.
+``output_min`` rows or from flat timing. No worst path passes an SRAM. At c429c42 the
+target compared slow and fast only, so the typical model was written and not compared
+here. It was compared later on the rebuild's database, by ``make handoff-compare`` at
+commit 588f0a6, in the record "Fifth route: rebuild on a new machine".
 
 Not covered
 ===========
@@ -291,8 +293,10 @@ Not covered
   divided clocks (``scan_in[0]`` to ``[5]``, ``scan_out[0]`` to ``[4]``) have no arcs,
   because write_timing_model relates arcs only to clocks defined on ports, and neither
   do the constant outputs, the unread AHB-Lite inputs and the two mode pins.
-* The typical model was written but not compared with flat timing. The stand-alone SDC's
-  delays are exact at slow for setup and at fast for hold only.
+* On the third and fifth routes' databases the typical model was written but not
+  compared with flat timing. The record "Fifth route: rebuild on a new machine" compares
+  it (``make handoff-compare`` at commit 588f0a6). The stand-alone SDC's delays are
+  exact at slow for setup and at fast for hold only.
 * The hand-off netlists were not run through LVS against the GDS here, and the GDS is the
   sign-off run's own, copied unchanged.
 * The TopMetal1 supply stripes reach 0.63 um beyond the outline in the GDS, and the

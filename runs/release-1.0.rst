@@ -2,9 +2,10 @@
 Release 1.0
 ============
 
-Release 1.0 of brx is commit c429c42, tagged ``v1.0``. It is not a sign-off: the
-commit's ``make signoff`` gives SIGNOFF OPEN, with the mutant bar alone on the pending
-list.
+Release 1.0 of brx is commit c429c42. It is not a sign-off: the commit's
+``make signoff`` gives SIGNOFF OPEN, with the mutant bar alone on the pending list.
+This record was written at commit 5560577 from the seventh full sign-off run, before
+the rebuild of the record "Fifth route: rebuild on a new machine".
 
 What was run on it
 ==================
@@ -34,8 +35,8 @@ order.
    * - ``.ci/run`` (``make test``) on another clean clone, with an empty ``HOME``
      - passed: "1 passed, 0 failed", 20 min 56 s beside the sign-off run
    * - ``make handoff-compare``
-     - the models against flat timing, in the record "Hand-off views against flat
-       timing"
+     - the slow and fast models against flat timing, in the record "Hand-off views
+       against flat timing". At c429c42 the target had no typical corner
 
 ``signoff run signoff/brx.toml --release`` was not run. The release bars require
 nothing to be open, and the mutant bar is: five rounds of port-level tests reached 25
@@ -59,10 +60,15 @@ Open at this release
 * The mutant bar, as above.
 * Hold buffers: about 1,670, most on SRAM inputs and on data crossings between the clock
   trees; useful skew at the crossing leaves is untried.
-* Dynamic IR drop is not analysed. The timing model's earliest output delays are the
-  latest path's, so the chip must take hold on the outputs from the comparison in the
-  record "Hand-off views against flat timing" or from flat timing. The typical model
-  was not compared with flat timing.
+* Dynamic IR drop is not analysed.
+* The timing model's earliest output delays are the latest path's, so the chip must
+  take hold on the outputs from the comparison in the record "Hand-off views against
+  flat timing" or from flat timing.
+* In this run the typical model was written but not compared with flat timing. It was
+  compared later, on the database of the eighth full run (the rebuild from commit
+  33383cc, whose stage inputs are those of c429c42), by ``make handoff-compare`` at
+  commit 588f0a6, which added the typical corner. The record "Fifth route: rebuild on a
+  new machine" gives the figures.
 
 Figures
 =======

@@ -6,7 +6,10 @@ The build folders of the seventh full run were lost with the machine it ran on, 
 rebuilt the design from a clean checkout of commit 33383cc on a new one. The stage inputs
 are those of release 1.0 (commit c429c42). This eighth full run decided two things: that
 one command gives the same design again, and what the static IR figure comes from. The
-typical-corner timing model was also compared with flat timing for the first time.
+run came after the release record was written (commit 5560577). Once its sign-off had
+finished, ``make handoff-compare`` at commit 588f0a6, which adds the typical corner,
+compared the typical-corner timing model with flat timing on its database for the
+first time. Release 1.0's own comparison covered slow and fast only.
 
 What was run
 ============

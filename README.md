@@ -16,7 +16,7 @@ preamble buffer. The bank columns stand 50 um in from the die edges, so each ban
 picture's script, that of `make doc-picture`, was run on copies of that rebuild's placed and final databases, and it
 also draws the routed design with its fill (grey) as `doc/images/final.png`.
 
-**Release 1.0, commit c429c42 (tag `v1.0`). The design is not signed off:** `make signoff` on a rebuild from a
+**Release 1.0, commit c429c42. The design is not signed off:** `make signoff` on a rebuild from a
 clean checkout into an empty build folder gives SIGNOFF OPEN, in which every check of the sign-off tool passes but the
 mutant bar, which stands on the pending list. Only SIGNOFF PASS is a sign-off. That run, the seventh full sign-off run
 (runs/route-fifth-signoff, runs/release-1.0), met setup and hold in both modes at every corner (worst setup
@@ -37,9 +37,11 @@ database; run afterwards on the final one it passed too, and `make signoff` now 
   analysis carries almost no current along one rail under two decap cells, which the database draws as one wire
   (runs/route-fifth-rebuild); this was not taken further, since the figure is far under its limit.
 
-The design was rebuilt on a new machine from a clean checkout of commit 33383cc with `make flow-final` and
-`make signoff`, and every figure came out as in the seventh run (runs/route-fifth-rebuild). That run also compared
-the typical-corner timing model with flat timing.
+The design was rebuilt on a new machine from a clean checkout of commit 33383cc, whose stage inputs are those of
+c429c42, with `make flow-final`, `make signoff` and `make handoff` (the eighth full run, runs/route-fifth-rebuild),
+and every figure came out as in the seventh run. After it, `make handoff-compare` at commit 588f0a6, which adds the
+typical corner, compared the typical-corner timing model with flat timing on the rebuild's database for the first
+time. At the release the comparison covered slow and fast only (runs/release-1.0).
 
 The RTL is frozen from commit 10b632f on: a change to `rtl/` now needs a reason from a report, a review or a failing
 test, named in its commit message. One change has been made since (commit 37f9abd, P14 in the design review): after
