@@ -61,6 +61,12 @@ Open at this release
 * Hold buffers: about 1,670, most on SRAM inputs and on data crossings between the clock
   trees; useful skew at the crossing leaves is untried.
 * Dynamic IR drop is not analysed.
+* Clock skew with OCV. The own clock check averaged each pin's early and late
+  arrivals, so that the 5% derates cancelled, and gave 0.533 ns on ``clk_rx``. Read
+  later on the rebuild's final database with the derates in and the common path's
+  pessimism removed, ``clk_rx`` gives 0.674 ns, over the specification's 0.6 ns at
+  slow with OCV (record "Fifth route: rebuild on a new machine"). Release 1.0 therefore
+  misses the skew target as the specification states it.
 * The timing model's earliest output delays are the latest path's, so the chip must
   take hold on the outputs from the comparison in the record "Hand-off views against
   flat timing" or from flat timing.

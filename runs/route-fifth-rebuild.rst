@@ -9,7 +9,9 @@ one command gives the same design again, and what the static IR figure comes fro
 run came after the release record was written (commit 5560577). Once its sign-off had
 finished, ``make handoff-compare`` at commit 588f0a6, which adds the typical corner,
 compared the typical-corner timing model with flat timing on its database for the
-first time. Release 1.0's own comparison covered slow and fast only.
+first time. Release 1.0's own comparison covered slow and fast only. A later reading
+of its final database with the clock derates in showed release 1.0 over the skew
+target.
 
 What was run
 ============
@@ -173,8 +175,58 @@ the committed SDC (``runs/excerpts/route-fifth-rebuild-compare.txt``):
 No figure rests on the SRAM Liberty. The slow figures differ from the earlier record's,
 which came from the third route's database.
 
+Clock skew with the derates in
+==============================
+
+The clock check averages each clock pin's early and late arrivals, so that the 5%
+derates cancel, and here it printed the seventh run's figures again (``clk_rx``
+0.533 ns). The specification's targets hold at slow with OCV, so we read this run's
+final database again afterwards, in OpenSTA inside ``openroad``, with the derates in.
+The session loaded a copy of ``final.odb``, the committed functional SDC with its 5%
+derates, propagated clocks and the clock check's own slow extraction of this database
+(``check_clocks.slow.spef``, capacitance scaled by 1.12). For each clock it took the
+latest late and the earliest early rising arrival over the 7,149 register and SRAM
+clock pins, and removed the common path's pessimism at that pair's last common tree
+point. The reading is not a committed script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Latest late arrival (ns)
+     - Earliest early arrival (ns)
+     - Common point, pessimism removed (ns)
+     - Skew (ns)
+   * - ``clk_rx``
+     - 2.473, ``u_replay.next_select[1]``
+     - 1.732, ``u_replay.capture_word[88]``
+     - ``clkbuf_u_gate_root/X``, 0.067
+     - 0.674
+   * - ``clk_rx_d2``
+     - 2.341, ``u_interp.a0_q[8]``
+     - 1.804, ``u_detect.act_sync_word[62]``
+     - ``clkbuf_u_gate_d2/X``, 0.068
+     - 0.470
+   * - ``clk_rx_d4``
+     - 2.374, ``u_cdc.u_data_fifo.u_sync_read_pointer.stage1[1]``
+     - 1.849, ``u_trellis.u_filter_0.filtered_re[2]``
+     - ``clkbuf_u_gate_d4/X``, 0.067
+     - 0.458
+   * - ``hclk``
+     - 1.270, ``u_ahb.hold_detect_threshold[11]``
+     - 1.019, ``u_cdc.hclk_reset_request``
+     - the ``hclk`` port, 0
+     - 0.251
+
+Each figure is a lower bound, since only the extreme pair of each clock was read and
+another pair with less common path could give more. The crossings were not read this
+way. ``clk_rx`` at 0.674 ns is over the 0.6 ns target, so release 1.0 misses the
+specification's skew target as the specification states it. The latest ``clk_rx``
+arrival, 2.473 ns, stays within the 2.7 ns insertion delay target.
+
 Not checked
 ===========
 
 Dynamic IR drop, and the second IR spot. The typical SPEF and model were read only by the
-comparison.
+comparison. Skew with the derates in was read for each clock's extreme pair only, and not
+at the crossings, at fast or in shift.

@@ -33,6 +33,11 @@ database; run afterwards on the final one it passed too, and `make signoff` now 
   Since something is open, `signoff run --release` was not run.
 - About 1,670 hold buffers, most on SRAM inputs (the macro's own hold need) and on data crossings between the clock
   trees; useful skew at the crossing leaves has not been tried.
+- Release 1.0 misses the skew target as the specification states it, since every target holds at slow with OCV
+  (the specification, section Targets). The release's clock check averaged each pin's early and late arrivals, so
+  that the 5% derates cancelled, and gave 0.533 ns on `clk_rx`. A reading of the rebuild's final database at slow
+  with the derates in and the common path's pessimism removed gives 0.674 ns (runs/route-fifth-rebuild). Release 1.1
+  is to measure skew this way and close it.
 - Dynamic IR drop is not analysed (the decaps are placed for it). The static figure's worst point sits where the
   analysis carries almost no current along one rail under two decap cells, which the database draws as one wire
   (runs/route-fifth-rebuild); this was not taken further, since the figure is far under its limit.
@@ -59,8 +64,8 @@ otherwise. "Run" names the record in `runs/` or the command that gave the figure
 | Setup at placement, every clock pair (ideal clocks) | within 5% of each budget | worst +0.578 ns | runs/route-fifth-signoff, c429c42 |
 | Hold and removal, every corner, routed, func and shift | slack >= 0 | met at every corner in both modes, worst +0.048 ns (fast) | runs/route-fifth-signoff, c429c42 |
 | Slew, capacitance and fanout, every corner | within the kit's limits | met (19 of 19 items) | runs/route-fifth-signoff, c429c42 |
-| Skew within each clock, SRAM clock pins included, and at every rx-clock crossing (final database) | <= 0.6 ns | clk_rx 0.533, clk_rx_d2 0.331, clk_rx_d4 0.315, hclk 0.137, crossings 0.380 (data) and 0.310 (reset) ns | `make check-clocks` in `make signoff`, runs/route-fifth-signoff, c429c42 |
-| Insertion delay clk_rx / divided clocks with the divider (final database) | <= 2.7 / 3.0 ns | 2.36 / 2.23 and 2.26 ns | `make check-clocks` in `make signoff`, runs/route-fifth-signoff, c429c42 |
+| Skew within each clock, SRAM clock pins included, and at every rx-clock crossing (final database) | <= 0.6 ns at slow with OCV | **missed**: with the derates in and the common path's pessimism removed, clk_rx 0.674 (`u_replay.next_select[1]` against `u_replay.capture_word[88]`), clk_rx_d2 0.470, clk_rx_d4 0.458, hclk 0.251 ns, each a lower bound from the extreme pair of its clock, crossings not read so. With early and late arrivals averaged, as the release's clock check measured: clk_rx 0.533, clk_rx_d2 0.331, clk_rx_d4 0.315, hclk 0.137, crossings 0.380 (data) and 0.310 (reset) ns | derates in: a reading of the rebuild's final database, runs/route-fifth-rebuild, 33383cc; averaged: `make check-clocks` in `make signoff`, runs/route-fifth-signoff, c429c42 |
+| Insertion delay clk_rx / divided clocks with the divider (final database) | <= 2.7 / 3.0 ns | 2.36 / 2.23 and 2.26 ns, early and late averaged; the latest clk_rx late arrival is 2.473 ns on the rebuild's final database (runs/route-fifth-rebuild) | `make check-clocks` in `make signoff`, runs/route-fifth-signoff, c429c42 |
 | Static IR drop per rail, at slow on the workload | <= 3% | 0.54% on VDD, 0.13% on VSS (power 37.3 mW, with decaps) | runs/route-fifth-signoff, c429c42 |
 | DRC and LVS (kit decks) | clean | sign-off DRC no marker (862 rules; the SRAMs are black boxes to it), LVS clean; the kit's NWell and Metal tables on the whole GDS (`make check-kit-drc`) no marker | runs/route-fifth-signoff, c429c42 |
 | Sample-to-bit latency | <= 2,400 clk_rx cycles | 2,326 | `signoff run --only bench`, runs/bench-integration |
