@@ -13,17 +13,19 @@ study of short ``hresetn`` pulses, P15 to P17 from the third full
 sign-off run, and P18, the corridors beside the bank columns, at the first
 global route with a clock tree. The Q rows come from a review of the third
 route's database, its records and the project's own checks, and from the
-fourth route. Each row says whether it is
+fourth route. The U rows come from reading release 1.0 as the chip team
+will read it before integration, and the V rows from a review of the
+release 1.1 plan. Each row says whether it is
 fixed, names the run, assertion or check that covers it now, and says what
 is still missing.
 
 The bench runs are selected with ``+test=`` (``workload``, ``offsets``,
 ``windows``, ``backpressure``, ``ahb``, ``resets``, ``dividers``,
 ``levels``, ``sync``, ``gaps``), and all ten pass at commit dd7f38c.
-Sign-off checks are named as ``signoff`` reports them. The record "Fourth
-route: clean rebuild and sign-off" gives the latest full run on the routed
-design, in which every check passes but the mutant bar and one pin's
-capacitance.
+Sign-off checks are named as ``signoff`` reports them. The record "Fifth
+route: rebuild on a new machine" gives the latest full run on the routed
+design, a rebuild of release 1.0 in which every check passes but the mutant
+bar.
 
 First review
 ============
@@ -618,3 +620,146 @@ Review of the routed design
      - ``electrical`` in the records "Fourth route: clean rebuild and
        sign-off" (failed) and "Fifth route: clean rebuild and sign-off"
        (passed)
+
+Review of the release 1.1 change
+================================
+
+Release 1.0 (commit c429c42) was read as the chip team will read it before
+integration: layout, constraints, clock and hold scripts, hand-off views,
+integration notes and run records. No flow was run for that reading. Its
+findings (U1 to U8) changed the plan for release 1.1, and a second review of
+the changed plan, from the requirements and the plan alone, found V1 to V3.
+The fixes and the checks that cover them are being added for release 1.1.
+The release 1.1 run has not been made yet, so no row below is covered by a
+run so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The core fills the die, so edge-row n-wells and implants reach up to
+       0.39 um past the outline, edge rails 0.22 um and their TopMetal1 via
+       stacks 0.63 um. A neighbour abutting the LEF outline breaks NW.b1
+       (1.8 um) and TM1.b (1.64 um), and the ring that prevents it is
+       written only in the integration notes.
+     - serious
+     - The core is inset inside an unchanged die by 2.88 um on the west and
+       east and 3.78 um on the north and south (whole sites and rows), so
+       the starting utilization rises to about 54.4%. Being added.
+     - ``make check-gds-outline`` (every GDS shape inside the outline) with
+       ``make check-gds-outline-fault``, and ``make check-kit-drc-abutment``
+       (the kit's NWell and Metal tables with an abutting neighbour)
+   * - U2
+     - About 2,200 um² of the block's Metal5 routes cross the keep-out
+       square, so the monitor's via stacks from Metal4 up to the chip's
+       TopMetal2 collide with them.
+     - serious
+     - Metal5 is kept free of block routes over the square and its halo.
+       The TopMetal1 straps stay for the monitor's supply, and its signals
+       pass between them. Being added.
+     - ``make check-keepout`` extended to Metal5 over the square, with
+       ``make check-keepout-fault``
+   * - U3
+     - Each output in the timing models keeps only its latest clock-to-output,
+       so a chip-level tool reads hold on ``hrdata[4]`` from 5.793 ns where
+       flat timing gives 1.867 ns at slow. The models carry no OCV, and
+       shift mode has none.
+     - serious
+     - Early and late models per corner for func and models at slow and
+       fast for shift, all with the block's OCV. The integration notes tell
+       the chip to set no further derate on the instance. Being added.
+     - ``make handoff-compare`` (early and late models per corner, shift
+       models, within a stated tolerance), with
+       ``make handoff-compare-fault``
+   * - U4
+     - The clock check averaged early and late arrivals, so that the 5%
+       derates cancelled, and gave 0.533 ns on ``clk_rx``. With the derates
+       and the common path's pessimism removed, ``u_replay.next_select[1]``
+       against ``u_replay.capture_word[88]`` reads 0.674 ns at slow on the
+       rebuild's final database, over the 0.6 ns that holds with OCV.
+     - serious
+     - Skew is the latest late less the earliest early arrival with the
+       common path removed, on the sign-off's parasitics, held at slow and
+       reported at fast and in shift. The trees are rebalanced after
+       routing. Being added.
+     - ``make check-clocks`` (skew with OCV and the common path removed),
+       with ``make check-clocks-fault`` on a delayed leaf
+   * - U5
+     - 1,384 of release 1.0's 1,672 hold buffers came from a repair after the
+       clock trees with both corners in one session. There a divided clock
+       carries the slow latency to its root gate at fast, so hold from
+       ``clk_rx`` into the divided clocks reads too pessimistic (314
+       buffers) and the reverse too optimistic.
+     - minor
+     - Hold is repaired one corner per session, as the sign-off times it,
+       and every round guards slow setup. Being added.
+     - the hold buffers by class and cause (``make flow-hold-report``), and
+       setup and hold at every corner in the release 1.1 run (record
+       "Release 1.1")
+   * - U6
+     - The stand-alone SDC folds the slow late and the fast early clock
+       arrivals into one set of port delays, so output setup reads 0.68 ns
+       optimistic at fast and output hold 0.61 ns optimistic at slow.
+     - serious
+     - SDC per mode and corner. The per-corner SPEF stays, since it is
+       extracted as the sign-off extracts. Being added.
+     - the flat comparison of each mode and corner's SDC in
+       ``make handoff-compare``
+   * - U7
+     - ``brx_lvs.v`` carries the SRAMs' ``VDD!`` and ``VDDARRAY!`` pins as
+       the database writes them, and was never checked against the GDS,
+       since the sign-off's LVS uses its own netlist.
+     - minor
+     - The handed-off netlist with supplies is checked against the GDS.
+       Being added.
+     - the supply netlist check in ``make handoff``, which must fail once on
+       a netlist with a supply pin moved
+   * - U8
+     - The README and the release record named a tag for release 1.0 that the
+       repository does not hold, and the release record said the typical
+       model was not compared with flat timing while the README said it was.
+     - minor
+     - Records name the release commit c429c42 only, and each claim names
+       its run. The typical model was not compared in the release's own run
+       and was compared later, at commit 588f0a6, on the rebuild's database.
+       Fixed in the records.
+     - the records "Release 1.0", "Fifth route: rebuild on a new machine"
+       and "Hand-off views against flat timing" as corrected, and the
+       release 1.1 record
+   * - V1
+     - The plan sized a Metal5 landing area and a TopMetal1 gap from the
+       monitor's connections, which the reference documents do not give.
+       Supply stacks under the remaining straps would also rise through
+       Metal5 outside the reserved area.
+     - serious
+     - Metal5 is kept free over the whole square, and no strap is cut.
+       Being added.
+     - U2's check, ``make check-keepout`` with Metal5 and its fault target
+   * - V2
+     - A hold buffer costs about 2.3 times its fast delay at slow, and slow
+       setup stood at +0.080 ns after the tree repair and -0.008 ns at global
+       route on ``clk_rx`` to ``clk_rx_d2``, so a 0.05 ns buffer at fast
+       breaks such a path. The mixed-corner error also cancels for d2 to d4
+       and the SRAM inputs.
+     - serious
+     - Every one-corner hold round guards slow setup. A count similar to
+       release 1.0's is expected, with each class's cause shown. Being added.
+     - setup and hold at every corner in the release 1.1 run (record
+       "Release 1.1"), and the hold buffers by class and cause
+       (``make flow-hold-report``)
+   * - V3
+     - Every free site holds decap or fill, the flow's only antenna repair
+       is a diode, and spare groups 150 to 210 um apart give long ECO wires
+       over the ratio limit, so a metal-only ECO had no antenna repair.
+     - serious
+     - Each spare group holds unconnected antenna diodes and delay cells.
+       Being added.
+     - the spare groups counted by region and clock in
+       ``make check-floorplan``, and the antenna check of the release 1.2
+       ECO, which has not been run
