@@ -173,7 +173,8 @@ figure.
      - 977,160
    * - ``route-fifth-rebuild.rst`` (eighth run, rebuild on a new machine)
      - 33383cc
-     - GDS, full sign-off, hand-off views; every figure as in the seventh run
+     - GDS, full sign-off, hand-off views; every figure as in the seventh run; read
+       afterwards with the clock derates in, ``clk_rx`` skew 0.674 ns
      - +0.231 (extracted, recovery); +0.393 on data
      - 0
      - +0.048
