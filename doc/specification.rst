@@ -960,11 +960,11 @@ Floorplan
 =========
 
 The outline is a rectangle 1.25 wide to 1 tall at a starting utilisation of
-54%. The core is sized from the first synthesis:
+54%. The die is sized from the first synthesis:
 
 .. math::
 
-   A_\mathrm{core} = \frac{A_\mathrm{cells} + 9 \times 702.83 \times 136.97}{0.54}
+   A_\mathrm{die} = \frac{A_\mathrm{cells} + 9 \times 702.83 \times 136.97}{0.54}
 
 The nine macros take 866,400 um². The floorplan stage reads the
 synthesised cell area after it has removed the ABC buffers. At commit
@@ -991,11 +991,15 @@ room between block and halo  342 um           365 um               365 um
 standard-cell density        34%              35%                  36%
 ===========================  ===============  ===================  ======================
 
-The core is ``(cells + 866,400) / 0.54`` at 1.25:1, and W is
-``sqrt(1.25 x core)``. The flow rounds W to the 0.48 um site grid and H to
-whole 3.78 um rows. The die equals the core with no margin. The banks sit
-flush with the north edge and 50 um in from the west and east edges, and
-the preamble buffer sits flush with the south and west edges. The central
+The die is ``(cells + 866,400) / 0.54`` at 1.25:1, and W is
+``sqrt(1.25 x die)``. The flow rounds W to the 0.48 um site grid and H to
+whole 3.78 um rows. Up to release 1.0 the core equalled the die. From
+release 1.1 on it stands 2.88 um in from the west and east edges and 3.78 um
+in from the north and south edges (see Block boundary), and the same cells
+and SRAMs take 54.4% of it (54.39% at the floorplan stage of release 1.1).
+The banks sit flush with the core's north edge and 50 um in from its west
+and east edges, and the preamble buffer sits in the core's south-west
+corner. The central
 gap is W less two bank widths (1,405.66 um) and, in the built design, the
 two corridors. The bank block is ``4 x 136.97 + 2 x 60 = 668 um`` tall,
 and the standard-cell density leaves out the macros, the 220 um square of
@@ -1033,9 +1037,9 @@ under Unit sizes.
    south                                                  scan pins
 
 The sketch is not to scale. The flow places the banks with fixed
-coordinates and orientations, the west column at x = 50 um and the east
-column ending at W - 50 um, with the row tops at H, H - 197, H - 336 and
-H - 533 um.
+coordinates and orientations relative to the core, the west column at
+x = 52.88 um and the east column ending at W - 52.88 um, with the row tops
+at H - 3.78, H - 200.75, H - 339.72 and H - 536.69 um.
 
 Bank placement
 --------------
@@ -1142,20 +1146,25 @@ routing tracks, at 8.40 um on the west edge, 3.36 um on the east edge and
 Block boundary
 --------------
 
-The outline is the die area, and nothing of the block lies outside it apart
-from the pin and cell shapes that the GDS draws up to 0.63 um past the
-edge. Every signal pin touches the edge on its layer. The Metal1 rails and
-the TopMetal1 stripes end at the core edge. The chip keeps its own shapes on
-Metal1 to TopMetal1 at least 2.5 um from the outline, and routes to a pin
-only along the pin's own track from outside. TopMetal2 over the block
-belongs to the chip.
+The outline is the die area, and every shape of the block lies inside it.
+The core stands 2.88 um (six sites) in from the west and east edges and
+3.78 um (one row) in from the north and south edges. That is the farthest
+any cell or grid shape reaches past the core, 0.63 um for the TopMetal1 via
+stacks on the edge rails, plus the widest spacing rule that such a shape
+meets, 1.8 um for the n-well (NW.b1), rounded up to whole sites and rows.
+Edge-row n-wells and implants reach 0.39 um past the core and the edge rails
+0.22 um, so a neighbour may abut the outline directly, with its own shapes
+up to the edge on every layer below TopMetal2. Every signal pin touches the
+die edge on its layer, and the chip routes to it along the pin's own track
+from outside. TopMetal2 over the block belongs to the chip.
 
-The Metal1 rail along the south edge carries a via stack up to each
-TopMetal1 stripe (see Power grid), whose Metal2 is 1.84 um wide. A scan pin
-placed 0.02 um from one broke the Metal2 spacing rule (M2.b) in the first
-two routed runs, so south and north pins keep 1 um clear of every stripe,
-at x = 13.6 + 75.6 k um. The first and last stripes lie over 13 um from the
-west and east edges, so the Metal3 pins there meet none.
+The die keeps its size, so the inset raises the starting utilisation of
+the core from 54.0% to 54.4%. The SRAMs move in with the core edges.
+
+South and north pins keep 1 um clear of every TopMetal1 stripe, as they did
+when the core filled the die and the Metal1 rail along the south edge
+carried a via stack up to each stripe (M2.b in the first two routed runs).
+With the core inset by a row those stacks stand 2.4 um above the pins.
 
 Power grid
 ==========
@@ -1320,6 +1329,68 @@ In ``shift`` both clock pins run at 25 MHz and the dividers are bypassed as
 described under Modes. The chains exist only in the layout, since the RTL
 ties ``scan_out`` low. The project's scan shift simulation loads the final
 netlist, shifts a pattern through every chain and compares every bit.
+
+Spare cells
+===========
+
+After hand-off the block changes by metal-only ECO, so spare cells are
+placed with the design. The sign-off counts 43,683 logic cells (buffers and
+ties aside), and 1 to 2% of that is 437 to 874 cells. The core is cut into
+eight columns and six rows of regions, about 237 by 253 um, so that an ECO
+wire from any cell of a region to its group stays within about 250 um. A
+region holds logic when at least 150 standard cells stand in it, and each
+such region holds one group. Of the 48 regions, 47 hold logic in release
+1.1 (the one without, c7r4, lies under the east bank column), which gives
+``47 x 16 = 752`` spare cells, 1.72% of the logic cells, and 188 tie cells
+beside them. A group contains:
+
+=======================  =====  ==========================================
+Cell                     Count  Inputs
+=======================  =====  ==========================================
+``sg13g2_nand2_1``       2      tied low
+``sg13g2_nor2_1``        2      tied low
+``sg13g2_inv_2``         2      tied low
+``sg13g2_mux2_1``        2      tied low
+``sg13g2_buf_2``         2      tied low
+``sg13g2_dlygate4sd3_1`` 2      tied low
+``sg13g2_antennanp``     2      unconnected, for a long ECO wire
+``sg13g2_sdfrbpq_1``     2      D tied low, reset tied high, on a chain
+=======================  =====  ==========================================
+
+The cells are named ``spare_<region>_<cell>_<index>`` (for example
+``spare_c3r2_mux2_1``), and the ties ``spare_<region>_tielo_<index>`` and
+``spare_<region>_tiehi_0``. A tie cell drives eight pins at most, the
+kit's fanout limit.
+
+Each group stands among the registers of the clock that has the most
+registers in its region, next to the register of that clock nearest to
+their centre. Its flip-flops take that register's clock net before the
+trees are built, so the tree builder reaches them in the same unit tree,
+and they are gated with that unit. They are not ``dont_touch``. Each one
+joins the scan chain right behind the nearest register of its clock whose
+output leads straight to the next scan input, never behind a
+synchroniser's first stage, so full scan survives an ECO that uses them.
+The groups' clocks in release 1.1, by region (c0 is the west column and r0
+the south row; rx, d2 and d4 stand for ``clk_rx``, ``clk_rx_d2`` and
+``clk_rx_d4``):
+
+=========  =====  =====  =====  =====  =====  =====  =====  =====
+Region     c0     c1     c2     c3     c4     c5     c6     c7
+=========  =====  =====  =====  =====  =====  =====  =====  =====
+r5         rx     rx     rx     rx     rx     rx     rx     rx
+r4         rx     rx     rx     rx     rx     rx     rx     none
+r3         rx     d2     rx     d2     d2     d4     d4     rx
+r2         d2     d2     d2     rx     d4     d4     hclk   hclk
+r1         d2     d2     d2     d2     d4     d4     d4     d4
+r0         d2     d2     d2     d2     d2     d4     d4     d4
+=========  =====  =====  =====  =====  =====  =====  =====  =====
+
+That is 19 groups on ``clk_rx``, 15 on ``clk_rx_d2``, 11 on ``clk_rx_d4``
+and 2 on ``hclk``. The flow stage ``spares`` builds them after detailed
+placement, and the floorplan check counts them by region and clock and
+fails on a logic region without one, on a group that lacks a cell or
+stands apart, and on a spare flip-flop that is on no chain or
+``dont_touch``.
 
 Implementation status
 =====================

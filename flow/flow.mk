@@ -21,8 +21,8 @@ export FLOW_DIR
 # only when that hash changes. A fresh checkout gives every source a new date, and
 # the stamps keep make from redoing stages whose inputs read the same.
 FLOW_STAMP := bash flow/scripts/stamp.sh
-FLOW_STAGES := floorplan macros keepout pins rows scan pdn clkgen global_place chains detail_place repair_timing \
-	cts clock_balance cts_repair global_route route antennas eco eco_hold hold_shift final
+FLOW_STAGES := floorplan macros keepout pins rows scan pdn clkgen global_place chains detail_place spares repair_timing \
+	cts clock_balance cts_repair cts_hold global_route route antennas eco eco_hold hold_shift final
 
 $(FLOW_DIR)/stamps/synth: FORCE
 	@$(FLOW_STAMP) $@ design.json flow/config.mk constraints/brx_func.sdc $(FLOW_RTL)
@@ -30,17 +30,24 @@ $(FLOW_DIR)/stamps/synth: FORCE
 $(FLOW_DIR)/stamps/global_route: FORCE
 	@$(FLOW_STAMP) $@ flow/scripts/global_route.tcl flow/scripts/report.tcl flow/scripts/load.tcl $(FLOW_SDC)
 
+$(FLOW_DIR)/stamps/cts_hold: FORCE
+	@$(FLOW_STAMP) $@ flow/scripts/cts_hold.tcl flow/scripts/eco_procs.tcl flow/scripts/setup_guard.tcl \
+		flow/scripts/parasitics.tcl flow/scripts/load.tcl $(FLOW_SDC)
+
+$(FLOW_DIR)/stamps/spares: FORCE
+	@$(FLOW_STAMP) $@ flow/scripts/spares.tcl flow/scripts/register_clock.tcl flow/scripts/load.tcl $(FLOW_SDC)
+
 $(FLOW_DIR)/stamps/eco: FORCE
-	@$(FLOW_STAMP) $@ flow/scripts/eco.tcl flow/scripts/eco_procs.tcl flow/scripts/extract.tcl flow/scripts/load.tcl \
-		$(FLOW_SDC)
+	@$(FLOW_STAMP) $@ flow/scripts/eco.tcl flow/scripts/eco_procs.tcl flow/scripts/extract.tcl \
+		flow/scripts/parasitics.tcl flow/scripts/load.tcl $(FLOW_SDC)
 
 $(FLOW_DIR)/stamps/eco_hold: FORCE
 	@$(FLOW_STAMP) $@ flow/scripts/eco_hold.tcl flow/scripts/eco_procs.tcl flow/scripts/setup_guard.tcl \
-		flow/scripts/extract.tcl flow/scripts/load.tcl $(FLOW_SDC)
+		flow/scripts/extract.tcl flow/scripts/parasitics.tcl flow/scripts/load.tcl $(FLOW_SDC)
 
 $(FLOW_DIR)/stamps/hold_shift: FORCE
 	@$(FLOW_STAMP) $@ flow/scripts/hold_shift.tcl flow/scripts/eco_procs.tcl flow/scripts/setup_guard.tcl \
-		flow/scripts/load.tcl $(FLOW_SDC)
+		flow/scripts/extract.tcl flow/scripts/parasitics.tcl flow/scripts/load.tcl $(FLOW_SDC)
 
 $(FLOW_DIR)/stamps/pins: FORCE
 	@$(FLOW_STAMP) $@ flow/scripts/pins.tcl flow/pin_table.csv flow/scripts/straps.tcl flow/scripts/load.tcl $(FLOW_SDC)
@@ -79,11 +86,13 @@ $(FLOW_DIR)/clkgen.odb: $(FLOW_DIR)/pdn.odb
 $(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/clkgen.odb
 $(FLOW_DIR)/chains.odb: $(FLOW_DIR)/global_place.odb
 $(FLOW_DIR)/detail_place.odb: $(FLOW_DIR)/chains.odb
-$(FLOW_DIR)/repair_timing.odb: $(FLOW_DIR)/detail_place.odb
+$(FLOW_DIR)/spares.odb: $(FLOW_DIR)/detail_place.odb
+$(FLOW_DIR)/repair_timing.odb: $(FLOW_DIR)/spares.odb
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/repair_timing.odb
 $(FLOW_DIR)/clock_balance.odb: $(FLOW_DIR)/cts.odb
 $(FLOW_DIR)/cts_repair.odb: $(FLOW_DIR)/clock_balance.odb
-$(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts_repair.odb
+$(FLOW_DIR)/cts_hold.odb: $(FLOW_DIR)/cts_repair.odb
+$(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts_hold.odb
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/global_route.odb
 $(FLOW_DIR)/antennas.odb: $(FLOW_DIR)/route.odb
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/antennas.odb
@@ -109,9 +118,9 @@ flow-report: $(FLOW_DIR)/placed.odb
 # Clock trees and global route, outside CI
 # The trees are reported per clock at the slow corner, and the routed design by
 # clock pair with its congestion.
-flow-cts: $(FLOW_DIR)/cts_repair.odb
+flow-cts: $(FLOW_DIR)/cts_hold.odb
 	FLOW_MODE=func $(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/clocks_func.log flow/scripts/clocks.tcl
-	FLOW_MODE=func FLOW_REPORT_STAGE=cts_repair $(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/report_cts_repair_func.log \
+	FLOW_MODE=func FLOW_REPORT_STAGE=cts_hold $(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/report_cts_hold_func.log \
 		flow/scripts/report.tcl
 
 flow-groute: $(FLOW_DIR)/global_route.odb
@@ -198,8 +207,11 @@ check-floorplan-routed: $(FLOW_DIR)/placed.odb $(FLOW_DIR)/final.odb
 check-floorplan-fault: $(FLOW_DIR)/placed.odb
 	$(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/floorplan_fault.log flow/scripts/floorplan_fault.tcl
 	@if FLOW_PLACED=$(FLOW_DIR)/fault/placed.odb $(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/check_floorplan_fault.log \
-		scripts/check_floorplan.tcl; then echo "floorplan check passed a moved macro"; exit 1; \
-	else echo "floorplan check failed on the moved macro, as it must"; fi
+		scripts/check_floorplan.tcl > /dev/null; then echo "floorplan check passed a moved macro"; exit 1; \
+	elif grep "^FAIL bank 1" $(FLOW_DIR)/logs/check_floorplan_fault.log && \
+		grep "^FAIL spare groups .*c3r2" $(FLOW_DIR)/logs/check_floorplan_fault.log; then \
+		echo "floorplan check failed on the moved macro and the region without spares, as it must"; \
+	else echo "floorplan check did not fail on both faults"; exit 1; fi
 	rm -rf $(FLOW_DIR)/fault/scripts && mkdir -p $(FLOW_DIR)/fault/scripts
 	cp flow/scripts/global_route.tcl flow/scripts/route.tcl flow/scripts/antennas.tcl flow/scripts/eco.tcl \
 		flow/scripts/eco_procs.tcl $(FLOW_DIR)/fault/scripts/

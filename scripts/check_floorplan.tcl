@@ -35,6 +35,20 @@ set height [expr {double([$die dy]) / $dbu}]
 set aspect [expr {$width / $height}]
 judge "die aspect 1.25" [expr {abs($aspect - 1.25) < 0.01}] [format "%.2f x %.2f um, %.3f" $width $height $aspect]
 
+# Core inset
+# Six sites west and east, one row north and south, so that every shape of the block
+# stays inside the outline.
+set inset [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \
+  [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]]
+set want_inset [list [expr {round(2.88 * $dbu)}] [expr {round(3.78 * $dbu)}] \
+  [expr {round(2.88 * $dbu)}] [expr {round(3.78 * $dbu)}]]
+judge "core inset" [expr {$inset eq $want_inset}] \
+  "west, south, east, north: [lmap value $inset {format %.2f [expr {double($value) / $dbu}]}] um"
+set left [expr {double([$core xMin]) / $dbu}]
+set bottom [expr {double([$core yMin]) / $dbu}]
+set right [expr {double([$core xMax]) / $dbu}]
+set top [expr {double([$core yMax]) / $dbu}]
+
 # Utilisation at the floorplan
 # The floorplan database holds the synthesized cells before scan and repair.
 set floorplan_db [odb::dbDatabase_create]
@@ -47,7 +61,7 @@ foreach inst [$floorplan_block getInsts] {
 }
 set floorplan_core [$floorplan_block getCoreArea]
 set utilisation [expr {100.0 * $instance_area / ([$floorplan_core dx] * double([$floorplan_core dy]))}]
-judge "utilisation 54%" [expr {abs($utilisation - 54.0) < 1.0}] [format "%.1f%% of the core at the floorplan" $utilisation]
+judge "utilisation 54.4%" [expr {abs($utilisation - 54.4) < 0.2}] [format "%.2f%% of the core at the floorplan" $utilisation]
 
 # Macros
 # Banks 0 to 3 fill the west column and 4 to 7 the east one, rows 1 to 4 from the
@@ -58,9 +72,9 @@ set sram_height 136.97
 set channel 60.0
 set corridor 50.0
 set back_gap 2.0
-set row_top [list $height [expr {$height - $sram_height - $channel}] \
-  [expr {$height - 2 * $sram_height - $channel - $back_gap}] \
-  [expr {$height - 3 * $sram_height - 2 * $channel - $back_gap}]]
+set row_top [list $top [expr {$top - $sram_height - $channel}] \
+  [expr {$top - 2 * $sram_height - $channel - $back_gap}] \
+  [expr {$top - 3 * $sram_height - 2 * $channel - $back_gap}]]
 set row_orient {R0 MX R0 MX}
 set found 0
 foreach inst [$block getInsts] {
@@ -75,14 +89,14 @@ foreach inst [$block getInsts] {
   if {[regexp {u_replay.*u_ram_([0-7])\.u_macro$} $name -> bank]} {
     incr found
     set row [expr {$bank % 4}]
-    set want_x [expr {$bank < 4 ? $corridor : $width - $sram_width - $corridor}]
+    set want_x [expr {$bank < 4 ? $left + $corridor : $right - $sram_width - $corridor}]
     set want_top [lindex $row_top $row]
     set want_orient [lindex $row_orient $row]
     set passed [expr {abs($x1 - $want_x) < 0.01 && abs($y2 - $want_top) < 0.01 && $orient eq $want_orient}]
     judge "bank $bank" $passed [format "(%.2f, %.2f) to (%.2f, %.2f) %s" $x1 $y1 $x2 $y2 $orient]
   } elseif {[string match *u_detect*u_ram_pre.u_macro $name]} {
     incr found
-    judge "preamble buffer" [expr {$x1 < 0.01 && $y1 < 0.01 && $orient eq "MX"}] \
+    judge "preamble buffer" [expr {abs($x1 - $left) < 0.01 && abs($y1 - $bottom) < 0.01 && $orient eq "MX"}] \
       [format "(%.2f, %.2f) to (%.2f, %.2f) %s" $x1 $y1 $x2 $y2 $orient]
   } else {
     judge "macro" 0 "$name is not in the floorplan"
@@ -137,7 +151,7 @@ foreach blockage [$block getBlockages] {
   }
 }
 judge "keep-out placement" $placement_blocked "hard blockage over the 220 um square"
-foreach layer {Metal1 Metal2 Metal3 Metal4} {
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   set routing_blocked 0
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
@@ -169,6 +183,121 @@ foreach layer {Metal1 Metal2 Metal3 Metal4} {
   judge "keep-out $layer" [expr {$routing_blocked && $shapes_inside == 0}] \
     "routing blockage $routing_blocked, $shapes_inside supply shapes inside"
 }
+
+# Spare cells
+# The core is cut into eight columns and six rows of regions. Every region with at
+# least 150 standard cells of the design holds a group of 16 spare cells, whose two
+# flip-flops take the clock of registers in the region and sit on a scan chain.
+source flow/scripts/register_clock.tcl
+set columns 8
+set rows 6
+set region_width [expr {double([$core dx]) / $columns}]
+set region_height [expr {double([$core dy]) / $rows}]
+proc region_of {x y} {
+  set column [expr {min(max(int(($x - [$::core xMin]) / $::region_width), 0), $::columns - 1)}]
+  set row [expr {min(max(int(($y - [$::core yMin]) / $::region_height), 0), $::rows - 1)}]
+  return "c${column}r$row"
+}
+set group_kinds {nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 inv sg13g2_inv_2 mux2 sg13g2_mux2_1 buf sg13g2_buf_2
+  delay sg13g2_dlygate4sd3_1 diode sg13g2_antennanp flop sg13g2_sdfrbpq_1}
+set design_cells [dict create]
+set group_contents [dict create]
+set spare_count 0
+set logic_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set name [$inst getName]
+  if {[regexp {^spare_(c[0-9]+r[0-9]+)_([a-z0-9]+)_[0-9]+$} $name -> group kind]} {
+    if {$kind ni {tielo tiehi}} {
+      dict lappend group_contents $group [list $kind [$master getName] $inst]
+      incr spare_count
+    }
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict incr design_cells [region_of $x $y]
+  if {![regexp {^sg13g2_(tie|fill|decap|antenna|buf_|dlygate)} [$master getName]]} {
+    incr logic_count
+  }
+}
+set group_faults {}
+set by_clock [dict create]
+dict for {group members} $group_contents {
+  set kinds [dict create]
+  set clocks {}
+  set group_places {}
+  foreach member $members {
+    lassign $member kind master inst
+    dict lappend kinds $kind $master
+    lassign [$inst getLocation] x y
+    lappend group_places [list [$inst getName] $x $y]
+    if {$kind ne "flop"} continue
+    lappend clocks [register_clock [$inst findITerm CLK]]
+    set scan_net [[$inst findITerm SCD] getNet]
+    set scan_driver [expr {$scan_net eq "NULL" ? "" : [driver_of $scan_net]}]
+    if {$scan_driver eq "" || [[$scan_driver getMTerm] getName] ne "Q"} {
+      lappend group_faults "[$inst getName] is on no chain"
+    }
+    if {[$inst isDoNotTouch]} {
+      lappend group_faults "[$inst getName] is dont_touch"
+    }
+  }
+  foreach {kind master} $group_kinds {
+    if {![dict exists $kinds $kind] || [dict get $kinds $kind] ne [list $master $master]} {
+      lappend group_faults "group $group lacks two $master"
+    }
+  }
+  # A group is legalised round its anchor register, which may lie near a region's
+  # edge, so its cells must stand within 30 um of their centre and the centre within
+  # 30 um of the region that names the group.
+  set centre_x 0.0
+  set centre_y 0.0
+  foreach place $group_places {
+    set centre_x [expr {$centre_x + [lindex $place 1] / double([llength $group_places])}]
+    set centre_y [expr {$centre_y + [lindex $place 2] / double([llength $group_places])}]
+  }
+  regexp {^c([0-9]+)r([0-9]+)$} $group -> column row
+  set region_x1 [expr {[$core xMin] + $column * $region_width - 30 * $dbu}]
+  set region_y1 [expr {[$core yMin] + $row * $region_height - 30 * $dbu}]
+  set region_x2 [expr {$region_x1 + $region_width + 60 * $dbu}]
+  set region_y2 [expr {$region_y1 + $region_height + 60 * $dbu}]
+  if {$centre_x < $region_x1 || $centre_x > $region_x2 || $centre_y < $region_y1 || $centre_y > $region_y2} {
+    lappend group_faults "group $group centred in [region_of $centre_x $centre_y]"
+  }
+  foreach place $group_places {
+    lassign $place name x y
+    if {abs($x - $centre_x) + abs($y - $centre_y) > 30 * $dbu} {
+      lappend group_faults "$name stands [format %.1f [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / $dbu}]] um from its group"
+    }
+  }
+  set clocks [lsort -unique $clocks]
+  if {[llength $clocks] != 1 || $clocks eq ""} {
+    lappend group_faults "group $group flip-flops on clocks '$clocks'"
+  }
+  dict lappend by_clock [lindex $clocks 0] $group
+}
+set bare {}
+dict for {region count} $design_cells {
+  if {$count >= 150 && ![dict exists $group_contents $region]} {
+    lappend bare "$region ($count cells)"
+  }
+}
+set groups_by_clock {}
+dict for {clock groups} $by_clock {
+  lappend groups_by_clock "$clock [llength $groups]"
+}
+puts "spare groups by clock: [join [lsort $groups_by_clock] {, }]"
+foreach region [lsort [dict keys $group_contents]] {
+  puts [format "spare group %-6s %5d design cells in the region" $region \
+    [expr {[dict exists $design_cells $region] ? [dict get $design_cells $region] : 0}]]
+}
+judge "spare groups" [expr {![llength $bare] && ![llength $group_faults]}] \
+  "[dict size $group_contents] groups, regions without one: [lrange $bare 0 4], faults: [lrange $group_faults 0 4]"
+set spare_share [expr {100.0 * $spare_count / $logic_count}]
+judge "spare cells 1 to 2%" [expr {$spare_share >= 1.0 && $spare_share <= 2.0}] \
+  [format "%d spare cells, %.2f%% of %d logic cells (buffers, delay cells and ties aside)" \
+    $spare_count $spare_share $logic_count]
 
 # Pins
 # West 0.35 to 0.50 H, east 0.10 to 0.50 H, south 0.60 to 0.90 W, none against a macro.

@@ -16,7 +16,7 @@ source $platform_dir/setRC.tcl
 remove_buffers
 
 # Die size
-# The core holds the cells and the nine SRAMs at 54% utilisation, 1.25 wide to 1 tall.
+# The die holds the cells and the nine SRAMs at 54% utilisation, 1.25 wide to 1 tall.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -41,8 +41,19 @@ set width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
 set height [expr {$row_height * round($width / $aspect / $row_height)}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um" $cell_area $macro_area $width $height]
 
-# The core fills the die, so that the SRAMs can sit flush with its edges.
-initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site CoreSite
+# Core inset
+# Edge-row n-wells and implants reach 0.39 um past the core, edge rails 0.22 um and
+# their TopMetal1 via stacks 0.63 um. The core therefore stands in by that 0.63 um plus
+# the widest spacing rule that meets it (NW.b1, 1.8 um), rounded up to whole sites and
+# rows, so that a neighbour can abut the outline. The die keeps its size, and the
+# starting utilisation of the core rises to about 54.4%.
+set inset_x [expr {6 * $site_width}]
+set inset_y $row_height
+initialize_floorplan -die_area "0 0 $width $height" \
+  -core_area "$inset_x $inset_y [expr {$width - $inset_x}] [expr {$height - $inset_y}]" -site CoreSite
+set core_utilisation [expr {100.0 * ($cell_area + $macro_area) / (($width - 2 * $inset_x) * ($height - 2 * $inset_y))}]
+puts [format "floorplan: core inset %.2f um west and east, %.2f um north and south, utilisation %.2f%%" \
+  $inset_x $inset_y $core_utilisation]
 
 # Tracks
 # The platform's Metal1 to Metal5 tracks miss the cells' grid, so we lay them on the

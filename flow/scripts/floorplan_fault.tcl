@@ -1,4 +1,5 @@
-# A copy of the placed design with one replay bank moved and turned, for the floorplan check
+# A copy of the placed design with one replay bank moved and turned and one spare group
+# removed, for the floorplan check
 
 read_db $::env(FLOW_DIR)/placed.odb
 set block [ord::get_db_block]
@@ -12,5 +13,13 @@ foreach inst [$block getInsts] {
     puts "moved [$inst getName] 100 um south and turned it to R0"
   }
 }
+set removed 0
+foreach inst [$block getInsts] {
+  if {[string match spare_c3r2_* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "removed the $removed cells of spare group c3r2"
 file mkdir $::env(FLOW_DIR)/fault
 write_db $::env(FLOW_DIR)/fault/placed.odb

@@ -5,9 +5,11 @@ load_stage floorplan
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set width [expr {double([$die xMax]) / $dbu}]
-set height [expr {double([$die yMax]) / $dbu}]
+set core [$block getCoreArea]
+set left [expr {double([$core xMin]) / $dbu}]
+set bottom [expr {double([$core yMin]) / $dbu}]
+set right [expr {double([$core xMax]) / $dbu}]
+set top [expr {double([$core yMax]) / $dbu}]
 
 set sram [[ord::get_db] findMaster $sram_cell]
 set sram_width [expr {double([$sram getWidth]) / $dbu}]
@@ -25,17 +27,17 @@ set channel 60.0
 # keeps cells out of the gap.
 set back_gap 2.0
 set row_bottom [list \
-  [expr {$height - $sram_height}] \
-  [expr {$height - 2 * $sram_height - $channel}] \
-  [expr {$height - 3 * $sram_height - $channel - $back_gap}] \
-  [expr {$height - 4 * $sram_height - 2 * $channel - $back_gap}]]
+  [expr {$top - $sram_height}] \
+  [expr {$top - 2 * $sram_height - $channel}] \
+  [expr {$top - 3 * $sram_height - $channel - $back_gap}] \
+  [expr {$top - 4 * $sram_height - 2 * $channel - $back_gap}]]
 set row_orient {R0 MX R0 MX}
 
-# Each column stands 50 um in from its die edge. No vertical route can cross a bank, so
+# Each column stands 50 um in from its core edge. No vertical route can cross a bank, so
 # the corridor gives every channel a second exit and carries the routes from the
 # channels round the bank block to the logic south of it.
 set corridor 50.0
-set column_left [list $corridor [expr {$width - $sram_width - $corridor}]]
+set column_left [list [expr {$left + $corridor}] [expr {$right - $sram_width - $corridor}]]
 
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -50,19 +52,19 @@ foreach inst [$block getInsts] {
 }
 
 # Preamble buffer
-# It sits in the south-west corner with its pins up, under u_detect.
+# It sits in the south-west corner of the core with its pins up, under u_detect.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   if {![string match *u_detect*u_ram_pre.u_macro [$inst getName]]} continue
-  place_macro -macro_name [$inst getName] -location {0.0 0.0} -orientation MX -exact
-  puts "preamble buffer: [$inst getName] at (0, 0) MX"
+  place_macro -macro_name [$inst getName] -location [list $left $bottom] -orientation MX -exact
+  puts "preamble buffer: [$inst getName] at ($left, $bottom) MX"
 }
 
 # Corridors
 # The corridors beside the bank block carry routes only, so they are kept free of cells.
 set block_bottom [lindex $row_bottom 3]
-create_blockage -region [list 0.0 $block_bottom $corridor $height]
-create_blockage -region [list [expr {$width - $corridor}] $block_bottom $width $height]
+create_blockage -region [list $left $block_bottom [expr {$left + $corridor}] $top]
+create_blockage -region [list [expr {$right - $corridor}] $block_bottom $right $top]
 
 # Every SRAM must have been found and placed, and stays fixed from here on.
 foreach inst [$block getInsts] {

@@ -9,6 +9,9 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set width [expr {double([$die xMax]) / $dbu}]
 set height [expr {double([$die yMax]) / $dbu}]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
 
 # Table
 # flow/pin_table.csv lists every signal pin with its edge and layer, in order along the
@@ -49,7 +52,7 @@ set ranges [dict create \
 # rail to each TopMetal1 strap (M2.b, runs/route-second-signoff).
 set clearance [expr {$strap_width / 2 + 1.0}]
 proc near_strap {x} {
-  foreach centre [strap_centres $::width] {
+  foreach centre [strap_centres $::core_left $::core_right] {
     if {abs($x - $centre) < $::clearance + 0.4} {
       return 1
     }

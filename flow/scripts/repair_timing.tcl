@@ -1,7 +1,7 @@
 # Setup repair at placement
 
 source flow/scripts/load.tcl
-load_stage detail_place
+load_stage spares
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
