@@ -2,7 +2,7 @@
 
 source flow/scripts/load.tcl
 set ::clock_tree_built 1
-load_stage cts_repair
+load_stage cts_hold
 estimate_parasitics -placement
 
 # Register clock pins only: the arrival procedures that the SDC reads leave out clock gates

@@ -2,11 +2,12 @@
 #
 # The global-route estimate underrated the long u_replay nets (runs/route-first-signoff):
 # they met every limit there and missed slew, capacitance and setup once extracted.
-# This stage repairs slew, capacitance, setup and hold on the extracted parasitics and
+# This stage repairs slew, capacitance and setup on the extracted parasitics and
 # routes again only the nets whose pins changed. Cells that the repair leaves alone
 # keep their places.
 
 source flow/scripts/load.tcl
+source flow/scripts/parasitics.tcl
 set ::clock_tree_built 1
 load_stage antennas
 
@@ -36,8 +37,8 @@ proc extract {stage} {
 # nets keep their extracted wires.
 proc load_parasitics {} {
   estimate_parasitics -placement
-  read_spef -corner slow $::flow_dir/$::extracted.slow.spef
-  read_spef -corner fast $::flow_dir/$::extracted.fast.spef
+  read_matching_spef $::flow_dir/$::extracted.slow.spef -corner slow
+  read_matching_spef $::flow_dir/$::extracted.fast.spef -corner fast
 }
 
 proc worst_slack_at {corner delay} {
@@ -69,11 +70,11 @@ source flow/scripts/eco_procs.tcl
 
 # One round: repair, legalise the new and resized cells, route again the nets whose
 # pins changed or moved, and mend antennas. A full round repairs slew and capacitance
-# and then setup at both corners; the first also repairs hold, with a small margin,
-# since these are the sign-off parasitics. Setup is repaired to a margin of 0.1 ns,
-# since the sign-off's parasitics differ from ours by a few tens of picoseconds on the
-# worst paths. An electrical round only drives the nets near a limit (drive_long_nets)
-# and repairs slew and capacitance, so that it adds no new setup or hold paths.
+# and then setup. Setup is repaired to a margin of 0.1 ns, since the sign-off's
+# parasitics differ from ours by a few tens of picoseconds on the worst paths. Hold is
+# left to the next stage, which loads the fast corner alone. An electrical round only
+# drives the nets near a limit (drive_long_nets) and repairs slew and capacitance, so
+# that it adds no new setup or hold paths.
 proc repair_round {round kind} {
   set block $::block
   set reports $::reports
@@ -92,9 +93,6 @@ proc repair_round {round kind} {
   repair_design -slew_margin 10 -cap_margin 10
   if {$kind eq "full"} {
     repair_timing -setup -setup_margin 0.1 -repair_tns 100
-  }
-  if {$round == 1} {
-    repair_timing -hold -hold_margin 0.02
   }
 
 # Only new and resized cells move: every other cell is locked while the placement
@@ -152,12 +150,11 @@ proc repair_round {round kind} {
 # across a bank row that came out at 170 fF (runs/route-third-signoff). Each net with
 # a pin near a slew or capacitance limit once extracted gets a stronger driver: the
 # driver takes the next drive strength of its own cell where the kit has one (a
-# buffer or inverter at least the fourth), and
-# otherwise an sg13g2_buf_8 stands beside it and drives the loads. A buffer that
-# is already the strongest of its kind is left and reported, since a buffer beside it
-# would weaken the net (the eco_drive stage tried before the sixth full run put an
-# sg13g2_buf_4 behind strong buffers and did not converge). Clock nets are left to
-# the tree.
+# buffer or inverter at least the fourth). A driver without a stronger size is left
+# and reported, since a buffer beside a strong buffer weakens the net (the eco_drive
+# stage tried before the sixth full run put an sg13g2_buf_4 behind strong buffers and
+# did not converge), and a buffer would change the netlist under the extracted
+# parasitics that the round reads again. Clock nets are left to the tree.
 proc stronger_master {name} {
   if {![regexp {^(sg13g2_[a-z0-9]+?)_([0-9]+)$} $name -> base size]} {
     return ""
@@ -185,7 +182,6 @@ proc drive_long_nets {pins} {
     dict set nets [$net getName] $net
   }
   set resized 0
-  set buffered 0
   set left 0
   dict for {name net} $nets {
     if {[$net getSigType] eq "CLOCK"} {
@@ -213,25 +209,11 @@ proc drive_long_nets {pins} {
       incr resized
       continue
     }
-    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
-      puts "long net $name: [$inst getName] is $master, the strongest of its kind, left"
-      incr left
-      continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [get_pins [$iterm getName]]
-      }
-    }
-    lassign [$driver getAvgXY] found x y
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $name -load_pins $loads \
-      -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] -buffer_name drive_${::round}_$buffered
-    puts "long net $name: [$inst getName] $master has no stronger size, sg13g2_buf_8 beside it"
-    incr buffered
+    puts "long net $name: [$inst getName] is $master, the strongest of its kind, left"
+    incr left
   }
-  puts "long nets: [dict size $nets], $resized drivers sized up, $buffered buffers added, $left left"
-  return [expr {$resized + $buffered}]
+  puts "long nets: [dict size $nets], $resized drivers sized up, $left left"
+  return $resized
 }
 
 # Pins near a limit

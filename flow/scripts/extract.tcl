@@ -1,6 +1,7 @@
 # Parasitics of a routed stage, written as SPEF
 
 source flow/scripts/load.tcl
+source flow/scripts/parasitics.tcl
 set ::clock_tree_built 1
 set stage $::env(FLOW_EXTRACT_STAGE)
 load_stage $stage
@@ -13,6 +14,7 @@ foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/$stage.spef
+write_spef_digest $flow_dir/$stage.spef
 
 # Corner copies
 # The sign-off corners scale wire capacitance by 1.12 at slow and 0.88 at fast (the
@@ -25,4 +27,5 @@ foreach {corner unit} {slow 1.12 fast 0.88} {
   if {![string match "*\n\*C_UNIT $unit PF\n*" [exec head -c 4000 $copy]]} {
     error "extract: no C_UNIT line to scale in $stage.spef"
   }
+  file copy -force $flow_dir/$stage.spef.digest $copy.digest
 }

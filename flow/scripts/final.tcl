@@ -32,24 +32,6 @@ foreach name $fill_masters {
 }
 close $fill_report
 
-# Net names
-# Up to commit d92f4f1 the clock tree stage named each of its buffers' output nets
-# after the buffer, and Verilog and SPEF readers refuse a net and a cell of one name,
-# so such nets take the clknet_ prefix. On databases from later commits this finds
-# nothing.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] eq "NULL"} continue
-  regsub {^clkbuf_} $name clknet_ new_name
-  if {$new_name eq $name} {
-    set new_name clknet_$name
-  }
-  $net rename $new_name
-  incr renamed
-}
-puts "nets renamed apart from their cells: $renamed"
-
 save_stage final
 write_def $flow_dir/final.def
 write_verilog $flow_dir/final.v

@@ -1,8 +1,11 @@
 # SRAM antenna diodes, global route, and repair on the routes
 
+# Electrical and setup repair on the routes judge the slow corner, and hold waits for
+# the extracted parasitics (eco_hold), where it is repaired at the fast corner alone.
+set flow_corners slow
 source flow/scripts/load.tcl
 set ::clock_tree_built 1
-load_stage cts_repair
+load_stage cts_hold
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -72,9 +75,8 @@ set parasitics "global route"
 source flow/scripts/report.tcl
 
 # Repair on the routes
-# Electrical repair first, then setup, then hold at both corners. The SRAM inputs
-# need the most hold delay at the slow corner, where their hold time is 0.85 to 1 ns.
-# Each round is legalised and its moved nets routed again.
+# Electrical repair first, then setup. Each round is legalised and its moved nets
+# routed again.
 # The first routed run (runs/route-first-signoff) found the long u_replay nets 60%
 # over their global-route capacitance once extracted (next_read_row[1]: 482 fF against
 # the driver's 300), so electrical repair keeps a 30% margin on capacitance. Slews
@@ -86,7 +88,6 @@ global_route -end_incremental -congestion_report_file $flow_dir/reports/congesti
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_timing.rpt

@@ -8,7 +8,7 @@ set flow_dir $::env(FLOW_DIR)
 # Stage of each buffer
 # The resizer names every hold buffer hold<N>. A short session a stage lists them, and a
 # buffer belongs to the first repair stage whose database holds it.
-set stages {cts_repair global_route eco eco_hold hold_shift}
+set stages {cts_hold global_route eco eco_hold hold_shift}
 set stage_of [dict create]
 foreach stage $stages {
   set script [file join $flow_dir logs hold_names.tcl]
@@ -38,7 +38,13 @@ estimate_parasitics -placement
 
 # Clock pair and endpoint kind of the worst hold path through each buffer
 # An endpoint is a scan input (SCD, SCE), an SRAM pin, a reset pin or data.
+proc sum_of {sums key} {
+  return [expr {[dict exists $sums $key] ? [dict get $sums $key] : 0.0}]
+}
+
 set counts [dict create]
+set area [dict create]
+set power [dict create]
 set total 0
 dict for {name stage} $stage_of {
   if {($mode eq "shift") != ($stage eq "hold_shift")} continue
@@ -71,13 +77,27 @@ dict for {name stage} $stage_of {
     set kind port
   }
   dict incr counts [list $stage $launch $capture $kind]
+  set key [list $stage $launch $capture $kind]
+  set inst [get_cells $name]
+  set master [[sta::sta_to_db_inst $inst] getMaster]
+  dict set area $key [expr {[sum_of $area $key] + double([$master getWidth]) * [$master getHeight] / 1e6}]
+  dict set power $key [expr {[sum_of $power $key] + [lindex [sta::instance_power $inst [sta::cmd_corner]] 3]}]
 }
 
 set report [open $flow_dir/reports/hold_buffers_$mode.txt w]
+# Area is the cells' own. Power is each cell's at the fast corner with the tool's
+# default activity, an estimate that only ranks the classes.
 puts $report [format "hold buffers repaired in mode %s: %d" $mode $total]
-puts $report [format "%-14s %-10s %-10s %-6s %6s" stage launch capture pin count]
+puts $report [format "%-14s %-10s %-10s %-6s %6s %10s %10s" stage launch capture pin count area_um2 power_uW]
+set total_area 0.0
+set total_power 0.0
 foreach key [lsort [dict keys $counts]] {
-  puts $report [format "%-14s %-10s %-10s %-6s %6d" {*}$key [dict get $counts $key]]
+  set key_area [sum_of $area $key]
+  set key_power [expr {1e6 * [sum_of $power $key]}]
+  set total_area [expr {$total_area + $key_area}]
+  set total_power [expr {$total_power + $key_power}]
+  puts $report [format "%-14s %-10s %-10s %-6s %6d %10.1f %10.2f" {*}$key [dict get $counts $key] $key_area $key_power]
 }
+puts $report [format "%-43s %6d %10.1f %10.2f" total $total $total_area $total_power]
 close $report
 puts [exec cat $flow_dir/reports/hold_buffers_$mode.txt]

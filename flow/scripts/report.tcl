@@ -105,7 +105,13 @@ foreach from $clocks {
 }
 puts $summary ""
 puts $summary "Pairs beyond their target: $misses"
-puts $summary [format "Hold, all clocks, fast corner: worst %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+# A session at the slow corner alone leaves hold to the stages that repair it.
+set hold_corner [expr {"fast" in $flow_corners}]
+if {$hold_corner} {
+  puts $summary [format "Hold, all clocks, fast corner: worst %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+} else {
+  puts $summary "Hold: not timed, since this session loads the slow corner alone"
+}
 
 # Cells and utilisation
 set block [ord::get_db_block]
@@ -165,7 +171,9 @@ dict for {key value} $groups {
 }
 close $listing
 
-report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $reports/${report_stage}_hold_${mode}.txt
+if {$hold_corner} {
+  report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $reports/${report_stage}_hold_${mode}.txt
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${report_stage}_electrical_${mode}.txt
 
 puts [read [open $reports/${report_stage}_timing_$mode.txt]]
