@@ -14,7 +14,8 @@ export FLOW_DIR
 .PHONY: flow-synth flow-place flow-report flow-cts flow-groute flow-route flow-eco flow-final flow-picture flow-checks \
 	flow-checks-fault check-floorplan check-floorplan-routed check-floorplan-fault check-floorplan-routed-fault \
 	check-early-modes check-early-modes-fault check-clocks check-clocks-fault check-keepout check-keepout-fault \
-	signoff ci-flow flow-clean flow-hold-report flow-pair-report check-kit-drc check-kit-drc-fault FORCE
+	signoff ci-flow flow-clean flow-hold-report flow-pair-report check-kit-drc check-kit-drc-fault check-gds-outline \
+	check-gds-outline-fault FORCE
 
 # Stamps
 # Every stage depends on a stamp that holds the hash of its inputs and is rewritten
@@ -253,6 +254,20 @@ check-keepout-fault: $(FLOW_DIR)/final.odb
 		scripts/check_keepout.tcl; then echo "keep-out check passed a cell in the square"; exit 1; \
 	else echo "keep-out check failed on the cell in the square, as it must"; fi
 
+# Every shape of the final GDS, SRAM and cell layouts included, inside the die outline of the DEF
+check-gds-outline: $(FLOW_DIR)/final.gds
+	$(PYTHON_EXE) scripts/check_gds_outline.py $< $(FLOW_DIR)/final.def brx
+
+# The outline check must fail on a copy with one Metal5 shape 1 um past the east edge.
+check-gds-outline-fault: $(FLOW_DIR)/final.gds
+	@mkdir -p $(FLOW_DIR)/fault
+	$(PYTHON_EXE) scripts/gds_outline_fault.py $< $(FLOW_DIR)/final.def brx $(FLOW_DIR)/fault/outline.gds
+	@if $(PYTHON_EXE) scripts/check_gds_outline.py $(FLOW_DIR)/fault/outline.gds $(FLOW_DIR)/final.def brx \
+		> $(FLOW_DIR)/logs/check_gds_outline_fault.log; then echo "outline check passed a shape past the east edge"; exit 1; \
+	elif grep "outline_fault$$" $(FLOW_DIR)/logs/check_gds_outline_fault.log; then \
+		echo "outline check failed on the shape past the east edge, as it must"; \
+	else echo "outline check missed the shape past the east edge"; exit 1; fi
+
 # Sign-off
 # Builds whatever the checkout lacks up to the GDS, then runs the sign-off tool and our
 # own checks, the scan shift simulation on the final database (make test runs it on the
@@ -269,6 +284,7 @@ signoff: $(FLOW_DIR)/final.gds
 	$(MAKE) --no-print-directory check-scan CHECKS_SCAN_DB=$(FLOW_DIR)/final.odb || status=1; \
 	$(MAKE) --no-print-directory check-four-state || status=1; \
 	$(MAKE) --no-print-directory check-kit-drc || status=1; \
+	$(MAKE) --no-print-directory check-gds-outline || status=1; \
 	test $$status -eq 0
 
 # The kit's NWell and Metal tables on the final GDS
