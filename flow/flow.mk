@@ -247,12 +247,16 @@ check-clocks-fault: $(FLOW_DIR)/$(FLOW_CLOCKS_STAGE).odb
 check-keepout: $(FLOW_DIR)/final.odb
 	$(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/check_keepout.log scripts/check_keepout.tcl
 
-# The keep-out check must fail on a copy with one cell moved into the square.
+# The keep-out check must fail on a copy with one cell moved into the square and a Metal5
+# wire across it. It lists every finding beside the database it reads.
 check-keepout-fault: $(FLOW_DIR)/final.odb
 	$(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/keepout_fault.log flow/scripts/keepout_fault.tcl
 	@if FLOW_KEEPOUT_DB=$(FLOW_DIR)/fault/keepout.odb $(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/check_keepout_fault.log \
-		scripts/check_keepout.tcl; then echo "keep-out check passed a cell in the square"; exit 1; \
-	else echo "keep-out check failed on the cell in the square, as it must"; fi
+		scripts/check_keepout.tcl > /dev/null; then echo "keep-out check passed a cell and a Metal5 wire in the square"; exit 1; \
+	elif grep "^cell " $(FLOW_DIR)/fault/keepout_keepout.txt && \
+		grep "^Metal5 wire of net keepout_fault_metal5" $(FLOW_DIR)/fault/keepout_keepout.txt; then \
+		echo "keep-out check failed on the cell and the Metal5 wire in the square, as it must"; \
+	else echo "keep-out check missed the cell or the Metal5 wire in the square"; exit 1; fi
 
 # Every shape of the final GDS, SRAM and cell layouts included, inside the die outline of the DEF
 check-gds-outline: $(FLOW_DIR)/final.gds
