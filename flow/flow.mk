@@ -15,7 +15,7 @@ export FLOW_DIR
 	flow-checks-fault check-floorplan check-floorplan-routed check-floorplan-fault check-floorplan-routed-fault \
 	check-early-modes check-early-modes-fault check-clocks check-clocks-fault check-keepout check-keepout-fault \
 	signoff ci-flow flow-clean flow-hold-report flow-pair-report check-kit-drc check-kit-drc-fault check-gds-outline \
-	check-gds-outline-fault FORCE
+	check-gds-outline-fault check-kit-drc-abutment FORCE
 
 # Stamps
 # Every stage depends on a stamp that holds the hash of its inputs and is rewritten
@@ -289,6 +289,7 @@ signoff: $(FLOW_DIR)/final.gds
 	$(MAKE) --no-print-directory check-four-state || status=1; \
 	$(MAKE) --no-print-directory check-kit-drc || status=1; \
 	$(MAKE) --no-print-directory check-gds-outline || status=1; \
+	$(MAKE) --no-print-directory check-kit-drc-abutment || status=1; \
 	test $$status -eq 0
 
 # The kit's NWell and Metal tables on the final GDS
@@ -323,6 +324,21 @@ check-kit-drc-fault:
 	else echo "kit deck check failed on two abutting SRAMs, as it must"; fi
 	python3 scripts/kit_drc_count.py $(FLOW_KIT_PAIR)/run2/pair2_pair_nwell_metaln.lyrdb \
 		$(FLOW_KIT_PAIR)/run2/pair2_pair_nwell_metaln.log
+
+# The kit's NWell and Metal tables on the block with neighbours abutting its outline
+# The tables of check-kit-drc, with Metal1 and TopMetal1 added, since the edge rails and
+# their via stacks are the shapes that reach the outline. The tables run as parallel
+# processes of one thread each and take about 15 minutes.
+FLOW_ABUTMENT = $(FLOW_DIR)/abutment
+FLOW_ABUTMENT_TABLES = nwell metal1 metaln topmetal1
+check-kit-drc-abutment: $(FLOW_DIR)/final.gds
+	rm -rf $(FLOW_ABUTMENT) && mkdir -p $(FLOW_ABUTMENT)
+	$(PYTHON_EXE) scripts/kit_drc_abutment.py $< $(FLOW_DIR)/final.def brx $(FLOW_ABUTMENT)/abutment.gds
+	-$(PYTHON_EXE) $(FLOW_KIT_DRC) --path=$(abspath $(FLOW_ABUTMENT))/abutment.gds --topcell=abutment \
+		$(addprefix --table=,$(FLOW_ABUTMENT_TABLES)) --mp=3 --density_thr=1 --run_dir=$(abspath $(FLOW_ABUTMENT))/run \
+		> $(FLOW_DIR)/logs/kit_drc_abutment.log 2>&1
+	$(PYTHON_EXE) scripts/kit_drc_seams.py $(FLOW_DIR)/final.def abutment $(FLOW_ABUTMENT)/run/abutment_abutment_full.lyrdb \
+		$(foreach table,$(FLOW_ABUTMENT_TABLES),$(FLOW_ABUTMENT)/run/abutment_abutment_$(table).log)
 
 ci-flow: flow-checks check-floorplan flow-report
 	signoff run signoff/brx.toml --early $(FLOW_DIR)/placed.odb
