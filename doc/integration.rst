@@ -18,9 +18,13 @@ so the chip should take them again from the run it integrates.
 Outline and boundary
 ====================
 
-The outline is the die box from (0, 0) to (1,903.20, 1,523.34) um, and the
-core fills it with no margin, so the block's cells, rails and pins reach
-the outline on every side:
+The outline is the die box from (0, 0) to (1,903.20, 1,523.34) um. From
+release 1.1 the core lies inside it, 2.88 um in from the west and east
+edges (six sites) and 3.78 um in from the south and north edges (one row).
+The SRAMs, the cell rows, their rails and the via stacks on the rails stay
+in the core, and only the signal pins reach the outline. The table gives
+what lies along each edge as placed in release 1.0. Release 1.1 moves the
+SRAMs and the rows in with the core edges:
 
 =====  ==================================================================================
 Edge   What lies at the edge
@@ -38,23 +42,46 @@ north  the eight replay banks (50 to 753 and 1,150 to 1,853 um), the corridors' 
        each ``VDD`` strap there
 =====  ==================================================================================
 
-The GDS reaches slightly past the outline. We measured it with a KLayout
-query of the sixth run's GDS: the n-wells and implants of the edge rows
-reach up to 0.24 um past the west and east edges and 0.39 um past the
-north edge, the edge rails 0.22 um past the south and north edges, and the
-via stacks on those rails 0.63 um past them on TopMetal1. The widest
-spacing rules that meet these shapes are 1.80 um between n-wells of
-different nets (NW.b1) and 1.64 um on TopMetal1 (TM1.b). The largest
-overhang and the widest rule together come to 0.63 + 1.80 = 2.43 um.
+The margin comes from the edge rows' own shapes, which reach past the
+row ends and the outer rails: n-wells and implants by up to 0.39 um, the
+rails by 0.22 um and the via stacks on them by 0.63 um on TopMetal1. The
+widest spacing rule that meets any of them is 1.80 um between n-wells of
+different nets (NW.b1), so the margin must be at least 0.63 + 1.80 =
+2.43 um, rounded up to whole sites and rows.
 
-The chip must therefore keep its own cells and shapes on every layer up
-to TopMetal1 at least 2.5 um from the outline. Only the chip's wires that
-join the block's pins may cross that ring, and the chip's TopMetal2 may
-run over the whole block (see Supplies). The block has been checked alone
-(DRC and LVS clean in the sixth and seventh runs), and no check has yet been run with
-neighbours beside it. Its DRC did not check metal density, and the block
-holds filler cells but no metal fill, so the chip's density fill and check
-must cover it.
+A neighbour may therefore abut the outline directly. Its cells, rows and
+wires may reach the outline on every layer, and no ring around the block
+is kept free. Two things at the edge still belong to the block:
+
+* The signal pins touch the outline on their layer (see Pins). The chip's
+  wire to a pin joins it along the pin's track, and its other shapes on
+  that layer keep the layer's spacing from the pin.
+* TopMetal2 over the block belongs to the chip (see Supplies), and the
+  block draws nothing on it.
+
+Two of our own checks in ``make signoff`` hold the block to this:
+
+================================  ================================================================
+Check                             What must hold
+================================  ================================================================
+``make check-gds-outline``        every shape of the final GDS, on every layer and through the
+                                  SRAM and cell layouts, lies inside the DEF's die box
+``make check-kit-drc-abutment``   the kit's NWell, Metal1, Metaln (Metal2 to Metal5) and
+                                  TopMetal1 tables give no marker with the block between
+                                  neighbours: copies of itself on its east and north edges, and
+                                  rows of the kit's ``sg13g2_decap_8`` with one minimum-width wire
+                                  per layer from Metal2 to TopMetal1 flush with the other edges
+                                  (leaving out the pin layer of that edge)
+================================  ================================================================
+
+A shape that overlaps a neighbour's shape merges with it, so the kit's
+tables read an overlap as one shape and report nothing. The outline check
+is the one that finds overlaps. On the release 1.0 rebuild, whose core
+filled the die, both checks fail (record "Layout checks for release 1.1").
+
+Apart from the abutment check, DRC and LVS were run on the block alone. Its
+DRC does not check metal density, and the block holds filler cells but no
+metal fill, so the chip's density fill and check must cover it.
 
 Pins
 ====
@@ -153,7 +180,11 @@ TopMetal2                 the chip's
 
 The n-wells of the cells beside the square reach 0.08 um into the halo and
 nothing further. ``make check-keepout`` checks the rest on the final
-database and passed on the sixth and seventh runs'. The routing obstructions are in the
+database. It fails on a cell, a Metal1 to Metal4 shape or, from release 1.1,
+any Metal5 wire or via pad of the block inside the 220 um square. The cells
+and Metal1 to Metal4 passed on the sixth and seventh runs' databases, and
+on the release 1.0 rebuild the check finds 2,276.7 um² of Metal5 there from
+60 nets (record "Layout checks for release 1.1"). The routing obstructions are in the
 database and the DEF but not in the GDS, which has no blockage layer, so
 the keep-out must be taken from these figures or the DEF.
 

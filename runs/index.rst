@@ -180,3 +180,14 @@ figure.
      - 0
      - 0; kit NWell and Metal tables 0
      - 977,160
+   * - ``layout-checks-1.1.rst`` (own layout checks on a rebuild of 9e9a886)
+     - 9e9a886
+     - release 1.0's final database; the outline, abutment and Metal5 keep-out checks fail as
+       they must there
+     - \-
+     - \-
+     - \-
+     - \-
+     - 17 layers past the outline; 8,794 kit markers at the seams; 2,276.7 um² of Metal5 in
+       the keep-out
+     - 977,160

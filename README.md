@@ -102,10 +102,11 @@ Other entry points:
 | `make signoff` | everything to GDS, then the full `signoff run` and every own check (hours) |
 | `make check-clocks`, `make check-keepout`, `make check-floorplan-routed` | skew and insertion delay, the keep-out, and the floorplan targets with the routed wires' layers, on the final database |
 | `make check-kit-drc` | the kit's own NWell and Metal DRC tables on the final GDS (about 8 minutes), which see the space between SRAMs that the sign-off's DRC reads as black boxes |
+| `make check-gds-outline`, `make check-kit-drc-abutment` | every shape of the final GDS inside the die outline (seconds), and the kit's NWell, Metal1, Metaln and TopMetal1 tables with neighbours abutting every edge (about 15 minutes) |
 | `make flow-picture` | the layout picture of the placed design |
 | `make handoff` | the hand-off views from the final database, read back against each other (below) |
 | `make handoff-compare` | each port group's timing in the models against flat routed timing at slow and fast |
-| `make check-scan-fault`, `make check-four-state-fault`, `make handoff-fault`, `make check-kit-drc-fault` | each own check on a deliberately broken input, where it must fail |
+| `make check-scan-fault`, `make check-four-state-fault`, `make handoff-fault`, `make check-kit-drc-fault`, `make check-gds-outline-fault`, `make check-keepout-fault` | each own check on a deliberately broken input, where it must fail |
 
 ## Hand-off views
 
