@@ -147,6 +147,11 @@ thread each (``--mp=3 --density_thr=1``) and the target took 14 min 49 s of wall
      -
      - 0
 
+To see that the neighbours themselves and the block alone give no marker, we ran the same
+tables once on a copy of the layout in which every neighbour stood 5 um out from the
+outline (written by a copy of the script with that offset, not kept). It passed with no
+marker in 9 min 42 s, so every marker above comes from a seam.
+
 Most markers lie where an SRAM meets the outline. The replay banks on the north edge and
 the preamble buffer on the south edge draw Metal1 taps 0.29 um inside their own outline, and
 a neighbour's rail reaching 0.22 um past the outline comes within 0.07 um of them (M1.b,

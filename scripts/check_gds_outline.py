@@ -50,8 +50,8 @@ def main():
     layout = db.Layout()
     layout.read(gds)
     top = layout.cell(top_name)
-    if top is None:
-        sys.exit(f"gds outline: no cell {top_name} in {gds}")
+    if top is None or top.bbox().empty():
+        sys.exit(f"gds outline: no cell {top_name} with shapes in {gds}")
     dbu = layout.dbu
     die_dbu = die.to_itype(dbu)
     print(f"gds outline: {gds}, top cell {top_name}, die ({die.left:g}, {die.bottom:g}) ({die.right:g}, {die.top:g}) um "
