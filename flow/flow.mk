@@ -14,7 +14,8 @@ export FLOW_DIR
 .PHONY: flow-synth flow-place flow-report flow-cts flow-groute flow-route flow-eco flow-final flow-picture flow-checks \
 	flow-checks-fault check-floorplan check-floorplan-routed check-floorplan-fault check-floorplan-routed-fault \
 	check-early-modes check-early-modes-fault check-clocks check-clocks-fault check-keepout check-keepout-fault \
-	signoff ci-flow flow-clean flow-hold-report flow-pair-report check-kit-drc check-kit-drc-fault FORCE
+	signoff ci-flow flow-clean flow-hold-report flow-pair-report check-kit-drc check-kit-drc-fault check-gds-outline \
+	check-gds-outline-fault check-kit-drc-abutment FORCE
 
 # Stamps
 # Every stage depends on a stamp that holds the hash of its inputs and is rewritten
@@ -258,12 +259,30 @@ check-clocks-fault: $(FLOW_DIR)/$(FLOW_CLOCKS_STAGE).odb
 check-keepout: $(FLOW_DIR)/final.odb
 	$(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/check_keepout.log scripts/check_keepout.tcl
 
-# The keep-out check must fail on a copy with one cell moved into the square.
+# The keep-out check must fail on a copy with one cell moved into the square and a Metal5
+# wire across it. It lists every finding beside the database it reads.
 check-keepout-fault: $(FLOW_DIR)/final.odb
 	$(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/keepout_fault.log flow/scripts/keepout_fault.tcl
 	@if FLOW_KEEPOUT_DB=$(FLOW_DIR)/fault/keepout.odb $(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/check_keepout_fault.log \
-		scripts/check_keepout.tcl; then echo "keep-out check passed a cell in the square"; exit 1; \
-	else echo "keep-out check failed on the cell in the square, as it must"; fi
+		scripts/check_keepout.tcl > /dev/null; then echo "keep-out check passed a cell and a Metal5 wire in the square"; exit 1; \
+	elif grep "^cell " $(FLOW_DIR)/fault/keepout_keepout.txt && \
+		grep "^Metal5 wire of net keepout_fault_metal5" $(FLOW_DIR)/fault/keepout_keepout.txt; then \
+		echo "keep-out check failed on the cell and the Metal5 wire in the square, as it must"; \
+	else echo "keep-out check missed the cell or the Metal5 wire in the square"; exit 1; fi
+
+# Every shape of the final GDS, SRAM and cell layouts included, inside the die outline of the DEF
+check-gds-outline: $(FLOW_DIR)/final.gds
+	$(PYTHON_EXE) scripts/check_gds_outline.py $< $(FLOW_DIR)/final.def brx
+
+# The outline check must fail on a copy with one Metal5 shape 1 um past the east edge.
+check-gds-outline-fault: $(FLOW_DIR)/final.gds
+	@mkdir -p $(FLOW_DIR)/fault
+	$(PYTHON_EXE) scripts/gds_outline_fault.py $< $(FLOW_DIR)/final.def brx $(FLOW_DIR)/fault/outline.gds
+	@if $(PYTHON_EXE) scripts/check_gds_outline.py $(FLOW_DIR)/fault/outline.gds $(FLOW_DIR)/final.def brx \
+		> $(FLOW_DIR)/logs/check_gds_outline_fault.log; then echo "outline check passed a shape past the east edge"; exit 1; \
+	elif grep "outline_fault$$" $(FLOW_DIR)/logs/check_gds_outline_fault.log; then \
+		echo "outline check failed on the shape past the east edge, as it must"; \
+	else echo "outline check missed the shape past the east edge"; exit 1; fi
 
 # Sign-off
 # Builds whatever the checkout lacks up to the GDS, then runs the sign-off tool and our
@@ -281,6 +300,8 @@ signoff: $(FLOW_DIR)/final.gds
 	$(MAKE) --no-print-directory check-scan CHECKS_SCAN_DB=$(FLOW_DIR)/final.odb || status=1; \
 	$(MAKE) --no-print-directory check-four-state || status=1; \
 	$(MAKE) --no-print-directory check-kit-drc || status=1; \
+	$(MAKE) --no-print-directory check-gds-outline || status=1; \
+	$(MAKE) --no-print-directory check-kit-drc-abutment || status=1; \
 	test $$status -eq 0
 
 # The kit's NWell and Metal tables on the final GDS
@@ -315,6 +336,21 @@ check-kit-drc-fault:
 	else echo "kit deck check failed on two abutting SRAMs, as it must"; fi
 	python3 scripts/kit_drc_count.py $(FLOW_KIT_PAIR)/run2/pair2_pair_nwell_metaln.lyrdb \
 		$(FLOW_KIT_PAIR)/run2/pair2_pair_nwell_metaln.log
+
+# The kit's NWell and Metal tables on the block with neighbours abutting its outline
+# The tables of check-kit-drc, with Metal1 and TopMetal1 added, since the edge rails and
+# their via stacks are the shapes that reach the outline. The tables run as parallel
+# processes of one thread each and take about 15 minutes.
+FLOW_ABUTMENT = $(FLOW_DIR)/abutment
+FLOW_ABUTMENT_TABLES = nwell metal1 metaln topmetal1
+check-kit-drc-abutment: $(FLOW_DIR)/final.gds
+	rm -rf $(FLOW_ABUTMENT) && mkdir -p $(FLOW_ABUTMENT)
+	$(PYTHON_EXE) scripts/kit_drc_abutment.py $< $(FLOW_DIR)/final.def brx $(FLOW_ABUTMENT)/abutment.gds
+	-$(PYTHON_EXE) $(FLOW_KIT_DRC) --path=$(abspath $(FLOW_ABUTMENT))/abutment.gds --topcell=abutment \
+		$(addprefix --table=,$(FLOW_ABUTMENT_TABLES)) --mp=3 --density_thr=1 --run_dir=$(abspath $(FLOW_ABUTMENT))/run \
+		> $(FLOW_DIR)/logs/kit_drc_abutment.log 2>&1
+	$(PYTHON_EXE) scripts/kit_drc_seams.py $(FLOW_DIR)/final.def abutment $(FLOW_ABUTMENT)/run/abutment_abutment_full.lyrdb \
+		$(foreach table,$(FLOW_ABUTMENT_TABLES),$(FLOW_ABUTMENT)/run/abutment_abutment_$(table).log)
 
 ci-flow: flow-checks check-floorplan flow-report
 	signoff run signoff/brx.toml --early $(FLOW_DIR)/placed.odb
