@@ -287,10 +287,17 @@ another at most once:
 ======  ==========  =================  ===========================
 Chain   Clock pin   Flip-flops         Shift time at 25 MHz
 ======  ==========  =================  ===========================
-0 to 5  ``clk_rx``  933 each           37.3 us
-6       ``clk_rx``  932                37.3 us
-7       ``hclk``    599                24.0 us
+0       ``clk_rx``  955                38.2 us
+1       ``clk_rx``  957                38.3 us
+2       ``clk_rx``  943                37.7 us
+3, 4    ``clk_rx``  939 each           37.6 us
+5       ``clk_rx``  941                37.6 us
+6       ``clk_rx``  946                37.8 us
+7       ``hclk``    603                24.1 us
 ======  ==========  =================  ===========================
+
+These are the chains of release 1.1, which hold the 94 spare flip-flops
+(below) besides the design's.
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. No chain mixes the two
 clocks, so the block needs no lock-up latch, and the tester may drive both
@@ -323,6 +330,23 @@ final database it passed on all eight chains (run with
 ``CHECKS_SCAN_DB=build/flow/final.odb``; ``make signoff`` runs it on the
 final database from commit 5318521 on, and ran it on the placed one
 before).
+
+Spare cells
+===========
+
+The block carries 47 groups of spare cells for metal-only changes, one in
+every region of an 8 x 6 grid over the core that holds logic (all but
+c7r4, under the east bank column). Each group has two each of
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_2``,
+``sg13g2_mux2_1``, ``sg13g2_buf_2``, ``sg13g2_dlygate4sd3_1``,
+``sg13g2_antennanp`` and ``sg13g2_sdfrbpq_1``, 752 cells in all. Their
+inputs are tied low by their own tie cells (the flip-flops' resets high),
+and the diodes are unconnected. A query for ``spare_*`` finds them, and
+``spare_c<column>r<row>_<cell>_<index>`` names the region (c0 west, r0
+south, regions about 237 by 253 um) and the cell. The spare flip-flops are
+clocked by the unit tree of the registers around them and sit on the scan
+chains, so a change that uses one keeps full scan. The specification,
+section Spare cells, lists the groups' clocks by region.
 
 Power
 =====

@@ -1308,14 +1308,16 @@ from one tree to another at most once (chains 1 and 4 do). Stitched by
 location alone, the chains of the third route passed between the trees
 many times (the hops were not counted; the hold repair gave their scan
 paths 902 buffers), and in functional mode each such hop is a hold check
-between two trees. In the database of the record "Fourth route: clean
-rebuild and sign-off" eight chains hold 7,129 of them:
+between two trees. In release 1.1 the 94 spare flip-flops (see Spare cells)
+join the chains after detailed placement, each behind a register of its
+own clock, and the scan shift simulation of the placed database counts
+7,223 flip-flops on eight chains:
 
 ======  =========  ================================  ====================
 Chain   Clock      Flops                             Shift time at 25 MHz
 ======  =========  ================================  ====================
-0 to 6  rx family  933 each, 932 on chain 6          37.3 us
-7       ``hclk``   599                               24.0 us
+0 to 6  rx family  939 to 957                        38.3 us at most
+7       ``hclk``   603                               24.1 us
 ======  =========  ================================  ====================
 
 No chain mixes the rx family with ``hclk``, which avoids lock-up latches. A
@@ -1413,27 +1415,39 @@ final database (sign-off)             +0.231 ns (a reset recovery check),      +
                                       met in every mode
 ====================================  =======================================  ===================================
 
-Global route repairs with margins of 50% on slew and 30% on capacitance,
-which the long ``u_replay`` nets needed once extracted. Four ECO stages
-then work on the routed database with extracted parasitics, each corner
-read with the sign-off's capacitance scale (1.12 at slow, 0.88 at fast):
+Hold is repaired as the sign-off times it, one corner per session. With
+both corners loaded in one session, a divided clock carries the slow
+corner's latency up to its root gate at the fast corner too, which made
+hold from ``clk_rx`` into the divided clocks read too pessimistic and the
+reverse too optimistic. The clock tree stages therefore repair setup at the
+slow corner alone (cts_repair) and then hold at the fast corner alone
+(cts_hold). A hold buffer costs about twice its fast delay at slow, so every
+hold round first lists, in a session at the slow corner, the nets on paths
+with less than 0.3 ns of setup slack, and leaves them alone.
 
-* The eco stage repairs slew, capacitance, setup (to a margin of 0.1 ns)
-  and hold. After each round's extraction it lists every pin above 90% of
-  a slew or capacitance limit; a second, full round then sizes those nets'
-  drivers up within their own cells (or puts an ``sg13g2_buf_8`` beside a
-  driver that has no stronger size) and repairs again, and electrical
+Global route repairs slew, capacitance and setup at the slow corner with
+margins of 50% on slew and 30% on capacitance, which the long ``u_replay``
+nets needed once extracted. Three ECO stages then work on the routed
+database with extracted parasitics, each corner read with the sign-off's
+capacitance scale (1.12 at slow, 0.88 at fast):
+
+* The eco stage repairs slew, capacitance and setup (to a margin of
+  0.1 ns). After each round's extraction it lists every pin above 90% of a
+  slew or capacitance limit; a second, full round then sizes those nets'
+  drivers up within their own cells and repairs again, and electrical
   rounds follow while such pins remain, up to the fourth round. These are
   the nets that the resizer's Steiner estimate cannot see, such as the
   links that detour around the bank rows.
-* The eco_hold stage repairs hold with the fast corner alone and puts a
-  delay cell behind each sample input and ``rst_rx_n`` for shift mode.
-* The hold_shift stage repairs hold in shift mode at the fast corner,
-  which the earlier repairs leave out, since they load the functional
-  constraints. Both hold stages leave alone the nets on paths with less
-  than 0.3 ns of setup slack at slow.
+* The eco_hold stage repairs hold with the fast corner alone on the eco
+  stage's own extraction, and puts a delay cell behind each sample input
+  and ``rst_rx_n`` for shift mode.
+* The hold_shift stage extracts the eco_hold database again and repairs
+  hold in shift mode at the fast corner, which the earlier repairs leave
+  out, since they load the functional constraints.
 
-Each of them routes again only the nets that changed. The final stage then
+Each of them routes again only the nets that changed. Every extraction
+writes a digest of the netlist beside its SPEF, and a stage stops when it
+reads a SPEF whose digest differs from its database's. The final stage then
 places decap cells in every gap they fit and plain fill in the rest.
 
 The seventh run's database holds 1,672 hold buffers (1,641 in the sixth

@@ -81,7 +81,7 @@ dict for {name stage} $stage_of {
   set inst [get_cells $name]
   set master [[sta::sta_to_db_inst $inst] getMaster]
   dict set area $key [expr {[sum_of $area $key] + double([$master getWidth]) * [$master getHeight] / 1e6}]
-  dict set power $key [expr {[sum_of $power $key] + [lindex [sta::instance_power $inst [sta::cmd_corner]] 3]}]
+  dict set power $key [expr {[sum_of $power $key] + [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]}]
 }
 
 set report [open $flow_dir/reports/hold_buffers_$mode.txt w]
