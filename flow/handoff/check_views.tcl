@@ -7,6 +7,14 @@ if {[info exists ::env(HANDOFF_LEF)]} {
   set lef $::env(HANDOFF_LEF)
 }
 set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
+set models {}
+foreach mode {func shift} {
+  foreach corner $corners {
+    foreach side {early late} {
+      lappend models brx_${mode}_${corner}_$side
+    }
+  }
+}
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_cell RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -148,8 +156,7 @@ foreach box [$master getObstructions] {
 puts "abstract: $closed obstructions on Metal1 to Metal4 over the keep-out"
 
 # Models
-foreach corner $corners {
-  set library brx_$corner
+foreach library $models {
   read_liberty $handoff_dir/lib/$library.lib
   set model_pins {}
   foreach pin [get_lib_pins $library/brx/*] {
@@ -157,7 +164,7 @@ foreach corner $corners {
       dict set model_pins [get_name $pin] [get_property $pin direction]
     }
   }
-  compare $ports "model $corner" $model_pins
+  compare $ports "model $library" $model_pins
 
   # OpenSTA keeps pg_pins apart from the pins it lists, so the supplies are read as text.
   set stream [open $handoff_dir/lib/$library.lib]
@@ -165,7 +172,7 @@ foreach corner $corners {
   close $stream
   set model_supplies [lsort [lmap {match name} [regexp -all -inline {pg_pin\("(\w+)"\)} $text] {set name}]]
   if {$model_supplies ne {VDD VSS}} {
-    fault "model $corner: supply pins $model_supplies, expected VDD and VSS"
+    fault "model $library: supply pins $model_supplies, expected VDD and VSS"
   }
 }
 
@@ -206,4 +213,4 @@ if {[llength $faults]} {
   puts "hand-off views disagree in [llength $faults] places"
   exit 1
 }
-puts "hand-off views agree: [dict size $ports] ports in the netlists, abstract, [llength $corners] models, pin table and pin order"
+puts "hand-off views agree: [dict size $ports] ports in the netlists, abstract, [llength $models] models, pin table and pin order"

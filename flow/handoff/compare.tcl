@@ -1,151 +1,124 @@
-# Port timing of the Liberty model against flat routed timing, by port group, at one corner
+# The early and late models of one mode and corner, read as a chip-level tool reads
+# them, against flat routed timing port by port
 
-package require json
-source flow/handoff/corner.tcl
-load_routed
+source flow/handoff/figures.tcl
+set handoff_dir $::env(HANDOFF_DIR)
+set mode $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
+set tolerance $::env(HANDOFF_TOLERANCE)
+set lib_dir $handoff_dir/lib
+if {[info exists ::env(HANDOFF_LIB_DIR)]} {
+  set lib_dir $::env(HANDOFF_LIB_DIR)
+}
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
-# The flat timing reads the committed SDC as the sign-off does, or the same without its
-# derates, or the stand-alone copy.
-set variant committed
-if {[info exists ::env(HANDOFF_COMPARE)]} {
-  set variant $::env(HANDOFF_COMPARE)
-}
-if {$variant eq "standalone"} {
-  read_sdc $handoff_dir/sdc/brx_func.sdc
-} else {
-  set ::clock_tree_built 1
-  read_sdc constraints/brx_func.sdc
-}
-if {$variant eq "noderate"} {
-  set_timing_derate -early 1.0
-  set_timing_derate -late 1.0
-}
+# Chip-level view
+# One brx instance whose pins are the top's ports. The early model serves min paths
+# and the late one max paths, and no derate is set, since the models carry the OCV.
+read_liberty $platform_dir/lib/sg13g2_stdcell_$corner.lib
+read_liberty -min $lib_dir/brx_${mode}_${corner}_early.lib
+read_liberty -max $lib_dir/brx_${mode}_${corner}_late.lib
 
-set groups {
-  samples {inputs {rx_i[*] rx_q[*] rx_valid}}
-  ahb_inputs {inputs {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hready hwdata[*]}}
-  ahb_outputs {outputs {hreadyout hresp hrdata[*]}}
-  stream_outputs {outputs {m_axis_tdata[*] m_axis_tvalid m_axis_tlast desc_tdata[*] desc_tvalid desc_tlast}}
-  tready {inputs {m_axis_tready desc_tready}}
-}
-
-# Model arcs
-# The worst setup and hold of each input and the latest clock-to-output of each output
-# at a 10 fF load, as the sign-off loads the ports.
-set load 0.010
-set arcs {}
-set table ""
-set stream [open $handoff_dir/lib/brx_$corner.lib]
-foreach line [split [read $stream] "\n"] {
-  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-    set type ""
-  } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
-  } elseif {[regexp {^\s*(\w+)\(\w+\) \{} $line -> table]} {
-  } elseif {[regexp {index_1\("([^"]+)"\)} $line -> index]} {
-    set index [split [string map {" " ""} $index] ,]
-  } elseif {[regexp {values\("([^"]+)"\)} $line -> values] && ![string match *_transition $table]} {
-    set values [split [string map {" " ""} $values] ,]
-    if {[llength $values] > 1} {
-      lassign $index x0 x1
-      lassign $values y0 y1
-      set values [list [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]]
-    }
-    dict lappend arcs "$pin $type" [lindex $values 0]
-  }
-}
+set stream [open $handoff_dir/verilog/brx.v]
+set text [read $stream]
 close $stream
-
-proc model_worst {ports type} {
-  set worst ""
-  foreach port $ports {
-    set name [get_full_name $port]
-    if {![dict exists $::arcs "$name $type"]} continue
-    foreach value [dict get $::arcs "$name $type"] {
-      if {$worst eq "" || $value > $worst} {
-        set worst $value
-      }
-    }
-  }
-  return $worst
-}
-
-# Flat paths
-# The worst path of each group and check, read from OpenSTA's JSON report, which gives
-# one path for each path group (removal checks have a group of their own).
-proc worst_path {direction ports side} {
-  set file $::handoff_dir/compare/path_${::corner}_$::variant.json
-  if {$direction eq "inputs"} {
-    report_checks -from $ports -path_delay $side -format json > $file
-  } else {
-    report_checks -to $ports -path_delay $side -format json > $file
-  }
-  set stream [open $file]
-  set text [read $stream]
-  close $stream
-  set worst ""
-  foreach path [dict get [json::json2dict [string range $text [string first "\{" $text] end]] checks] {
-    if {$worst eq "" || [dict get $path slack] < [dict get $worst slack]} {
-      set worst $path
-    }
-  }
-  if {$worst eq ""} {
-    error "compare: no $side path for $ports"
-  }
-  return $worst
-}
-
-proc latency {points} {
-  expr {([dict get [lindex $points end] arrival] - [dict get [lindex $points 0] arrival]) * 1e9}
-}
-
-proc sram_on {path} {
-  foreach key {source_clock_path source_path target_clock_path} {
-    if {![dict exists $path $key]} continue
-    foreach point [dict get $path $key] {
-      if {[string match RM_IHPSG13* [dict get $point cell]]} {
-        return yes
-      }
-    }
-  }
-  return no
-}
-
-# Flat figures are counted as the model counts its arcs, from the clock edge at the port.
-# Setup is the data delay from the port less the capturing clock's latency, plus the
-# library's setup, less the pessimism removed on the common clock path. Hold is the
-# reverse, and an output's delay is its arrival after the launching edge.
+set declarations [regexp -all -inline -line {^\s*(?:input|output|inout)\s+(?:\[\d+:\d+\]\s+)?\S+;} $text]
+set names [lmap declaration $declarations {string trimright [lindex $declaration end] ";"}]
+set top $handoff_dir/compare/brx_top.v
 file mkdir $handoff_dir/compare
-set out [open $handoff_dir/compare/brx_${corner}_$variant.txt w]
-puts $out [format "%-15s %-10s %8s %8s %8s %8s  %-5s %s" group check flat model diff slack sram endpoint]
-foreach {group spec} $groups {
-  lassign $spec direction patterns
-  set ports [get_ports $patterns]
-  foreach side {max min} {
-    set path [worst_path $direction $ports $side]
-    set arrival [expr {[dict get $path data_arrival_time] * 1e9}]
-    set margin [expr {[dict get $path margin] * 1e9}]
-    set crpr [expr {[dict get $path crpr] * 1e9}]
-    set slack [expr {[dict get $path slack] * 1e9}]
-    if {$direction eq "inputs"} {
-      set delay [expr {$arrival - [dict get [lindex [dict get $path source_path] 0] arrival] * 1e9}]
-      set clock [latency [dict get $path target_clock_path]]
-      if {$side eq "max"} {
-        set check setup
-        set flat [expr {$delay - $clock + $margin - $crpr}]
-        set model [model_worst $ports setup_rising]
-      } else {
-        set check hold
-        set flat [expr {$clock - $delay + $margin - $crpr}]
-        set model [model_worst $ports hold_rising]
-      }
-    } else {
-      set check [expr {$side eq "max" ? "output" : "output_min"}]
-      set flat [expr {$arrival - [dict get [lindex [dict get $path source_clock_path] 0] arrival] * 1e9}]
-      set model [model_worst $ports rising_edge]
-    }
-    puts $out [format "%-15s %-10s %8.3f %8.3f %+8.3f %8.3f  %-5s %s" $group $check $flat $model \
-      [expr {$model - $flat}] $slack [sram_on $path] [dict get $path endpoint]]
+set out [open $top w]
+puts $out "module brx_top ([join $names {, }]);"
+puts $out [join $declarations "\n"]
+puts $out "brx u_brx ([join [lmap name $names {format ".%s(%s)" $name $name}] {, }]);"
+puts $out "endmodule"
+close $out
+read_verilog $top
+link_design brx_top
+
+# The sign-off's port conditions, and every port timed against the clocks of its arcs
+set flat [read_figures $handoff_dir/compare/flat_${mode}_${corner}_committed.txt]
+set port_clocks [lsort -unique [lmap key [dict keys $flat] {lindex $key 1}]]
+foreach clock $port_clocks {
+  create_clock -name $clock -period 100 [get_ports $clock]
+}
+set_propagated_clock [all_clocks]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set timed {}
+foreach key [dict keys $flat] {
+  lassign $key port clock
+  if {[dict exists $timed "$port $clock"]} continue
+  set add [expr {[llength [dict filter $timed key "$port *"]] ? "-add_delay" : ""}]
+  if {[get_property [get_ports $port] direction] eq "input"} {
+    set_input_delay 0 -clock $clock {*}$add [get_ports $port]
+  } else {
+    set_output_delay 0 -clock $clock {*}$add [get_ports $port]
+  }
+  dict set timed "$port $clock" 1
+}
+set model [all_figures $port_clocks]
+write_figures $model $handoff_dir/compare/model_${mode}_$corner.txt
+
+# Port by port
+# Every flat figure needs its arc in the model, every arc its flat figure, and each
+# pair must agree within the tolerance.
+set faults {}
+set worst 0.0
+foreach key [lsort -unique [concat [dict keys $flat] [dict keys $model]]] {
+  if {![dict exists $model $key]} {
+    lappend faults "model lacks [join $key { }]"
+    continue
+  }
+  if {![dict exists $flat $key]} {
+    lappend faults "flat timing lacks [join $key { }]"
+    continue
+  }
+  set difference [expr {[lindex [dict get $model $key] 0] - [lindex [dict get $flat $key] 0]}]
+  set worst [expr {max($worst, abs($difference))}]
+  if {abs($difference) > $tolerance} {
+    lappend faults [format "%s: model %.4f flat %.4f ns" [join $key { }] \
+      [lindex [dict get $model $key] 0] [lindex [dict get $flat $key] 0]]
   }
 }
-close $out
-file delete {*}[glob -nocomplain $handoff_dir/compare/path_${corner}_$variant.json]
+
+# By port group, for the record
+set groups {
+  samples {rx_i rx_q rx_valid}
+  ahb_inputs {hresetn hsel haddr htrans hwrite hsize hburst hprot hmastlock hready hwdata}
+  ahb_outputs {hreadyout hresp hrdata}
+  stream_outputs {m_axis_tdata m_axis_tvalid m_axis_tlast desc_tdata desc_tvalid desc_tlast}
+  tready {m_axis_tready desc_tready}
+  reset {rst_rx_n}
+  scan_inputs {scan_en scan_mode scan_in}
+  scan_outputs {scan_out}
+}
+puts [format "%-5s %-15s %-14s %-6s %9s %9s %8s  %s" mode corner group check flat model diff port]
+foreach {group patterns} $groups {
+  foreach check {setup hold late early} {
+    set worst_key ""
+    foreach key [dict keys $flat] {
+      lassign $key port clock key_check
+      if {$key_check ne $check} continue
+      if {[regsub {\[\d+\]$} $port ""] ni $patterns} continue
+      set value [lindex [dict get $flat $key] 0]
+      if {$worst_key eq ""
+          || ($check eq "early" ? $value < $worst_value : $value > $worst_value)} {
+        set worst_key $key
+        set worst_value $value
+      }
+    }
+    if {$worst_key eq ""} continue
+    set model_value [expr {[dict exists $model $worst_key] ? [lindex [dict get $model $worst_key] 0] : "nan"}]
+    puts [format "%-5s %-15s %-14s %-6s %9.3f %9.3f %+8.3f  %s" $mode $corner $group $check $worst_value \
+      $model_value [expr {$model_value - $worst_value}] "[lindex $worst_key 0] [lindex $worst_key 3]"]
+  }
+}
+puts [format "%s %s: %d flat figures, %d model figures, largest difference %.4f ns, tolerance %.3f ns" \
+  $mode $corner [dict size $flat] [dict size $model] $worst $tolerance]
+if {[llength $faults]} {
+  foreach fault [lrange $faults 0 19] {
+    puts "  $fault"
+  }
+  puts "model and flat timing disagree in [llength $faults] places"
+  exit 1
+}

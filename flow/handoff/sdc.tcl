@@ -1,28 +1,19 @@
-# Stand-alone constraints for one mode, from the committed SDC and the measured arrivals
+# Stand-alone constraints for one mode and corner, from the committed SDC and the
+# arrivals measured there
 
-set mode [lindex $argv 0]
+lassign $argv mode corner
 set handoff_dir $::env(HANDOFF_DIR)
 set source_sdc constraints/brx_$mode.sdc
-set slow slow_1p08V_125C
-set fast fast_1p32V_m40C
-
-foreach corner [list $slow $fast] {
-  set arrival {}
-  source $handoff_dir/work/arrival_${mode}_$corner.tcl
-  set arrivals($corner) $arrival
-}
+set arrival {}
+source $handoff_dir/work/arrival_${mode}_$corner.tcl
 
 set stream [open $source_sdc]
 set lines [split [read -nonewline $stream] "\n"]
 close $stream
 
 proc budget {clock side value direction} {
-  global arrivals slow fast
-  if {$side eq "max"} {
-    set latency [dict get $arrivals($slow) $clock late]
-  } else {
-    set latency [dict get $arrivals($fast) $clock early]
-  }
+  global arrival
+  set latency [dict get $arrival $clock [expr {$side eq "max" ? "late" : "early"}]]
   if {$direction eq "input"} {
     return [format %.3f [expr {$value + $latency}]]
   }
@@ -30,30 +21,20 @@ proc budget {clock side value direction} {
 }
 
 set standalone {}
-set model {}
 set clocks {}
-set drives 0
 set folded 0
 foreach line $lines {
   if {[regexp {^source /opt/signoff/sdc\.tcl} $line]} {
-    set change 0.0
-    foreach clock [dict keys $arrivals($slow)] {
-      foreach side {late early} {
-        set change [expr {max($change, [dict get $arrivals($slow) $clock $side] - [dict get $arrivals($fast) $clock $side])}]
-      }
-    }
     lappend standalone \
       "# In this copy each delay is a number against the clock edge at the port, with the" \
-      "# reference register's arrival folded in. It is added to input delays and taken from output" \
-      "# delays, the late arrival at $slow for -max and the early arrival at" \
-      "# $fast for -min, so that setup at slow and hold at fast read as in sign-off." \
-      "# At the other corners the delays are off by up to [format %.2f $change] ns, pessimistic on inputs and" \
-      "# optimistic on outputs. We fold numbers rather than set a clock latency, because a source" \
+      "# reference register's arrival at $corner folded in. It is added to input delays and" \
+      "# taken from output delays, the late arrival for -max and the early arrival for -min," \
+      "# so that setup and hold at $corner read as in sign-off. The copy holds at this" \
+      "# corner only. We fold numbers rather than set a clock latency, because a source" \
       "# latency on a propagated clock moves the registers along with the ports."
-    foreach clock [dict keys $arrivals($slow)] {
-      lappend standalone [format "# %s late %.3f ns at %s (%s), early %.3f ns at %s (%s)" $clock \
-        [dict get $arrivals($slow) $clock late] [dict get $arrivals($slow) $clock pin] $slow \
-        [dict get $arrivals($fast) $clock early] [dict get $arrivals($fast) $clock pin] $fast]
+    foreach clock [dict keys $arrival] {
+      lappend standalone [format "# %s late %.3f ns, early %.3f ns at %s (%s)" $clock \
+        [dict get $arrival $clock late] [dict get $arrival $clock early] $corner [dict get $arrival $clock pin]]
     }
     lappend standalone "# The routed block's clocks are propagated, as the sign-off times them." \
       "set_propagated_clock \[all_clocks\]"
@@ -90,24 +71,9 @@ if {!$folded} {
   error "sdc: $source_sdc does not source the sign-off's helper, so there is no budget to fold"
 }
 
-# The views are written without a driving cell on the clock ports, which would otherwise
-# be counted into every arc of the model.
-foreach line $standalone {
-  if {[regexp {^set_driving_cell .*\[all_inputs\]$} $line]} {
-    regsub {\[all_inputs\]$} $line {[all_inputs -no_clocks]} line
-    incr drives
-  }
-  lappend model $line
-}
-if {$drives != 1} {
-  error "sdc: expected one set_driving_cell on all inputs in $source_sdc, found $drives"
-}
-
 set header "# Stand-alone copy for integration, written from $source_sdc and the routed database"
-foreach {path text} [list $handoff_dir/sdc/brx_$mode.sdc $standalone $handoff_dir/work/brx_${mode}_model.sdc $model] {
-  set out [open $path w]
-  puts $out [lindex $text 0]
-  puts $out $header
-  puts $out [join [lrange $text 1 end] "\n"]
-  close $out
-}
+set out [open $handoff_dir/sdc/brx_${mode}_$corner.sdc w]
+puts $out [lindex $standalone 0]
+puts $out $header
+puts $out [join [lrange $standalone 1 end] "\n"]
+close $out
