@@ -136,7 +136,8 @@ if {$supplies ne {VDD POWER VSS GROUND} && $supplies ne {VSS GROUND VDD POWER}} 
 }
 
 # The monitor's 200 um square and its 10 um halo, centred at (0.5 W, 0.25 H), must stay
-# free of obstructions on Metal1 to Metal4.
+# free of obstructions on Metal1 to TopMetal1, and the TopMetal1 straps of both supplies
+# must cross it as pins.
 set side [expr {220.0 * $dbu}]
 set x1 [expr {0.5 * $width - $side / 2}]
 set x2 [expr {0.5 * $width + $side / 2}]
@@ -145,7 +146,7 @@ set y2 [expr {0.25 * $height + $side / 2}]
 set closed 0
 foreach box [$master getObstructions] {
   set layer [$box getTechLayer]
-  if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > 4} continue
+  if {[$layer getType] ne "ROUTING" || [$layer getName] eq "TopMetal2"} continue
   if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
     fault [format "abstract: obstruction on %s over the keep-out, (%.3f %.3f) (%.3f %.3f)" [$layer getName] \
       [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
@@ -153,7 +154,22 @@ foreach box [$master getObstructions] {
     incr closed
   }
 }
-puts "abstract: $closed obstructions on Metal1 to Metal4 over the keep-out"
+puts "abstract: $closed obstructions on Metal1 to TopMetal1 over the keep-out"
+set crossing {}
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMin] <= $y1 && [$box yMax] >= $y2} {
+        dict incr crossing [$mterm getName]
+      }
+    }
+  }
+}
+if {![dict exists $crossing VDD] || ![dict exists $crossing VSS]} {
+  fault "abstract: TopMetal1 straps across the keep-out: $crossing, expected both VDD and VSS"
+}
+puts "abstract: supply straps across the keep-out: $crossing"
 
 # Models
 foreach library $models {

@@ -39,17 +39,52 @@ write_abstract_lef $handoff_dir/work/brx_abstract.lef
 
 # Keep-out
 # The abstract merges every layer's shapes into wide obstructions, which also close the
-# monitor's square on Metal1 to Metal4. We cut the square out of them again, taking it
-# from the database's own routing blockages there.
+# monitor's square. We cut the square out of them again on every layer that the
+# database keeps free there by a routing obstruction, which must be Metal1 to Metal5.
 set keepout {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   set layer [$box getTechLayer]
-  if {$layer eq "NULL" || [$layer getRoutingLevel] < 1 || [$layer getRoutingLevel] > 4} continue
+  if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
   dict lappend keepout [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-if {[lsort [dict keys $keepout]] ne {Metal1 Metal2 Metal3 Metal4}} {
-  error "views: expected keep-out blockages on Metal1 to Metal4, found [dict keys $keepout]"
+set required {Metal1 Metal2 Metal3 Metal4 Metal5}
+foreach layer $required {
+  if {![dict exists $keepout $layer]} {
+    error "views: no keep-out obstruction on $layer, found them on [lsort [dict keys $keepout]]"
+  }
+}
+set square [lindex [dict get $keepout Metal5] 0]
+
+# The abstract also closes TopMetal1 over the whole block, although over the square it
+# holds only the supply straps, which stay in the abstract as pins. We open it there as
+# well, so that the monitor's stacks can land between the straps.
+set holes [dict merge $keepout [dict create TopMetal1 [list $square]]]
+
+# The block's own wires inside the square on those layers, which the database should
+# not hold, are counted for the notes.
+set inside {}
+set paths [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} continue
+      set layer [[$shape getTechLayer] getName]
+      if {![dict exists $keepout $layer]} continue
+      lassign $square sx1 sy1 sx2 sy2
+      set width [expr {min([$shape xMax], $sx2) - max([$shape xMin], $sx1)}]
+      set height [expr {min([$shape yMax], $sy2) - max([$shape yMin], $sy1)}]
+      if {$width > 0 && $height > 0} {
+        dict incr inside $layer [expr {$width * $height}]
+      }
+    }
+  }
 }
 
 proc cut {rect hole} {
@@ -81,11 +116,11 @@ foreach line $lines {
   } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
     set in_obstruction 0
   } elseif {$in_obstruction && [regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
-  } elseif {$in_obstruction && [dict exists $keepout $layer]
+  } elseif {$in_obstruction && [dict exists $holes $layer]
             && [regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> indent x1 y1 x2 y2]} {
     set whole [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
     set rects [list $whole]
-    foreach hole [dict get $keepout $layer] {
+    foreach hole [dict get $holes $layer] {
       set rects [concat {*}[lmap rect $rects {cut $rect $hole}]]
     }
     if {$rects ne [list $whole]} {
@@ -99,7 +134,7 @@ foreach line $lines {
   puts $out $line
 }
 close $out
-puts "abstract: $cuts obstructions on Metal1 to Metal4 cut around the keep-out"
+puts "abstract: $cuts obstructions on [join [dict keys $holes] {, }] cut around the keep-out"
 
 # The supply straps end a little beyond the outline, and the abstract keeps them as drawn.
 set overhang 0
@@ -113,8 +148,43 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts $note [format "Abstract: brx.lef has the signal pins, VDD and VSS as TopMetal1 stripes and obstructions\
-  on every layer it uses, open over the monitor's keep-out on Metal1 to Metal4. The supply stripes\
-  reach up to %.2f um beyond the outline, as they are drawn in the GDS." [expr {$overhang / double($dbu)}]]
+  on every layer it uses, open over the monitor's keep-out on %s. The supply stripes\
+  reach up to %.2f um beyond the outline, as they are drawn in the GDS." [join [lsort [dict keys $keepout]] {, }] \
+  [expr {$overhang / double($dbu)}]]
+
+# Monitor's square
+# The straps that cross it stay in the abstract as supply pins, and the monitor's
+# signals pass up between them.
+lassign $square sx1 sy1 sx2 sy2
+set straps {}
+set covered 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "TopMetal1"} continue
+      set width [expr {min([$box xMax], $sx2) - max([$box xMin], $sx1)}]
+      set height [expr {min([$box yMax], $sy2) - max([$box yMin], $sy1)}]
+      if {$width <= 0 || $height <= 0} continue
+      incr covered [expr {$width * $height}]
+      lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [$bterm getName] \
+        [expr {([$box xMax] - [$box xMin]) / double($dbu)}]]
+    }
+  }
+}
+set area [expr {($sx2 - $sx1) * ($sy2 - $sy1) / double($dbu) / $dbu}]
+set strap_text [join [lmap strap [lsort -real -index 0 $straps] {
+  format "%s at x = %.1f um (%.1f um wide)" [lindex $strap 1] [lindex $strap 0] [lindex $strap 2]
+}] ", "]
+set wire_text [join [lmap layer [lsort [dict keys $keepout]] {
+  format "%s %.0f um2" $layer [expr {[dict exists $inside $layer] ? [dict get $inside $layer] / double($dbu) / $dbu : 0}]
+}] ", "]
+puts $note [format "Keep-out: the square from (%.1f, %.1f) to (%.1f, %.1f) um, %.0f um2, is open in the abstract on\
+  %s, and on TopMetal1 but for the straps. The block's own wires inside it: %s. TopMetal1 keeps %d supply straps across it, %s,\
+  which leave %.0f um2 of TopMetal1 free there." \
+  [expr {$sx1 / double($dbu)}] [expr {$sy1 / double($dbu)}] [expr {$sx2 / double($dbu)}] [expr {$sy2 / double($dbu)}] \
+  $area [join [lsort [dict keys $keepout]] {, }] $wire_text [llength $straps] $strap_text \
+  [expr {$area - $covered / double($dbu) / $dbu}]]
 close $note
 
 # Pin order
