@@ -172,6 +172,10 @@ if {![dict exists $crossing VDD] || ![dict exists $crossing VSS]} {
 puts "abstract: supply straps across the keep-out: $crossing"
 
 # Models
+# OpenSTA compares each later library's brx with the first one's as views of one cell,
+# and the modes differ in their arcs by design (the scan ports), so that warning is
+# left out here.
+suppress_message STA 1111
 foreach library $models {
   read_liberty $handoff_dir/lib/$library.lib
   set model_pins {}

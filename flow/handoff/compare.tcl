@@ -81,6 +81,24 @@ foreach key [lsort -unique [concat [dict keys $flat] [dict keys $model]]] {
   }
 }
 
+# Stand-alone SDC
+# Its delays fold in this corner's reference arrivals, rounded to 1 ps, so every port
+# must keep the committed SDC's slack.
+set standalone [read_figures $handoff_dir/compare/flat_${mode}_${corner}_standalone.txt]
+set worst_sdc 0.0
+foreach key [lsort -unique [concat [dict keys $flat] [dict keys $standalone]]] {
+  if {![dict exists $standalone $key] || ![dict exists $flat $key]} {
+    lappend faults "stand-alone SDC: only one SDC times [join $key { }]"
+    continue
+  }
+  set difference [expr {[lindex [dict get $standalone $key] 1] - [lindex [dict get $flat $key] 1]}]
+  set worst_sdc [expr {max($worst_sdc, abs($difference))}]
+  if {abs($difference) > $tolerance} {
+    lappend faults [format "stand-alone SDC: %s slack %.4f, committed %.4f ns" [join $key { }] \
+      [lindex [dict get $standalone $key] 1] [lindex [dict get $flat $key] 1]]
+  }
+}
+
 # By port group, for the record
 set groups {
   samples {rx_i rx_q rx_valid}
@@ -113,8 +131,9 @@ foreach {group patterns} $groups {
       $model_value [expr {$model_value - $worst_value}] "[lindex $worst_key 0] [lindex $worst_key 3]"]
   }
 }
-puts [format "%s %s: %d flat figures, %d model figures, largest difference %.4f ns, tolerance %.3f ns" \
-  $mode $corner [dict size $flat] [dict size $model] $worst $tolerance]
+puts [format "%s %s: %d flat figures, %d model figures, largest difference %.4f ns;\
+  stand-alone SDC's slack off by %.4f ns at most; tolerance %.3f ns" \
+  $mode $corner [dict size $flat] [dict size $model] $worst $worst_sdc $tolerance]
 if {[llength $faults]} {
   foreach fault [lrange $faults 0 19] {
     puts "  $fault"
