@@ -13,7 +13,10 @@ Unless a figure says otherwise, it comes from the final database of the
 seventh full sign-off run in the record "Fifth route: clean rebuild and
 sign-off" (commit c429c42, release 1.0). The insertion delays, the IR drop, the power
 and the routes over the keep-out will move a little with every routed run,
-so the chip should take them again from the run it integrates.
+so the chip should take them again from the run it integrates. The
+hand-off views' figures (section Hand-off views, and the free area and
+straps over the keep-out) come from the rebuild of release 1.0 recorded in
+"Hand-off views of release 1.1".
 
 Outline and boundary
 ====================
@@ -142,31 +145,40 @@ Inside the 220 um square  Block's use
 ========================  ================================================================
 cells                     none, behind a hard placement blockage widened to whole sites and
                           rows (841.44 to 1,061.76 by 268.38 to 491.40 um)
-Metal1 to Metal4          none, behind routing obstructions over the square, with the
+Metal1 to Metal5          none, behind routing obstructions over the square, with the
                           rails and their vias stopped at its edge
-Metal5                    signal routes of the block, about 2,200 um² of the 48,400 um²
-                          by the KLayout query
-TopMetal1                 six supply straps, ``VSS`` at x = 845.2, 920.8 and 996.4 um and
-                          ``VDD`` at 883.0, 958.6 and 1,034.2 um, with no via below them
+TopMetal1                 six supply straps, 2.2 um wide, ``VSS`` at x = 845.2, 920.8 and
+                          996.4 um and ``VDD`` at 883.0, 958.6 and 1,034.2 um, with no via
+                          below them, and 45,496 um² free between them
 TopMetal2                 the chip's
 ========================  ================================================================
+
+The straps are those of the block's grid, at x = 13.6 + 75.6 k um, that
+fall inside the square (k = 11 to 16). The Metal5 obstruction comes with
+release 1.1. In release 1.0 about 2,300 um² of the block's Metal5 signal
+routes crossed the square (2,278 um² by the hand-off script's count on the
+rebuild of that release).
 
 The n-wells of the cells beside the square reach 0.08 um into the halo and
 nothing further. ``make check-keepout`` checks the rest on the final
 database and passed on the sixth and seventh runs'. The routing obstructions are in the
 database and the DEF but not in the GDS, which has no blockage layer, so
-the keep-out must be taken from these figures or the DEF.
+the keep-out must be taken from these figures, the DEF or the LEF.
+
+The LEF shows the square open on Metal1 to Metal5, and on TopMetal1 apart
+from the six straps, which it carries as ``VDD`` and ``VSS`` pin shapes.
+``make handoff`` writes the block's own wires that it finds inside the
+square on those layers into ``brx_notes.txt``, and these must read 0 before
+the LEF is handed off.
 
 The monitor's own layout stays on Metal1 to Metal4 inside the 200 um
 square, and the block gives it no supply or signal there. It reaches the
 chip through via stacks from its Metal4 up through Metal5 and TopMetal1 to
 the chip's TopMetal2, and its supply comes the same way from the chip's
 TopMetal2 grid, or through TopVia1 from the block's straps that cross it.
-Each stack needs a Metal5 landing clear of the block's Metal5 routes, and
-a stack to TopMetal2 also a TopMetal1 landing between the straps. The block
-reserves no Metal5 landing today. The chip team should give us the stack
-positions, so that we can block Metal5 there before routing. Until then,
-every position must be checked against the GDS of the run in use.
+A stack may land on Metal5 anywhere in the square, and a stack to
+TopMetal2 needs its TopMetal1 landing between the straps, with the kit's
+TopMetal1 spacing to them.
 
 Clocks
 ======
@@ -328,33 +340,139 @@ Hand-off views
 
 ``make handoff`` writes the views from the final routed database into
 ``build/handoff/`` and reads them back against each other: the abstract's
-pins, both netlists' ports, the three timing models' pins and the pin table
-must agree, and each stand-alone SDC must read onto the netlist without an
-unmatched object.
+pins, both netlists' ports, every timing model's pins and the pin table
+must agree, each stand-alone SDC must read onto the netlist without an
+unmatched object, and the netlist with supplies must connect every pin as
+the database does.
 
-===========================  ==================================================================
-View                         Contents
-===========================  ==================================================================
-``brx.gds``                  layout with fill, the nine SRAM layouts inside it
-``brx.lef``                  outline, signal pins, TopMetal1 supply pins, obstructions per layer
-                             with the keep-out square open on Metal1 to Metal4
-``lib/brx_<corner>.lib``     timing model in functional mode at slow, typical and fast, from
-                             extracted parasitics, with the clock pins' insertion delay
-``verilog/brx.v``            netlist without fill
-``verilog/brx_lvs.v``        netlist with supply connections, for the chip's LVS
-``spef/brx_<corner>.spef``   parasitics at each corner
-``sdc/brx_func.sdc``,        stand-alone constraints, port delays as plain numbers from the clock
-``sdc/brx_shift.sdc``        edge at the port
-``brx_pins.csv``             the pin order with each pin's layer and position
-``brx_notes.txt``            what the models leave out
-===========================  ==================================================================
+=====================================  ===============================================================
+View                                   Contents
+=====================================  ===============================================================
+``brx.gds``                            layout with fill, the nine SRAM layouts inside it
+``brx.lef``                            outline, signal pins, TopMetal1 supply pins, obstructions per
+                                       layer, open over the keep-out square on Metal1 to Metal5 and on
+                                       TopMetal1 between the straps
+``lib/brx_<mode>_<corner>_early.lib``  timing model for min paths, in ``func`` and ``shift`` at
+                                       ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+``lib/brx_<mode>_<corner>_late.lib``   timing model for max paths, at the same modes and corners
+``verilog/brx.v``                      netlist without fill
+``verilog/brx_lvs.v``                  netlist with supply connections, for the chip's LVS
+``spef/brx_<corner>.spef``             parasitics at each corner
+``sdc/brx_<mode>_<corner>.sdc``        stand-alone constraints of one mode, port delays as plain
+                                       numbers from the clock edge at the port, exact at that corner
+``brx_pins.csv``                       the pin order with each pin's layer and position
+``brx_notes.txt``                      insertion delays, arcs left out and the keep-out's free area
+=====================================  ===============================================================
 
-The timing models carry no on-chip variation, since ``write_timing_model``
-sets the derates aside, and each output keeps only its latest
-clock-to-output, which a chip-level tool also uses for hold. The chip must
-therefore take output hold from flat timing or from the earliest output
-figures in the record "Hand-off views against flat timing", and keep the setup and hold margins
-that the record lists. The scan ports on the divided clocks and the two
-mode pins have no arcs in the functional model. The fast model reads the
-SRAM's fast view, which the kit characterises at -55 C, against -40 C for
-the cells.
+Timing models
+-------------
+
+Each mode and corner has an early and a late model. The chip reads the
+early one for min paths and the late one for max paths, for example in
+OpenSTA::
+
+   read_liberty -min brx_func_slow_1p08V_125C_early.lib
+   read_liberty -max brx_func_slow_1p08V_125C_late.lib
+
+Both carry the same setup and hold requirements. The early model gives
+each output's earliest clock-to-output and the late model its latest, so
+a hold check on a brx output at the chip reads the fastest path. For
+example, ``hrdata[4]`` leaves 1.762 ns after the ``hclk`` edge at the pin
+at slow in the early model, where a single model gave 5.793 ns.
+
+The models carry the block's on-chip variation, the sign-off's 5% early and
+late derates on cells and nets. The chip must therefore set no further
+derate on the brx instance (for example ``set_timing_derate ... [get_cells
+u_brx]``, or a derate on the library's cells), or the block's variation is
+counted twice.
+
+Every figure counts from the clock edge at the clock pin and the data edge
+at the data pin, as the sign-off times the block: an ``sg13g2_buf_4``
+drives every input, the clocks included, and 10 fF loads every output. The
+drivers' own delay is not in the models, since the chip's own drivers take
+their place, but their slew is. A chip driver with a slower edge at
+``clk_rx`` or ``hclk`` lengthens the insertion delay and moves every arc of
+that clock. Each output's clock-to-output is a table over its load, so the
+chip's own load applies. Setup and hold are single values.
+
+The models hold these arcs:
+
+* setup and hold of every input against ``clk_rx`` or ``hclk``, and the
+  earliest and latest clock-to-output of every output, rise and fall apart
+* the clock pins' insertion delay, as ``min_clock_tree_path`` (earliest
+  early arrival at a register) and ``max_clock_tree_path`` (latest late
+  arrival), counted from the pin
+
+The insertion delays are the same in both modes:
+
+=============  ===============  ===============  ===============
+Clock pin      Slow             Typical          Fast
+=============  ===============  ===============  ===============
+``clk_rx``     1.709-2.448 ns   1.119-1.601 ns   0.770-1.130 ns
+``hclk``       0.914-1.154 ns   0.582-0.739 ns   0.399-0.502 ns
+=============  ===============  ===============  ===============
+
+In functional mode ``rst_rx_n`` has no arc, because the block bounds it by a
+7.353 ns maximum delay from the pin through the reset synchroniser and
+takes no hold on it. The two mode pins, which that mode holds constant,
+have none either, and neither do ``scan_in[2]`` to ``[6]`` and
+``scan_out[1]`` to ``[6]``, whose chains begin or end on the divided
+clocks. The shift models time every chain port, ``scan_en`` and
+``rst_rx_n`` against their clock pins. The unread and constant AHB-Lite
+ports of the interface document have no arcs in either mode.
+
+The fast models read the SRAM's fast view, which the kit characterises at
+-55 C, against -40 C for the cells.
+
+Accuracy
+--------
+
+``write_timing_model`` cannot give these models by itself. It keeps one
+clock-to-output per output, the latest path's, which a chip tool then also
+uses for hold. It sets the SDC's derates aside, and it counts the clock
+pin's driver into every arc. We therefore use its output only for the
+pins, their capacitance and each output's table over load. Every value is
+set from flat timing of the routed block with the committed SDC, one
+session for each mode and corner, as the sign-off times it.
+
+``make handoff-compare`` reads each pair of models into a chip-level
+netlist (the block alone, driven and loaded as the sign-off does it) in
+OpenSTA, and holds every arc to flat timing within 1 ps. At the sign-off's
+port conditions only rounding can part them (values carry 0.01 ps). One
+detail matters here: a chip tool reads an output's table at its load plus the
+pin's own capacitance, which is the block's wire from the output buffer to
+the pin (about 2 fF), so each table is set at 10 fF plus that capacitance.
+Set at 10 fF alone, the stream outputs read up to 4.3 ps late at slow.
+
+Away from the sign-off's port conditions the models can differ from flat
+timing as follows:
+
+* An output's table keeps the slope of the tool's table, which is the
+  output buffer's own table without derate, interpolated linearly between
+  its load points (1 fF and 93.6 fF for the ``sg13g2_buf_4`` at the
+  outputs). It therefore lacks the 5% derates on the part of the delay that
+  the load adds. At 50 fF at slow we measured the late model 2.4 to 3.7 ps
+  early and the early model 1.9 to 6.5 ps late against flat timing, both
+  optimistic, and the error grows with the distance from 10 fF.
+* Setup and hold assume the ``sg13g2_buf_4`` slew at the pins, up to
+  0.16 ns at slow on ``hclk``.
+
+Constraints and netlist
+-----------------------
+
+The stand-alone SDC of a mode and corner folds that corner's reference
+register arrivals into the port delays (the late arrival into ``-max``, the
+early into ``-min``), so it gives the committed SDC's port slacks at that
+corner only. ``make handoff-compare`` times each one flat and requires the
+committed SDC's slack on every port.
+
+``verilog/brx_lvs.v`` is checked against the database's connectivity, not
+with the kit's LVS deck, because that deck had not extracted the block
+after an hour (see the record "Hand-off views of release 1.1").
+Every instance but the fill cells must be present with its master, every
+signal pin on the net that the database gives it, and every supply pin
+(``VDD``, ``VSS``, and the SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!``) on
+``VDD`` or ``VSS`` as the database connects it. The sign-off's own LVS
+extracts the GDS and requires every pin and port on the net that the
+database gives it, so the two checks together tie the handed-off netlist
+to the GDS.

@@ -180,3 +180,12 @@ figure.
      - 0
      - 0; kit NWell and Metal tables 0
      - 977,160
+   * - ``handoff-views-1.1.rst`` (views of the release 1.0 rebuild from 9e9a886)
+     - d4854f4
+     - early and late models per mode and corner, SDC per corner, netlist checked against the database
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

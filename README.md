@@ -103,25 +103,26 @@ Other entry points:
 | `make check-clocks`, `make check-keepout`, `make check-floorplan-routed` | skew and insertion delay, the keep-out, and the floorplan targets with the routed wires' layers, on the final database |
 | `make check-kit-drc` | the kit's own NWell and Metal DRC tables on the final GDS (about 8 minutes), which see the space between SRAMs that the sign-off's DRC reads as black boxes |
 | `make flow-picture` | the layout picture of the placed design |
-| `make handoff` | the hand-off views from the final database, read back against each other (below) |
-| `make handoff-compare` | each port group's timing in the models against flat routed timing at slow and fast |
-| `make check-scan-fault`, `make check-four-state-fault`, `make handoff-fault`, `make check-kit-drc-fault` | each own check on a deliberately broken input, where it must fail |
+| `make handoff` | the hand-off views from the final database, read back against each other, and the netlist with supplies against the database (below) |
+| `make handoff-compare` | every arc of the early and late models, read as a chip tool reads them, against flat routed timing in each mode at each corner, and each corner's stand-alone SDC against the committed one |
+| `make check-scan-fault`, `make check-four-state-fault`, `make handoff-fault`, `make handoff-compare-fault`, `make handoff-lvs-fault`, `make check-kit-drc-fault` | each own check on a deliberately broken input, where it must fail |
 
 ## Hand-off views
 
 `make handoff` writes the views for chip integration into `build/handoff/` from `build/flow/final.odb` and
-`final.gds`, in about six minutes once the database is routed. None of them is committed. Their notes, in
-`brx_notes.txt`, say what each model covers and that the GDS holds the SRAM layouts. The comparison with flat
-timing is in `runs/handoff-views.rst`.
+`final.gds`, in about ten minutes once the database is routed. None of them is committed. Their notes, in
+`brx_notes.txt`, give the insertion delays, the arcs that the models leave out and the keep-out's free area, and
+say that the GDS holds the SRAM layouts. The integration notes say how to read the models, and the comparison with
+flat timing is in `runs/handoff-views-1.1.rst`.
 
 | File | Contents |
 | --- | --- |
 | `brx.gds` | the final GDS with fill and the SRAM layouts |
-| `brx.lef` | outline, signal pins, VDD and VSS on TopMetal1, obstructions per layer, open on Metal1 to Metal4 over the monitor's keep-out |
-| `lib/brx_<corner>.lib` | functional-mode timing model at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, with the clock pins' insertion delay |
-| `verilog/brx.v`, `verilog/brx_lvs.v` | netlist without fill, and the netlist with supply connections for LVS |
+| `brx.lef` | outline, signal pins, VDD and VSS on TopMetal1, obstructions per layer, open over the monitor's keep-out on Metal1 to Metal5 and on TopMetal1 between the straps |
+| `lib/brx_<mode>_<corner>_early.lib`, `lib/brx_<mode>_<corner>_late.lib` | timing models for min and max paths, with the block's 5% OCV, in `func` and `shift` at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C |
+| `verilog/brx.v`, `verilog/brx_lvs.v` | netlist without fill, and the netlist with supply connections for LVS, checked against the database |
 | `spef/brx_<corner>.spef` | extracted parasitics, capacitance scaled by 1.12 at slow and 0.88 at fast |
-| `sdc/brx_func.sdc`, `sdc/brx_shift.sdc` | stand-alone constraints, port delays counted from the clock edge at the port |
+| `sdc/brx_<mode>_<corner>.sdc` | stand-alone constraints, port delays counted from the clock edge at the port with that corner's clock arrival |
 | `brx_pins.csv` | the pin table `flow/pin_table.csv` with each pin's edge, layer and centre as placed |
 
 ## Layout of the repository
