@@ -51,7 +51,8 @@ models come with the session that measures the shift SDC's typical arrivals.
 early model with ``-min`` and the late model with ``-max`` into a netlist that holds
 brx alone, driven by ``sg13g2_buf_4`` and loaded with 10 fF as in sign-off, and times
 it in ``sta`` without derates. Every arc must match flat timing within 1 ps, and every
-flat figure must have its arc. The first version set each output table at 10 fF, and
+flat figure must have its arc. The early figures that this read returned on min paths
+show that OpenSTA took them from the ``-min`` library. The first version set each output table at 10 fF, and
 the stream outputs read up to 4.3 ps late at slow
 (``desc_tdata[15] hclk late rise: model 2.1561 flat 2.1527 ns``), because a chip tool
 reads the table at its load plus the pin's own capacitance, the block's 2 fF of wire

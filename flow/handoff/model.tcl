@@ -143,9 +143,8 @@ proc rewrite_arc {pin capacitance lines side} {
     return {}
   }
 
-  # A table without a flat figure goes with its transition table.
+  # A table without a flat figure is left out.
   set result {}
-  set skip 0
   set group {}
   foreach line $out {
     if {[regexp {^\s*\w+\((scalar|template_\d+)\) \{} $line]} {
