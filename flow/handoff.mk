@@ -123,11 +123,13 @@ handoff-lvs-fault: $(HANDOFF_DIR)/verilog/brx_lvs.v
 		echo "netlist check failed on the moved supply pin, as it must"; \
 	else echo "netlist check could not run on the fault copy"; exit 1; fi
 
-# The read-back must fail on a copy of the abstract with one pin renamed, and on a copy
-# of the functional SDC that names that pin wrongly.
+# The read-back must fail on a copy of the abstract with one pin renamed and a Metal5
+# obstruction in the keep-out, and on a copy of the functional SDC that names that pin
+# wrongly.
 handoff-fault: $(HANDOFF_ALL)
 	@rm -rf $(HANDOFF_DIR)/fault && mkdir -p $(HANDOFF_DIR)/fault
 	sed -e 's/^  PIN rx_valid$$/  PIN rx_valid_renamed/' -e 's/^  END rx_valid$$/  END rx_valid_renamed/' \
+		-e 's/^    LAYER Metal5 ;$$/&\n     RECT  950.0 380.0 951.0 381.0 ;/' \
 		$(HANDOFF_DIR)/brx.lef > $(HANDOFF_DIR)/fault/brx.lef
 	@HANDOFF_LEF=$(HANDOFF_DIR)/fault/brx.lef $(HANDOFF_OPENROAD) -log $(HANDOFF_DIR)/fault/check_views.log \
 		flow/handoff/check_views.tcl > /dev/null; status=$$?; \
