@@ -135,9 +135,12 @@ handoff-fault: $(HANDOFF_ALL)
 		flow/handoff/check_views.tcl > /dev/null; status=$$?; \
 	grep -v "^\[INFO" $(HANDOFF_DIR)/fault/check_views.log; \
 	if [ $$status -eq 0 ]; then echo "view check passed an abstract with a renamed pin"; exit 1; \
-	elif grep -q "^hand-off views disagree" $(HANDOFF_DIR)/fault/check_views.log; then \
-		echo "view check failed on the renamed pin, as it must"; \
-	else echo "view check could not run on the fault copy"; exit 1; fi
+	elif ! grep -q "^hand-off views disagree" $(HANDOFF_DIR)/fault/check_views.log; then \
+		echo "view check could not run on the fault copy"; exit 1; \
+	elif grep -q "abstract lacks rx_valid" $(HANDOFF_DIR)/fault/check_views.log && \
+		grep -q "obstruction on Metal5 over the keep-out" $(HANDOFF_DIR)/fault/check_views.log; then \
+		echo "view check failed on the renamed pin and the obstruction, as it must"; \
+	else echo "view check missed the renamed pin or the obstruction"; exit 1; fi
 	sed -e 's/\brx_valid\b/rx_valid_renamed/' $(HANDOFF_DIR)/sdc/brx_func_slow_1p08V_125C.sdc \
 		> $(HANDOFF_DIR)/fault/brx_func.sdc
 	@HANDOFF_MODE=func HANDOFF_CORNER=slow_1p08V_125C HANDOFF_SDC=$(HANDOFF_DIR)/fault/brx_func.sdc \

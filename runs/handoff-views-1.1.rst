@@ -20,8 +20,9 @@ they are:
    make ... handoff-compare
    make ... handoff-compare-fault handoff-lvs-fault handoff-fault
 
-From an empty ``build/handoff``, ``make handoff`` took 9 min 38 s, most of it in the six
-model sessions of about a minute each. ``make handoff-compare`` then took 4 min 56 s with
+From an empty ``build/handoff``, ``make handoff`` took 9 min 38 s with two threads a
+session, most of it in the six model sessions of about a minute each. Later runs at
+c31ef33 and after, which rebuilt the models and the checks, gave the same views. ``make handoff-compare`` then took 4 min 56 s with
 three jobs of one thread each (twelve flat sessions of about 70 s, and six chip-level
 reads of under two seconds), and 7 min 55 s with two jobs on an earlier build of the
 same views, with the same output.
@@ -100,15 +101,15 @@ Against release 1.0's views on the same database (old figures from its own
 ``make handoff-compare`` at slow, which counted the clock pin's driver into flat
 timing):
 
-=============================================  =================  =================
-Figure at slow                                 Release 1.0 model  Release 1.1 model
-=============================================  =================  =================
-earliest ``hrdata[4]`` clock-to-output         5.793 (flat 1.867)  1.762 (flat 1.762)
-latest ``hrdata[6]`` clock-to-output           5.793 (flat 6.282)  6.166 (flat 6.166)
-sample inputs' setup                           -0.144 (flat -0.022)  -0.005 (flat -0.005)
-AHB inputs' hold                               0.505 (flat 0.762)  0.641 (flat 0.641)
-shift mode                                     no model           two models a corner
-=============================================  =================  =================
+======================================  ====================  ===========================
+Figure at slow, ns                      Release 1.0 model     Release 1.1 models
+======================================  ====================  ===========================
+earliest ``hrdata[4]`` clock-to-output  5.793 (flat 1.867)    1.762 (flat 1.762)
+latest ``hrdata[6]`` clock-to-output    5.793 (flat 6.282)    6.166 (flat 6.166)
+sample inputs' setup                    -0.144 (flat -0.022)  -0.005 (flat -0.005)
+AHB inputs' hold                        0.505 (flat 0.762)    0.641 (flat 0.641)
+shift mode                              no model              early and late, each corner
+======================================  ====================  ===========================
 
 Stand-alone constraints
 =======================
@@ -180,7 +181,8 @@ Checks on broken inputs
    $ make ... handoff-fault
      abstract lacks rx_valid
      abstract has rx_valid_renamed, which the netlist lacks
-   view check failed on the renamed pin, as it must
+     abstract: obstruction on Metal5 over the keep-out, (950.000 380.000) (951.000 381.000)
+   view check failed on the renamed pin and the obstruction, as it must
    Warning 366: brx_func.sdc line 58, port 'rx_valid_renamed' not found.
    SDC check failed on the renamed port, as it must
 
