@@ -21,11 +21,11 @@ they are:
    make ... handoff-compare-fault handoff-lvs-fault handoff-fault
 
 From an empty ``build/handoff``, ``make handoff`` took 9 min 38 s with two threads a
-session, most of it in the six model sessions of about a minute each. Later runs at
-c31ef33 and after, which rebuilt the models and the checks, gave the same views. ``make handoff-compare`` then took 4 min 56 s with
+session, most of it in the six model sessions of about a minute each. A later run
+rebuilt the models and gave byte-identical views. ``make handoff-compare`` then took 4 min 56 s with
 three jobs of one thread each (twelve flat sessions of about 70 s, and six chip-level
-reads of under two seconds), and 7 min 55 s with two jobs on an earlier build of the
-same views, with the same output.
+reads of under two seconds). Every command above was run last at 3bd339b, with the
+same output (``handoff-compare`` 5 min 24 s).
 
 Timing models
 =============
