@@ -181,8 +181,8 @@ figure.
      - 0
      - 0; kit NWell and Metal tables 0
      - 977,160
-   * - ``layout-checks-1.1.rst`` (own layout checks on a rebuild of 9e9a886)
-     - 9e9a886
+   * - ``layout-checks-1.1.rst`` (own layout checks on the release 1.0 rebuild)
+     - 2bc6bc5
      - release 1.0's final database; the outline, abutment and Metal5 keep-out checks fail as
        they must there
      - \-
@@ -191,4 +191,13 @@ figure.
      - \-
      - 17 layers past the outline; 8,794 kit markers at the seams; 2,276.7 um² of Metal5 in
        the keep-out
+     - 977,160
+   * - ``handoff-views-1.1.rst`` (views of the release 1.0 rebuild)
+     - d4854f4
+     - early and late models per mode and corner, SDC per corner, netlist checked against the database
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
      - 977,160

@@ -7,6 +7,14 @@ if {[info exists ::env(HANDOFF_LEF)]} {
   set lef $::env(HANDOFF_LEF)
 }
 set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
+set models {}
+foreach mode {func shift} {
+  foreach corner $corners {
+    foreach side {early late} {
+      lappend models brx_${mode}_${corner}_$side
+    }
+  }
+}
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_cell RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -128,7 +136,8 @@ if {$supplies ne {VDD POWER VSS GROUND} && $supplies ne {VSS GROUND VDD POWER}} 
 }
 
 # The monitor's 200 um square and its 10 um halo, centred at (0.5 W, 0.25 H), must stay
-# free of obstructions on Metal1 to Metal4.
+# free of obstructions on Metal1 to TopMetal1, and the TopMetal1 straps of both supplies
+# must cross it as pins.
 set side [expr {220.0 * $dbu}]
 set x1 [expr {0.5 * $width - $side / 2}]
 set x2 [expr {0.5 * $width + $side / 2}]
@@ -137,7 +146,7 @@ set y2 [expr {0.25 * $height + $side / 2}]
 set closed 0
 foreach box [$master getObstructions] {
   set layer [$box getTechLayer]
-  if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > 4} continue
+  if {[$layer getType] ne "ROUTING" || [$layer getName] eq "TopMetal2"} continue
   if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
     fault [format "abstract: obstruction on %s over the keep-out, (%.3f %.3f) (%.3f %.3f)" [$layer getName] \
       [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
@@ -145,11 +154,29 @@ foreach box [$master getObstructions] {
     incr closed
   }
 }
-puts "abstract: $closed obstructions on Metal1 to Metal4 over the keep-out"
+puts "abstract: $closed obstructions on Metal1 to TopMetal1 over the keep-out"
+set crossing {}
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMin] <= $y1 && [$box yMax] >= $y2} {
+        dict incr crossing [$mterm getName]
+      }
+    }
+  }
+}
+if {![dict exists $crossing VDD] || ![dict exists $crossing VSS]} {
+  fault "abstract: TopMetal1 straps across the keep-out: $crossing, expected both VDD and VSS"
+}
+puts "abstract: supply straps across the keep-out: $crossing"
 
 # Models
-foreach corner $corners {
-  set library brx_$corner
+# OpenSTA compares each later library's brx with the first one's as views of one cell,
+# and the modes differ in their arcs by design (the scan ports), so that warning is
+# left out here.
+suppress_message STA 1111
+foreach library $models {
   read_liberty $handoff_dir/lib/$library.lib
   set model_pins {}
   foreach pin [get_lib_pins $library/brx/*] {
@@ -157,7 +184,7 @@ foreach corner $corners {
       dict set model_pins [get_name $pin] [get_property $pin direction]
     }
   }
-  compare $ports "model $corner" $model_pins
+  compare $ports "model $library" $model_pins
 
   # OpenSTA keeps pg_pins apart from the pins it lists, so the supplies are read as text.
   set stream [open $handoff_dir/lib/$library.lib]
@@ -165,7 +192,7 @@ foreach corner $corners {
   close $stream
   set model_supplies [lsort [lmap {match name} [regexp -all -inline {pg_pin\("(\w+)"\)} $text] {set name}]]
   if {$model_supplies ne {VDD VSS}} {
-    fault "model $corner: supply pins $model_supplies, expected VDD and VSS"
+    fault "model $library: supply pins $model_supplies, expected VDD and VSS"
   }
 }
 
@@ -206,4 +233,4 @@ if {[llength $faults]} {
   puts "hand-off views disagree in [llength $faults] places"
   exit 1
 }
-puts "hand-off views agree: [dict size $ports] ports in the netlists, abstract, [llength $corners] models, pin table and pin order"
+puts "hand-off views agree: [dict size $ports] ports in the netlists, abstract, [llength $models] models, pin table and pin order"
