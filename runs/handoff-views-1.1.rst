@@ -4,8 +4,8 @@ Hand-off views of release 1.1
 
 We rewrote the hand-off views so that a chip can time brx for setup and hold at every
 corner in both modes, and checked them on the final database of the release 1.0
-rebuild, which was built from commit 9e9a886's flow and kept on this machine in
-``/var/cache/brx/run10``. Its ``final.odb``, ``final.gds``,
+rebuild of the eighth run (commit 33383cc, whose flow is release 1.0's), kept
+outside the repository. Its ``final.odb``, ``final.gds``,
 ``final.def``, ``final.v``, ``final.spef``, ``final.slow.spef``, ``final.fast.spef`` and
 stamps were copied into ``build/flow``. Release 1.1 adds a Metal5 routing obstruction
 over the keep-out square, and that database has none, so a scratch script added one

@@ -10,8 +10,8 @@ this in ``make signoff``. Two are new (the GDS outline check and the kit's table
 abutting neighbours), and the keep-out check now covers Metal5.
 
 The release 1.1 database did not exist yet, so we wrote and ran the checks on the final
-database, DEF and GDS of a clean rebuild of commit 9e9a886 (release 1.0's design, kept in
-``/var/cache/brx/run10``), copied into ``build/flow``. There every check must fail, and
+database, DEF and GDS of the eighth run's clean rebuild (commit 33383cc, whose flow is
+release 1.0's, kept outside the repository), copied into ``build/flow``. There every check must fail, and
 every figure below comes from that database. The outline and keep-out checks are those of
 commits 5dcbf93 and 05dc36f, and the abutment check came with this record. The tools were
 KLayout 0.30.8 (Python module 0.30.12) and OpenROAD 26Q2.
@@ -33,7 +33,7 @@ check-gds-outline`` took 3 s and failed on 17 layers:
    TopMetal1.drawing 126/0       120     0.00/0.00/0.63/0.63     0.630  north  (1108.700, -0.220) (1110.900, 1523.970), brx
    check_gds_outline: FAIL, shapes on 17 layers reach past the die outline
 
-.. list-table:: Worst overhang per layer, release 1.0 rebuild (9e9a886)
+.. list-table:: Worst overhang per layer, release 1.0 rebuild (33383cc)
    :header-rows: 1
 
    * - Layers
@@ -119,7 +119,7 @@ thread each (``--mp=3 --density_thr=1``) and the target took 14 min 49 s of wall
      south edge, decap rows           M1.b        735 e.g. (473.85, 0.22) (477.29, 0.29)
    check_kit_drc_abutment: FAIL, 8794 markers in abutment_abutment_full.lyrdb
 
-.. list-table:: Markers by seam and rule, release 1.0 rebuild (9e9a886)
+.. list-table:: Markers by seam and rule, release 1.0 rebuild (33383cc)
    :header-rows: 1
 
    * - Block's edge
@@ -202,7 +202,7 @@ The fault copy reads 2,284.7 um² from 61 nets, 8 um² (40 x 0.2 um) more.
 Summary
 =======
 
-.. list-table:: Release 1.0 rebuild (9e9a886, ``/var/cache/brx/run10``)
+.. list-table:: Release 1.0 rebuild (33383cc)
    :header-rows: 1
 
    * - Check
