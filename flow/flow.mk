@@ -222,25 +222,47 @@ check-floorplan-routed-fault: $(FLOW_DIR)/placed.odb $(FLOW_DIR)/final.odb
 	else echo "floorplan check could not run on the routed copy"; exit 1; fi
 
 # Clock trees and keep-out of the routed design, against the specification's targets
+# The clock check loads one corner and one mode a session. Skew and insertion delay
+# are held at slow in functional mode, and reported at fast and in shift mode, where
+# only a figure that cannot be measured fails the session. All three run before the
+# target gives its verdict.
 FLOW_CLOCKS_STAGE ?= final
-FLOW_CLOCKS_CORNER ?= slow
+FLOW_CLOCKS_CHECK = FLOW_CLOCKS_STAGE=$(FLOW_CLOCKS_STAGE) $(FLOW_OPENROAD)
 check-clocks: $(FLOW_DIR)/$(FLOW_CLOCKS_STAGE).odb
-	FLOW_CLOCKS_STAGE=$(FLOW_CLOCKS_STAGE) FLOW_CLOCKS_CORNER=$(FLOW_CLOCKS_CORNER) $(FLOW_OPENROAD) \
-		-log $(FLOW_DIR)/logs/check_clocks.log scripts/check_clocks.tcl
+	@status=0; \
+	FLOW_CLOCKS_MODE=func FLOW_CLOCKS_CORNER=slow $(FLOW_CLOCKS_CHECK) -log $(FLOW_DIR)/logs/check_clocks.log \
+		scripts/check_clocks.tcl > /dev/null || status=1; \
+	for session in func_fast shift_slow; do \
+		FLOW_CLOCKS_MODE=$${session%_*} FLOW_CLOCKS_CORNER=$${session#*_} $(FLOW_CLOCKS_CHECK) \
+			-log $(FLOW_DIR)/logs/check_clocks_$$session.log scripts/check_clocks.tcl > /dev/null || status=1; \
+	done; \
+	for log in check_clocks check_clocks_func_fast check_clocks_shift_slow; do \
+		sed -n '/^Clock trees at/,/^check_clocks:/p' $(FLOW_DIR)/logs/$$log.log | grep -v "^  u_.*u_macro  "; \
+	done; \
+	exit $$status
 
-# The clock check must fail on each bad input: a clk_rx leaf buffer 20 times slower, a
-# delay cell in front of an SRAM clock pin, and one in front of a crossing's capturing
-# register that keeps its own clock's skew within the limit.
+# The clock check must fail on each bad input, and for the reason the input was made
+# for: the faulted leaf or clock pin must be the late side of the pair that misses in
+# the figure the fault aims at.
+# delayed_leaf slows one clk_rx leaf until its registers' pair with the derates is over
+# the limit while the average of early and late may stay under it; leaf makes a leaf
+# buffer 20 times slower; sram puts a delay cell in front of an SRAM clock pin; and
+# crossing delays the latest capturing register of the clk_rx_d2 to clk_rx_d4 crossing.
 check-clocks-fault: $(FLOW_DIR)/$(FLOW_CLOCKS_STAGE).odb
-	@for fault in leaf sram crossing; do \
+	@for fault in delayed_leaf leaf sram crossing; do \
 		log=$(FLOW_DIR)/logs/check_clocks_$$fault.log; \
-		if FLOW_CLOCKS_FAULT=$$fault FLOW_CLOCKS_STAGE=$(FLOW_CLOCKS_STAGE) $(FLOW_OPENROAD) -log $$log \
-			scripts/check_clocks.tcl > /dev/null; then \
+		if FLOW_CLOCKS_FAULT=$$fault $(FLOW_CLOCKS_CHECK) -log $$log scripts/check_clocks.tcl > /dev/null; then \
 			echo "clock check passed the $$fault fault"; exit 1; \
-		elif grep -q "^check_clocks: FAIL" $$log; then \
-			grep "^fault:\|MISSED\|^NOT MEASURED\|^check_clocks" $$log; \
-			echo "clock check failed on the $$fault fault, as it must"; \
-		else echo "clock check could not run with the $$fault fault"; exit 1; fi; \
+		fi; \
+		at=$$(sed -n 's/^fault at: //p' $$log); \
+		if ! grep -q "^check_clocks: FAIL" $$log || test -z "$$at"; then \
+			echo "clock check could not run with the $$fault fault"; exit 1; \
+		fi; \
+		case $$fault in crossing) figure="clk_rx_d2 > clk_rx_d4 data";; sram) figure="clk_rx[_d24]*";; *) figure=clk_rx;; esac; \
+		grep "^fault:" $$log; grep -E "^[a-z_]+ .* MISSED" $$log; \
+		if grep -E "^  $$figure MISSED: late" $$log | grep -F -e "late $$at " -e "under $$at, early"; then \
+			echo "clock check failed on the $$fault fault, at $$at, as it must"; \
+		else echo "clock check failed with the $$fault fault, but not at $$at"; exit 1; fi; \
 	done
 
 check-keepout: $(FLOW_DIR)/final.odb
