@@ -34,6 +34,10 @@ $(FLOW_DIR)/stamps/eco: FORCE
 	@$(FLOW_STAMP) $@ flow/scripts/eco.tcl flow/scripts/eco_procs.tcl flow/scripts/extract.tcl flow/scripts/load.tcl \
 		$(FLOW_SDC)
 
+$(FLOW_DIR)/stamps/clock_rebalance: FORCE
+	@$(FLOW_STAMP) $@ flow/scripts/clock_rebalance.tcl flow/scripts/eco_procs.tcl flow/scripts/extract.tcl \
+		flow/scripts/load.tcl $(FLOW_SDC)
+
 $(FLOW_DIR)/stamps/eco_hold: FORCE
 	@$(FLOW_STAMP) $@ flow/scripts/eco_hold.tcl flow/scripts/eco_procs.tcl flow/scripts/setup_guard.tcl \
 		flow/scripts/extract.tcl flow/scripts/load.tcl $(FLOW_SDC)

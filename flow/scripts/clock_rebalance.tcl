@@ -1,0 +1,415 @@
+# Rebalance of the rx family's clock trees on the routed design's extracted parasitics
+
+# One corner in this session: with both loaded, a divided clock's early arrival at
+# slow takes the fast corner's latency up to its root gate, which put clk_rx_d2 0.26 ns
+# early here.
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set flow_dir $::env(FLOW_DIR)
+define_corners slow
+read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $sram_dir/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+read_db $flow_dir/antennas.odb
+set ::clock_tree_built 1
+read_sdc constraints/brx_func.sdc
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $flow_dir/reports
+file mkdir $reports
+
+# Extraction in a session of its own, as in the eco stage
+exec env FLOW_EXTRACT_STAGE=antennas openroad -no_init -no_splash -threads [ord::thread_count] -exit \
+  -log $flow_dir/logs/extract_antennas.log flow/scripts/extract.tcl >@ stdout 2>@ stderr
+read_spef $flow_dir/antennas.slow.spef
+
+source flow/scripts/eco_procs.tcl
+
+# Target
+# The skew target holds at slow with 5% OCV: the latest late arrival less the earliest
+# early arrival, less the pessimism of the pair's common path. The trees were balanced
+# on placement estimates by their mean arrival, and routed they spread 0.53 ns between
+# means, which the derates take to 0.67 ns. Every pair of the rx family shares the
+# trunk from the clock pin to the root gates, so we hold each early arrival to the
+# latest late one less the trunk's pessimism and 0.55 ns, which leaves 0.05 ns for the
+# nets that are routed again.
+set goal 0.55
+set late_margin 0.02
+set rx_family {clk_rx clk_rx_d2 clk_rx_d4}
+
+# Early and late arrival of a pin's rising clock edge, for the rx family
+proc slow_arrival {pin} {
+  set early ""
+  set late ""
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop} [$path tag] -> clock]} continue
+      if {$clock ni $::rx_family} continue
+      set time [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e9}]
+      if {$side eq "min" && ($early eq "" || $time < $early)} {
+        set early $time
+      }
+      if {$side eq "max" && ($late eq "" || $time > $late)} {
+        set late $time
+      }
+    }
+    $paths finish
+  }
+  return [list $early $late]
+}
+
+# Trees
+# Each register and SRAM clock pin of the family, with the cells from its net's driver
+# up to the clock port: buffers and clock gates, leaf first.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc clock_input {inst} {
+  set input [$inst findITerm CLK]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm A]
+  }
+  return $input
+}
+
+proc build_trees {} {
+  array unset ::pin_of
+  array unset ::sink_iterm
+  array unset ::path_of
+  array unset ::below
+  set ::sinks {}
+  sta::worst_slack_cmd max
+  foreach pin [sta::all_registers -clock_pins] {
+    lassign [slow_arrival $pin] early late
+    if {$early eq "" || $late eq ""} continue
+    set name [get_full_name $pin]
+    set ::pin_of($name) $pin
+    lappend ::sinks $name
+    set iterm [sta::sta_to_db_pin $pin]
+    set ::sink_iterm([$iterm getName]) $name
+    set cells {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      set driver [driver_of $net]
+      if {$driver eq ""} break
+      lappend cells [$driver getName]
+      lappend ::below([$driver getName]) $name
+      set net [[clock_input $driver] getNet]
+    }
+    set ::path_of($name) $cells
+  }
+}
+
+proc measure {names} {
+  sta::worst_slack_cmd max
+  foreach name $names {
+    set ::arrival($name) [slow_arrival $::pin_of($name)]
+  }
+}
+
+# The family's trunk: the deepest cell above every sink
+proc trunk {} {
+  set count [llength $::sinks]
+  foreach cell [lreverse $::path_of([lindex $::sinks 0])] {
+    if {[llength $::below($cell)] == $count} {
+      set trunk $cell
+    }
+  }
+  return $trunk
+}
+
+proc spread {names} {
+  set early 1e9
+  set late -1e9
+  set first ""
+  set last ""
+  foreach name $names {
+    lassign $::arrival($name) pin_early pin_late
+    if {$pin_early < $early} {
+      set early $pin_early
+      set first $name
+    }
+    if {$pin_late > $late} {
+      set late $pin_late
+      set last $name
+    }
+  }
+  return [list $early $late $first $last]
+}
+
+proc pessimism {cell} {
+  set pin [get_pins $cell/X]
+  lassign [slow_arrival $pin] early late
+  return [expr {$late - $early}]
+}
+
+proc report_family {title} {
+  lassign [spread $::sinks] early late first last
+  set trunk_pessimism [pessimism $::trunk]
+  puts [format "%s: earliest early %.3f ns (%s), latest late %.3f ns (%s), %.3f ns apart less %.3f ns at %s" \
+    $title $early $first $late $last [expr {$late - $early - $trunk_pessimism}] $trunk_pessimism $::trunk]
+  set low 1e9
+  set high -1e9
+  foreach name $::sinks {
+    set middle [expr {([lindex $::arrival($name) 0] + [lindex $::arrival($name) 1]) / 2}]
+    set low [expr {min($low, $middle)}]
+    set high [expr {max($high, $middle)}]
+  }
+  puts [format "%s: nominal spread %.3f ns" $title [expr {$high - $low}]]
+}
+
+proc setup_summary {title} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay max -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  puts [format "%s: worst setup slack at slow %.3f ns" $title $worst]
+}
+
+build_trees
+set trunk [trunk]
+measure $sinks
+report_family "extracted, before"
+setup_summary "extracted, before"
+set before [net_signatures]
+set placed_before [placement_snapshot]
+global_route -start_incremental
+
+# Late side
+# A leaf buffer at the far end of a long branch net sees a slow edge and arrives last:
+# in release 1.0 the root gate's own tree had two leaves with three u_replay registers
+# 450 um from their branch buffer, 0.1 ns after every other leaf. Their registers move
+# to the nearest leaf net of the same tree that has room under the fanout limit of 8
+# and arrives at least 0.1 ns earlier, and the emptied leaf goes.
+proc leaf_sinks {leaf} {
+  set loads {}
+  foreach iterm [[[[$::block findInst $leaf] findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# The first clock gate above a register: only leaves behind the same gate may trade
+# registers, or a register would change its enable.
+proc first_gate {name} {
+  foreach cell $::path_of($name) {
+    if {[[[$::block findInst $cell] getMaster] getName] eq "sg13g2_slgcp_1"} {
+      return $cell
+    }
+  }
+  return ""
+}
+
+proc nearest_leaf {leaf count late} {
+  lassign [[$::block findInst $leaf] getLocation] x y
+  set gate [first_gate [lindex $::below($leaf) 0]]
+  set best ""
+  set best_distance 1e12
+  if {$gate eq ""} {
+    return [list $best $best_distance]
+  }
+  foreach other [array names ::below] {
+    if {$other eq $leaf || ![llength [leaf_sinks_if_leaf $other]]} continue
+    if {[first_gate [lindex $::below($other) 0]] ne $gate} continue
+    if {[llength [leaf_sinks $other]] + $count > 8} continue
+    if {[lindex [spread $::below($other)] 1] > $late - 0.1} continue
+    lassign [[$::block findInst $other] getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  return [list $best [expr {$best_distance / double($::dbu)}]]
+}
+
+# Cells whose output drives registers directly, and only them
+proc leaf_sinks_if_leaf {cell} {
+  set inst [$::block findInst $cell]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    return {}
+  }
+  set loads [leaf_sinks $cell]
+  foreach iterm $loads {
+    if {![info exists ::sink_iterm([$iterm getName])]} {
+      return {}
+    }
+  }
+  return $loads
+}
+
+# Nets whose pins changed keep placement estimates, every other net its extracted
+# parasitics: a copy of the SPEF without the changed nets is read over the estimates.
+proc load_parasitics {} {
+  set changed {}
+  set after [net_signatures]
+  dict for {name pins} $::before {
+    if {![dict exists $after $name] || [dict get $after $name] ne $pins} {
+      lappend changed $name
+    }
+  }
+  estimate_parasitics -placement
+  set copy $::flow_dir/clock_rebalance.slow.spef
+  exec awk -v nets=[join $changed " "] {
+    BEGIN { count = split(nets, list, " "); for (i = 1; i <= count; i++) changed[list[i]] = 1 }
+    /^\*NAME_MAP/ { in_map = 1 }
+    /^\*PORTS|^\*D_NET/ { in_map = 0 }
+    in_map && ($2 in changed) { skip_index[$1] = 1 }
+    /^\*D_NET/ { skip = ($2 in skip_index) || ($2 in changed) }
+    !skip { print }
+    /^\*END/ { skip = 0 }
+  } $::flow_dir/antennas.slow.spef > $copy
+  read_spef $copy
+}
+
+# Leaves are chosen on the extraction before any move, since a changed net only has
+# an estimate afterwards, and the estimate of a branch net misses its detours.
+set moved 0
+for {set round 1} {$round <= 4} {incr round} {
+  lassign [spread $sinks] early late first last
+  set leaf [lindex $path_of($last) 0]
+  set siblings [leaf_sinks_if_leaf $leaf]
+  if {![llength $siblings]} break
+  lassign [nearest_leaf $leaf [llength $siblings] $late] target distance
+  if {$target eq "" || $distance > 150} {
+    puts "late leaf $leaf: no leaf behind the same gate within 150 um with room and an earlier arrival"
+    break
+  }
+  set target_net [[[$block findInst $target] findITerm X] getNet]
+  foreach iterm $siblings {
+    $iterm disconnect
+    $iterm connect $target_net
+  }
+  set emptied [[[$block findInst $leaf] findITerm X] getNet]
+  puts [format "late leaf %s: %d registers to %s, %.0f um away" $leaf [llength $siblings] $target $distance]
+  odb::dbInst_destroy [$block findInst $leaf]
+  odb::dbNet_destroy $emptied
+  incr moved
+  build_trees
+  measure $sinks
+}
+if {$moved} {
+  load_parasitics
+  measure $sinks
+  report_family "after moving late leaves"
+}
+
+# Early side
+# Each early register is raised by a weaker size of a buffer above it, the highest one
+# whose registers all stay under the latest late arrival. A weaker buffer keeps its nets
+# and only slows its own edge, so the extracted wires still hold, and it fits where the
+# stronger one stood. The first size that lifts the registers to the target is taken.
+# A weaker buffer also loads its driver less, and behind a clock gate that can make
+# the registers earlier, so a size must lift them by 10 ps at least.
+# Clock pins must keep a sharp edge: the sign-off holds them to 150 ps at typical, and
+# we allow 100 ps at slow. The weakened buffer's own net may reach 0.25 ns at slow, or
+# its slowest edge before where that was slower, as on the long branch nets.
+proc weaker_sizes {master} {
+  set sizes {}
+  set found 0
+  foreach size {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
+    if {$found} {
+      lappend sizes $size
+    }
+    if {$size eq $master} {
+      set found 1
+    }
+  }
+  return $sizes
+}
+
+proc sharpest {names} {
+  set worst 0.0
+  foreach name $names {
+    set worst [expr {max($worst, [get_property $::pin_of($name) slew_max_rise])}]
+  }
+  return $worst
+}
+
+# Slowest edge on the net that a cell drives
+proc output_slew {cell} {
+  set worst 0.0
+  set pins [[get_pins $cell/X] net]
+  set iterator [$pins pin_iterator]
+  while {[$iterator has_next]} {
+    set worst [expr {max($worst, [get_property [$iterator next] slew_max_rise])}]
+  }
+  $iterator finish
+  return $worst
+}
+
+lassign [spread $sinks] early late
+set limit [expr {$late - $late_margin}]
+set target [expr {$late - [pessimism $trunk] - $goal}]
+puts [format "early side: target %.3f ns, latest late %.3f ns" $target $late]
+set resized {}
+set exhausted {}
+for {set round 1} {$round <= 60} {incr round} {
+  set candidates {}
+  foreach name $sinks {
+    set pin_early [lindex $arrival($name) 0]
+    if {$pin_early < $target && $name ni $exhausted} {
+      lappend candidates [list $name $pin_early]
+    }
+  }
+  if {![llength $candidates]} break
+  set name [lindex [lsort -real -index 1 $candidates] 0 0]
+  set done 0
+  foreach cell [lreverse $path_of($name)] {
+    set inst [$block findInst $cell]
+    set master [[$inst getMaster] getName]
+    if {$cell eq $trunk || [lsearch -exact $path_of($name) $trunk] < [lsearch -exact $path_of($name) $cell]} continue
+    if {![llength [weaker_sizes $master]]} continue
+    set group $below($cell)
+    lassign [spread $group] group_early group_late
+    if {$group_late > $limit - 0.01} continue
+    set chosen ""
+    set edge_limit [expr {max(0.25, [output_slew $cell])}]
+    foreach size [weaker_sizes $master] {
+      replace_cell $cell $size
+      measure $group
+      lassign [spread $group] trial_early trial_late
+      if {$trial_late > $limit || [sharpest $group] > 0.1 || [output_slew $cell] > $edge_limit} break
+      if {$trial_early < $group_early + 0.01} continue
+      set chosen $size
+      if {$trial_early >= $target} break
+    }
+    replace_cell $cell [expr {$chosen eq "" ? $master : $chosen}]
+    measure $sinks
+    if {$chosen eq ""} continue
+    lassign [spread $group] group_early_after
+    puts [format "early %s: %s %s to %s, %d registers from %.3f to %.3f ns" $name $cell $master $chosen \
+      [llength $group] $group_early $group_early_after]
+    lappend resized $cell
+    set done 1
+    break
+  }
+  if {!$done} {
+    puts "early $name: no buffer above it can be weakened within the latest arrival"
+    lappend exhausted $name
+  }
+}
+report_family "extracted and estimated, after"
+setup_summary "extracted and estimated, after"
+puts "clock rebalance: $moved leaves merged, [llength [lsort -unique $resized]] buffers weakened"
+
+# Only changed cells move, and only the nets whose pins changed are routed again.
+legalise_changed $placed_before
+set rerouted [clear_changed_nets $before]
+puts "clock rebalance: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $reports/congestion_clock_rebalance.rpt
+route_changed clock_rebalance
+
+write_db $flow_dir/clock_rebalance.odb
