@@ -1260,26 +1260,46 @@ branch then gets buffers in front of it. Because every path among the three cloc
 timed, all three clocks are balanced to that one arrival. The SRAM clock
 pins are on the register tree, as the review asks (R11).
 
-The record "Clock insertion delay" gives the arrivals at the slow corner on
-placement parasitics. The routed ones come from the own clock check on the final
-database of the seventh full run, in the record "Fifth route: clean rebuild and
-sign-off" (commit c429c42). The check uses the sign-off's extraction and counts the
-SRAM clock pins and every register of each crossing, as the record "Clock check on
-the final database" describes. The placement column took one path per crossing
-endpoint and left the SRAMs out.
+The targets hold at slow with OCV, so skew is the latest late arrival less the
+earliest early arrival, with the 5% derates of the constraints in and the pessimism
+of the pair's common path removed at the last driver that both clock paths share.
+The own clock check (``make check-clocks``) finds the worst such pair of each clock,
+SRAM clock pins included, and of each crossing's launching and capturing registers,
+on the sign-off's extraction. It holds the targets at slow in functional mode and
+reports the figures at fast and in shift mode, where the rx family is one clock.
+Insertion delay is the latest late arrival. Release 1.0's check took each pin midway
+between its early and late arrival, which cancels the derates.
 
-=============================================  ==========  ==========
-Figure                                         Placement   Routed
-=============================================  ==========  ==========
-skew within ``clk_rx``                         0.43 ns     0.53 ns
-skew within ``clk_rx_d2``                      0.15 ns     0.33 ns
-skew within ``clk_rx_d4``                      0.23 ns     0.32 ns
-skew within ``hclk``                           0.08 ns     0.14 ns
-insertion delay, ``clk_rx``                    2.63 ns     2.36 ns
-insertion delay, ``clk_rx_d2``                 2.67 ns     2.23 ns
-insertion delay, ``clk_rx_d4``                 2.75 ns     2.26 ns
-skew at the rx-family crossings                0.27 ns     0.38 ns
-=============================================  ==========  ==========
+The balance stage works on placement estimates, which give the long nets of the
+``u_replay`` tree twice their routed delay, while a balance buffer's delay stays what
+it was. Routed, the release 1.0 trees therefore spread 0.53 ns between midway
+arrivals, 0.67 ns with OCV. A rebalance stage after the antenna stage
+(``flow/scripts/clock_rebalance.tcl``) reads the routed arrivals on extracted
+parasitics and holds every early arrival of the rx family to the latest late one
+less the trunk's pessimism and 0.55 ns. It moves the registers of a late leaf at the
+far end of a long branch net to a nearby leaf behind the same clock gate, and sizes
+down the highest buffer above each early register whose registers all stay under the
+latest arrival. Only those cells and nets change. The record "Clock skew with OCV"
+gives the cause and the trial on a copy of the release 1.0 database.
+
+The placement column comes from the record "Clock insertion delay" (placement
+parasitics, averaged). The other columns are the own check on the release 1.0
+rebuild's final database and on the rebalance stage's database made from its
+``antennas.odb``, both with the sign-off's extraction.
+
+=============================================  ==========  ===================  ==========  ==========
+Figure                                         Placement   Release 1.0,         Release     Rebalanced
+                                                           averaged             1.0, OCV    OCV
+=============================================  ==========  ===================  ==========  ==========
+skew within ``clk_rx``                         0.43 ns     0.53 ns              0.67 ns     0.54 ns
+skew within ``clk_rx_d2``                      0.15 ns     0.33 ns              0.47 ns     0.41 ns
+skew within ``clk_rx_d4``                      0.23 ns     0.32 ns              0.46 ns     0.46 ns
+skew within ``hclk``                           0.08 ns     0.14 ns              0.25 ns     0.25 ns
+insertion delay, ``clk_rx``                    2.63 ns     2.36 ns              2.47 ns     2.40 ns
+insertion delay, ``clk_rx_d2``                 2.67 ns     2.23 ns              2.34 ns     2.35 ns
+insertion delay, ``clk_rx_d4``                 2.75 ns     2.26 ns              2.37 ns     2.38 ns
+skew at the rx-family crossings                0.27 ns     0.38 ns              0.55 ns     0.46 ns
+=============================================  ==========  ===================  ==========  ==========
 
 The clock gates' enables are crossings too, from ``clk_rx_d2`` registers into the
 gates of ``u_derot``, ``u_replay``, ``u_trellis``, ``u_sync`` and ``u_cdc``. A gate's

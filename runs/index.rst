@@ -180,3 +180,13 @@ figure.
      - 0
      - 0; kit NWell and Metal tables 0
      - 977,160
+   * - ``clock-skew-ocv.rst`` (own clock check with OCV; rebalance stage on a copy of
+       the release 1.0 rebuild's ``antennas.odb``)
+     - d3a60b9
+     - rebalance stage, detailed route of 13 clock nets
+     - +0.391 (extracted, one corner)
+     - 0
+     - -0.013 (fast, before the eco stages)
+     - \-
+     - 0 (router)
+     - \-
