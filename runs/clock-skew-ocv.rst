@@ -259,7 +259,10 @@ stages repair it):
 
 Delaying the early ``u_replay``, ``u_derot`` and ``u_detect`` branches costs hold on
 paths into them and gives it back on paths out of them, and no pair's worst hold at
-fast moved by more than 10 ps. The eco stages that follow repair hold on their own
+fast moved by more than 10 ps. The endpoints that the eco stage's hold repair will
+take fell a little: under +0.02 ns at fast from 8 to 7, under +0.05 ns from 40 to 34,
+under +0.1 ns from 181 to 173. No setup endpoint at slow is under +0.1 ns on either
+database. The eco stages that follow repair hold on their own
 extraction; they were not run on this database.
 
 Faults

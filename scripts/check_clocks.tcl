@@ -566,7 +566,6 @@ if {$mode eq "shift"} {
   set insertion_limits {}
 }
 set pair_lines {}
-set figures [dict create]
 foreach clock $clocks {
   set members [clock_sinks $clock]
   if {![dict size $members]} {
@@ -580,14 +579,12 @@ foreach clock $clocks {
   }
   lassign $worst skew late_pin late_time early_pin early_time common removed
   set insertion 0.0
-  set insertion_pin ""
   set low ""
   set high ""
   foreach pin [dict keys $members] {
     lassign [dict get $arrival($pin) $clock] early late
     if {$late > $insertion} {
       set insertion $late
-      set insertion_pin $pin
     }
     set middle [expr {($early + $late) / 2}]
     if {$low eq "" || $middle < $low} {
