@@ -229,7 +229,7 @@ check-floorplan-routed-fault: $(FLOW_DIR)/placed.odb $(FLOW_DIR)/final.odb
 # The clock check loads one corner and one mode a session. Skew and insertion delay
 # are held at slow in functional mode, and reported at fast and in shift mode, where
 # only a figure that cannot be measured fails the session. All three run before the
-# target gives its verdict.
+# target gives its verdict, and a log without its closing line fails it.
 FLOW_CLOCKS_STAGE ?= final
 FLOW_CLOCKS_CHECK = FLOW_CLOCKS_STAGE=$(FLOW_CLOCKS_STAGE) $(FLOW_OPENROAD)
 check-clocks: $(FLOW_DIR)/$(FLOW_CLOCKS_STAGE).odb
@@ -242,6 +242,7 @@ check-clocks: $(FLOW_DIR)/$(FLOW_CLOCKS_STAGE).odb
 	done; \
 	for log in check_clocks check_clocks_func_fast check_clocks_shift_slow; do \
 		sed -n '/^Clock trees at/,/^check_clocks:/p' $(FLOW_DIR)/logs/$$log.log | grep -v "^  u_.*u_macro  "; \
+		grep -q "^check_clocks: \(PASS\|REPORTED\)" $(FLOW_DIR)/logs/$$log.log || status=1; \
 	done; \
 	exit $$status
 

@@ -14,7 +14,8 @@ All figures here are at slow_1p08V_125C in functional mode, with the sign-off's
 extraction (kit rules through OpenRCX, wire capacitance scaled by 1.12), unless a
 line says otherwise. "Release 1.0 database" means the rebuild of release 1.0 whose
 stage stamps match commit 9e9a886 (stage inputs as at c429c42), copied into the
-build folder. The check is ``scripts/check_clocks.tcl`` at commit 5110cea.
+build folder. The check is ``scripts/check_clocks.tcl`` at commit 5110cea, and at
+c67e0b1 it gives the same figures.
 
 How the check measures
 ======================
@@ -28,9 +29,9 @@ paths share. One pass over the trees from the leaves up finds the worst pair of 
 clock or of a crossing: each driver keeps the latest late and the earliest early pin
 below it and pairs them across its children. Taking only the clock's latest and
 earliest pins gives a lower bound, since their common path may be longer than that of
-another pair. On the release 1.0 ``cts_repair.odb`` (placement estimate) the pass agreed with a
-search over every pair of ``hclk`` (599 pins), and no pair of a sample of 201,600
-``clk_rx`` pairs exceeded it.
+another pair. On the release 1.0 ``cts_repair.odb`` (placement estimate) the pass
+agreed with a search over every pair of ``hclk`` (599 pins), and no pair of a sample
+of 201,600 ``clk_rx`` pairs exceeded it.
 
 The pessimism removed agrees with OpenSTA's own clock reconvergence pessimism on the
 paths that it times, for example 0.0309 ns at ``clkbuf_trunk_clk_rx/X`` on the worst
