@@ -1,5 +1,4 @@
-=========
-Run table
+==Run table
 =========
 
 One row per run that decided something. Slack figures are at slow_1p08V_125C in the
@@ -201,3 +200,14 @@ figure.
      - \-
      - \-
      - 977,160
+=======
+   * - ``clock-skew-ocv.rst`` (own clock check with OCV; rebalance stage on a copy of
+       the release 1.0 rebuild's ``antennas.odb``)
+     - d3a60b9
+     - rebalance stage, detailed route of 13 clock nets
+     - +0.391 (extracted, one corner)
+     - 0
+     - -0.013 (fast, before the eco stages)
+     - \-
+     - 0 (router)
+     - \-
