@@ -1,4 +1,5 @@
-==Run table
+=========
+Run table
 =========
 
 One row per run that decided something. Slack figures are at slow_1p08V_125C in the
@@ -200,7 +201,6 @@ figure.
      - \-
      - \-
      - 977,160
-=======
    * - ``clock-skew-ocv.rst`` (own clock check with OCV; rebalance stage on a copy of
        the release 1.0 rebuild's ``antennas.odb``)
      - d3a60b9
