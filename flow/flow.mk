@@ -23,7 +23,7 @@ export FLOW_DIR
 # the stamps keep make from redoing stages whose inputs read the same.
 FLOW_STAMP := bash flow/scripts/stamp.sh
 FLOW_STAGES := floorplan macros keepout pins rows scan pdn clkgen global_place chains detail_place spares repair_timing \
-	cts clock_balance cts_repair cts_hold global_route route antennas eco eco_hold hold_shift final
+	cts clock_balance cts_repair cts_hold global_route route antennas clock_rebalance eco eco_hold hold_shift final
 
 $(FLOW_DIR)/stamps/synth: FORCE
 	@$(FLOW_STAMP) $@ design.json flow/config.mk constraints/brx_func.sdc $(FLOW_RTL)
@@ -44,7 +44,7 @@ $(FLOW_DIR)/stamps/eco: FORCE
 
 $(FLOW_DIR)/stamps/clock_rebalance: FORCE
 	@$(FLOW_STAMP) $@ flow/scripts/clock_rebalance.tcl flow/scripts/eco_procs.tcl flow/scripts/extract.tcl \
-		flow/scripts/load.tcl $(FLOW_SDC)
+		flow/scripts/parasitics.tcl flow/scripts/load.tcl $(FLOW_SDC)
 
 $(FLOW_DIR)/stamps/eco_hold: FORCE
 	@$(FLOW_STAMP) $@ flow/scripts/eco_hold.tcl flow/scripts/eco_procs.tcl flow/scripts/setup_guard.tcl \
@@ -100,7 +100,8 @@ $(FLOW_DIR)/cts_hold.odb: $(FLOW_DIR)/cts_repair.odb
 $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts_hold.odb
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/global_route.odb
 $(FLOW_DIR)/antennas.odb: $(FLOW_DIR)/route.odb
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/antennas.odb
+$(FLOW_DIR)/clock_rebalance.odb: $(FLOW_DIR)/antennas.odb
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/clock_rebalance.odb
 $(FLOW_DIR)/eco_hold.odb: $(FLOW_DIR)/eco.odb
 $(FLOW_DIR)/hold_shift.odb: $(FLOW_DIR)/eco_hold.odb
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/hold_shift.odb

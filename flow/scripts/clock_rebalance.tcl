@@ -3,16 +3,11 @@
 # One corner in this session: with both loaded, a divided clock's early arrival at
 # slow takes the fast corner's latency up to its root gate, which put clk_rx_d2 0.26 ns
 # early here.
-set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set flow_dir $::env(FLOW_DIR)
-define_corners slow
-read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram_dir/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-read_db $flow_dir/antennas.odb
+set flow_corners slow
+source flow/scripts/load.tcl
+source flow/scripts/parasitics.tcl
 set ::clock_tree_built 1
-read_sdc constraints/brx_func.sdc
-source $platform_dir/setRC.tcl
+load_stage antennas
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -22,7 +17,7 @@ file mkdir $reports
 # Extraction in a session of its own, as in the eco stage
 exec env FLOW_EXTRACT_STAGE=antennas openroad -no_init -no_splash -threads [ord::thread_count] -exit \
   -log $flow_dir/logs/extract_antennas.log flow/scripts/extract.tcl >@ stdout 2>@ stderr
-read_spef $flow_dir/antennas.slow.spef
+read_matching_spef $flow_dir/antennas.slow.spef
 
 source flow/scripts/eco_procs.tcl
 
@@ -412,4 +407,4 @@ puts "clock rebalance: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $reports/congestion_clock_rebalance.rpt
 route_changed clock_rebalance
 
-write_db $flow_dir/clock_rebalance.odb
+save_stage clock_rebalance

@@ -9,7 +9,7 @@
 source flow/scripts/load.tcl
 source flow/scripts/parasitics.tcl
 set ::clock_tree_built 1
-load_stage antennas
+load_stage clock_rebalance
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -59,7 +59,7 @@ proc eco_report {title} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-extract antennas
+extract clock_rebalance
 eco_report "extracted, before repair"
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
   > $reports/eco_before_setup.rpt
