@@ -266,6 +266,32 @@ under +0.1 ns from 181 to 173. No setup endpoint at slow is under +0.1 ns on eit
 database. The eco stages that follow repair hold on their own
 extraction; they were not run on this database.
 
+The eco stage after the rebalance
+=================================
+
+To see what the next stage makes of it, a copy of ``flow/scripts/eco.tcl`` that loads
+and extracts ``clock_rebalance`` in place of ``antennas`` ran on the stage's database
+with four threads (82 minutes). It took the same two rounds as in release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - eco stage (its own two-corner session)
+     - Release 1.0 rebuild
+     - After the rebalance
+   * - cells added, round 1 / round 2
+     - 27 / 1
+     - 23 / 1
+   * - after repair: setup at slow, hold at fast
+     - +0.100, -0.016 ns
+     - +0.111, -0.012 ns
+
+``make check-clocks`` on that ``eco.odb`` (``FLOW_CLOCKS_STAGE=eco``) passed in
+2 min 56 s: ``clk_rx`` 0.549 ns, ``clk_rx_d2`` 0.421 ns, ``clk_rx_d4`` 0.458 ns,
+``hclk`` 0.250 ns, worst crossing 0.465 ns, insertion 2.397, 2.358 and 2.375 ns; at
+fast ``clk_rx`` 0.250 ns, and 0.549 ns for the rx family in shift mode. The
+eco_hold, hold_shift and final stages and the sign-off were not run on it.
+
 Faults
 ======
 
@@ -289,7 +315,8 @@ databases.
 What was not run
 ================
 
-The stage is not yet in the flow's stage list, so no full build has run it, and the
-eco stages, fill and sign-off have not run on its database. Its figures rest on our
+The stage is not yet in the flow's stage list, so no full build has run it. Of the
+stages after it only the eco stage ran, from a copy of its script, and the hold
+stages, fill and sign-off have not run on its database. Its figures rest on our
 own extraction, which is the sign-off's. The fourth route's pair could not be
 measured again.
