@@ -83,6 +83,18 @@ foreach inst [$block getInsts] {
 }
 add_label -position [list [expr {0.5 * $width}] [expr {0.25 * $height}]] -anchor center -color white -size 14 keep-out
 
+# Spare groups
+# A spare group belongs to no unit, so a white mark stands at each one's first
+# flip-flop.
+set spare_groups 0
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_c[0-9]+r[0-9]+_flop_0$} [$inst getName]]} continue
+  set box [$inst getBBox]
+  add_label -position [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] -anchor center -color white -size 14 "\u25c6"
+  incr spare_groups
+}
+
 # Key
 # No corner of the die is free of cells, so the key takes a strip below it, in the
 # GUI's colours of the eight highlight groups. Label positions are in microns and
@@ -92,7 +104,7 @@ set key [dict create]
 dict for {unit group} $colour {
   dict lappend key $group $unit
 }
-set strip 180
+set strip [expr {$spare_groups ? 260 : 180}]
 set column_width 440
 
 # The longest entry goes last, where it has the rest of the strip to run into.
@@ -103,6 +115,11 @@ foreach group {0 1 2 3 4 5 7 6} {
   incr entry
   add_label -position [list $x $y] -anchor "left center" -color [lindex $highlight_colour $group] -size 26 "\u25a0"
   add_label -position [list [expr {$x + 70}] $y] -anchor "left center" -color white -size 16 [join [dict get $key $group] ", "]
+}
+
+if {$spare_groups} {
+  add_label -position [list 30 -210] -anchor "left center" -color white -size 22 "\u25c6"
+  add_label -position [list 100 -210] -anchor "left center" -color white -size 16 "spare cell group ($spare_groups)"
 }
 
 file mkdir $flow_dir/reports
