@@ -220,6 +220,15 @@ foreach inst [$block getInsts] {
 }
 puts "spares: [llength $groups] groups, $spare_cells cells with their ties, $stitched flip-flops stitched"
 
+# Scan enable fanout
+# Each spare flip-flop takes the scan enable net of the register it follows, which
+# left 41 nets of the enable tree at 9 or 10 loads against the kit's 8 (the sign-off's
+# fanout check in shift mode, runs/route-sixth). The enables are under case analysis
+# in functional mode, so, as at detailed placement, it is lifted for the repair.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+repair_design -slew_margin 50 -cap_margin 20
+
 global_connect
 detailed_placement
 check_placement -verbose
