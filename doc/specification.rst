@@ -613,6 +613,18 @@ um² at two, and we plan 10,000 um². Channels A and B have 4 x 702.83 x 60 =
 168,700 um² between them, and the delay cells take about 6% of that, next
 to the capture and write registers.
 
+The SRAMs could instead be clocked early, since an earlier clock at the
+macro gives its inputs more hold time. At fast, where hold is repaired, the
+launching flop's clock to output and the wire leave about 0.25 ns of the
+0.34 to 0.40 ns to be added. But the SRAM clock pins count in the
+``clk_rx`` skew target, which the development run of release 1.1 meets at
+0.475 ns with OCV only after the rebalance stage (record "Sixth route:
+the release 1.1 changes"), so at most 0.125 ns is free, and every pin
+would still need a delay cell. In that run the SRAM inputs take 731 of the
+984 hold buffers (11,937 um², against 759 and 12,394 um² in release 1.0),
+about two per pin. We therefore keep the SRAM clock pins at the register
+tree's arrival and meet their hold with delay cells.
+
 The read data leave each macro on its south edge, and some of their
 loads stand a few hundred microns away across the bank rows. Extracted,
 such nets reached 75 fF at the slow corner against the pins' 64 fF limit
