@@ -42,6 +42,13 @@ legalise_changed $placed_before
 set rerouted [clear_changed_nets $before]
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $placed_before]}] cells added, $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $reports/congestion_hold_shift.rpt
-route_changed hold_shift
+
+# The detailed router reruns its passes over the whole die even for no changed net,
+# which took about six minutes in the development run of release 1.1.
+if {$rerouted} {
+  route_changed hold_shift
+} else {
+  puts "hold_shift: no net changed, so nothing is routed again"
+}
 
 save_stage hold_shift
