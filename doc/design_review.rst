@@ -629,9 +629,11 @@ integration: layout, constraints, clock and hold scripts, hand-off views,
 integration notes and run records. No flow was run for that reading. Its
 findings (U1 to U8) changed the plan for release 1.1, and a second review of
 the changed plan, from the requirements and the plan alone, found V1 to V3.
-The fixes and the checks that cover them are being added for release 1.1.
-The release 1.1 run has not been made yet, so no row below is covered by a
-run so far.
+The fixes and their checks have landed for release 1.1, and a development
+run built them to GDS (record "Sixth route: the release 1.1 changes"). The
+release run from a clean checkout has not been made yet, so the rows below
+name the development run where it covered a row, and what remains for the
+release run.
 
 .. list-table::
    :header-rows: 1
@@ -651,7 +653,8 @@ run so far.
      - serious
      - The core is inset inside an unchanged die by 2.88 um on the west and
        east and 3.78 um on the north and south (whole sites and rows), so
-       the starting utilization rises to about 54.4%. Being added.
+       the starting utilization rises to 54.4%. Done: the development
+       run's outline check passed on 34 layers.
      - ``make check-gds-outline`` (every GDS shape inside the outline) with
        ``make check-gds-outline-fault``, and ``make check-kit-drc-abutment``
        (the kit's NWell and Metal tables with an abutting neighbour)
@@ -662,7 +665,8 @@ run so far.
      - serious
      - Metal5 is kept free of block routes over the square and its halo.
        The TopMetal1 straps stay for the monitor's supply, and its signals
-       pass between them. Being added.
+       pass between them. Done: the development run's keep-out check found
+       no Metal5 in the square.
      - ``make check-keepout`` extended to Metal5 over the square, with
        ``make check-keepout-fault``
    * - U3
@@ -673,10 +677,12 @@ run so far.
      - serious
      - Early and late models per corner for func and models at slow and
        fast for shift, all with the block's OCV. The integration notes tell
-       the chip to set no further derate on the instance. Being added.
+       the chip to set no further derate on the instance. Done, and checked
+       on the release 1.0 rebuild (record "Hand-off views of release 1.1").
      - ``make handoff-compare`` (early and late models per corner, shift
        models, within a stated tolerance), with
-       ``make handoff-compare-fault``
+       ``make handoff-compare-fault`` (record "Hand-off views of release
+       1.1")
    * - U4
      - The clock check averaged early and late arrivals, so that the 5%
        derates cancelled, and gave 0.533 ns on ``clk_rx``. With the derates
@@ -687,7 +693,8 @@ run so far.
      - Skew is the latest late less the earliest early arrival with the
        common path removed, on the sign-off's parasitics, held at slow and
        reported at fast and in shift. The trees are rebalanced after
-       routing. Being added.
+       routing. Done: the rebalance stage took ``clk_rx`` from 0.688 to
+       0.475 ns on the development run.
      - ``make check-clocks`` (skew with OCV and the common path removed),
        with ``make check-clocks-fault`` on a delayed leaf
    * - U5
@@ -698,17 +705,20 @@ run so far.
        buffers) and the reverse too optimistic.
      - minor
      - Hold is repaired one corner per session, as the sign-off times it,
-       and every round guards slow setup. Being added.
+       and every round guards slow setup. Done: 984 hold buffers on the
+       development run, setup and hold met at every corner.
      - the hold buffers by class and cause (``make flow-hold-report``), and
-       setup and hold at every corner in the release 1.1 run (record
-       "Release 1.1")
+       setup and hold at every corner in the sign-off of the development run
+       (record "Sixth route: the release 1.1 changes"), to be repeated by the
+       release run
    * - U6
      - The stand-alone SDC folds the slow late and the fast early clock
        arrivals into one set of port delays, so output setup reads 0.68 ns
        optimistic at fast and output hold 0.61 ns optimistic at slow.
      - serious
      - SDC per mode and corner. The per-corner SPEF stays, since it is
-       extracted as the sign-off extracts. Being added.
+       extracted as the sign-off extracts. Done, and checked on the release
+       1.0 rebuild.
      - the flat comparison of each mode and corner's SDC in
        ``make handoff-compare``
    * - U7
@@ -716,10 +726,14 @@ run so far.
        the database writes them, and was never checked against the GDS,
        since the sign-off's LVS uses its own netlist.
      - minor
-     - The handed-off netlist with supplies is checked against the GDS.
-       Being added.
-     - the supply netlist check in ``make handoff``, which must fail once on
-       a netlist with a supply pin moved
+     - The handed-off netlist with supplies is checked against the
+       database's connectivity, every supply and signal pin, since the kit's
+       LVS deck did not finish on the block within an hour; the sign-off's
+       LVS holds the GDS to the same database. Done, on the release 1.0
+       rebuild.
+     - the netlist check in ``make handoff``, and ``make handoff-lvs-fault``
+       on a netlist with a supply pin moved (record "Hand-off views of
+       release 1.1")
    * - U8
      - The README and the release record named a tag for release 1.0 that the
        repository does not hold, and the release record said the typical
@@ -739,7 +753,7 @@ run so far.
        Metal5 outside the reserved area.
      - serious
      - Metal5 is kept free over the whole square, and no strap is cut.
-       Being added.
+       Done, as for U2.
      - U2's check, ``make check-keepout`` with Metal5 and its fault target
    * - V2
      - A hold buffer costs about 2.3 times its fast delay at slow, and slow
@@ -748,10 +762,12 @@ run so far.
        breaks such a path. The mixed-corner error also cancels for d2 to d4
        and the SRAM inputs.
      - serious
-     - Every one-corner hold round guards slow setup. A count similar to
-       release 1.0's is expected, with each class's cause shown. Being added.
-     - setup and hold at every corner in the release 1.1 run (record
-       "Release 1.1"), and the hold buffers by class and cause
+     - Every one-corner hold round guards slow setup. Done: the count fell
+       from 1,672 to 984, mostly on the crossings, while the SRAM inputs
+       kept 731 of 759, and no slow setup path failed.
+     - setup and hold at every corner in the sign-off of the development
+       run (record "Sixth route: the release 1.1 changes"), to be repeated
+       by the release run, and the hold buffers by class and cause
        (``make flow-hold-report``)
    * - V3
      - Every free site holds decap or fill, the flow's only antenna repair
@@ -759,7 +775,7 @@ run so far.
        over the ratio limit, so a metal-only ECO had no antenna repair.
      - serious
      - Each spare group holds unconnected antenna diodes and delay cells.
-       Being added.
+       Done: 47 groups on the development run.
      - the spare groups counted by region and clock in
        ``make check-floorplan``, and the antenna check of the release 1.2
        ECO, which has not been run

@@ -1429,11 +1429,16 @@ stands apart, and on a spare flip-flop that is on no chain or
 Implementation status
 =====================
 
-The design has been routed to GDS five times and judged by seven full
-sign-off runs. The figures below come from the seventh run, in the record
-"Fifth route: clean rebuild and sign-off" (commit c429c42, release 1.0), at
-the slow corner with 5% OCV for setup and the fast corner for hold, except
-where a row says otherwise.
+The design has been routed to GDS six times. The sixth route, the record
+"Sixth route: the release 1.1 changes", is a development run of release
+1.1: its build A (flow of commit 39a28f8) was judged by a full sign-off run,
+which passed timing in both modes at every corner (worst setup +0.072 ns,
+worst hold +0.050 ns) and failed the fanout limit in shift mode on 41 scan
+enable nets that the spare flip-flops had loaded, since fixed in the spares
+stage. The figures below come from release 1.0's seventh run, in the record
+"Fifth route: clean rebuild and sign-off" (commit c429c42), at the slow
+corner with 5% OCV for setup and the fast corner for hold, except where a
+row says otherwise, and the stages they describe are those of release 1.0.
 
 ====================================  =======================================  ===================================
 Stage                                 Worst setup slack                        Worst hold slack

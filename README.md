@@ -8,45 +8,40 @@ through asynchronous FIFOs on `hclk`, and an AHB-Lite slave holds the configurat
 flat level of about 44,000 synthesized cells and nine two-port SRAMs, with three related clocks (`clk_rx`,
 `clk_rx_d2`, `clk_rx_d4`) and an asynchronous `hclk`, in two modes (`func`, `shift`).
 
-![Placed brx: replay banks 0 to 7 along the north edge, preamble buffer in the south-west corner, keep-out in the southern half](doc/images/placed.png)
+![Placed brx: replay banks 0 to 7 along the north edge, preamble buffer in the south-west corner, keep-out in the southern half, a white mark at each spare cell group](doc/images/placed.png)
 
-The placed design of the release 1.0 rebuild (commit 33383cc, runs/route-fifth-rebuild), cells coloured by unit as
-the key below the die gives. The labelled blocks are the nine SRAMs: replay banks 0 to 7 in two columns, and the
-preamble buffer. The bank columns stand 50 um in from the die edges, so each bank channel has a second exit. The
-picture's script, that of `make doc-picture`, was run on copies of that rebuild's placed and final databases, and it
-also draws the routed design with its fill (grey) as `doc/images/final.png`.
+The placed design of release 1.1's development run (build A of runs/route-sixth, the flow of commit 39a28f8),
+cells coloured by unit as the key below the die gives, with a white mark at each of the 47 spare cell groups. The
+labelled blocks are the nine SRAMs: replay banks 0 to 7 in two columns, and the preamble buffer. The core stands
+2.88 um inside the die's west and east edges and 3.78 um inside its north and south edges, and the bank columns
+stand 50 um in from the core's edges, so each bank channel has a second exit. `make doc-picture` draws it and the
+routed design with its fill (grey, `doc/images/final.png`, the same build).
 
-**Release 1.0, commit c429c42. The design is not signed off:** `make signoff` on a rebuild from a
-clean checkout into an empty build folder gives SIGNOFF OPEN, in which every check of the sign-off tool passes but the
-mutant bar, which stands on the pending list. Only SIGNOFF PASS is a sign-off. That run, the seventh full sign-off run
-(runs/route-fifth-signoff, runs/release-1.0), met setup and hold in both modes at every corner (worst setup
-+0.231 ns, a reset recovery check; worst hold +0.048 ns), and slew, capacitance, fanout, clock slew, port skew,
-crossings, equivalence, the register-by-register `rtl` check, gate-level simulation, antennas, routing, LVS, IR drop
-(0.54% on VDD) and DRC (862 rules, no marker) all pass, as do the project's own checks, among them the kit's own
-NWell and Metal tables on the whole GDS. Inside that `make signoff` the scan shift simulation ran on the placed
-database; run afterwards on the final one it passed too, and `make signoff` now runs it there (commit 5318521).
-`make handoff` builds every hand-off view from that database and reads them back. Still open:
+**Release 1.1 is in progress; no release 1.1 commit has been named yet.** Its changes have landed: the core inset
+inside the unchanged die, so that every shape of the block lies inside the outline and a neighbour can abut it;
+Metal5 kept free of the block's routes over the monitor's keep-out; 47 groups of spare cells on the scan chains;
+skew measured with OCV and the common path's pessimism removed, and a stage that rebalances the clock trees on the
+routed design's extraction; hold repaired one corner per session with slow setup guarded; and early and late timing
+models per mode and corner, an SDC per mode and corner, and a check of the netlist with supplies. A development
+run built them to GDS (runs/route-sixth). Its sign-off of the flow without the rebalance stage passed setup and hold
+in both modes at every corner, equivalence, LVS, DRC, IR drop and the rest, and failed the fanout limit in shift
+mode on 41 scan enable nets that the spare flip-flops had loaded, which the spares stage now repairs (commit
+98a2642, not yet rebuilt), besides the open mutant bar. The release run, `make signoff` and `make handoff` from a
+clean checkout into an empty build folder, is next, and the design is not signed off.
+
+**Release 1.0 is commit c429c42, and it is not signed off.** `make signoff` on a rebuild from a clean checkout gives
+SIGNOFF OPEN with the mutant bar alone open (runs/route-fifth-signoff, runs/release-1.0, runs/route-fifth-rebuild),
+but release 1.0 misses the skew target as the specification states it, since every target holds at slow with OCV:
+its clock check averaged each pin's early and late arrivals, and with the derates in and the common path's
+pessimism removed `clk_rx` reads 0.674 ns against 0.6 (runs/clock-skew-ocv). To build it again, check out
+c429c42 into a clean folder with an empty `build/` and run `make signoff`, then `make handoff`; that commit's own
+README and records describe it. Still open in both releases:
 
 - Mutants: 25 of 30 caught against 26 after five rounds of better tests (control 15 of 20). Scoreboards inside the
   top-level bench cannot help, since the sign-off's design check fails a bench that reaches inside the design, and
   the mutants run on a flattened netlist. The survivors and the reason no test reaches each are in `signoff/pending`.
   Since something is open, `signoff run --release` was not run.
-- About 1,670 hold buffers, most on SRAM inputs (the macro's own hold need) and on data crossings between the clock
-  trees; useful skew at the crossing leaves has not been tried.
-- Release 1.0 misses the skew target as the specification states it, since every target holds at slow with OCV
-  (the specification, section Targets). The release's clock check averaged each pin's early and late arrivals, so
-  that the 5% derates cancelled, and gave 0.533 ns on `clk_rx`. A reading of the rebuild's final database at slow
-  with the derates in and the common path's pessimism removed gives 0.674 ns (runs/route-fifth-rebuild). Release 1.1
-  is to measure skew this way and close it.
-- Dynamic IR drop is not analysed (the decaps are placed for it). The static figure's worst point sits where the
-  analysis carries almost no current along one rail under two decap cells, which the database draws as one wire
-  (runs/route-fifth-rebuild); this was not taken further, since the figure is far under its limit.
-
-The design was rebuilt on a new machine from a clean checkout of commit 33383cc, whose stage inputs are those of
-c429c42, with `make flow-final`, `make signoff` and `make handoff` (the eighth full run, runs/route-fifth-rebuild),
-and every figure came out as in the seventh run. After it, `make handoff-compare` at commit 588f0a6, which adds the
-typical corner, compared the typical-corner timing model with flat timing on the rebuild's database for the first
-time. At the release the comparison covered slow and fast only (runs/release-1.0).
+- Dynamic IR drop is not analysed (the decaps are placed for it).
 
 The RTL is frozen from commit 10b632f on: a change to `rtl/` now needs a reason from a report, a review or a failing
 test, named in its commit message. One change has been made since (commit 37f9abd, P14 in the design review): after
@@ -56,26 +51,29 @@ checks of `STATUS` after short `hresetn` pulses called for.
 ## Targets
 
 Figures are at slow_1p08V_125C with 5% OCV and the 3% setup uncertainty, hold at fast_1p32V_m40C, unless the row says
-otherwise. "Run" names the record in `runs/` or the command that gave the figure.
+otherwise. Release 1.0's figures come from its seventh and eighth full runs (runs/route-fifth-signoff at c429c42,
+runs/route-fifth-rebuild at 33383cc, runs/clock-skew-ocv), release 1.1's from its development run (runs/route-sixth):
+build A is the flow of 39a28f8 without the clock rebalance stage, build B that of 26ace99 with it. Neither release is
+signed off.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Release 1.0 | Release 1.1 development run |
 | --- | --- | --- | --- |
-| Setup, every clock and crossing, routed and extracted, func and shift | slack >= 0 | met at slow, typical and fast in both modes; worst +0.231 ns (func, slow, recovery of the `u_replay` registers from the rx reset synchroniser), worst data path +0.393 ns | runs/route-fifth-signoff, c429c42 |
-| Setup at placement, every clock pair (ideal clocks) | within 5% of each budget | worst +0.578 ns | runs/route-fifth-signoff, c429c42 |
-| Hold and removal, every corner, routed, func and shift | slack >= 0 | met at every corner in both modes, worst +0.048 ns (fast) | runs/route-fifth-signoff, c429c42 |
-| Slew, capacitance and fanout, every corner | within the kit's limits | met (19 of 19 items) | runs/route-fifth-signoff, c429c42 |
-| Skew within each clock, SRAM clock pins included, and at every rx-clock crossing (final database) | <= 0.6 ns at slow with OCV | **missed**: with the derates in and the common path's pessimism removed, clk_rx 0.674 (`u_replay.next_select[1]` against `u_replay.capture_word[88]`), clk_rx_d2 0.470, clk_rx_d4 0.458, hclk 0.251 ns, each a lower bound from the extreme pair of its clock, crossings not read so. With early and late arrivals averaged, as the release's clock check measured: clk_rx 0.533, clk_rx_d2 0.331, clk_rx_d4 0.315, hclk 0.137, crossings 0.380 (data) and 0.310 (reset) ns | derates in: a reading of the rebuild's final database, runs/route-fifth-rebuild, 33383cc; averaged: `make check-clocks` in `make signoff`, runs/route-fifth-signoff, c429c42 |
-| Insertion delay clk_rx / divided clocks with the divider (final database) | <= 2.7 / 3.0 ns | 2.36 / 2.23 and 2.26 ns, early and late averaged; the latest clk_rx late arrival is 2.473 ns on the rebuild's final database (runs/route-fifth-rebuild) | `make check-clocks` in `make signoff`, runs/route-fifth-signoff, c429c42 |
-| Static IR drop per rail, at slow on the workload | <= 3% | 0.54% on VDD, 0.13% on VSS (power 37.3 mW, with decaps) | runs/route-fifth-signoff, c429c42 |
-| DRC and LVS (kit decks) | clean | sign-off DRC no marker (862 rules; the SRAMs are black boxes to it), LVS clean; the kit's NWell and Metal tables on the whole GDS (`make check-kit-drc`) no marker | runs/route-fifth-signoff, c429c42 |
-| Sample-to-bit latency | <= 2,400 clk_rx cycles | 2,326 | `signoff run --only bench`, runs/bench-integration |
-| Throughput | 1 bit per clk_rx_d4 cycle | 1.0 | `signoff run --only bench`, runs/bench-integration |
-| Dividers' phase after reset and after scan shift | designed phase | shown by the dividers run and the u_clkgen assertions | the `bench` check of runs/route-fifth-signoff, c429c42 |
-| Gate-level simulation (synthesised and final netlists) | every run passes | pass (20 of 20 items) | runs/route-fifth-signoff, c429c42 |
-| Final netlist against the RTL, register by register | equal | equal (the `rtl` check) | runs/route-fifth-signoff, c429c42 |
-| Coverage (lines, branches) | 90% | 99.1%, 98.8% | runs/route-fifth-signoff, c429c42 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 25 of 30 / 15 of 20, missed after five rounds of better tests | runs/route-fifth-signoff, c429c42; pending |
-| Cells | about 32,000 | 43,683 logic cells by the sign-off's count (buffers and ties aside); 58,055 placed, 977,160 um2, 63.6% | runs/synthesis-span, runs/route-fifth-signoff |
+| Setup, every clock and crossing, routed and extracted, func and shift | slack >= 0 | met at every corner in both modes, worst +0.231 ns (a recovery check), worst data path +0.393 ns | A: met at every corner in both modes, worst +0.072 ns (sign-off); B: met at every corner in both modes, worst +0.089 ns (sign-off timing checks) |
+| Setup at placement, every clock pair (ideal clocks) | within 5% of each budget | worst +0.578 ns | worst +0.758 ns (`make flow-report` on A) |
+| Hold and removal, every corner, routed, func and shift | slack >= 0 | met, worst +0.048 ns | A: met, worst +0.050 ns at fast, +0.131 ns at slow (sign-off); B: met, worst +0.050 ns at fast, +0.131 ns at slow |
+| Slew, capacitance and fanout, every corner | within the kit's limits | met (19 of 19 items) | A: **missed** fanout in shift mode, 41 scan enable nets at 9 or 10 against 8 (spare flip-flops), fixed in the spares stage at 98a2642 and not yet rebuilt |
+| Skew within each clock, SRAM clock pins included, and at every rx-clock crossing (final database) | <= 0.6 ns at slow with OCV | **missed**: clk_rx 0.674 ns (`make check-clocks`; 0.533 ns with early and late averaged, as its own check measured) | A: **missed**, clk_rx 0.688 ns at the antenna stage; B: met (`make check-clocks`): clk_rx 0.479 (`u_replay.next_select[0]` against `u_replay.capture_word[157]`), clk_rx_d2 0.416, clk_rx_d4 0.386, hclk 0.222 ns, crossings at most 0.472 ns; reported: 0.314 ns at fast, 0.506 ns in shift |
+| Insertion delay clk_rx / divided clocks with the divider, at the late arrival | <= 2.7 / 3.0 ns | 2.473 / 2.341 and 2.374 ns | B: 2.574 / 2.563 and 2.490 ns |
+| Static IR drop per rail, at slow on the workload | <= 3% | 0.54% (power 37.3 mW) | A: 0.28% (power 37.7 mW) |
+| DRC and LVS (kit decks) | clean | sign-off DRC no marker, LVS clean, the kit's NWell and Metal tables no marker | A: sign-off DRC no marker, LVS clean; every GDS shape inside the outline |
+| Keep-out: no cell, no Metal1 to Metal5 of the block | none | 2,277 um2 of Metal5 routes in the square | A: none (`make check-keepout`) |
+| Sample-to-bit latency | <= 2,400 clk_rx cycles | 2,326 | 2,326 (`signoff run --only bench`) |
+| Throughput | 1 bit per clk_rx_d4 cycle | 1.0 | 1.0 |
+| Dividers' phase after reset and after scan shift | designed phase | shown by the dividers run and the u_clkgen assertions | the same bench |
+| Gate-level simulation, equivalence, register-by-register check against the RTL | pass | pass | A: pass, with the spare cells in the netlist |
+| Coverage (lines, branches) | 90% | 99.1%, 98.8% | unchanged (the RTL and bench are the same) |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 25 of 30 / 15 of 20, missed after five rounds of better tests | the same; pending |
+| Cells | about 32,000 | 43,683 logic cells by the sign-off's count; 58,055 placed with 1,672 hold buffers, 977,160 um2, 63.6% | A: 58,287 placed with 984 hold buffers and 940 spare and tie cells, 979,223 um2, 64.2% of the inset core |
 
 ## Building and testing
 
