@@ -211,3 +211,13 @@ figure.
      - \-
      - 0 (router)
      - \-
+   * - ``route-sixth.rst`` (development run of release 1.1, builds A and B)
+     - 39a28f8 (A), 26ace99 (B)
+     - GDS; A full sign-off (SIGNOFF FAIL on shift-mode fanout of the spare flip-flops' scan
+       enables, fixed at 98a2642; record and mutants as noted), B timing checks and own checks
+     - A +0.072, B +0.089 (extracted)
+     - 0
+     - A +0.050, B +0.050
+     - 0
+     - 0 (A, sign-off DRC)
+     - 979,223 (A)
