@@ -121,9 +121,13 @@ block:
 =======  =====  ======================================
 Net      Count  Centres
 =======  =====  ======================================
-``VSS``  26     x = 13.6 + 75.6 k um (k = 0 to 24), and 1,880.18 um
-``VDD``  25     x = 51.4 + 75.6 k um (k = 0 to 24)
+``VSS``  25     x = 16.48 + 75.6 k um (k = 0 to 24)
+``VDD``  25     x = 54.28 + 75.6 k um (k = 0 to 24)
 =======  =====  ======================================
+
+These are release 1.1's straps, which start from the inset core's west
+edge. Release 1.0's lay 2.88 um further west, with a 26th ``VSS`` strap at
+1,880.18 um.
 
 TopMetal1 belongs to the block over its whole outline. TopMetal2 belongs
 to the chip, and the block draws nothing on it. The chip may run its own
@@ -140,23 +144,21 @@ those pins gets the rest:
 =======  ===============  ==============
 Rail     Block's drop     Left for chip
 =======  ===============  ==============
-``VDD``  5.83 mV (0.54%)  26.6 mV
-``VSS``  1.43 mV (0.13%)  31.0 mV
+``VDD``  2.97 mV (0.28%)  29.4 mV
+``VSS``  1.22 mV (0.11%)  31.2 mV
 =======  ===============  ==============
 
-The drop is at the slow corner with the block drawing 37.3 mW on the
-sustained workload, about 35 mA. The worst point on ``VDD`` is a clock
-balance buffer in the central gap beside the north end of bank 2, just
-below the 2 um gap between banks 1 and 2 (``clock_balance_30716797`` at
-(758.4, 1,183.6) um); on
-``VSS`` it is a clock balance buffer in the logic south of the bank block
-(``clock_balance_1016500`` at (946.5, 771.4) um). The ``VDD`` drop rose
-from 0.21% in the sixth run, with plain fill, to 0.31% with decaps on the
-same database and 0.54% here. At that point the analysis carries almost
-no current along the rail under two decap cells, although the rail is one
-wire, and the pins west of them read 4.0 mV more than those east of them
-(record "Fifth route: rebuild on a new machine"). Elsewhere the drop stays
-under 2.2 mV. The power section lists what the figure leaves out.
+The drop is at the slow corner with the block drawing 37.7 mW on the
+sustained workload, about 35 mA, in the sign-off of release 1.1's
+development run (build A of the record "Sixth route: the release 1.1
+changes", without the clock rebalance stage). The worst point on ``VDD`` is
+a clock balance buffer in the central gap beside bank 1
+(``clock_balance_28816766`` at (761.2, 1,231.8) um), and on ``VSS`` a
+``u_replay`` clock leaf buffer in bank channel B (``clkbuf_leaf_6_u_replay``
+at (333.8, 1,009.7) um). Release 1.0's rebuild read 5.83 mV (0.54%) on
+``VDD`` at a point where the analysis carried almost no current along one
+rail under two decap cells (record "Fifth route: rebuild on a new
+machine"). The power section lists what the figure leaves out.
 
 Monitor keep-out
 ================
@@ -171,17 +173,20 @@ must place the block so that this point falls at the die centre. With its
 Inside the 220 um square  Block's use
 ========================  ================================================================
 cells                     none, behind a hard placement blockage widened to whole sites and
-                          rows (841.44 to 1,061.76 by 268.38 to 491.40 um)
+                          rows (841.44 to 1,061.76 by 268.38 to 495.18 um)
 Metal1 to Metal5          none, behind routing obstructions over the square, with the
                           rails and their vias stopped at its edge
-TopMetal1                 six supply straps, 2.2 um wide, ``VSS`` at x = 845.2, 920.8 and
-                          996.4 um and ``VDD`` at 883.0, 958.6 and 1,034.2 um, with no via
-                          below them, and 45,496 um² free between them
+TopMetal1                 six supply straps, 2.2 um wide, ``VSS`` at x = 848.08, 923.68 and
+                          999.28 um and ``VDD`` at 885.88, 961.48 and 1,037.08 um, with no
+                          via below them, and 45,496 um² free between them
 TopMetal2                 the chip's
 ========================  ================================================================
 
-The straps are those of the block's grid, at x = 13.6 + 75.6 k um, that
-fall inside the square (k = 11 to 16). The Metal5 obstruction comes with
+The straps are those of the block's grid that fall inside the square
+(k = 11 to 13 in the table under Supplies), as release 1.1 places them;
+release 1.0's lay 2.88 um further west. The placement blockage reaches one
+row above the square, because it first grows by the 0.63 um reach of a
+rail's via stack, whose TopVia1 otherwise stood 65 nm inside the square. The Metal5 obstruction comes with
 release 1.1. In release 1.0 about 2,300 um² of the block's Metal5 signal
 routes crossed the square (2,278 um² by the hand-off script's count on the
 rebuild of that release).
@@ -192,7 +197,9 @@ database. It fails on a cell, a Metal1 to Metal4 shape or, from release 1.1,
 any Metal5 wire or via pad of the block inside the 220 um square. The cells
 and Metal1 to Metal4 passed on the sixth and seventh runs' databases, and
 on the release 1.0 rebuild the check finds 2,276.7 um² of Metal5 there from
-60 nets (record "Layout checks for release 1.1"). The routing obstructions are in the
+60 nets (record "Layout checks for release 1.1"). On both builds of release
+1.1's development run it passed with no Metal5 in the square (record
+"Sixth route: the release 1.1 changes"). The routing obstructions are in the
 database and the DEF but not in the GDS, which has no blockage layer, so
 the keep-out must be taken from these figures, the DEF or the LEF.
 
