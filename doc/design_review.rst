@@ -653,8 +653,9 @@ release run.
      - serious
      - The core is inset inside an unchanged die by 2.88 um on the west and
        east and 3.78 um on the north and south (whole sites and rows), so
-       the starting utilization rises to 54.4%. Done: the development
-       run's outline check passed on 34 layers.
+       the starting utilization rises to 54.4%. Done: on the development
+       run the outline check passed on 34 layers and the abutment check
+       found no marker.
      - ``make check-gds-outline`` (every GDS shape inside the outline) with
        ``make check-gds-outline-fault``, and ``make check-kit-drc-abutment``
        (the kit's NWell and Metal tables with an abutting neighbour)

@@ -255,7 +255,27 @@ one rather than pulling the latest down.
 
 On B's final database the outline check passed on 34 layers, the keep-out check found
 no Metal5 in the square, the routed floorplan check passed, and the scan shift
-simulation passed on all eight chains (955 to 603 flip-flops, as placed).
+simulation passed on all eight chains (955 to 603 flip-flops, as placed). B holds 952
+hold buffers (15,546 um²), 32 fewer than A, all in the eco_hold stage's share.
+
+``make handoff`` on B wrote and read back every view (211 ports in the netlists,
+abstract, 12 models, pin table and pin order). The netlist with supplies agreed with
+the database on 438,904 pins, 252,839 of them supply pins. The abstract is open on
+Metal1 to Metal5 over the keep-out and on TopMetal1 but for six straps (``VSS`` at
+848.1, 923.7 and 999.3 um, ``VDD`` at 885.9, 961.5 and 1,037.1 um), and the block's own
+wires there measure 0 um² on every layer.
+``make handoff-compare`` held the early and late models of every mode and corner to
+flat timing, 726 figures in functional mode and 780 in shift mode at each of slow,
+typical and fast, with the largest difference under 0.1 ps against the 1 ps tolerance,
+and each stand-alone SDC's port slacks within 0.5 ps of the committed SDC's
+(runs/excerpts/route-sixth-handoff-compare-b.txt).
+
+The kit's NWell, Metal1, Metal2 to Metal5 and TopMetal1 tables with neighbours abutting
+every edge (``make check-kit-drc-abutment``) first found one marker on B: NW.b1 at the
+south-west corner, between the west column of decap cells and the first cell of the
+south row, whose n-wells reach 0.39 um past their own outlines. Both shapes were the
+neighbours', none the block's, so the south row now starts one cell east of the corner.
+Run again on B's GDS, the check passed with no marker in 7 min 52 s at ``--mp=3``.
 
 Not run
 =======

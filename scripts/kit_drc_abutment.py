@@ -63,9 +63,17 @@ def main():
         for row in range(rows):
             for index in range(COLUMN_CELLS):
                 place(row_cell, column_x + index * cell_width, row * ROW_HEIGHT, mirror_x=row % 2 == 1)
+    # The south rows start one cell east of the block's corner. The decap cells' n-wells
+    # reach 0.39 um past their own outline, so a south row there met the west column's
+    # n-well 1.36 um away, a marker between the two neighbours that says nothing of the
+    # block (NW.b1 at the south-west corner on release 1.1's development run).
     cells = int(width / cell_width + 0.999)
     for index in range(cells):
         x = index * cell_width
+        if index == 0:
+            place(row_cell, x, 2 * height, mirror_x=True)
+            place(row_cell, x, 2 * height + ROW_HEIGHT)
+            continue
         place(row_cell, x, -ROW_HEIGHT)
         place(row_cell, x, -2 * ROW_HEIGHT, mirror_x=True)
         place(row_cell, x, 2 * height, mirror_x=True)
