@@ -65,7 +65,7 @@ signed off.
 | Skew within each clock, SRAM clock pins included, and at every rx-clock crossing (final database) | <= 0.6 ns at slow with OCV | **missed**: clk_rx 0.674 ns (`make check-clocks`; 0.533 ns with early and late averaged, as its own check measured) | A: **missed**, clk_rx 0.688 ns at the antenna stage; B: met (`make check-clocks`): clk_rx 0.479 (`u_replay.next_select[0]` against `u_replay.capture_word[157]`), clk_rx_d2 0.416, clk_rx_d4 0.386, hclk 0.222 ns, crossings at most 0.472 ns; reported: 0.314 ns at fast, 0.506 ns in shift |
 | Insertion delay clk_rx / divided clocks with the divider, at the late arrival | <= 2.7 / 3.0 ns | 2.473 / 2.341 and 2.374 ns | B: 2.574 / 2.563 and 2.490 ns |
 | Static IR drop per rail, at slow on the workload | <= 3% | 0.54% (power 37.3 mW) | A: 0.28% (power 37.7 mW) |
-| DRC and LVS (kit decks) | clean | sign-off DRC no marker, LVS clean, the kit's NWell and Metal tables no marker | A: sign-off DRC no marker, LVS clean; every GDS shape inside the outline |
+| DRC and LVS (kit decks) | clean | sign-off DRC no marker, LVS clean, the kit's NWell and Metal tables no marker | A: sign-off DRC no marker, LVS clean; A and B: every GDS shape inside the outline; B: the kit's NWell, Metal and TopMetal1 tables with neighbours abutting every edge no marker (`make check-kit-drc-abutment`) |
 | Keep-out: no cell, no Metal1 to Metal5 of the block | none | 2,277 um2 of Metal5 routes in the square | A: none (`make check-keepout`) |
 | Sample-to-bit latency | <= 2,400 clk_rx cycles | 2,326 | 2,326 (`signoff run --only bench`) |
 | Throughput | 1 bit per clk_rx_d4 cycle | 1.0 | 1.0 |
