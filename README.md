@@ -26,7 +26,10 @@ models per mode and corner, an SDC per mode and corner, and a check of the netli
 run built them to GDS (runs/route-sixth). Its sign-off of the flow without the rebalance stage passed setup and hold
 in both modes at every corner, equivalence, LVS, DRC, IR drop and the rest, and failed the fanout limit in shift
 mode on 41 scan enable nets that the spare flip-flops had loaded, which the spares stage now repairs (commit
-98a2642, not yet rebuilt), besides the open mutant bar. The release run, `make signoff` and `make handoff` from a
+98a2642, not yet rebuilt), besides the open mutant bar. With the rebalance stage (build B) the skew target holds
+with OCV (`clk_rx` 0.479 ns), setup and hold are met at every corner, every GDS shape lies inside the outline, the
+kit's tables find nothing with neighbours abutting the block, and the hand-off models agree with flat timing. The
+release run, `make signoff` and `make handoff` from a
 clean checkout into an empty build folder, is next, and the design is not signed off.
 
 **Release 1.0 is commit c429c42, and it is not signed off.** `make signoff` on a rebuild from a clean checkout gives
