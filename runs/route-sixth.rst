@@ -275,7 +275,9 @@ every edge (``make check-kit-drc-abutment``) first found one marker on B: NW.b1 
 south-west corner, between the west column of decap cells and the first cell of the
 south row, whose n-wells reach 0.39 um past their own outlines. Both shapes were the
 neighbours', none the block's, so the south row now starts one cell east of the corner.
-Run again on B's GDS, the check passed with no marker in 7 min 52 s at ``--mp=3``.
+Run again on B's GDS, the check passed with no marker in 7 min 52 s at ``--mp=3``. On
+the release 1.0 rebuild's GDS the changed check still fails, with 8,789 markers (8,794
+before the change; 4,117 of them where the north copy abuts), in 14 min 18 s.
 
 Not run
 =======
