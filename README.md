@@ -147,7 +147,7 @@ flat timing is in `runs/handoff-views-1.1.rst`.
 | `tests/unit/` | unit benches |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | ORFS synthesis settings, the project's own OpenROAD stages, and the hand-off views' scripts in `flow/handoff/` |
-| `scripts/` | the project's own checks: floorplan targets, clocks, keep-out, scan shift, four-state simulation, the kit-deck count |
+| `scripts/` | the project's own checks: floorplan targets and spare groups, clocks with OCV, keep-out, GDS outline, scan shift, four-state simulation, the kit-deck counts alone and with abutting neighbours |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the run table and records |
