@@ -629,11 +629,11 @@ integration: layout, constraints, clock and hold scripts, hand-off views,
 integration notes and run records. No flow was run for that reading. Its
 findings (U1 to U8) changed the plan for release 1.1, and a second review of
 the changed plan, from the requirements and the plan alone, found V1 to V3.
-The fixes and their checks have landed for release 1.1, and a development
-run built them to GDS (record "Sixth route: the release 1.1 changes"). The
-release run from a clean checkout has not been made yet, so the rows below
-name the development run where it covered a row, and what remains for the
-release run.
+The fixes and their checks have landed for release 1.1. A development
+run built them to GDS first (record "Sixth route: the release 1.1 changes"),
+and the release run of commit 4b3af86 then built them from an empty build
+folder and signed them off with the mutant bar alone open (record "Release
+1.1"). The rows below name the run that covers each.
 
 .. list-table::
    :header-rows: 1
@@ -654,8 +654,8 @@ release run.
      - The core is inset inside an unchanged die by 2.88 um on the west and
        east and 3.78 um on the north and south (whole sites and rows), so
        the starting utilization rises to 54.4%. Done: on the development
-       run the outline check passed on 34 layers and the abutment check
-       found no marker.
+       run and on the release run the outline check passed on 34 layers and
+       the abutment check found no marker.
      - ``make check-gds-outline`` (every GDS shape inside the outline) with
        ``make check-gds-outline-fault``, and ``make check-kit-drc-abutment``
        (the kit's NWell and Metal tables with an abutting neighbour)
@@ -666,8 +666,8 @@ release run.
      - serious
      - Metal5 is kept free of block routes over the square and its halo.
        The TopMetal1 straps stay for the monitor's supply, and its signals
-       pass between them. Done: the development run's keep-out check found
-       no Metal5 in the square.
+       pass between them. Done: the keep-out check of the
+       development run and of the release run found no Metal5 in the square.
      - ``make check-keepout`` extended to Metal5 over the square, with
        ``make check-keepout-fault``
    * - U3
@@ -695,7 +695,7 @@ release run.
        common path removed, on the sign-off's parasitics, held at slow and
        reported at fast and in shift. The trees are rebalanced after
        routing. Done: the rebalance stage took ``clk_rx`` from 0.688 to
-       0.475 ns on the development run.
+       0.479 ns on the development run, and the release run reads 0.473 ns.
      - ``make check-clocks`` (skew with OCV and the common path removed),
        with ``make check-clocks-fault`` on a delayed leaf
    * - U5
@@ -707,11 +707,12 @@ release run.
      - minor
      - Hold is repaired one corner per session, as the sign-off times it,
        and every round guards slow setup. Done: 984 hold buffers on the
-       development run, setup and hold met at every corner.
+       development run and 958 on the release run, setup and hold met at
+       every corner.
      - the hold buffers by class and cause (``make flow-hold-report``), and
        setup and hold at every corner in the sign-off of the development run
-       (record "Sixth route: the release 1.1 changes"), to be repeated by the
-       release run
+       (record "Sixth route: the release 1.1 changes") and of the release run
+       (record "Release 1.1")
    * - U6
      - The stand-alone SDC folds the slow late and the fast early clock
        arrivals into one set of port delays, so output setup reads 0.68 ns
@@ -764,11 +765,12 @@ release run.
        and the SRAM inputs.
      - serious
      - Every one-corner hold round guards slow setup. Done: the count fell
-       from 1,672 to 984, mostly on the crossings, while the SRAM inputs
-       kept 731 of 759, and no slow setup path failed.
+       from 1,672 to 984 on the development run and to 958 on the release
+       run, mostly on the crossings, while the SRAM inputs kept 718 of 759,
+       and no slow setup path failed.
      - setup and hold at every corner in the sign-off of the development
-       run (record "Sixth route: the release 1.1 changes"), to be repeated
-       by the release run, and the hold buffers by class and cause
+       run (record "Sixth route: the release 1.1 changes") and of the
+       release run (record "Release 1.1"), and the hold buffers by class and cause
        (``make flow-hold-report``)
    * - V3
      - Every free site holds decap or fill, the flow's only antenna repair
@@ -776,7 +778,7 @@ release run.
        over the ratio limit, so a metal-only ECO had no antenna repair.
      - serious
      - Each spare group holds unconnected antenna diodes and delay cells.
-       Done: 47 groups on the development run.
+       Done: 47 groups on the development run and on the release run.
      - the spare groups counted by region and clock in
-       ``make check-floorplan``, and the antenna check of the release 1.2
-       ECO, which has not been run
+       ``make check-floorplan``; whether a metal-only ECO with them passes
+       the antenna rules is open until such an ECO is run

@@ -144,18 +144,18 @@ those pins gets the rest:
 =======  ===============  ==============
 Rail     Block's drop     Left for chip
 =======  ===============  ==============
-``VDD``  2.97 mV (0.28%)  29.4 mV
-``VSS``  1.22 mV (0.11%)  31.2 mV
+``VDD``  3.62 mV (0.34%)  28.8 mV
+``VSS``  1.20 mV (0.11%)  31.2 mV
 =======  ===============  ==============
 
-The drop is at the slow corner with the block drawing 37.7 mW on the
-sustained workload, about 35 mA, in the sign-off of release 1.1's
-development run (build A of the record "Sixth route: the release 1.1
-changes", without the clock rebalance stage). The worst point on ``VDD`` is
+The drop is at the slow corner with the block drawing 37.6 mW on the
+sustained workload, about 35 mA, in the sign-off of release 1.1's release
+run (record "Release 1.1", commit 4b3af86). The worst point on ``VDD`` is
 a clock balance buffer in the central gap beside bank 1
-(``clock_balance_28816766`` at (761.2, 1,231.8) um), and on ``VSS`` a
+(``clock_balance_28816807`` at (761.2, 1,225.2) um), and on ``VSS`` a
 ``u_replay`` clock leaf buffer in bank channel B (``clkbuf_leaf_6_u_replay``
-at (333.8, 1,009.7) um). Release 1.0's rebuild read 5.83 mV (0.54%) on
+at (333.8, 1,009.7) um). The development run read 2.97 mV (0.28%) on
+``VDD`` (record "Sixth route: the release 1.1 changes"). Release 1.0's rebuild read 5.83 mV (0.54%) on
 ``VDD`` at a point where the analysis carried almost no current along one
 rail under two decap cells (record "Fifth route: rebuild on a new
 machine"). The power section lists what the figure leaves out.
@@ -198,8 +198,9 @@ any Metal5 wire or via pad of the block inside the 220 um square. The cells
 and Metal1 to Metal4 passed on the sixth and seventh runs' databases, and
 on the release 1.0 rebuild the check finds 2,276.7 um² of Metal5 there from
 60 nets (record "Layout checks for release 1.1"). On both builds of release
-1.1's development run it passed with no Metal5 in the square (record
-"Sixth route: the release 1.1 changes"). The routing obstructions are in the
+1.1's development run and on its release run it passed with no Metal5 in
+the square (records "Sixth route: the release 1.1 changes" and "Release
+1.1"). The routing obstructions are in the
 database and the DEF but not in the GDS, which has no blockage layer, so
 the keep-out must be taken from these figures, the DEF or the LEF.
 

@@ -617,12 +617,12 @@ The SRAMs could instead be clocked early, since an earlier clock at the
 macro gives its inputs more hold time. At fast, where hold is repaired, the
 launching flop's clock to output and the wire leave about 0.25 ns of the
 0.34 to 0.40 ns to be added. But the SRAM clock pins count in the
-``clk_rx`` skew target, which the development run of release 1.1 meets at
-0.475 ns with OCV only after the rebalance stage (record "Sixth route:
-the release 1.1 changes"), so at most 0.125 ns is free, and every pin
-would still need a delay cell. In that run the SRAM inputs take 731 of the
-984 hold buffers (11,937 um², against 759 and 12,394 um² in release 1.0),
-about two per pin. We therefore keep the SRAM clock pins at the register
+``clk_rx`` skew target, which the release run of release 1.1 meets at
+0.473 ns with OCV only after the rebalance stage (record "Release 1.1"),
+so at most 0.127 ns is free, and every pin would still need a delay cell.
+In that run the SRAM inputs take 718 of the 957 functional-mode hold
+buffers (11,725 um², against 759 and 12,394 um² in release 1.0), about two
+per pin. We therefore keep the SRAM clock pins at the register
 tree's arrival and meet their hold with delay cells.
 
 The read data leave each macro on its south edge, and some of their
@@ -1378,18 +1378,18 @@ such region holds one group. Of the 48 regions, 47 hold logic in release
 ``47 x 16 = 752`` spare cells, 1.72% of the logic cells, and 188 tie cells
 beside them. A group contains:
 
-=======================  =====  ==========================================
-Cell                     Count  Inputs
-=======================  =====  ==========================================
-``sg13g2_nand2_1``       2      tied low
-``sg13g2_nor2_1``        2      tied low
-``sg13g2_inv_2``         2      tied low
-``sg13g2_mux2_1``        2      tied low
-``sg13g2_buf_2``         2      tied low
-``sg13g2_dlygate4sd3_1`` 2      tied low
-``sg13g2_antennanp``     2      unconnected, for a long ECO wire
-``sg13g2_sdfrbpq_1``     2      D tied low, reset tied high, on a chain
-=======================  =====  ==========================================
+========================  =====  ==========================================
+Cell                      Count  Inputs
+========================  =====  ==========================================
+``sg13g2_nand2_1``        2      tied low
+``sg13g2_nor2_1``         2      tied low
+``sg13g2_inv_2``          2      tied low
+``sg13g2_mux2_1``         2      tied low
+``sg13g2_buf_2``          2      tied low
+``sg13g2_dlygate4sd3_1``  2      tied low
+``sg13g2_antennanp``      2      unconnected, for a long ECO wire
+``sg13g2_sdfrbpq_1``      2      D tied low, reset tied high, on a chain
+========================  =====  ==========================================
 
 The cells are named ``spare_<region>_<cell>_<index>`` (for example
 ``spare_c3r2_mux2_1``), and the ties ``spare_<region>_tielo_<index>`` and
@@ -1429,28 +1429,58 @@ stands apart, and on a spare flip-flop that is on no chain or
 Implementation status
 =====================
 
-The design has been routed to GDS six times. The sixth route, the record
-"Sixth route: the release 1.1 changes", is a development run of release
-1.1: its build A (flow of commit 39a28f8) was judged by a full sign-off run,
+The design has been routed to GDS seven times. The release run of release
+1.1 (record "Release 1.1", commit 4b3af86) built it from an empty build
+folder and its sign-off gave SIGNOFF OPEN with the mutant bar alone: worst
+setup +0.047 ns at slow, worst hold +0.051 ns at fast, in both modes at
+every corner; its column in the table below gives each stage. The sixth
+route, the record "Sixth route: the release 1.1 changes", was a
+development run of release 1.1: its build A (flow of commit 39a28f8) was judged by a full sign-off run,
 which passed timing in both modes at every corner (worst setup +0.072 ns,
 worst hold +0.050 ns) and failed the fanout limit in shift mode on 41 scan
 enable nets that the spare flip-flops had loaded, since fixed in the spares
 stage. The figures below come from release 1.0's seventh run, in the record
-"Fifth route: clean rebuild and sign-off" (commit c429c42), at the slow
-corner with 5% OCV for setup and the fast corner for hold, except where a
-row says otherwise, and the stages they describe are those of release 1.0.
+"Fifth route: clean rebuild and sign-off" (commit c429c42), and from release
+1.1's release run, at the slow corner with 5% OCV for setup and the fast
+corner for hold, in the functional mode.
 
-====================================  =======================================  ===================================
-Stage                                 Worst setup slack                        Worst hold slack
-====================================  =======================================  ===================================
-placed, ideal clocks                  +0.578 ns                                not repaired yet
-after the clock trees and repair      +0.080 ns                                +0.048 ns
-global route, repaired                -0.008 ns (``clk_rx`` to ``clk_rx_d2``,  +0.028 ns
-                                      within its 5% target)
-routed and extracted, before ECOs     +0.101 ns                                -0.246 ns
-final database (sign-off)             +0.231 ns (a reset recovery check),      +0.048 ns, met in every mode
-                                      met in every mode
-====================================  =======================================  ===================================
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.0, setup
+     - Release 1.0, hold
+     - Release 1.1, setup
+     - Release 1.1, hold
+   * - placed, ideal clocks
+     - +0.578 ns
+     - not repaired yet
+     - +0.758 ns
+     - not repaired yet
+   * - after the clock trees and repair
+     - +0.080 ns (both corners in one session)
+     - +0.048 ns
+     - +0.678 ns (slow alone)
+     - +0.050 ns (fast alone)
+   * - global route, repaired
+     - -0.008 ns (``clk_rx`` to ``clk_rx_d2``, within its 5% target)
+     - +0.028 ns
+     - +0.066 ns (``clk_rx``)
+     - not repaired there
+   * - routed and extracted, before ECOs
+     - +0.101 ns
+     - -0.246 ns
+     - -1.092 ns (after the clock rebalance stage)
+     - -0.312 ns
+   * - final database (sign-off)
+     - +0.231 ns (a reset recovery check), met in every mode
+     - +0.048 ns, met in every mode
+     - +0.047 ns (``u_derot``), met in every mode
+     - +0.051 ns, met in every mode
+
+In release 1.1 the eco stage's two rounds took the extracted setup from
+-1.092 ns to +0.047 ns, and the eco_hold stage's 70 buffers then kept it
+there under their setup guard (record "Release 1.1").
 
 Hold is repaired as the sign-off times it, one corner per session. With
 both corners loaded in one session, a divided clock carries the slow

@@ -221,3 +221,12 @@ figure.
      - 0
      - 0 (A, sign-off DRC)
      - 979,223 (A)
+   * - ``release-1.1.rst`` (release run of release 1.1)
+     - 4b3af86 (flow built from empty at 1c1361f, same stage inputs)
+     - GDS, full sign-off: SIGNOFF OPEN, the mutant bar alone; every own check and the hand-off views pass
+     - +0.047 (extracted)
+     - 0
+     - +0.051
+     - 0
+     - 0 (sign-off DRC, kit tables, kit tables with abutting neighbours)
+     - 978,842

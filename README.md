@@ -10,27 +10,26 @@ flat level of about 44,000 synthesized cells and nine two-port SRAMs, with three
 
 ![Placed brx: replay banks 0 to 7 along the north edge, preamble buffer in the south-west corner, keep-out in the southern half, a white mark at each spare cell group](doc/images/placed.png)
 
-The placed design of release 1.1's development run (build A of runs/route-sixth, the flow of commit 39a28f8),
-cells coloured by unit as the key below the die gives, with a white mark at each of the 47 spare cell groups. The
-labelled blocks are the nine SRAMs: replay banks 0 to 7 in two columns, and the preamble buffer. The core stands
-2.88 um inside the die's west and east edges and 3.78 um inside its north and south edges, and the bank columns
-stand 50 um in from the core's edges, so each bank channel has a second exit. `make doc-picture` draws it and the
-routed design with its fill (grey, `doc/images/final.png`, the same build).
+The placed design of release 1.1 (its release run, runs/release-1.1), cells coloured by unit as the key below the
+die gives, with a white mark at each of the 47 spare cell groups. The labelled blocks are the nine SRAMs: replay
+banks 0 to 7 in two columns, and the preamble buffer. The core stands 2.88 um inside the die's west and east edges
+and 3.78 um inside its north and south edges, and the bank columns stand 50 um in from the core's edges, so each
+bank channel has a second exit. `make doc-picture` draws it and the routed design with its fill (grey,
+`doc/images/final.png`, the same run).
 
-**Release 1.1 is in progress; no release 1.1 commit has been named yet.** Its changes have landed: the core inset
-inside the unchanged die, so that every shape of the block lies inside the outline and a neighbour can abut it;
-Metal5 kept free of the block's routes over the monitor's keep-out; 47 groups of spare cells on the scan chains;
-skew measured with OCV and the common path's pessimism removed, and a stage that rebalances the clock trees on the
-routed design's extraction; hold repaired one corner per session with slow setup guarded; and early and late timing
-models per mode and corner, an SDC per mode and corner, and a check of the netlist with supplies. A development
-run built them to GDS (runs/route-sixth). Its sign-off of the flow without the rebalance stage passed setup and hold
-in both modes at every corner, equivalence, LVS, DRC, IR drop and the rest, and failed the fanout limit in shift
-mode on 41 scan enable nets that the spare flip-flops had loaded, which the spares stage now repairs (commit
-98a2642, not yet rebuilt), besides the open mutant bar. With the rebalance stage (build B) the skew target holds
-with OCV (`clk_rx` 0.479 ns), setup and hold are met at every corner, every GDS shape lies inside the outline, the
-kit's tables find nothing with neighbours abutting the block, and the hand-off models agree with flat timing. The
-release run, `make signoff` and `make handoff` from a
-clean checkout into an empty build folder, is next, and the design is not signed off.
+**Release 1.1 is commit 4b3af86, and it is not signed off: `make signoff` gives SIGNOFF OPEN with the mutant bar
+alone open.** Every other check of the sign-off tool passed (28), every own check passed, and `make handoff` built
+and read back every view, with each timing model within 1 ps of flat timing (runs/release-1.1). A clone built the
+flow from an empty build folder at 1c1361f; 4b3af86 only removes a pending row that no longer matched a failure
+and commits the recorded figures, so `make signoff` there rebuilt no stage and is the release run. Against release
+1.0 it brings: the core inset inside the unchanged die, so that every shape lies inside the outline and the kit's
+tables find nothing with neighbours abutting every edge; Metal5 kept free over the monitor's keep-out; 47 spare cell
+groups on the scan chains; skew measured with OCV and the common path's pessimism removed, met after a stage that
+rebalances the trees on the routed extraction (`clk_rx` 0.473 ns, against release 1.0's 0.674); hold repaired one
+corner per session with slow setup guarded (958 hold buffers against 1,672); and early and late timing models and
+an SDC for each mode and corner, with the netlist with supplies checked against the database. To build it again,
+check out 4b3af86 into a clean folder with an empty `build/` and run `make signoff`, then `make handoff` (about
+2 h 46 min of flow and 1 h 15 min of sign-off at six threads).
 
 **Release 1.0 is commit c429c42, and it is not signed off.** `make signoff` on a rebuild from a clean checkout gives
 SIGNOFF OPEN with the mutant bar alone open (runs/route-fifth-signoff, runs/release-1.0, runs/route-fifth-rebuild),
@@ -38,45 +37,48 @@ but release 1.0 misses the skew target as the specification states it, since eve
 its clock check averaged each pin's early and late arrivals, and with the derates in and the common path's
 pessimism removed `clk_rx` reads 0.674 ns against 0.6 (runs/clock-skew-ocv). To build it again, check out
 c429c42 into a clean folder with an empty `build/` and run `make signoff`, then `make handoff`; that commit's own
-README and records describe it. Still open in both releases:
+README and records describe it. Still open in release 1.1:
 
 - Mutants: 25 of 30 caught against 26 after five rounds of better tests (control 15 of 20). Scoreboards inside the
   top-level bench cannot help, since the sign-off's design check fails a bench that reaches inside the design, and
-  the mutants run on a flattened netlist. The survivors and the reason no test reaches each are in `signoff/pending`.
-  Since something is open, `signoff run --release` was not run.
+  the mutants run on a flattened netlist; the bench now stands in the lock. The survivors and the reason no test
+  reaches each are in `signoff/pending`. Since something is open, `signoff run --release` was not run.
 - Dynamic IR drop is not analysed (the decaps are placed for it).
+- Met with thin margins: setup +0.047 ns on a `u_derot` table path, where one weak gate drives a 0.139 pF net that
+  the last repair left under its slew mark; `clk_rx` insertion 2.584 ns against 2.7, since the rebalance stage
+  holds early arrivals back rather than pulling the latest forward.
 
 The RTL is frozen from commit 10b632f on: a change to `rtl/` now needs a reason from a report, a review or a failing
 test, named in its commit message. One change has been made since (commit 37f9abd, P14 in the design review): after
 `hresetn` the configuration transfer waits until the receiving side has seen the reset, which the `sync` run's new
-checks of `STATUS` after short `hresetn` pulses called for.
+checks of `STATUS` after short `hresetn` pulses called for. Release 1.1 changed no RTL.
 
 ## Targets
 
 Figures are at slow_1p08V_125C with 5% OCV and the 3% setup uncertainty, hold at fast_1p32V_m40C, unless the row says
 otherwise. Release 1.0's figures come from its seventh and eighth full runs (runs/route-fifth-signoff at c429c42,
-runs/route-fifth-rebuild at 33383cc, runs/clock-skew-ocv), release 1.1's from its development run (runs/route-sixth):
-build A is the flow of 39a28f8 without the clock rebalance stage, build B that of 26ace99 with it. Neither release is
-signed off.
+runs/route-fifth-rebuild at 33383cc, runs/clock-skew-ocv), release 1.1's from its release run (runs/release-1.1,
+`make signoff` at 4b3af86, with `make flow-report` on the same run's placed database). Neither release is signed
+off: the mutant bar is open in both.
 
-| Target | Limit | Release 1.0 | Release 1.1 development run |
+| Target | Limit | Release 1.0 | Release 1.1 |
 | --- | --- | --- | --- |
-| Setup, every clock and crossing, routed and extracted, func and shift | slack >= 0 | met at every corner in both modes, worst +0.231 ns (a recovery check), worst data path +0.393 ns | A: met at every corner in both modes, worst +0.072 ns (sign-off); B: met at every corner in both modes, worst +0.089 ns (sign-off timing checks) |
-| Setup at placement, every clock pair (ideal clocks) | within 5% of each budget | worst +0.578 ns | worst +0.758 ns (`make flow-report` on A) |
-| Hold and removal, every corner, routed, func and shift | slack >= 0 | met, worst +0.048 ns | A: met, worst +0.050 ns at fast, +0.131 ns at slow (sign-off); B: met, worst +0.050 ns at fast, +0.131 ns at slow |
-| Slew, capacitance and fanout, every corner | within the kit's limits | met (19 of 19 items) | A: **missed** fanout in shift mode, 41 scan enable nets at 9 or 10 against 8 (spare flip-flops), fixed in the spares stage at 98a2642 and not yet rebuilt |
-| Skew within each clock, SRAM clock pins included, and at every rx-clock crossing (final database) | <= 0.6 ns at slow with OCV | **missed**: clk_rx 0.674 ns (`make check-clocks`; 0.533 ns with early and late averaged, as its own check measured) | A: **missed**, clk_rx 0.688 ns at the antenna stage; B: met (`make check-clocks`): clk_rx 0.479 (`u_replay.next_select[0]` against `u_replay.capture_word[157]`), clk_rx_d2 0.416, clk_rx_d4 0.386, hclk 0.222 ns, crossings at most 0.472 ns; reported: 0.314 ns at fast, 0.506 ns in shift |
-| Insertion delay clk_rx / divided clocks with the divider, at the late arrival | <= 2.7 / 3.0 ns | 2.473 / 2.341 and 2.374 ns | B: 2.574 / 2.563 and 2.490 ns |
-| Static IR drop per rail, at slow on the workload | <= 3% | 0.54% (power 37.3 mW) | A: 0.28% (power 37.7 mW) |
-| DRC and LVS (kit decks) | clean | sign-off DRC no marker, LVS clean, the kit's NWell and Metal tables no marker | A: sign-off DRC no marker, LVS clean; A and B: every GDS shape inside the outline; B: the kit's NWell, Metal and TopMetal1 tables with neighbours abutting every edge no marker (`make check-kit-drc-abutment`) |
-| Keep-out: no cell, no Metal1 to Metal5 of the block | none | 2,277 um2 of Metal5 routes in the square | A: none (`make check-keepout`) |
-| Sample-to-bit latency | <= 2,400 clk_rx cycles | 2,326 | 2,326 (`signoff run --only bench`) |
+| Setup, every clock and crossing, routed and extracted, func and shift | slack >= 0 | met at every corner in both modes, worst +0.231 ns (a recovery check), worst data path +0.393 ns | met at every corner in both modes, worst +0.047 ns (`u_derot.table_phase[1]` to `u_derot.trig_sin_magnitude[3]`) |
+| Setup at placement, every clock pair (ideal clocks) | within 5% of each budget | worst +0.578 ns | worst +0.758 ns |
+| Hold and removal, every corner, routed, func and shift | slack >= 0 | met, worst +0.048 ns | met, worst +0.051 ns at fast, +0.140 ns at slow |
+| Slew, capacitance and fanout, every corner | within the kit's limits | met (19 of 19 items) | met (19 of 19 items) |
+| Skew within each clock, SRAM clock pins included, and at every rx-clock crossing (final database) | <= 0.6 ns at slow with OCV | **missed**: clk_rx 0.674 ns (`make check-clocks`; 0.533 ns with early and late averaged, as its own check measured) | met (`make check-clocks`): clk_rx 0.473 (spare flip-flop `spare_c1r5_flop_1` against `u_in.ahead_high[14]`), clk_rx_d2 0.374, clk_rx_d4 0.389, hclk 0.218 ns, crossings at most 0.461 ns; reported: 0.308 ns at fast, 0.524 ns in shift |
+| Insertion delay clk_rx / divided clocks with the divider, at the late arrival | <= 2.7 / 3.0 ns | 2.473 / 2.341 and 2.374 ns | 2.584 / 2.539 and 2.484 ns |
+| Static IR drop per rail, at slow on the workload | <= 3% | 0.54% (power 37.3 mW) | 0.34% on VDD, 0.11% on VSS (power 37.6 mW) |
+| DRC and LVS (kit decks) | clean | sign-off DRC no marker, LVS clean, the kit's NWell and Metal tables no marker | sign-off DRC no marker, LVS clean, the kit's NWell and Metal tables no marker; every GDS shape inside the outline; the kit's NWell, Metal and TopMetal1 tables with neighbours abutting every edge no marker (`make check-kit-drc-abutment`; release 1.0 rebuild 8,789) |
+| Keep-out: no cell, no Metal1 to Metal5 of the block | none | 2,277 um2 of Metal5 routes in the square | none (`make check-keepout`) |
+| Sample-to-bit latency | <= 2,400 clk_rx cycles | 2,326 | 2,326 |
 | Throughput | 1 bit per clk_rx_d4 cycle | 1.0 | 1.0 |
 | Dividers' phase after reset and after scan shift | designed phase | shown by the dividers run and the u_clkgen assertions | the same bench |
-| Gate-level simulation, equivalence, register-by-register check against the RTL | pass | pass | A: pass, with the spare cells in the netlist |
+| Gate-level simulation, equivalence, register-by-register check against the RTL | pass | pass | pass, with the spare cells in the netlist |
 | Coverage (lines, branches) | 90% | 99.1%, 98.8% | unchanged (the RTL and bench are the same) |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 25 of 30 / 15 of 20, missed after five rounds of better tests | the same; pending |
-| Cells | about 32,000 | 43,683 logic cells by the sign-off's count; 58,055 placed with 1,672 hold buffers, 977,160 um2, 63.6% | A: 58,287 placed with 984 hold buffers and 940 spare and tie cells, 979,223 um2, 64.2% of the inset core |
+| Cells | about 32,000 | 43,683 logic cells by the sign-off's count; 58,055 placed with 1,672 hold buffers, 977,160 um2, 63.6% | 43,683 logic cells; 58,288 placed with 958 hold buffers and 940 spare and tie cells, 978,842 um2, 64.2% of the inset core |
 
 ## Building and testing
 
