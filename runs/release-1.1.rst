@@ -74,6 +74,11 @@ built again: it would repeat the flow of 1c1361f, whose stage inputs are the sam
      - 1c1361f
      - 21 min 53 s, beside the flow
      - passed: "1 passed, 0 failed"
+   * - ``.ci/run`` on a clean clone of the commit that adds this record, with an empty
+       ``HOME``
+     - 677953f
+     - 21 min 10 s
+     - passed: "1 passed, 0 failed"
 
 Release 1.0 against release 1.1
 ===============================
