@@ -230,3 +230,12 @@ figure.
      - 0
      - 0 (sign-off DRC, kit tables, kit tables with abutting neighbours)
      - 978,842
+   * - ``release-1.1.rst``, section "Clean rebuild at the release commit"
+     - 4b3af86 (clean clone, empty build folder, new machine)
+     - GDS, full sign-off: SIGNOFF OPEN, the mutant bar alone; recorded figures equal the release run's; hand-off views and comparison pass
+     - +0.047 (extracted)
+     - 0
+     - +0.051
+     - 0
+     - 0 (sign-off DRC)
+     - 978,842

@@ -26,8 +26,9 @@ same clone rebuilt no stage and ran the sign-off tool and every own check again 
 same database. That second run is the release run, and the figures below are its own
 unless a row says otherwise. ``make handoff``, ``make handoff-compare`` and
 ``make flow-hold-report`` ran at 4b3af86 beside it, and ``make flow-pair-report``
-after it, on the sign-off's parasitics. A fully clean checkout of 4b3af86 was not
-built again: it would repeat the flow of 1c1361f, whose stage inputs are the same.
+after it, on the sign-off's parasitics. A fully clean checkout of 4b3af86 was built
+later, on a new machine, and gave the same figures (section "Clean rebuild at the release
+commit").
 
 .. list-table::
    :header-rows: 1
@@ -79,6 +80,53 @@ built again: it would repeat the flow of 1c1361f, whose stage inputs are the sam
      - 677953f
      - 21 min 10 s
      - passed: "1 passed, 0 failed"
+
+Clean rebuild at the release commit
+===================================
+
+On a new machine (the earlier build folders were gone), a clone of 4b3af86 itself, with
+an empty build folder and ``../shared`` reachable so that ``lock`` compared, ran
+``make signoff``, then ``make handoff`` and ``make handoff-compare``, one after the
+other, at the default six flow threads and ``-j 8``. A CI dry run of a994f37 ran beside
+the flow for its first 17 minutes; nothing else ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Commit
+     - Time
+     - Result
+   * - ``make signoff``: the flow, from an empty build folder
+     - 4b3af86
+     - 2 h 11 min 41 s to ``final.odb`` (started 11:37:21 UTC, ``final.odb`` at 13:49:02)
+     - ``final.odb``, ``final.gds``
+   * - the same ``make signoff``: sign-off tool and own checks
+     - 4b3af86
+     - 1 h 12 min 25 s (DRC 3,305 s); 3 h 24 min 6 s for the whole target
+     - SIGNOFF OPEN: 28 passed, ``mutants`` open (on the pending list); not applicable:
+       frozen, rebuilt, levels, faults, record; no own check failed and the target
+       exited 0. The 16 figures that ``--record`` wrote to ``runs/signoff.csv`` equal the
+       committed ones digit for digit (``git diff`` empty): setup +0.046944 ns, hold
+       +0.05058 ns, 37.6089 mW, 978,842 um2, wire 2.45807e+06 um
+   * - ``make handoff``
+     - 4b3af86
+     - 6 min 55 s
+     - exit 0, every view written and read back
+   * - ``make handoff-compare``
+     - 4b3af86
+     - 7 min 46 s
+     - exit 0: every model of each mode and corner within 0.0000 ns of flat timing, every
+       stand-alone SDC within 0.0005 ns, tolerance 0.001 ns
+   * - ``.ci/run`` on a clean clone with an empty ``HOME``
+     - a994f37
+     - 17 min 3 s
+     - passed: "1 passed, 0 failed"
+
+So release 1.1 builds from its own commit and an empty folder to the same recorded
+figures. The sign-off summary and the comparison lines are in
+``runs/excerpts/release-1.1-clean-rebuild.txt``. The run times above are shorter than
+those of the first build, on another machine of the same kind; the figures are not.
 
 Release 1.0 against release 1.1
 ===============================

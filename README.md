@@ -21,7 +21,10 @@ bank channel has a second exit. `make doc-picture` draws it and the routed desig
 alone open.** Every other check of the sign-off tool passed (28), every own check passed, and `make handoff` built
 and read back every view, with each timing model within 1 ps of flat timing (runs/release-1.1). A clone built the
 flow from an empty build folder at 1c1361f; 4b3af86 only removes a pending row that no longer matched a failure
-and commits the recorded figures, so `make signoff` there rebuilt no stage and is the release run. Against release
+and commits the recorded figures, so `make signoff` there rebuilt no stage and is the release run. A later clean
+clone of 4b3af86 itself, on a new machine with an empty build folder, gave the same verdict and the same recorded
+figures digit for digit, and `make handoff` and `make handoff-compare` passed (runs/release-1.1, "Clean rebuild at
+the release commit": 2 h 12 min of flow, 3 h 24 min for `make signoff` in all). Against release
 1.0 it brings: the core inset inside the unchanged die, so that every shape lies inside the outline and the kit's
 tables find nothing with neighbours abutting every edge; Metal5 kept free over the monitor's keep-out; 47 spare cell
 groups on the scan chains; skew measured with OCV and the common path's pessimism removed, met after a stage that
