@@ -10,25 +10,8 @@
 # resized or moved is for the sign-off's frozen check, against the released database,
 # which this script reads and never writes.
 
-source flow/scripts/load.tcl
-source flow/scripts/register_clock.tcl
-source flow/scripts/eco_procs.tcl
-set ::clock_tree_built 1
-
-set start $::env(ECO_TRIAL_START)
-read_db $start
-read_sdc constraints/brx_func.sdc
-source $platform_dir/setRC.tcl
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set reports $flow_dir/reports
-file mkdir $reports
-set summary [open $reports/eco_trial.txt w]
-proc note {line} {
-  puts $line
-  puts $::summary $line
-}
+set eco_name eco_trial
+source eco/load.tcl
 note "ECO trial on $start"
 
 # Candidates
@@ -66,17 +49,6 @@ set groups [lsort -index 0 $groups]
 note "candidate register pairs of clk_rx_d2 and clk_rx_d4: [llength $pairs], spare groups: [llength $groups]"
 if {![llength $pairs]} {
   error "eco trial: no register pair of clk_rx_d2 or clk_rx_d4 to edit"
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
-}
-
-proc distance {a b} {
-  lassign [centre $a] ax ay
-  lassign [centre $b] bx by
-  expr {abs($ax - $bx) + abs($ay - $by)}
 }
 
 # A group and a register pair of its clock for an edit: the nearest, or the pair with
@@ -135,18 +107,8 @@ proc edit {name how cells} {
     if {$inst eq "NULL"} {
       error "eco trial: no spare cell spare_${group}_$cell"
     }
-    set input [$inst findITerm A]
-    $input disconnect
-    $input connect $net
-    set output ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set output $iterm
-      }
-    }
-    if {[$output getNet] ne "NULL"} {
-      error "eco trial: spare_${group}_$cell already drives [[$output getNet] getName]"
-    }
+    connect_input $inst A $net
+    set output [free_output $inst]
     set net [odb::dbNet_create $::block eco_trial_${name}_$index]
     $output connect $net
     lappend ::eco_nets [$net getName]
@@ -154,89 +116,13 @@ proc edit {name how cells} {
   }
   $d disconnect
   $d connect $net
-  dict set ::edit_groups $name $group
 }
 
 set before [net_signatures]
 global_route -start_incremental
 
-set edit_groups [dict create]
 edit buffer near {buf_0}
 edit inverters near {inv_0 inv_1}
 edit delay far {delay_0}
 
-set rerouted [clear_changed_nets $before]
-note "nets whose pins changed, routed again: $rerouted"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco_trial.rpt
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-detailed_route -output_drc $reports/eco_trial_drc.rpt -output_maze $flow_dir/logs/eco_trial_maze.log -verbose 1
-
-# Antennas
-# A net of the edits that breaks a rule takes an unconnected diode of its group, whose
-# pin sits beside the spare cell that the net reaches; only that net is routed again.
-proc group_of_net {name} {
-  foreach {edit group} $::edit_groups {
-    if {[string match eco_trial_${edit}_* $name]} {
-      return $group
-    }
-  }
-  foreach {edit group} $::edit_groups {
-    foreach iterm [[$::block findNet $name] getITerms] {
-      if {[string match spare_${group}_* [[$iterm getInst] getName]]} {
-        return $group
-      }
-    }
-  }
-  return ""
-}
-
-set diodes_used 0
-for {set round 1} {$round <= 3} {incr round} {
-  set failing {}
-  foreach name $eco_nets {
-    if {[check_antennas -net $name]} {
-      lappend failing $name
-    }
-  }
-  note "antenna round $round: [llength $failing] ECO nets break a rule [join $failing { }]"
-  if {![llength $failing]} break
-  set before [net_signatures]
-  global_route -start_incremental
-  foreach name $failing {
-    set group [group_of_net $name]
-    set diode ""
-    foreach cell {diode_0 diode_1} {
-      set inst [$block findInst spare_${group}_$cell]
-      if {[[$inst findITerm A] getNet] eq "NULL"} {
-        set diode $inst
-        break
-      }
-    }
-    if {$diode eq ""} {
-      error "eco trial: group $group has no free diode for $name"
-    }
-    [$diode findITerm A] connect [$block findNet $name]
-    incr diodes_used
-    note "  [$diode getName] on $name"
-  }
-  clear_changed_nets $before
-  global_route -end_incremental
-  detailed_route -output_drc $reports/eco_trial_drc.rpt -output_maze $flow_dir/logs/eco_trial_maze.log -verbose 1
-}
-set violations [check_antennas -report_file $reports/eco_trial_antennas.rpt]
-note "antenna check of the whole design: $violations nets break a rule; spare diodes connected: $diodes_used"
-
-# Wires of the ECO nets, each with its routed length by layer (GRT-0240 in the log)
-foreach name $eco_nets {
-  set net [$block findNet $name]
-  note [format "  net %s, %d pins" $name [llength [$net getITerms]]]
-  if {[catch {report_wire_length -net [get_nets $name] -detailed_route -verbose} error]} {
-    note "  no routed length for $name: $error"
-  }
-}
-
-close $summary
-
-save_stage final
-write_def $flow_dir/final.def
-write_verilog $flow_dir/final.v
+route_and_save $before $eco_nets

@@ -14,17 +14,15 @@ SIGNOFF_JOBS ?= 8
 ECO_TRIAL_DIR := build/eco-trial
 ECO_TRIAL_THREADS ?= 6
 ECO_TRIAL_ONLY := frozen,equiv,structure,crossings,placement,macros,grid,routing,antenna,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
-ECO_TRIAL_MAKE = $(MAKE) --no-print-directory -f Makefile FLOW_DIR=$(ECO_TRIAL_DIR) -o $(ECO_TRIAL_DIR)/final.odb \
-	-o $(ECO_TRIAL_DIR)/final.def -o $(ECO_TRIAL_DIR)/final.gds
 
 .PHONY: eco-trial eco-trial-signoff
 
 eco-trial: $(ECO_TRIAL_DIR)/final.gds
 
-$(ECO_TRIAL_DIR)/final.odb: build/flow/final.odb eco/trial/eco_trial.tcl
+$(ECO_TRIAL_DIR)/final.odb: build/flow/final.odb eco/trial/eco_trial.tcl eco/load.tcl
 	rm -rf $(ECO_TRIAL_DIR)/final.* $(ECO_TRIAL_DIR)/reports $(ECO_TRIAL_DIR)/signoff
 	mkdir -p $(ECO_TRIAL_DIR)/logs $(ECO_TRIAL_DIR)/reports
-	ECO_TRIAL_START=build/flow/final.odb FLOW_DIR=$(ECO_TRIAL_DIR) openroad -no_init -no_splash \
+	ECO_START=build/flow/final.odb FLOW_DIR=$(ECO_TRIAL_DIR) openroad -no_init -no_splash \
 		-threads $(ECO_TRIAL_THREADS) -exit -log $(ECO_TRIAL_DIR)/logs/eco_trial.log eco/trial/eco_trial.tcl
 
 # The flow's own stream-out rule, with the trial's folder
@@ -45,13 +43,6 @@ eco-trial-signoff: $(ECO_TRIAL_DIR)/final.gds $(ECO_TRIAL_DIR)/brx_eco_trial.tom
 	@status=0; \
 	signoff run $(ECO_TRIAL_DIR)/brx_eco_trial.toml --only $(ECO_TRIAL_ONLY) -j $(SIGNOFF_JOBS) \
 		--out $(ECO_TRIAL_DIR)/signoff || status=1; \
-	$(ECO_TRIAL_MAKE) check-keepout || status=1; \
-	$(ECO_TRIAL_MAKE) check-gds-outline || status=1; \
-	$(ECO_TRIAL_MAKE) check-clocks || status=1; \
-	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
-		FLOW_DIR=$(ECO_TRIAL_DIR) ECO_TRIAL_CORNER=$$corner \
-		ECO_TRIAL_SPEF=$(ECO_TRIAL_DIR)/signoff/parasitics/$$corner.spef openroad -no_init -no_splash \
-		-threads $(ECO_TRIAL_THREADS) -exit -log $(ECO_TRIAL_DIR)/logs/paths_$$corner.log eco/trial/paths.tcl \
-		> /dev/null || status=1; \
-	done; \
+	$(MAKE) --no-print-directory -f eco/checks.mk ECO_DIR=$(ECO_TRIAL_DIR) ECO_NETS='eco_trial_*' ECO_NET_COUNT=4 \
+		ECO_THREADS=$(ECO_TRIAL_THREADS) eco-checks || status=1; \
 	test $$status -eq 0
