@@ -37,6 +37,11 @@ clean:
 eco-trial eco-trial-signoff: build/flow/final.odb
 	$(MAKE) --no-print-directory -f eco/trial/trial.mk $@
 
+# ID version 2, a functional metal-only ECO with the spare cells, on a copy of the final database
+.PHONY: eco-version2 eco-version2-signoff eco-version2-fault
+eco-version2 eco-version2-signoff eco-version2-fault: build/flow/final.odb
+	$(MAKE) --no-print-directory -f eco/version2/version2.mk $@
+
 include flow/flow.mk
 include scripts/checks.mk
 include flow/handoff.mk
