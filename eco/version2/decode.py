@@ -88,14 +88,28 @@ def main():
         sys.exit("decode: the cone of hrdata[0] does not reach %s" % " ".join(missing))
 
     # Decode of offset 0
+    # Either polarity serves a mux select. The net with the fewest loads is taken, since
+    # the kit allows eight and the edit adds two.
     zero = MASK
     for bit in range(ADDRESS_BITS):
         zero &= ~leaves[ADDRESS % bit]
-    found = sorted(net for net, result in values.items() if result == zero)
+    loads = {}
+    for name, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            if cells.get(cell, {}).get("direction", {}).get(pin) == "input":
+                loads[net] = loads.get(net, 0) + 1
+    found = []
+    for net, result in values.items():
+        if result == zero:
+            found.append((loads.get(net, 0), net, "high"))
+        elif result == ~zero & MASK:
+            found.append((loads.get(net, 0), net, "low"))
     if not found:
-        sys.exit("decode: no net in the cone of hrdata[0] is high exactly at offset 0")
-    print("decode: %d nets at offset 0: %s" % (len(found), " ".join(found)), file=sys.stderr)
-    print(found[0])
+        sys.exit("decode: no net in the cone of hrdata[0] is high or low exactly at offset 0")
+    found.sort()
+    for count, net, level in found:
+        print("decode: %s is %s at offset 0 and has %d loads" % (net, level, count), file=sys.stderr)
+    print("%s %s" % (found[0][1], found[0][2]))
 
 
 if __name__ == "__main__":

@@ -12,12 +12,19 @@ source eco/load.tcl
 note "ID version 2 on $start"
 
 # Nets of the change
-set decode [$block findNet $::env(ECO_DECODE_NET)]
-if {$decode eq "NULL"} {
-  error "eco version2: no net $::env(ECO_DECODE_NET)"
+# The decode net is high or low at offset 0, and it must have room for the two mux
+# selects under the kit's fanout limit of eight.
+lassign $::env(ECO_DECODE) decode_name decode_level
+set decode [$block findNet $decode_name]
+if {$decode eq "NULL" || $decode_level ni {high low}} {
+  error "eco version2: no decode net in '$::env(ECO_DECODE)'"
 }
 set decode_driver [driver_of $decode]
-note "offset 0 decode: [$decode getName], driven by [[$decode_driver getInst] getName]"
+set decode_loads [expr {[llength [$decode getITerms]] - 1}]
+if {$decode_loads + 2 > 8} {
+  error "eco version2: [$decode getName] has $decode_loads loads, and two more break the fanout limit"
+}
+note "offset 0 decode: [$decode getName], $decode_level at offset 0, driven by [[$decode_driver getInst] getName], $decode_loads loads"
 
 foreach bit {0 1} {
   set port [$block findBTerm "hrdata\[$bit\]"]
@@ -55,10 +62,17 @@ note [format "group %s, %.1f um to the output buffers and the decode's driver in
 set before [net_signatures]
 global_route -start_incremental
 
+# With a select that is high at offset 0, each mux passes A0 at any other offset. With
+# one that is low the inputs swap, and hrdata[0]'s mux keeps its tie on A0.
+set old0 [dict get $old_nets 0]
+set old1 [dict get $old_nets 1]
+if {$decode_level eq "high"} {
+  set edits [list $mux0 0 [list A0 $old0 S $decode] $mux1 1 [list A0 $old1 A1 $old0 S $decode]]
+} else {
+  set edits [list $mux0 0 [list A1 $old0 S $decode] $mux1 1 [list A0 $old0 A1 $old1 S $decode]]
+}
 set new_nets {}
-foreach {mux bit inputs} [list \
-  $mux0 0 [list A0 [dict get $old_nets 0] S $decode] \
-  $mux1 1 [list A0 [dict get $old_nets 1] A1 [dict get $old_nets 0] S $decode]] {
+foreach {mux bit inputs} $edits {
   foreach {pin net} $inputs {
     connect_input $mux $pin $net
   }
@@ -70,7 +84,7 @@ foreach {mux bit inputs} [list \
   lappend new_nets [$new_net getName]
 }
 
-set eco_nets [list [$decode getName] [[dict get $old_nets 0] getName] [[dict get $old_nets 1] getName] {*}$new_nets]
+set eco_nets [list [$decode getName] [$old0 getName] [$old1 getName] {*}$new_nets]
 foreach mux [list $mux0 $mux1] {
   note "[$mux getName]: [join [lmap iterm [$mux getITerms] {
     expr {[$iterm getNet] eq "NULL" ? [continue] : "[[$iterm getMTerm] getName]=[[$iterm getNet] getName]"}

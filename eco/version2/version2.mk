@@ -53,7 +53,7 @@ $(ECO_V2_DIR)/final.odb: build/flow/final.odb $(ECO_V2_DIR)/decode_net.txt eco/v
 		eco/load.tcl
 	rm -rf $(ECO_V2_DIR)/final.* $(ECO_V2_DIR)/reports $(ECO_V2_DIR)/signoff
 	mkdir -p $(ECO_V2_DIR)/logs $(ECO_V2_DIR)/reports
-	ECO_START=build/flow/final.odb ECO_DECODE_NET=$$(cat $(ECO_V2_DIR)/decode_net.txt) FLOW_DIR=$(ECO_V2_DIR) \
+	ECO_START=build/flow/final.odb ECO_DECODE="$$(cat $(ECO_V2_DIR)/decode_net.txt)" FLOW_DIR=$(ECO_V2_DIR) \
 		openroad -no_init -no_splash -threads $(ECO_V2_THREADS) -exit -log $(ECO_V2_DIR)/logs/eco_version2.log \
 		eco/version2/eco_version2.tcl
 
