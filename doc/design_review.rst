@@ -781,9 +781,12 @@ folder and signed them off with the mutant bar alone open (record "Release
        Done: 47 groups on the development run and on the release run. A
        metal-only trial on a copy of the release's database (a buffer, an
        inverter pair, and a delay cell with 286 and 251 um routes) broke no
-       antenna rule and needed no diode; the diode mending itself did not
-       act, and no functional change or spare flip-flop was tried.
+       antenna rule and needed no diode, and a functional ECO with two spare
+       muxes (the ID read as version 2, routes up to 313 um) broke none
+       either. The diode mending itself did not act, and no spare flip-flop
+       was used.
      - the spare groups counted by region and clock in
-       ``make check-floorplan``; ``make eco-trial-signoff``, the sign-off
-       with a ``[frozen]`` table, antenna, DRC and LVS on the trial (record
-       "Metal-only ECO trial with the spare cells")
+       ``make check-floorplan``; ``make eco-trial-signoff`` and
+       ``make eco-version2-signoff``, the sign-off with a ``[frozen]``
+       table, antenna, DRC and LVS on each (records "Metal-only ECO trial
+       with the spare cells" and "ID version 2 as a metal-only ECO")

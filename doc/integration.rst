@@ -370,8 +370,12 @@ section Spare cells, lists the groups' clocks by region. A metal-only trial
 on a copy of release 1.1's database (``make eco-trial``) used a buffer, an
 inverter pair and a delay cell 259 um from its registers: the sign-off found
 no cell added, moved or resized, and no antenna, DRC or LVS fault, with no
-diode needed (runs/eco-trial-1.1). A functional change with the gates or the
-spare flip-flops has not been tried.
+diode needed (runs/eco-trial-1.1). A functional change, the ID read as
+version 2 (``make eco-version2``), took two muxes of group c7r1 in front of
+the ``hrdata[1:0]`` output buffers, with the read mux's own decode of offset
+0 as their select. The sign-off proved the result equal to the patched RTL
+and its synthesis, and passed it in layout, DRC, LVS and timing
+(runs/eco-version2-1.1). Neither change used a spare flip-flop or a diode.
 
 Power
 =====

@@ -36,7 +36,11 @@ commit (passed in 19 min 42 s). With the scripts of commit 6a1cf4e:
      - SIGNOFF PARTIAL, as ``--only`` gives: all 19 checks run passed; every own check
        passed
 
-The excerpts are in ``runs/excerpts/eco-trial-1.1.txt``.
+The excerpts are in ``runs/excerpts/eco-trial-1.1.txt``. The trial's procedures later
+moved to ``eco/load.tcl``, ``eco/checks.mk`` and ``eco/paths.tcl`` (commit edd7585),
+to be shared with the ID version 2 ECO. ``make eco-trial`` run again with them gave the
+same final DEF, netlist and summary as before; ``make eco-trial-signoff`` was not run
+again, and its project checks and path report now come from those shared files.
 
 The edits
 =========

@@ -249,3 +249,14 @@ figure.
      - \- (not reported by the incremental route)
      - 0 (sign-off DRC)
      - 978,842
+   * - ``eco-version2-1.1.rst`` (ID version 2, a functional metal-only ECO on a copy of release 1.1's database)
+     - ea6994c scripts, database rebuilt at dbe044a
+     - routed ECO and GDS; sign-off checks function, logic, layout, decks, power and timing
+       with the patched design (SIGNOFF PARTIAL, 27 of 27 run passed; the run at 8ea5e85
+       failed the fanout limit); keep-out, outline, clock and scan shift checks pass
+     - +0.047 (extracted)
+     - 0
+     - +0.051
+     - \- (not reported by the incremental route)
+     - 0 (sign-off DRC)
+     - 978,842

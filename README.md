@@ -53,8 +53,11 @@ README and records describe it. Still open in release 1.1:
 - Spare cells: a metal-only trial on a copy of the final database (`make eco-trial-signoff`, runs/eco-trial-1.1)
   put a buffer, an inverter pair and a delay cell with 286 and 251 um routes between registers, with spare cells
   alone; the sign-off's `frozen` check found no cell added, moved or resized, and antenna, DRC, LVS, equivalence
-  and timing passed, with no diode needed. Not yet shown: a functional change with the spare gates or flip-flops,
-  and a spare diode mending a real antenna break, since none occurred.
+  and timing passed, with no diode needed. A functional ECO on another copy, the ID read as version 2
+  (`make eco-version2-signoff`, runs/eco-version2-1.1), took two spare muxes with the read mux's own decode of
+  offset 0 as select: all 27 sign-off checks that it ran passed, `equiv` and `rtl` against the patched RTL
+  among them, with no cell added, moved or resized. Not yet shown: a change with a spare flip-flop, and a spare
+  diode mending a real antenna break, since none occurred.
 
 The RTL is frozen from commit 10b632f on: a change to `rtl/` now needs a reason from a report, a review or a failing
 test, named in its commit message. One change has been made since (commit 37f9abd, P14 in the design review): after
@@ -127,6 +130,7 @@ Other entry points:
 | `make handoff` | the hand-off views from the final database, read back against each other, and the netlist with supplies against the database (below) |
 | `make handoff-compare` | every arc of the early and late models, read as a chip tool reads them, against flat routed timing in each mode at each corner, and each corner's stand-alone SDC against the committed one |
 | `make eco-trial`, `make eco-trial-signoff` | a trial of a metal-only ECO on a copy of the final database: three edits that keep the function, made with spare cells alone and routed again, then the sign-off tool on the copy with a `[frozen]` table against the final database, and the keep-out, outline and clock checks (runs/eco-trial-1.1) |
+| `make eco-version2`, `make eco-version2-signoff`, `make eco-version2-fault` | a functional metal-only ECO on a copy of the final database: the ID reads version 2 (0x4252_5802) through two spare muxes. It patches a copy of the RTL, bench and interface description (`eco/version2/design.patch`), synthesises the copy, makes and routes the edit, then runs the sign-off tool with the patched design, the new synthesis and a `[frozen]` table, and the keep-out, outline, clock and scan shift checks; the fault target runs the equivalence check against the release's synthesis, where it must fail (runs/eco-version2-1.1) |
 | `make check-scan-fault`, `make check-four-state-fault`, `make handoff-fault`, `make handoff-compare-fault`, `make handoff-lvs-fault`, `make check-kit-drc-fault`, `make check-gds-outline-fault`, `make check-keepout-fault`, `make check-floorplan-fault` | each own check on a deliberately broken input, where it must fail |
 
 ## Hand-off views
@@ -159,7 +163,7 @@ flat timing is in `runs/handoff-views-1.1.rst`.
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | ORFS synthesis settings, the project's own OpenROAD stages, and the hand-off views' scripts in `flow/handoff/` |
 | `scripts/` | the project's own checks: floorplan targets and spare groups, clocks with OCV, keep-out, GDS outline, scan shift, four-state simulation, the kit-deck counts alone and with abutting neighbours |
-| `eco/trial/` | the metal-only ECO trial: its edits, its `[frozen]` table and its make file |
+| `eco/` | the ECO scripts' shared start, procedures and checks; `trial/`, the metal-only trial with function-keeping edits; `version2/`, the ID version 2 ECO with its patch, edit, `[frozen]` table and make file |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the run table and records |
