@@ -39,8 +39,10 @@ commit (passed in 19 min 42 s). With the scripts of commit 6a1cf4e:
 The excerpts are in ``runs/excerpts/eco-trial-1.1.txt``. The trial's procedures later
 moved to ``eco/load.tcl``, ``eco/checks.mk`` and ``eco/paths.tcl`` (commit edd7585),
 to be shared with the ID version 2 ECO. ``make eco-trial`` run again with them gave the
-same final DEF, netlist and summary as before; ``make eco-trial-signoff`` was not run
-again, and its project checks and path report now come from those shared files.
+same final DEF, netlist and summary as before, and ``make eco-trial-signoff`` run
+again at commit 24b9f5c (72 min 19 s) gave the same result: all 19 sign-off checks run
+passed, and the keep-out, outline and clock checks and the path report, now from the
+shared files, passed.
 
 The edits
 =========
