@@ -800,9 +800,9 @@ Review of the release 1.2 change
 Release 1.1 (commit 4b3af86) and the ECO trials after it were read as the
 chip team would read them before accepting the hand-off, and the plan for
 release 1.2, a metal-only change, was reviewed from the requirements and
-the plan alone. No flow was run for either. Release 1.2's development run
-on the rebuilt base (record "Release 1.2 development run") covers the rows
-below as far as it went, and the release run is still to come.
+the plan alone. No flow was run for either. Release 1.2's release run
+(record "Release 1.2", commit 2bcae23, from an empty build folder) covers
+the rows below.
 
 .. list-table::
    :header-rows: 1
@@ -849,7 +849,7 @@ below as far as it went, and the release run is still to come.
        ``hclk`` tree, listed in the ``[frozen]`` table's reason, and its
        reset from the ``hresetn`` buffer tree, and stays on its chain.
        Full-layer releases hang some spares on ungated trees. Done in the
-       development run: ``frozen`` passed with that one clock sink listed,
+       release run: ``frozen`` passed with that one clock sink listed,
        and chain 7 shifted through the flip-flop.
      - the sign-off of release 1.2 (``frozen``, ``equiv``, ``gatesim``),
        ``make check-scan`` on the edited database, ``make check-clocks``
@@ -859,8 +859,8 @@ below as far as it went, and the release run is still to come.
        1.1's database alone, so the chip would get views without the edit.
      - serious
      - The sign-off, every own check and the hand-off views read the edited
-       database in ``build/eco``. Done in the development run (SIGNOFF
-       PASS); the release run is still to come.
+       database in ``build/eco``. Done: the release run gave SIGNOFF PASS,
+       and ``make handoff`` and ``make handoff-compare`` passed on it.
      - release 1.2's ``make signoff``, ``make handoff`` and
        ``make handoff-compare``
    * - W5
@@ -922,7 +922,7 @@ below as far as it went, and the release run is still to come.
      - The edit routes on Metal1 to Metal4 alone, holds every other net as
        fixed wiring while it routes, and adds branches to tapped nets.
        ``[frozen] layers`` holds Via4, Metal5, TopVia1 and TopMetal1.
-     - ``frozen`` with ``layers`` (passed in the development run), and the
+     - ``frozen`` with ``layers`` (passed in the release run), and the
        count of changed masks by layer (7: Metal1 to Metal4, Via1 to Via3)
    * - Y1
      - An ``rst_rx_n`` fall from 20 ns before to 40 ns after the end of a

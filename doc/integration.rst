@@ -510,8 +510,8 @@ The models hold these arcs:
   same insertion figures, so this does no harm here.
 
 The insertion delays are the same in both modes. These come from the models
-of release 1.2's development run (record "Release 1.2 development run"),
-which ``make handoff-compare`` held to flat timing within 0.01 ps:
+of release 1.2's release run (record "Release 1.2"), which
+``make handoff-compare`` held to flat timing within 0.01 ps:
 
 =============  ===============  ===============  ===============
 Clock pin      Slow             Typical          Fast

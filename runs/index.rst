@@ -260,7 +260,7 @@ figure.
      - \- (not reported by the incremental route)
      - 0 (sign-off DRC)
      - 978,842
-   * - ``release-1.2.rst`` (release 1.2's development run: release 1.1 rebuilt from its
+   * - ``release-1.2.rst``, section "Development run" (release 1.1 rebuilt from its
        sources and held to its GDS digest, the metal-only edit, sign-off and hand-off views)
      - 3f461c9 (base rebuilt from empty at d198e06)
      - routed ECO and GDS; SIGNOFF PASS, 30 checks; every own check but the listed
@@ -270,4 +270,15 @@ figure.
      - +0.051
      - \- (not reported by the ECO route)
      - 0 (sign-off DRC; the ECO router's own check 0)
+     - 978,842
+   * - ``release-1.2.rst`` (release run of release 1.2: the base from empty and held to
+       release 1.1's digest, the edit, sign-off, own checks and hand-off views)
+     - 2bcae23 (clean clone, empty build folder)
+     - routed ECO and GDS; SIGNOFF PASS, 30 checks (``frozen`` 12 of 12); every own check but the listed
+       ``check-config-race``; hand-off views and comparison pass
+     - +0.047 (extracted)
+     - 0
+     - +0.051
+     - \- (not reported by the ECO route)
+     - 0 (sign-off DRC, kit tables, kit tables with abutting neighbours)
      - 978,842

@@ -1,16 +1,24 @@
-===========================
-Release 1.2 development run
-===========================
+===========
+Release 1.2
+===========
 
-Release 1.2 adds ``STATUS[4]`` (``RX_RESET_SEEN``) and reads ID version 2, as a
-metal-only change of release 1.1's layout with spare cells. This record is of its
-development run: the base rebuilt and held to release 1.1's digest, the edit made and
-routed, and the sign-off, the own checks and the hand-off views run on the edited
-database. The release run, ``make signoff`` from a clean checkout of a release commit
-with an empty build folder, has not been made, so release 1.2 has no release commit yet.
+Release 1.2 of brx is commit 2bcae23. It adds ``STATUS[4]`` (``RX_RESET_SEEN``) and reads
+ID version 2, as a metal-only change of release 1.1's layout made with spare cells alone.
+Its ``make signoff`` from a clean checkout gives SIGNOFF PASS with 30 checks passed.
+``frozen`` passes with no cell added, removed, moved or resized, every own check passes
+but the configuration race on the pending list, and ``make handoff`` and
+``make handoff-compare`` pass on the edited database.
 
-What was run
-============
+Release run
+===========
+
+A clone of 2bcae23, with ``build/`` a link to an empty cache folder and ``../shared``
+reachable so that ``lock`` compared, ran ``make signoff``, then ``make handoff`` and
+``make -j2 handoff-compare``, one after the other. The flow and the edit ran at the
+default six threads and the sign-off tool at ``-j 8``. While the base's flow ran, a
+``signoff run --release`` of the development checkout (42 min at ``-j 8``) and a pair
+report on the development database (3 min) ran beside it, which is part of why the base
+took longer than the development run's.
 
 .. list-table::
    :header-rows: 1
@@ -19,49 +27,146 @@ What was run
      - Commit
      - Time
      - Result
-   * - ``make check-base`` in a clean clone with ``build/`` a link to an empty folder,
-       at six threads, with other runs beside it
-     - d198e06
-     - 2 h 25 min (06:05 to 08:30)
-     - release 1.1's flow rebuilt from its sources through the patch;
-       ``gds_digest: PASS 34 layers equal``
-   * - ``make check-base-fault`` in the same clone
-     - 1b9bba8
-     - 22 s
-     - one Metal2 box of the top cell moved by 0.01 um;
-       ``gds_digest: FAIL 1 of 34 layers differ: 10/0``, as it must
-   * - ``make eco``, then ``make signoff``, in the development checkout, whose
-       ``build/base/flow`` holds release 1.1's clean rebuild of the previous session
-       (its stamps match release 1.1's sources, so no stage was rebuilt and its digest
-       passed)
-     - 3f461c9
-     - 1 h 37 min 53 s: edit, routing in two attempts and GDS 15 min 35 s, the sign-off tool
-       1 h 1 min 33 s (DRC 3,681 s), the own checks 20 min 45 s
-     - SIGNOFF PASS, 30 checks passed; every own check passed but ``make check-config-race``,
-       which failed as the pending list says; the target exited 0
-   * - ``make handoff``, then ``make handoff-compare``, on the same edited database
-     - 3f461c9
-     - 8 min 40 s and 5 min 36 s
-     - every view written and read back; every model within 1 ps of flat timing, the
-       clock-tree arcs within 0.01 ps, every stand-alone SDC within 0.5 ps
-   * - ``.ci/run`` on a clean clone with an empty ``HOME``
-     - 2eba80f
-     - 21 min 12 s
-     - passed: "1 passed, 0 failed"
-   * - ``.ci/run`` on a clean clone of the commit that adds this record, with an empty
-       ``HOME``
-     - 4ae9d00
-     - 20 min 12 s
-     - passed: "1 passed, 0 failed"
+   * - ``make signoff``: release 1.1's build sources through the patch, its flow from
+       empty in ``build/base``, and the digest check
+     - 2bcae23
+     - 3 h 7 min 37 s to ``final.gds`` (11:37:49 to 14:45:26 UTC); digest 21 s
+     - ``gds_digest: PASS 34 layers equal``
+   * - the same ``make signoff``: the edit, its routing and GDS
+     - 2bcae23
+     - 18 min 55 s (14:45:47 to 15:04:42)
+     - routed in two attempts, as in the development run; 7 masks changed
+   * - the same ``make signoff``: ``signoff run signoff/brx.toml -j 8 --record``
+     - 2bcae23
+     - 1 h 12 min 12 s (DRC 4,320 s)
+     - ``SIGNOFF PASS brx: 30 passed; not applicable: rebuilt, levels, faults,
+       record``. ``frozen`` 12 of 12 (0 changes on every item, the one listed clock
+       sink allowed); mutants 26 of 30 and 14 of 20 (the bar); DRC, LVS and antenna
+       clean. The 16 figures that ``--record`` wrote to ``runs/signoff.csv`` equal the
+       committed ones digit for digit (``git diff`` empty)
+   * - the same ``make signoff``: the own checks
+     - 2bcae23
+     - 28 min 34 s (16:17:56 to 16:46:30); 5 h 8 min 41 s for the whole target
+     - every one passed but ``make check-config-race``, which failed as the pending list
+       says; the target exited 0
+   * - ``make handoff``
+     - 2bcae23
+     - 12 min 32 s, beside a CI dry run
+     - exit 0, every view written and read back
+   * - ``make -j2 handoff-compare``
+     - 2bcae23
+     - 6 min 42 s
+     - exit 0: every model of each mode and corner within 0.0000 ns of flat timing,
+       the clock-tree arcs within 0.0000 ns, every stand-alone SDC within 0.0005 ns;
+       tolerance 0.001 ns
+   * - ``make flow-pair-report`` with ``FLOW_DIR=build/eco``, on the sign-off's parasitics
+     - 2bcae23
+     - 2 min 53 s, beside the own checks
+     - the worst path of each clock pair (below), equal to the development run's
+   * - ``make doc-picture``
+     - 2bcae23
+     - 1 min 3 s, beside the sign-off tool
+     - ``doc/images/eco.png``, ``final.png`` and ``placed.png``
 
-Two earlier attempts of the edit failed the sign-off and were fixed before this run
-(below, "Faults found on the way").
+The edited database, its DEF and its netlist are byte for byte those of the development
+run below, and its GDS equals that run's on all 34 layers (the files differ only in the
+header's date), so the figures of both runs agree to the last digit. The recorded figures
+that ``--record`` wrote equal the committed ``runs/signoff.csv``, so the file is
+unchanged.
+
+Release 1.1 against release 1.2
+===============================
+
+Release 1.1's figures are from its release run (record "Release 1.1"), release 1.2's
+from this one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - spare cells in use, by kind (of 94 each)
+     - none
+     - flip-flop 1, NAND2 1, NOR2 3, MUX2 4, inverter 1; buffer, delay cell and
+       diode none
+   * - spare cells in use, by group
+     - none
+     - c7r2 (``hclk``) 7: the flip-flop, NAND2, two NOR2, two MUX2, inverter;
+       c7r1 (``clk_rx_d4``) two MUX2; c7r3 (``clk_rx_d4``) one NOR2
+   * - nets rerouted
+     - \-
+     - 30: 21 routed whole (9 new, 3 read mux outputs, the gated clock leaf that the
+       flip-flop left, 6 spare ties, 2 nets in the way), 9 with a branch added
+   * - masks changed
+     - \-
+     - 7 of 34 GDS layers: Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4
+   * - ``frozen``
+     - not run
+     - 12 of 12 items: 0 cells added, removed, resized or moved; ports, pins, pin
+       order, outline and placement held; front end and cells unchanged; Via4, Metal5,
+       TopVia1 and TopMetal1 unchanged; one clock sink moved (``spare_c7r2_flop_1``,
+       listed under ``except``)
+   * - verdict of ``make signoff``
+     - OPEN, mutants on the pending list (25 of 30)
+     - PASS, 30 checks (mutants 26 of 30, control 14 of 20, the bar)
+   * - setup, worst, func at slow
+     - +0.047 ns
+     - +0.047 ns, the same ``u_derot`` path
+   * - setup at typ and fast, func
+     - not recorded
+     - +2.440 and +2.933 ns
+   * - hold, worst, at fast / at slow
+     - +0.051 / +0.140 ns
+     - +0.051 / +0.140 ns
+   * - the edit's paths, worst
+     - \-
+     - setup +3.806 ns (``u_ahb.address[9]`` to ``hrdata[1]``), hold +0.141 ns (the
+       flip-flop's scan output)
+   * - ``hclk`` to ``hclk`` setup, worst (output budget)
+     - +4.294 ns to ``hrdata[7]``
+     - +3.806 ns to ``hrdata[1]``, through the ID mux
+   * - ``clk_rx_d2`` to ``clk_rx_d4`` setup, worst
+     - +3.937 ns (register)
+     - +3.180 ns (``u_cdc.u_gate_write`` enable, newly capped at 7.353 ns)
+   * - skew with OCV at slow: ``clk_rx`` / ``clk_rx_d2`` / ``clk_rx_d4`` / ``hclk``
+     - 0.473 / 0.374 / 0.389 / 0.218 ns
+     - 0.473 / 0.374 / 0.389 / 0.218 ns, ``hclk`` with the reused flip-flop
+   * - insertion at the late arrival: ``clk_rx`` / ``clk_rx_d2`` / ``clk_rx_d4`` / ``hclk``
+     - 2.584 / 2.539 / 2.484 / 1.288 ns
+     - 2.584 / 2.539 / 2.484 / 1.289 ns
+   * - skew reported at fast (``clk_rx``) and in shift
+     - 0.308 and 0.524 ns
+     - 0.308 and 0.524 ns
+   * - power on the workload, slow
+     - 37.609 mW
+     - 37.612 mW
+   * - static IR drop, VDD / VSS
+     - 0.34% / 0.11%
+     - 0.335% (3.62 mV) / 0.111% (1.2 mV)
+   * - wire length
+     - 2.458 m
+     - 2.461 m
+   * - sign-off DRC, LVS, antenna
+     - clean
+     - clean
+   * - flow to GDS from empty, six threads
+     - 2 h 12 min (clean rebuild)
+     - 3 h 8 min for the base, then 19 min for the edit
+   * - sign-off tool / own checks
+     - 1 h 12 min 25 s (clean rebuild, DRC 3,305 s) / 19 min 10 s
+     - 1 h 12 min (DRC 4,320 s) / 28 min 34 s
+   * - ``make handoff`` / ``handoff-compare``
+     - 6 min 55 s / 7 min 46 s (clean rebuild)
+     - 12 min 32 s / 6 min 42 s
 
 The edit
 ========
 
-``eco/release-1.2/nets.py`` simulated the released netlist with 8,192 random patterns
-and found the nets of each function the edit needs. ``edit.tcl`` took the one with the
+The release run's edit summary and routing log equal the development run's line for line
+(runs/excerpts/release-1.2-dev-edit.txt). ``eco/release-1.2/nets.py`` simulated the
+released netlist with 8,192 random patterns and found the nets of each function the edit
+needs. ``edit.tcl`` took the one with the
 fewest loads at the level it needs:
 
 =========================  ==================================  =====  ===========
@@ -151,44 +256,214 @@ above are net of the shapes that the whole nets lost and gained). ``[frozen] lay
 Via4, Metal5, TopVia1 and TopMetal1 in the sign-off, and ``base_layers`` the front end and
 the cells.
 
+Setup and hold by clock pair
+============================
+
+``make flow-pair-report`` gives the worst setup path at slow and the worst hold path at
+fast of each clock pair, ports included, in both modes, on the sign-off's parasitics
+(runs/excerpts/release-1.2-pairs.txt, beside release 1.1's
+runs/excerpts/release-1.1-pairs.txt). Every pair is met. These pairs moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, check, launch to capture
+     - Release 1.1
+     - Release 1.2
+     - Cause
+   * - func setup, ``hclk`` to ``hclk`` and to ports
+     - +4.294 ns to ``hrdata[7]``
+     - +3.806 ns to ``hrdata[1]``
+     - the ID mux in front of ``hrdata[1]``'s output buffer; the path from
+       ``u_ahb.address[9]`` arrives at 6.840 ns against the 10 ns output budget
+   * - shift setup, ``hclk`` to ports
+     - +17.694 ns
+     - +17.206 ns to ``hrdata[1]``
+     - the same mux
+   * - func setup, ``clk_rx_d2`` to ``clk_rx_d4``
+     - +3.937 ns (register)
+     - +3.180 ns (``u_cdc.u_gate_write`` enable)
+     - the divided-clock gate caps of design review W1, a constraint change; the
+       layout of the path is release 1.1's
+   * - func hold, ports to ``hclk`` (``scan_in[7]``)
+     - +0.106 ns
+     - +0.100 ns
+     - the reused flip-flop's clock pin joined the leaf ``clknet_5_13__leaf_hclk_regs``,
+       whose other sinks now clock 6 ps later
+   * - func hold, ``hclk`` to ports; shift hold, ``hclk`` to ports and ports to ``hclk``
+     - +0.316, +0.094 and +0.092 ns
+     - +0.323, +0.101 and +0.086 ns
+     - the same leaf
+
+The worst setup (+0.047 ns, ``u_derot``) and the worst hold (+0.051 ns at fast) of the
+block are release 1.1's own paths, untouched by the edit. Other pairs moved by 1 ps at
+most (``clk_rx`` to ``clk_rx_d2`` setup +1.261 against +1.262 ns, a change of the
+clock tree's extraction near the rerouted leaf) or kept their figure.
+
+Paths through the reused flip-flop and the muxes
+================================================
+
+``eco/paths.tcl``, run by ``make signoff`` after the sign-off tool, reports the worst
+path through each new net and through the flip-flop's output, setup at slow and hold at
+fast in functional mode, on the sign-off's parasitics of the edited database (the full
+path reports of the flip-flop and the ``hrdata[1]`` mux are in
+runs/excerpts/release-1.2-paths.txt):
+
+.. code-block:: text
+
+   Setup at slow_1p08V_125C
+   through               start                          end                 arrival    slack
+   spare_c7r2_nand2_0/Y  hwdata[4]                      spare_c7r2_flop_1    12.466    7.717
+   spare_c7r2_nor2_0/Y   hwdata[4]                      spare_c7r2_flop_1    12.466    7.717
+   spare_c7r2_mux2_1/X   hwdata[4]                      spare_c7r2_flop_1    12.466    7.717
+   spare_c7r2_nor2_1/Y   hwdata[4]                      spare_c7r2_flop_1    12.466    7.717
+   spare_c7r2_inv_1/Y    hwdata[4]                      spare_c7r2_flop_1    12.466    7.717
+   spare_c7r2_flop_1/Q   spare_c7r2_flop_1              hrdata[4]             2.360    8.286
+   spare_c7r3_nor2_1/Y   u_ahb.address[9]               hrdata[4]             5.444    5.203
+   spare_c7r2_mux2_0/X   u_ahb.address[9]               hrdata[4]             6.435    4.211
+   spare_c7r1_mux2_1/X   u_ahb.address[9]               hrdata[0]             6.794    3.852
+   spare_c7r1_mux2_0/X   u_ahb.address[9]               hrdata[1]             6.840    3.806
+
+   Hold at fast_1p32V_m40C
+   spare_c7r2_nand2_0/Y  u_ahb.write_phase              spare_c7r2_flop_1     0.864    0.413
+   spare_c7r2_nor2_0/Y   u_ahb.write_phase              spare_c7r2_flop_1     0.864    0.413
+   spare_c7r2_mux2_1/X   spare_c7r2_flop_1              spare_c7r2_flop_1     0.749    0.309
+   spare_c7r2_nor2_1/Y   spare_c7r2_flop_1              spare_c7r2_flop_1     0.749    0.309
+   spare_c7r2_inv_1/Y    spare_c7r2_flop_1              spare_c7r2_flop_1     0.749    0.309
+   spare_c7r2_flop_1/Q   spare_c7r2_flop_1              spare_c7r2_flop_0     0.630    0.141
+   spare_c7r3_nor2_1/Y   u_ahb.address[3]               hrdata[4]             1.293   10.759
+   spare_c7r2_mux2_0/X   spare_c7r2_flop_1              hrdata[4]             0.859   10.324
+   spare_c7r1_mux2_1/X   u_ahb.address[3]               hrdata[0]             1.075   10.540
+   spare_c7r1_mux2_0/X   u_ahb.sync_errors[1]           hrdata[1]             1.056   10.521
+
+The setup paths into the flip-flop start at ``hwdata[4]``, whose input budget puts its
+arrival late in the ``hclk`` cycle, and still have 7.7 ns to spare. The tightest hold is
+the flip-flop's scan output into the next register of chain 7 (``spare_c7r2_flop_0``),
++0.141 ns. The set path from the synchronised rx reset flag goes through
+``spare_c7r2_nor2_1`` and ``spare_c7r2_inv_1``, where the flip-flop's own keep loop is
+the worst at +0.309 ns, so no spare delay cell was needed. The output paths' hold is
+checked against the ``hrdata`` hold budget and has over 10 ns.
+
+Skew and insertion delay with OCV
+=================================
+
+``make check-clocks`` in the release run (part of runs/excerpts/release-1.2-own-checks.txt)
+measures every clock pin of the edited database, the reused flip-flop among ``hclk``'s
+603, with the sign-off's way of extraction:
+
+.. code-block:: text
+
+   Clock trees at final, func mode, corner slow_1p08V_125C, held to the targets
+   clock       pins SRAM    early     late   skew limit          insertion limit          averaged
+   clk_rx      1382   16    2.039    2.584  0.473  0.60 met          2.584  2.70 met         0.314
+   clk_rx_d2   3084    2    2.061    2.507  0.374  0.60 met          2.539  3.00 met         0.249
+   clk_rx_d4   2174    0    2.024    2.484  0.389  0.60 met          2.484  3.00 met         0.235
+   hclk         603    0    1.041    1.289  0.218  0.60 met          1.289     -             0.131
+     clk_rx met: late spare_c1r5_flop_1/CLK 2.584 under clkbuf_leaf_28_u_replay/X,
+         early u_in.ahead_high[14]$_DFFE_PN0P_/CLK 2.039 under clkbuf_leaf_47_u_gate_root_registers/X,
+         common to clkbuf_u_gate_root/X, 0.072 ns removed
+     hclk met: late u_ahb.window_length[6]$_DFFE_PN0P_/CLK 1.289 under clkbuf_leaf_4_u_ahb.clk_config/X,
+         early u_cdc.u_data_fifo.read_pointer[4]$_DFFE_PN0P_/CLK 1.041 under clkbuf_5_7__f_u_cdc.clk_read/X,
+         common to clkbuf_0_hclk/X, 0.029 ns removed
+   crossing               kind  launch capture   skew limit
+   clk_rx > clk_rx_d2     data     207     213  0.456  0.60 met, and 3 input ports
+   clk_rx > clk_rx_d2     reset      1    1430  0.393  0.60 met
+   clk_rx > clk_rx_d4     data  only 2 input ports, shown only
+   clk_rx > clk_rx_d4     reset      1     912  0.405  0.60 met
+   clk_rx_d2 > clk_rx     data     116      98  0.461  0.60 met
+   clk_rx_d2 > clk_rx     gate       2       2  1.640     -  shown only
+   clk_rx_d2 > clk_rx_d4  data     210     210  0.456  0.60 met
+   clk_rx_d2 > clk_rx_d4  gate       1       3  1.616     -  shown only
+   clk_rx_d4 > clk_rx_d2  data      34      59  0.335  0.60 met
+   check_clocks: PASS
+   Clock trees at final, func mode, corner fast_1p32V_m40C, reported
+   clock       pins SRAM    early     late   skew limit          insertion limit          averaged
+   clk_rx      1382   16    0.885    1.225  0.308  0.60 reported     1.225  2.70 reported    0.235
+   clk_rx_d2   3084    2    0.912    1.142  0.198  0.60 reported     1.142  3.00 reported    0.128
+   clk_rx_d4   2174    0    0.897    1.110  0.183  0.60 reported     1.110  3.00 reported    0.113
+   hclk         603    0    0.434    0.554  0.119  0.60 reported     0.556     -             0.073
+   crossing               kind  launch capture   skew limit
+   clk_rx > clk_rx_d2     data     207     213  0.220  0.60 reported, and 3 input ports
+   clk_rx > clk_rx_d2     reset      1    1430  0.167  0.60 reported
+   clk_rx > clk_rx_d4     data  only 2 input ports, shown only
+   clk_rx > clk_rx_d4     reset      1     912  0.182  0.60 reported
+   clk_rx_d2 > clk_rx     data     116      98  0.226  0.60 reported
+   clk_rx_d2 > clk_rx     gate       2       2  0.748     -  shown only
+   clk_rx_d2 > clk_rx_d4  data     210     210  0.196  0.60 reported
+   clk_rx_d2 > clk_rx_d4  gate       1       3  0.737     -  shown only
+   clk_rx_d4 > clk_rx_d2  data      34      59  0.186  0.60 reported
+   check_clocks: REPORTED, every figure measured
+
+In shift mode, where the rx family is one clock, ``clk_rx`` reads 0.524 ns and ``hclk``
+0.218 ns, reported. Skew and insertion are release 1.1's on every rx clock, since the
+edit touched no rx clock net. On ``hclk`` the latest pin is 1 ps later than in release 1.1's run; the
+reused flip-flop's clock pin is neither the earliest nor the latest.
+
 Sign-off
 ========
 
-``signoff run signoff/brx.toml -j 8 --record`` gave ``SIGNOFF PASS brx: 30 passed; not
-applicable: rebuilt, levels, faults, record``, with its figures written to
-``runs/signoff.csv``. Against release 1.1's release run:
+``signoff run signoff/brx.toml -j 8 --record`` in the release run:
 
-======================================  ==========================  ==========================
-Figure                                  Release 1.1                 Release 1.2, development
-======================================  ==========================  ==========================
-verdict                                 OPEN, mutants on the list   PASS, 30 checks
-setup, worst at slow (func)             +0.047 ns                   +0.047 ns, the same path
-hold, worst at fast / slow              +0.051 / +0.140 ns          +0.051 / +0.140 ns
-setup at typ and fast (func)            not recorded here           +2.440 and +2.933 ns
-``frozen``                              not run                     12 of 12: 0 cells added,
-                                                                    removed, resized or moved,
-                                                                    30 nets rerouted, one clock
-                                                                    sink moved (listed)
-power on the workload                   37.6 mW                     37.61 mW
-static IR drop, worst rail              0.34%                       0.335% (3.62 mV)
-mutants, all / control                  25 / 15 of 30 / 20          26 / 15 of 30 / 20
-coverage, lines / branches              99.1 / 98.8%                99.15 / 98.77%
-sign-off DRC, LVS, antenna              clean                       clean
-time of the sign-off tool               55 min 38 s                 1 h 1 min (DRC 3,681 s)
-======================================  ==========================  ==========================
+.. code-block:: text
 
-The ``equiv`` check proved the edited netlist equal to the synthesis of release 1.2's RTL
-(``build/flow/synth.v``, release 1.1's synthesis settings) with no point left unproved
-(its ``points.txt`` is empty), and ``rtl`` to the RTL itself (106 of 24,511 points rest on
-random cycles in the correlator's adder trees, as before). ``gatesim`` ran all 11 bench
-runs on both netlists from four starts each. The mutant run drew the same survivors as
-release 1.1 in ``all`` (``brx_derot.sv:128``, ``brx_detect_sequencer.sv:69``,
-``brx_framer.sv:55``, ``brx_detect.sv:132``) and none in the new logic.
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  placement    3 of 3 items passed, 50 s
+   PASS  size         2 of 2 items passed, 54 s
+   PASS  structure    7 of 7 items passed, 66 s
+   PASS  antenna      1 of 1 items passed, 100 s
+   PASS  bench        15 of 15 items passed, 152 s
+   PASS  parasitics   3 of 3 items passed, 206 s
+   PASS  electrical   19 of 19 items passed, 213 s
+   PASS  grid         7 of 7 items passed, 218 s
+   PASS  corners      12 of 12 items passed, 222 s
+   PASS  slack        42 of 42 items passed, 224 s
+   PASS  macros       7 of 7 items passed, 245 s
+   PASS  equiv        6 of 6 items passed, 270 s
+   PASS  crossings    9 of 9 items passed, 275 s
+   PASS  coverage     3 of 3 items passed, 287 s
+   PASS  frozen       12 of 12 items passed, 382 s
+   PASS  exceptions   3 of 3 items passed, 427 s
+   PASS  constrained  19 of 19 items passed, 429 s
+   PASS  clocks       22 of 22 items passed, 429 s
+   PASS  sdc          21 of 21 items passed, 431 s
+   PASS  power        4 of 4 items passed, 697 s
+   PASS  lvs          10 of 10 items passed, 1210 s
+   PASS  routing      6 of 6 items passed, 1970 s
+   PASS  ir           2 of 2 items passed, 2093 s
+   PASS  gatesim      22 of 22 items passed, 2123 s
+   PASS  mutants      2 of 2 items passed, 2498 s
+   PASS  rtl          7 of 7 items passed, 2715 s
+   PASS  drc          3 of 3 items passed, 4320 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS brx: 30 passed; not applicable: rebuilt, levels, faults, record
 
-With the caps of W1, the unit gates' enables read, on the edited database with the
-sign-off's slow parasitics (an OpenROAD session with ``flow/scripts/load.tcl``, the
-functional SDC and ``build/signoff/brx/parasitics/slow_1p08V_125C.spef``, reading each
-enable's ``slack_max`` and ``slack_min``)::
+The ``equiv`` check proved the edited netlist equal to the synthesis of release 1.2's
+RTL (``build/flow/synth.v``, release 1.1's synthesis settings) with no point left
+unproved, and ``rtl`` to the RTL itself. ``gatesim`` ran every bench run on both
+netlists. ``frozen`` compared the edited database with the base rebuilt in the same
+run, whose GDS had equalled release 1.1's digest. The mutant draw caught 26 of 30 and 14
+of 20 in control logic, the bar exactly. The development run's draw caught 15 of 20,
+since ``brx_detect_estimator.sv:299`` was set aside as unobservable there and survives
+here. No mutant was drawn in the new logic.
+
+``signoff run signoff/brx.toml -j 8 --release``, the release bars with nothing open,
+ran on the development checkout at 2bcae23. Its sources are the release's, and its
+``build/eco``, made at 3f461c9, holds a final database, DEF and netlist that are byte for
+byte the release run's and a GDS equal to it on all 34 layers (the files differ only in
+the GDS header's date). It gave ``SIGNOFF PASS brx: 31 passed; not applicable: rebuilt,
+levels, faults`` in 42 min 10 s, with ``goals`` (latency 2,326 of 2,400 cycles, one bit
+per ``clk_rx_d4`` cycle, die area under 2.9 mm²) and ``record`` (18 of 18 figures within
+2% of ``runs/signoff.csv``) passed. Its mutant draw also caught 26 of 30 and 14 of 20
+(excerpt runs/excerpts/release-1.2-release-bars.txt).
+
+With the caps of design review W1, the unit gates' enables read on the edited database
+with the sign-off's slow parasitics (the development run's figures, whose database the
+release run's equals)::
 
     u_cdc.u_gate_write.u_icg/GATE    setup slack 3.180 ns, hold slack 2.351 ns
     u_sync.u_gate.u_icg/GATE         setup slack 3.203 ns, hold slack 1.895 ns
@@ -197,66 +472,50 @@ enable's ``slack_max`` and ``slack_min``)::
     u_hb.u_gate.u_icg/GATE           setup slack 12.108 ns, hold slack 1.828 ns
     u_interp.u_gate.u_icg/GATE       setup slack 11.041 ns, hold slack 2.089 ns
 
-The ``clk_rx_d4`` gates' enables come from ``clk_rx_d2`` registers and now meet the
-7.353 ns cap with 3.18 ns to spare. No ``clk_rx_d4`` register feeds a ``clk_rx_d2``
-gate's enable, so those read against their own clock.
-
-Paths through the edit
-======================
-
-``eco/paths.tcl`` reported the worst path through each new net and through the
-flip-flop's output, with the sign-off's parasitics (excerpt
-``runs/excerpts/release-1.2-dev-paths.txt``):
-
-===========================  ==================  =========  ============
-Through                      Net                 Setup,     Hold,
-                                                 slow (ns)  fast (ns)
-===========================  ==================  =========  ============
-``spare_c7r2_nand2_0/Y``     clear, inverted     +7.717     +0.413
-``spare_c7r2_nor2_0/Y``      clear               +7.717     +0.413
-``spare_c7r2_mux2_1/X``      keep                +7.717     +0.309
-``spare_c7r2_nor2_1/Y``      hold, inverted      +7.717     +0.309
-``spare_c7r2_inv_1/Y``       next state          +7.717     +0.309
-``spare_c7r2_flop_1/Q``      the bit             +8.286     +0.141
-``spare_c7r3_nor2_1/Y``      STATUS read         +5.203     +10.759
-``spare_c7r2_mux2_0/X``      ``hrdata[4]``       +4.211     +10.324
-``spare_c7r1_mux2_1/X``      ``hrdata[0]``       +3.852     +10.540
-``spare_c7r1_mux2_0/X``      ``hrdata[1]``       +3.806     +10.521
-===========================  ==================  =========  ============
-
-The tightest hold is the flip-flop's own scan output into the next register of chain 7
-(+0.141 ns); the loop through its keep mux has +0.309 ns at fast, so no delay cell was
-needed. The setup figures are on ``hclk`` (20 ns), the output paths against the 10 ns
-output budget, and the worst of them, ``u_ahb.address[9]`` to ``hrdata[1]``, arrives at
-6.840 ns.
+The pair report above finds the same worst enable (+3.180 ns) in the release run.
 
 Own checks
 ==========
 
-``make signoff`` ran every own check on ``build/eco`` (excerpt
-``runs/excerpts/release-1.2-dev-own-checks.txt``):
+``make signoff`` ran these after the sign-off tool on ``build/eco``
+(runs/excerpts/release-1.2-own-checks.txt):
 
-* ``check-clocks``: met at slow in func, with the same figures as release 1.1: skew
-  ``clk_rx`` 0.473, ``clk_rx_d2`` 0.374, ``clk_rx_d4`` 0.389 and ``hclk`` 0.218 ns,
-  crossings at most 0.461 ns, insertion 2.584 ns on ``clk_rx`` and 2.539 and 2.484 ns on
-  the divided clocks. ``hclk`` counts 603 pins, the reused flip-flop among them on its
-  new leaf. Reported: 0.308 ns at fast, 0.524 ns in shift.
-* ``check-keepout``: PASS, Metal5 included.
-* ``check-floorplan-routed``: PASS, every item as in release 1.1.
-* ``check-scan`` on the edited database: every chain shifted, chain 7 with 603
-  flip-flops on ``hclk``, the reused one included.
-* ``check-four-state``: PASS. ``check-config-race``: failed, as listed.
-* ``check-kit-drc``: no marker. ``check-gds-outline``: every shape on 34 layers inside
-  the outline. ``check-kit-drc-abutment``: no marker.
-* masks: ``gds_digest: 7 of 34 layers changed: 8/0 10/0 19/0 29/0 30/0 49/0 50/0``.
+.. code-block:: text
 
-``make handoff`` then wrote every view from the edited database and read them back,
-211 ports in the netlists, the abstract, the 12 models and the pin table, and the
-netlist with supplies against the database. ``make handoff-compare`` found every arc of
-every model within 0.0000 ns of flat timing (726 in func, 780 in shift at each corner),
-each stand-alone SDC within 0.5 ps, and the clock-tree arcs equal to flat timing. The
-insertion delays of the models (every flip-flop and SRAM clock pin, the port's driver
-not counted):
+   check_clocks: PASS              slow func, held (above); fast and shift reported
+   check_keepout: PASS             Metal5 inside the square: 0.0 um2 of 48400 um2, from 0 nets
+   FLOORPLAN CHECK PASS            inset 2.88/3.78 um, nine SRAMs, 47 spare groups, 752 spare
+                                   cells, 0 signal shapes above Metal5, TopMetal2 free
+   scan shift: PASS                eight chains (955, 957, 943, 939, 939, 941, 946 on clk_rx,
+                                   603 on hclk with the reused flip-flop), 1,978 cycles at 40 ns
+   four-state: PASS                24 points known after both resets
+   check-config-race failed, as the pending list says (4 of 5 trials assert)
+   kit deck markers in final_brx_nwell_metaln.lyrdb: none
+   check_gds_outline: PASS, every shape on 34 layers lies inside the die outline
+   check_kit_drc_abutment: PASS, no marker in abutment_abutment_full.lyrdb
+   gds_digest: 7 of 34 layers changed: 8/0 10/0 19/0 29/0 30/0 49/0 50/0
+   eco paths: 10 new nets reported at slow and at fast (above)
+
+Each check has a fault target that makes it fail on a broken input. Those were run when
+each check landed and, for the base digest, in the development run (``make
+check-base-fault`` failed on one moved Metal2 shape, layer 10/0 alone); they were not run
+again in the release run.
+
+Hand-off views
+==============
+
+``make handoff`` wrote every view from the edited database and read each back
+(runs/excerpts/release-1.2-handoff.txt): the GDS with the SRAM layouts, the LEF, the
+netlists with and without supplies, twelve timing models (early and late, func and shift,
+slow, typical and fast), SPEF at each corner, an SDC for each mode and corner and the pin
+table. The netlist with supplies agreed with the database on 438,948 pins, 252,791 of
+them supply pins (release 1.1: 438,939, the nine more being the edit's new connections),
+and every view names the same 211 ports. ``make handoff-compare`` held every model to
+flat timing, 726 figures a corner in func and 780 in shift, with the largest difference
+under 0.05 ps against the 1 ps tolerance, the clock-tree arcs equal, and each stand-alone
+SDC's port slacks within 0.5 ps of the committed SDC's. The models' insertion delays
+(every flip-flop and SRAM clock pin, the port's driver not counted) equal the
+development run's and the integration notes' table:
 
 =============  ===============  ===============  ===============
 Clock pin      Slow             Typical          Fast
@@ -265,8 +524,59 @@ Clock pin      Slow             Typical          Fast
 ``hclk``       0.935-1.172 ns   0.595-0.754 ns   0.395-0.512 ns
 =============  ===============  ===============  ===============
 
+Layout
+======
+
+.. image:: ../doc/images/eco.png
+
+The edit in the release run's routed database, around ``u_ahb`` in the east of the
+die: the 21 nets routed whole in red, the 9 tapped nets with their branches in yellow,
+and the 10 spare cells in use in cyan, over the unchanged cells. ``make doc-picture`` at
+2bcae23 in the release run drew this picture and ``doc/images/final.png`` and
+``placed.png`` pixel for pixel as committed from the development run (ImageMagick
+``compare -metric AE``: 0 on each).
+
+Development run
+===============
+
+Before the release commit, the same targets ran in the development checkout (base
+rebuilt from empty at d198e06, edit and sign-off at 3f461c9):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Commit
+     - Time
+     - Result
+   * - ``make check-base`` in a clean clone, six threads, other runs beside it
+     - d198e06
+     - 2 h 25 min
+     - ``gds_digest: PASS 34 layers equal``
+   * - ``make check-base-fault`` in the same clone
+     - 1b9bba8
+     - 22 s
+     - one Metal2 box of the top cell moved by 0.01 um;
+       ``gds_digest: FAIL 1 of 34 layers differ: 10/0``, as it must
+   * - ``make eco``, then ``make signoff``, on that base
+     - 3f461c9
+     - 1 h 37 min 53 s: edit and routing 15 min 35 s, the sign-off tool 1 h 1 min 33 s,
+       the own checks 20 min 45 s
+     - SIGNOFF PASS, 30 checks (mutants 26 of 30 and 15 of 20); every own check passed
+       but ``make check-config-race``, as listed
+   * - ``make handoff``, then ``make handoff-compare``
+     - 3f461c9
+     - 8 min 40 s and 5 min 36 s
+     - every view written and read back, every model within 1 ps of flat timing
+   * - ``.ci/run`` on clean clones with an empty ``HOME``
+     - 2eba80f, 4ae9d00
+     - 21 min 12 s, 20 min 12 s
+     - passed: "1 passed, 0 failed"
+
+Its figures are the release run's. Its excerpts stay in runs/excerpts/release-1.2-dev-*.txt.
+
 Faults found on the way
-=======================
+-----------------------
 
 * The first edit took a NOR2 of group c6r2, whose tie ``spare_c6r2_tielo_0_out`` climbs to
   Metal5. Routed whole, it lost a Via4, and ``frozen`` failed ``layer/Via4`` and
@@ -276,17 +586,28 @@ Faults found on the way
 * The second run failed ``parasitics`` on ``net9079`` (``1 of 57183 loaded nets have no or
   partial parasitics``). Its branch ended on its driver's via stack 0.48 um away from the
   stack's point, and the extractor joins wire pieces only at shared points. ``route.py`` now
-  joins each branch to the old wire's nearest point on the same layer, and a routed copy
-  passed ``parasitics`` before this run.
+  joins each branch to the old wire's nearest point on the same layer.
 * The CI dry run of 706a212 failed the ``u_ahb`` unit bench, which expected ``STATUS`` at
   0x03 after power-up where release 1.2 reads 0x13, and the one of 1721f29 failed
   ``base-sources``: in a clean clone the build folder lies inside the checkout, where
   ``git apply`` skipped every path outside it without a word. Both were fixed.
 
-Not done
-========
+Open at this release
+====================
 
-* The release run from a clean checkout, and so a release commit.
-* ``make check-config-race`` fails (design review Y1), as the pending list says.
-* The diode mending and the delay cell on the set path did not act, since nothing
-  needed them.
+* ``make check-config-race`` fails (design review Y1): an rx reset that falls within a
+  register write's data phase can let the rx side take a mix of old and new
+  configuration words for 3 to 4 ``clk_rx_d2`` cycles. Release 1.1 behaves the same. A
+  metal-only release cannot change the handshake, so it stands in ``signoff/pending`` for
+  the next full-layer release.
+* The control mutant bar holds with no margin: 14 of 20 (the bar) in the release run and
+  in the ``--release`` run, and 15 of 20 in the development run, since one mutant
+  (``brx_detect_estimator.sv:299``) is set aside as unobservable in one draw and survives
+  in another.
+* Dynamic IR drop is not analysed.
+* The thinnest margins are release 1.1's and a metal-only release cannot move them:
+  setup +0.047 ns on the ``u_derot`` table path, hold +0.051 ns at fast, ``clk_rx``
+  insertion 2.584 ns against 2.7.
+* The edit's diode mending and the delay cell on the set path did not act, since nothing
+  needed them, so those branches of ``finish.tcl`` and ``edit.tcl`` did not run in this
+  release.

@@ -16,29 +16,28 @@ banks 0 to 7 in two columns, and the preamble buffer. The core stands 2.88 um in
 and 3.78 um inside its north and south edges. `make doc-picture` draws it, the routed design
 (`doc/images/final.png`) and the edit of release 1.2 (`doc/images/eco.png`) from `build/eco`.
 
-**Release 1.2 is in development and has no release commit yet.** It adds `STATUS[4]` (`RX_RESET_SEEN`, a sticky
+**Release 1.2 is commit 2bcae23, and it is signed off: its `make signoff` from a clean checkout with an empty build
+folder gives SIGNOFF PASS with 30 checks passed** (runs/release-1.2). It adds `STATUS[4]` (`RX_RESET_SEEN`, a sticky
 record of any rx reset, cleared by writing 1) and reads ID version 2 (0x4252_5802), as a metal-only change of
 release 1.1's layout made with spare cells alone, the way a change after tape-out is made. `rtl/`, `tb/` and the
 documents describe release 1.2. `make signoff` rebuilds release 1.1's database from its own sources in
-`build/base`, holds its GDS to release 1.1's per-layer digest, makes the edit in `build/eco` and runs the sign-off
-tool and every own check on it, and `make handoff` writes the views from the edited database. Its development run
-(runs/release-1.2, `make signoff` at 3f461c9 on a base rebuilt from empty at d198e06, whose GDS equalled release
-1.1's on all 34 layers) gave **SIGNOFF PASS** with 30 checks passed, `frozen` among them with no cell added,
-removed, moved or resized and Via4 to TopMetal1 unchanged, and every own check passed but the one listed below;
-`make handoff` and `make handoff-compare` passed on it. The release run, from a clean checkout of a release commit
-with an empty build folder, has not been made. What is open:
+`build/base`, holds its GDS to release 1.1's per-layer digest (all 34 layers equal in the release run), makes the
+edit in `build/eco` and runs the sign-off tool and every own check on it. `frozen` passed with no cell added,
+removed, moved or resized and Via4 to TopMetal1 unchanged; 7 masks changed (Metal1 to Metal4, Via1 to Via3), and 10
+of the 752 spare cells are in use. Every own check passed but the configuration race below, and `make handoff` and
+`make handoff-compare` passed on the edited database. `signoff run --release` on the same sources and an equal
+database also gave SIGNOFF PASS (31 checks, `goals` and `record` among them). To build it again, clone the
+repository into a clean folder, check out 2bcae23, make `build/` empty, and run `make signoff`, then `make handoff`
+(5 h 9 min for `make signoff` in the release run at six threads, 3 h 8 min of it release 1.1's flow). What is open:
 
-- The release run itself (`make signoff`, `make handoff`, `make handoff-compare` at the release commit, from
-  empty, about 4 h 30 min).
 - An rx reset against a configuration write (design review Y1): `make check-config-race` fails, since
   `a_hold_acknowledged` fires when `rst_rx_n` falls from 20 ns before to 40 ns after the end of a register
   write's data phase, and a pulse under about 9 ns inside the data phase can let the receiving side take a mix of
   old and new configuration words for 3 to 4 `clk_rx_d2` cycles. Release 1.1 is the same. A metal-only release
   cannot change the handshake, so it stands in `signoff/pending` for the next full-layer release.
-- Mutants: with the changed RTL the draw catches 26 of 30 (the bar) and 15 of 20 in control logic (bar 14) in the
-  development run's sign-off. An earlier run of the same RTL caught 14 of 20 in control logic, since one mutant
-  (`brx_detect_estimator.sv:299`) was set aside as unobservable in one run and survived in the other, so the
-  margin is one mutant at most.
+- Mutants: the draw catches 26 of 30 (the bar) and 14 of 20 in control logic (the bar) in the release run and in
+  the `--release` run, and 15 of 20 in the development run, since one mutant (`brx_detect_estimator.sv:299`) is set
+  aside as unobservable in one draw and survives in another. The control bar holds with no margin.
 - Dynamic IR drop is not analysed (the decaps are placed for it).
 - Met with thin margins, as in release 1.1: setup +0.047 ns on a `u_derot` table path, and `clk_rx` insertion
   2.584 ns against 2.7. A metal-only release cannot resize either.
@@ -62,10 +61,10 @@ a8cccd9, the chip team's change request for release 1.2.
 
 Figures are at slow_1p08V_125C with 5% OCV and the 3% setup uncertainty, hold at fast_1p32V_m40C, unless the row says
 otherwise. Release 1.1's come from its release run (runs/release-1.1, `make signoff` at 4b3af86), release 1.2's
-from its development run (runs/release-1.2, `make signoff` at 3f461c9 on the rebuilt base, which gave SIGNOFF PASS
-with 30 checks passed); release 1.2 has had no release run yet. Release 1.0's figures are in its own README.
+from its release run (runs/release-1.2, `make signoff` at 2bcae23 from an empty build folder). Release 1.0's figures
+are in its own README.
 
-| Target | Limit | Release 1.1 | Release 1.2, development run |
+| Target | Limit | Release 1.1 | Release 1.2 |
 | --- | --- | --- | --- |
 | Setup, every clock and crossing, routed and extracted, func and shift | slack >= 0 | met at every corner in both modes, worst +0.047 ns (`u_derot.table_phase[1]` to `u_derot.trig_sin_magnitude[3]`) | met, worst +0.047 ns, the same path; the edit's paths at least +3.806 ns (to `hrdata[1]`) |
 | Setup at placement, every clock pair (ideal clocks) | within 5% of each budget | worst +0.758 ns | the placement of release 1.1 |
@@ -73,16 +72,16 @@ with 30 checks passed); release 1.2 has had no release run yet. Release 1.0's fi
 | Slew, capacitance and fanout, every corner | within the kit's limits | met (19 of 19 items) | met (19 of 19 items) |
 | Skew within each clock, SRAM clock pins included, and at every rx-clock crossing (final database) | <= 0.6 ns at slow with OCV | met: clk_rx 0.473, clk_rx_d2 0.374, clk_rx_d4 0.389, hclk 0.218 ns, crossings at most 0.461 ns | met, the same figures with the reused flip-flop among hclk's 603 pins; reported: 0.308 ns at fast, 0.524 ns in shift |
 | Insertion delay clk_rx / divided clocks with the divider, at the late arrival | <= 2.7 / 3.0 ns | 2.584 / 2.539 and 2.484 ns | 2.584 / 2.539 and 2.484 ns; hclk 1.289 ns |
-| Static IR drop per rail, at slow on the workload | <= 3% | 0.34% on VDD, 0.11% on VSS (power 37.6 mW) | 0.34% (power 37.61 mW) |
+| Static IR drop per rail, at slow on the workload | <= 3% | 0.34% on VDD, 0.11% on VSS (power 37.6 mW) | 0.34% on VDD, 0.11% on VSS (power 37.61 mW) |
 | DRC and LVS (kit decks) | clean | sign-off DRC no marker, LVS clean, the kit's tables alone and with abutting neighbours no marker | sign-off DRC no marker, LVS clean, the kit's tables alone and with abutting neighbours no marker; every GDS shape inside the outline |
 | Keep-out: no cell, no Metal1 to Metal5 of the block | none | none (`make check-keepout`) | none; Metal5 unchanged |
-| Metal-only: no cell added, removed, moved or resized; masks held | none; Via4 to TopMetal1 unchanged | | none (`frozen`: 30 nets rerouted); 7 masks changed, Metal1 to Metal4 and Via1 to Via3; the GDS digest of every other layer unchanged |
+| Metal-only: no cell added, removed, moved or resized; masks held | none; Via4 to TopMetal1 unchanged | | none (`frozen` 12 of 12; 30 nets rerouted); 7 masks changed, Metal1 to Metal4 and Via1 to Via3; the GDS digest of every other layer unchanged |
 | Sample-to-bit latency | <= 2,400 clk_rx cycles | 2,326 | 2,326 |
 | Throughput | 1 bit per clk_rx_d4 cycle | 1.0 | 1.0 |
 | Dividers' phase after reset and after scan shift | designed phase | shown by the dividers run and the u_clkgen assertions | the same bench |
 | Gate-level simulation, equivalence, register-by-register check against the RTL | pass | pass | pass, against release 1.2's RTL and its synthesis with release 1.1's settings |
 | Coverage (lines, branches) | 90% | 99.1%, 98.8% | 99.2%, 98.8% |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 25 of 30 / 15 of 20, missed | 26 of 30 / 15 of 20, met (14 of 20 in an earlier run of the same RTL) |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 25 of 30 / 15 of 20, missed | 26 of 30 / 14 of 20, met with no margin (15 of 20 in the development run of the same RTL) |
 | Cells | about 32,000 | 43,683 logic cells; 58,288 placed with 958 hold buffers and 940 spare and tie cells, 978,842 um2, 64.2% of the inset core | the same cells, 10 spare cells now in use |
 
 ## Building and testing
