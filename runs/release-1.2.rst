@@ -67,6 +67,11 @@ took longer than the development run's.
      - 2bcae23
      - 1 min 3 s, beside the sign-off tool
      - ``doc/images/eco.png``, ``final.png`` and ``placed.png``
+   * - ``.ci/run`` on a clean clone with an empty ``HOME``, holding this record's files but
+       for the hand-off figures of this record and its hand-off excerpt
+     - a44bb53 less those two text files
+     - 23 min 56 s, beside ``make handoff``
+     - passed: "1 passed, 0 failed"
 
 The edited database, its DEF and its netlist are byte for byte those of the development
 run below, and its GDS equals that run's on all 34 layers (the files differ only in the
