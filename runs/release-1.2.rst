@@ -578,7 +578,7 @@ rebuilt from empty at d198e06, edit and sign-off at 3f461c9):
      - 21 min 12 s, 20 min 12 s
      - passed: "1 passed, 0 failed"
 
-Its figures are the release run's. Its excerpts stay in runs/excerpts/release-1.2-dev-*.txt.
+Its figures are the release run's. Its excerpts stay in ``runs/excerpts/release-1.2-dev-*.txt``.
 
 Faults found on the way
 -----------------------
