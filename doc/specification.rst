@@ -304,7 +304,10 @@ and the sample is multiplied by ``exp(-j phi)``. The NCO starts when the
 replay index reaches ``est_start - 6``, so the phase is exact from
 ``est_start - 4`` on, which gives the interpolator its history before
 ``T0``. The NCO counts cycles, not indices, and an RTL assertion checks
-that ``rep_index`` steps by one per cycle during a burst.
+that ``rep_index`` steps by one per cycle during a burst. The start
+compare and its delay line are cleared while the unit is disarmed, so each
+burst starts from its own trigger whatever the last burst left when the
+gate closed.
 
 Sine and cosine come from one quarter-wave table of 256 entries of 11 bits,
 addressed by the top 10 bits of the phase and read twice. The entries are

@@ -117,6 +117,8 @@ module brx_derot (
   end
 
   // Burst start, from a compare one sample early
+  // The compare and the start delay are cleared while disarmed, because trigger_word still holds
+  // the last burst's value on the arming edge and the gate can close with either of them set.
   logic                start_hit;
   logic                nco_start;
   logic                started;
@@ -132,9 +134,9 @@ module brx_derot (
       start_delay <= '0;
       sample_valid <= 1'b0;
     end else begin
-      start_hit <= pick_index == trigger_index;
+      start_hit <= armed & (pick_index == trigger_index);
       started <= armed & (started | nco_start);
-      start_delay <= {start_delay[NCO_LEAD-2:0], nco_start};
+      start_delay <= armed ? {start_delay[NCO_LEAD-2:0], nco_start} : '0;
       sample_valid <= armed & (sample_valid | start_delay[NCO_LEAD-1]);
     end
   end
