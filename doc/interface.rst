@@ -63,7 +63,8 @@ also restarts the preamble search, which then needs 512 raw samples to
 fill again before a peak is accepted. An invalid even sample from the start
 of a burst's preamble (``T0``, defined under Descriptor stream) up to the
 confirmation of its peak, at about ``T0 + 600``, therefore makes the
-receiver miss the burst, and nothing of it is delivered or counted. From
+receiver miss the burst. Nothing of it is delivered, and it may be
+counted in ``PEAKS_DETECTED`` and ``BURSTS_ABANDONED``. From
 the sample that reaches the detector in the cycle of the confirmation on,
 and at every odd index, an invalid sample is only read as zero. For
 example, with ``T0 = 10,000`` an invalid sample at ``n = 10,300`` loses the
@@ -194,7 +195,9 @@ which the sync word ends, and the sync word is found only if it ends
 within the limit. In a burst with no filler bits between the preamble and
 the sync word the count is 192 (128 preamble bits and 64 sync-word bits),
 so a limit of 192 finds it and a limit of 191 abandons the burst. With 32
-filler bits the count is 224. The sync word is sent bit 63 first.
+filler bits the count is 224. The preamble is 0xCD98 sent eight times,
+bit 15 first, and the sync word is sent bit 63 first. ``SYNC_WORD`` bits
+63:48 must not be 0xCD98.
 
 ``STATUS[1:0]`` is the sequencer state (0 idle, 1 acquire, 2 estimate,
 3 detect). ``STATUS[2]`` is high from a register write, an ``hresetn`` or an
@@ -298,13 +301,14 @@ w3    [15:0]   word count
 
 * ``est_freq`` is the derotator's NCO step per raw sample in units of
   2 pi / 2^24 rad. A positive value means the received carrier was above
-  nominal. For example, 100 kHz gives 100e3 / 136e6 x 2^24 = 12,337.
+  nominal. For example, 100 kHz gives 100e3 / 136e6 x 2^24 = 12,336.
 * ``est_tau`` is the burst's start within a bit, in 1/256 raw sample, from
   0 to 1023, with ``T0 = est_start + est_tau/256``. ``est_start`` is ``T0``
   rounded down to a multiple of 4 (low 16 bits). It is not sent, but it
   can be rebuilt from ``est_peak_index``, below.
 * ``est_phase`` is the carrier phase at raw sample ``est_start``, in units
-  of 2 pi / 2^16.
+  of 2 pi / 2^16. It assumes a transmitter whose precoder starts each burst
+  from a(-1) = a(-2) = +1, with k = 0 at the first preamble bit.
 * ``est_peak_index`` is the raw index (low 16 bits, always even) of the
   decimated sample at which the correlation peaked, near the end of the
   preamble. It is about ``T0 + 510``. ``est_peak_mag`` is the metric at the
@@ -324,10 +328,10 @@ Admission and a full FIFO
 =========================
 
 The receiver cannot stall, and a burst is admitted to the FIFOs whole or
-not at all. The data FIFO and the descriptor FIFO hold 16 words each (four
-descriptors). When the sync word is found, the burst is admitted only if
-the descriptor FIFO has at least four free words and the data FIFO at least
-two, one beyond the entry kept in reserve. Otherwise it is dropped, counted
+not at all. The data FIFO and the descriptor FIFO hold 16 words each behind
+the port's output register (four descriptors). When the sync word is found,
+the burst is admitted only if the descriptor FIFO has at least four free
+words and the data FIFO at least two, one beyond the entry kept in reserve. Otherwise it is dropped, counted
 in ``BURSTS_DROPPED``, and nothing of it appears on either stream. The
 receiver then returns to acquire or idle at once.
 
@@ -339,9 +343,10 @@ always gets in with ``tlast``. Its descriptor has the overflow flag set and
 gives the number of words actually written. A packet is never merged with
 the next one.
 
-For example, with ``m_axis_tready`` held low from the middle of a 16-word
-burst, the sink later reads the words that fitted, then the last word with
-``tlast``, and a descriptor with flag 0 set and a word count below 16. With
+For example, with ``m_axis_tready`` held low from the start of a 32-word
+burst into empty FIFOs, the sink later reads the words that fitted, then the
+last word with ``tlast``, and a descriptor with flag 0 set and a word count
+below 32. With
 ``desc_tready`` held low over five bursts, four descriptors fit, and the
 fifth burst is dropped and counted.
 

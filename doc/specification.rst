@@ -1514,10 +1514,12 @@ Implementation status
 
 Release 1.2's release run (record "Release 1.2", commit 2bcae23, from an
 empty build folder) rebuilt release 1.1's database from its sources, found its
-GDS equal to the release's on every layer, made the metal-only edit and signed
-it off with SIGNOFF PASS: setup +0.047 ns and hold +0.051 ns as in release 1.1,
+GDS equal to the release's on every layer, made the metal-only edit and gave
+SIGNOFF PASS: setup +0.047 ns and hold +0.051 ns as in release 1.1,
 the edit's own paths at least +3.806 ns of setup at slow and +0.141 ns of hold
 at fast, and seven masks changed, Metal1 to Metal4 and Via1 to Via3.
+Release 1.2 is not signed off, because its own check ``make
+check-config-race`` fails (design review Y1).
 The rest of this section describes release 1.1, whose layout release 1.2
 keeps.
 

@@ -7,7 +7,9 @@ ID version 2, as a metal-only change of release 1.1's layout made with spare cel
 Its ``make signoff`` from a clean checkout gives SIGNOFF PASS with 30 checks passed.
 ``frozen`` passes with no cell added, removed, moved or resized, every own check passes
 but the configuration race on the pending list, and ``make handoff`` and
-``make handoff-compare`` pass on the edited database.
+``make handoff-compare`` pass on the edited database. Release 1.2 is not signed off,
+because a design is signed off only when the sign-off run and every own check pass, and
+``make check-config-race`` fails.
 
 Release run
 ===========

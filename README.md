@@ -16,8 +16,9 @@ banks 0 to 7 in two columns, and the preamble buffer. The core stands 2.88 um in
 and 3.78 um inside its north and south edges. `make doc-picture` draws it, the routed design
 (`doc/images/final.png`) and the edit of release 1.2 (`doc/images/eco.png`) from `build/eco`.
 
-**Release 1.2 is commit 2bcae23, and it is signed off: its `make signoff` from a clean checkout with an empty build
-folder gives SIGNOFF PASS with 30 checks passed** (runs/release-1.2). It adds `STATUS[4]` (`RX_RESET_SEEN`, a sticky
+**Release 1.2 is commit 2bcae23, and it is not signed off: its `make signoff` from a clean checkout with an empty
+build folder gives SIGNOFF PASS with 30 checks passed, but its own check `make check-config-race` fails** (design
+review Y1, below), and a design is signed off only when the sign-off run and every own check pass (runs/release-1.2). It adds `STATUS[4]` (`RX_RESET_SEEN`, a sticky
 record of any rx reset, cleared by writing 1) and reads ID version 2 (0x4252_5802), as a metal-only change of
 release 1.1's layout made with spare cells alone, the way a change after tape-out is made. `rtl/`, `tb/` and the
 documents describe release 1.2. `make signoff` rebuilds release 1.1's database from its own sources in
