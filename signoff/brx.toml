@@ -8,24 +8,10 @@ patience = 3
 # fixed phase, and every path among them is timed.
 related_clocks = [["clk_rx", "clk_rx_d2", "clk_rx_d4"]]
 
-# Release 1.2 is release 1.1's routed database with a metal-only edit (eco/release.mk).
-# Its RTL is synthesised with release 1.1's settings for the equivalence check.
 [files]
 synth = "build/flow/synth.v"
-odb = "build/eco/final.odb"
-gds = "build/eco/final.gds"
-
-# Against release 1.1's database, rebuilt from its own sources and held to its per-layer
-# digest, only wires and vias from Metal1 to Metal4 may change, and the spare cells'
-# connections. The reused spare flip-flop's clock pin leaves u_ahb's gated clock for a
-# leaf of the ungated hclk tree, so that the status bit is set while the configuration
-# gate is off.
-[frozen]
-start = "build/base/flow/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
-except = ["spare_c7r2_flop_1"]
-reason = "release 1.2 is a metal-only change made with spare cells alone, and its flip-flop needs an ungated clock"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"

@@ -105,9 +105,7 @@ and the flow through placement with its checks (`make ci-flow`: synthesis, floor
 for unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies in both modes, the
 floorplan targets check and `signoff run --early` on the placed database in both modes), then the scan shift
 simulation through every chain of the placed database (`make check-scan`), the four-state simulation of the RTL in
-Icarus (`make check-four-state`), and the patch back to release 1.1's build sources (`make base-sources`, which
-fails when a commit changed a build source without writing the patch again with `eco/release-1.1/sources.sh
-write`). CI runs it through `.ci/run`. Everything lands under `build/`, which may be a link to a cache folder.
+Icarus (`make check-four-state`). CI runs it through `.ci/run`. Everything lands under `build/`, which may be a link to a cache folder.
 
 Other entry points:
 
@@ -118,22 +116,20 @@ Other entry points:
 | `make flow-place`, `make flow-report` | the flow through placement, and its timing reports by clock pair |
 | `make flow-cts`, `make flow-groute`, `make flow-route`, `make flow-eco`, `make flow-final` | clock tree, global route, detailed route, the three ECO stages on extracted parasitics (repair, functional hold, shift-mode hold), and the final database with fill and GDS |
 | `make flow-pair-report`, `make flow-hold-report` | the worst setup and hold path of each clock pair on the sign-off's parasitics, and the hold buffers by stage, clock pair and pin kind |
-| `make base`, `make check-base`, `make check-base-fault` | release 1.1's flow in `build/base` from its sources (the tree with `eco/release-1.1/sources.patch` applied and checked against release 1.1's file list), the rebuilt GDS against release 1.1's per-layer digest, and the same check on a copy with one Metal2 shape moved, where it must fail |
-| `make eco` | release 1.2's edit on the base in `build/eco`: the tapped nets found in the released netlist, the spare cells connected, the new wiring routed on Metal1 to Metal4 with every other wire held, antennas checked, and the GDS |
-| `make signoff` | the base, its digest check and the edit, then the full `signoff run` on the edited database and every own check on it (hours) |
-| `make check-clocks`, `make check-keepout`, `make check-floorplan-routed` | skew and insertion delay, the keep-out, and the floorplan targets with the routed wires' layers; `make FLOW_DIR=build/eco ...` runs them on the release's database, as `make signoff` does |
+| `make signoff` | the whole flow to the final database and GDS in `build/flow`, then the full `signoff run` and every own check (`make own-checks`) on it (hours) |
+| `make check-clocks`, `make check-keepout`, `make check-floorplan-routed` | skew and insertion delay, the keep-out, and the floorplan targets with the routed wires' layers |
 | `make check-kit-drc` | the kit's own NWell and Metal DRC tables on the final GDS (about 8 minutes), which see the space between SRAMs that the sign-off's DRC reads as black boxes |
 | `make check-gds-outline`, `make check-kit-drc-abutment` | every shape of the final GDS inside the die outline (seconds), and the kit's NWell, Metal1, Metaln and TopMetal1 tables with neighbours abutting every edge (about 15 minutes) |
-| `make check-config-race` | the bench's run `config_race`, kept out of the sign-off's bench: an rx reset around the end of a register write; it fails today (design review Y1) |
+| `make check-config-race` | the bench's run `config_race`, kept out of the sign-off's bench: an rx reset around the end of a register write (design review Y1) |
 | `make flow-checks-caps-fault` | the placed-design checks on constraints whose d2 and d4 caps leave out the unit gates' enables, where they must fail |
 | `make flow-picture`, `make doc-picture` | the layout picture of the placed design, and the README's pictures of the release |
 | `make handoff` | the hand-off views from the release's final database, read back against each other, and the netlist with supplies against the database (below) |
 | `make handoff-compare` | every arc of the early and late models, the clock-tree arcs included, read as a chip tool reads them, against flat routed timing in each mode at each corner, and each corner's stand-alone SDC against the committed one |
-| `make check-scan-fault`, `make check-four-state-fault`, `make check-base-fault`, `make flow-checks-caps-fault`, `make handoff-fault`, `make handoff-compare-fault`, `make handoff-lvs-fault`, `make check-kit-drc-fault`, `make check-gds-outline-fault`, `make check-keepout-fault`, `make check-floorplan-fault` | each own check on a deliberately broken input, where it must fail |
+| `make check-scan-fault`, `make check-four-state-fault`, `make flow-checks-caps-fault`, `make handoff-fault`, `make handoff-compare-fault`, `make handoff-lvs-fault`, `make check-kit-drc-fault`, `make check-gds-outline-fault`, `make check-keepout-fault`, `make check-floorplan-fault` | each own check on a deliberately broken input, where it must fail |
 
 ## Hand-off views
 
-`make handoff` writes the views for chip integration into `build/handoff/` from the release's `build/eco/final.odb`
+`make handoff` writes the views for chip integration into `build/handoff/` from `build/flow/final.odb`
 and `final.gds`, in about ten minutes once the database is routed. None of them is committed. Their notes, in
 `brx_notes.txt`, give the insertion delays, the arcs that the models leave out and the keep-out's free area, and
 say that the GDS holds the SRAM layouts. The integration notes say how to read the models, and the comparison with
@@ -161,7 +157,7 @@ flat timing is in `runs/handoff-views-1.1.rst`.
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | ORFS synthesis settings, the project's own OpenROAD stages, and the hand-off views' scripts in `flow/handoff/` |
 | `scripts/` | the project's own checks: floorplan targets and spare groups, clocks with OCV, keep-out, GDS outline, scan shift, four-state simulation, the kit-deck counts alone and with abutting neighbours |
-| `eco/` | the release make file `release.mk`, the routing that holds the masks (`route.py`) and the ECO scripts' shared start; `release-1.1/`, release 1.1's build sources as a patch with their file list and its GDS digest; `release-1.2/`, the edit (nets, connections, routing, antenna check and picture). The metal-only trial and the ID version 2 trial on release 1.1 were retired with release 1.2; their records stay in `runs/` |
+| `eco/` | release 1.2's metal-only edit and the patch back to release 1.1's build sources, kept outside the build and CI; they run at commit 2bcae23, whose `make signoff` builds release 1.2 with them. The metal-only trial and the ID version 2 trial on release 1.1 were retired with release 1.2; their records stay in `runs/` |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the run table and records |
