@@ -1637,8 +1637,8 @@ The testbench is self-checking and written from this document and the
 interface document, not from the RTL. A reference model chains bit-true
 models of the decimator, detector, derotator, interpolator, trellis
 detector and framer and gives the expected payload and descriptors, and
-each unit has its own bench against its model. The top-level bench has ten
-runs, selected with ``+test=``:
+each unit has its own bench against its model. The top-level bench's runs
+are selected with ``+test=``:
 
 ================  ==========================================================================
 Run               What it covers
@@ -1681,6 +1681,15 @@ Run               What it covers
 ``gaps``          one invalid sample at each of five decimated positions around the peak
                   confirmation and one at an odd index. Burst missed or delivered as the model
                   predicts
+``rearm``         restarts, with each burst played where its trial needs it and checked
+                  whole against the channel. A chain of bursts 65,536 + 832 + d samples
+                  apart, each armed at the index of the one before's NCO trigger.
+                  ``hresetn`` 74 to 44 ns before the NCO starts, then the next burst. The
+                  whole set or ``FRAME_LENGTH`` alone written during a 3 to 5 us
+                  ``rst_rx_n``, at both request parities, then two bursts. ``rst_rx_n``
+                  for 2 to 100 ns with ``m_axis_tready`` low and a burst whole in the FIFOs
+                  or cut after its first word, then a second burst before the sink reads.
+                  Old words, closing words and the new packet must leave in that order
 ================  ==========================================================================
 
 Every run checks the AXI4-Stream rules on both streams, ``tvalid`` low
