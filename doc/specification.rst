@@ -1677,7 +1677,12 @@ Run               What it covers
                   trials). ``STATUS`` is read in every cycle after the reset, and bit 2
                   must be 1 at first, fall within 12 cycles and not rise again. A sync
                   word after 32 filler bits with limits 224 and 223.
-                  ``hresetn`` during a sync search
+                  ``hresetn`` during a sync search. Then 49 bursts without noise at up to
+                  100 kHz either way, most of them with 32 filler bits, over 24 carrier
+                  phases at -89,354 Hz and 12 at -100 kHz, each with the search limit at
+                  the end of its sync word. Every one must be delivered, with
+                  ``est_peak_index`` within 4 of ``T0 + 510`` and the other estimates
+                  within five times the noise-free rms error of the estimators
 ``gaps``          one invalid sample at each of five decimated positions around the peak
                   confirmation and one at an odd index. Burst missed or delivered as the model
                   predicts
