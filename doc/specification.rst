@@ -1655,7 +1655,12 @@ Run               What it covers
                   stays idle until ``ENABLE`` is set again
 ``windows``       slot windows: noise only, closing mid-preamble, closing just after the
                   preamble, a normal window, and ``rx_valid`` low for 8 samples inside and
-                  before a preamble
+                  before a preamble. Then another terminal's 40-word bursts with the sync
+                  word inverted, at 700 to 1,400 LSB without noise, each followed by our
+                  own one guard time later, at the default threshold: 8 pairs with the
+                  receiver listening throughout, and 6 with the window opening 1,500
+                  samples into the other burst and a search limit of 1,000. The counters
+                  must show no payload taken for a peak, and every own burst is delivered
 ``backpressure``  ``desc_tready`` low over five bursts and ``m_axis_tready`` low across burst
                   ends: an overflowing burst, a dropped burst and the counters
 ``ahb``           a write and a read in the first cycle after ``hresetn``, reset values, masks,
