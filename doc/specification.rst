@@ -1660,7 +1660,12 @@ Run               What it covers
                   stays idle until ``ENABLE`` is set again
 ``windows``       slot windows: noise only, closing mid-preamble, closing just after the
                   preamble, a normal window, and ``rx_valid`` low for 8 samples inside and
-                  before a preamble
+                  before a preamble. Then another terminal's 40-word bursts with the sync
+                  word inverted, at 700 to 1,400 LSB without noise, each followed by our
+                  own one guard time later, at the default threshold: 8 pairs with the
+                  receiver listening throughout, and 6 with the window opening 1,500
+                  samples into the other burst and a search limit of 1,000. The counters
+                  must show no payload taken for a peak, and every own burst is delivered
 ``backpressure``  ``desc_tready`` low over five bursts and ``m_axis_tready`` low across burst
                   ends: an overflowing burst, a dropped burst and the counters
 ``ahb``           a write and a read in the first cycle after ``hresetn``, reset values, masks,
@@ -1682,7 +1687,12 @@ Run               What it covers
                   trials). ``STATUS`` is read in every cycle after the reset, and bit 2
                   must be 1 at first, fall within 12 cycles and not rise again. A sync
                   word after 32 filler bits with limits 224 and 223.
-                  ``hresetn`` during a sync search
+                  ``hresetn`` during a sync search. Then 49 bursts without noise at up to
+                  100 kHz either way, most of them with 32 filler bits, over 24 carrier
+                  phases at -89,354 Hz and 12 at -100 kHz, each with the search limit at
+                  the end of its sync word. Every one must be delivered, with
+                  ``est_peak_index`` within 4 of ``T0 + 510`` and the other estimates
+                  within five times the noise-free rms error of the estimators
 ``gaps``          one invalid sample at each of five decimated positions around the peak
                   confirmation and one at an odd index. Burst missed or delivered as the model
                   predicts
