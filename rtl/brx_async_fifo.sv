@@ -12,8 +12,10 @@ module brx_async_fifo #(
   input  logic             read_clk,
   input  logic             read_clk_gated,
   input  logic             read_rst_n,
-  input  logic             read_clear,
   input  logic             write_pointer_valid,
+  input  logic             stop_load,
+  input  logic             stop_enable,
+  output logic             stop_current,
   input  logic             read_request,
   output logic [WIDTH-1:0] read_data,
   output logic             read_available
@@ -75,14 +77,22 @@ module brx_async_fifo #(
   );
 
   // Read side
-  assign read_available = write_pointer_valid & (read_pointer_gray != write_pointer_seen);
+  // While stop_enable is high the read side reads only up to the write pointer taken by
+  // stop_load. That register needs no reset, since it is only used after a load.
+  logic [4:0] write_pointer_stop;
+  logic [4:0] write_pointer_limit;
+
+  always_ff @(posedge read_clk)
+    if (stop_load)
+      write_pointer_stop <= write_pointer_seen;
+
+  assign write_pointer_limit = stop_enable ? write_pointer_stop : write_pointer_seen;
+  assign stop_current = write_pointer_seen == write_pointer_stop;
+  assign read_available = write_pointer_valid & (read_pointer_gray != write_pointer_limit);
   assign read_data = storage[read_pointer[3:0]];
 
   always_ff @(posedge read_clk_gated or negedge read_rst_n)
     if (!read_rst_n) begin
-      read_pointer <= '0;
-      read_pointer_gray <= '0;
-    end else if (read_clear) begin
       read_pointer <= '0;
       read_pointer_gray <= '0;
     end else if (read_request) begin

@@ -1,9 +1,10 @@
 // The data and descriptor FIFOs carry framed bursts from clk_rx_d4 to hclk, and both streams leave
 // from registers. A reset of either domain reaches the other only as a request, held until it is
 // acknowledged and seen through a synchroniser, so neither side misses a short reset. An rx reset
-// alone keeps the FIFO contents: the hclk side delivers them, closes the burst that the reset cut with
-// a zero word and an aborted descriptor, and then both sides clear their pointers together. After
-// hresetn the hclk side trusts nothing in the FIFOs and the write side clears them at once.
+// alone keeps the FIFO contents: the hclk side takes the write pointers as its stop and acknowledges,
+// so new bursts can be written at once, then delivers the words up to the stop, closes the burst that
+// the reset cut with a zero word and an aborted descriptor, and reads on. After hresetn the hclk side
+// trusts nothing in the FIFOs and the write side clears them at once.
 module brx_cdc (
   input  logic        clk_rx_d4,
   input  logic        rst_rx_n,
@@ -67,8 +68,11 @@ module brx_cdc (
   logic        desc_available;
   logic        data_pop;
   logic        desc_pop;
-  logic        read_clear;
   logic        read_trusted;
+  logic        stop_take;
+  logic        stop_enable;
+  logic        data_stop_current;
+  logic        desc_stop_current;
 
   read_state_t read_state;
 
@@ -83,10 +87,11 @@ module brx_cdc (
   );
 
   // Write side reset handshake
-  // The pointers are cleared while either handshake asks for it. write_ready rises only once the
-  // clear has ended, a round trip through both synchronisers after the pointers changed, so the hclk
-  // side never takes a write pointer that is still crossing.
-  assign write_clear = hclk_reset_request_seen | rx_reset_ack_seen;
+  // The pointers are cleared only for an hclk reset. write_ready rises once both handshakes are idle,
+  // a round trip through both synchronisers after the pointers last changed, so the hclk side never
+  // takes a write pointer that is still crossing, and every word after an rx reset lands behind the
+  // stop that the hclk side took for it.
+  assign write_clear = hclk_reset_request_seen;
 
   always_ff @(posedge clk_rx_d4 or negedge rst_rx_n)
     if (!rst_rx_n) begin
@@ -102,8 +107,11 @@ module brx_cdc (
       if (write_ready)
         write_ready <= ~hclk_reset_request_seen;
       else
-        write_ready <= ~rx_reset_request & ~write_clear & ~hclk_reset_ack;
+        write_ready <= ~rx_reset_request & ~rx_reset_ack_seen & ~write_clear & ~hclk_reset_ack;
     end
+
+  a_write_after_stop : assert property (@(posedge clk_rx_d4) disable iff (!rst_rx_n || scan_en)
+    !write_ready || (!rx_reset_request && !rx_reset_ack_seen && !hclk_reset_ack));
 
   brx_sync u_sync_rx_reset_ack (
     .clk   (clk_rx_d4),
@@ -137,8 +145,10 @@ module brx_cdc (
     .read_clk            (hclk),
     .read_clk_gated      (clk_read),
     .read_rst_n          (hresetn),
-    .read_clear          (read_clear),
     .write_pointer_valid (read_trusted),
+    .stop_load           (stop_take),
+    .stop_enable         (stop_enable),
+    .stop_current        (data_stop_current),
     .read_request        (data_pop),
     .read_data           (data_read_data),
     .read_available      (data_available)
@@ -157,8 +167,10 @@ module brx_cdc (
     .read_clk            (hclk),
     .read_clk_gated      (clk_read),
     .read_rst_n          (hresetn),
-    .read_clear          (read_clear),
     .write_pointer_valid (read_trusted),
+    .stop_load           (stop_take),
+    .stop_enable         (stop_enable),
+    .stop_current        (desc_stop_current),
     .read_request        (desc_pop),
     .read_data           (desc_read_data),
     .read_available      (desc_available)
@@ -194,53 +206,67 @@ module brx_cdc (
   );
 
   // Read side state
-  // READ_DRAIN waits three cycles before it may find the FIFOs empty, because the last write before an
-  // rx reset can reach the pointer synchroniser a little after the reset request does.
-  logic [1:0] drain_cycles;
+  // An rx reset request is taken after it has been seen for three cycles, because the last write
+  // before the reset can reach the pointer synchroniser a little after the request does. The stop is
+  // then the write pointers seen. A second rx reset during READ_DRAIN or READ_CLOSE is acknowledged at
+  // once if nothing was written after the stop, and otherwise waits for READ_RUN to take a new one.
+  logic [1:0] request_cycles;
+  logic       request_settled;
+  logic       stop_kept;
   logic       drained;
   logic       close_done;
 
   assign read_trusted = read_state != READ_WAIT;
-  assign drained = (drain_cycles == 2'd3) & ~data_available & ~desc_available;
-  assign read_clear = close_done;
+  assign stop_enable = (read_state == READ_DRAIN) | (read_state == READ_CLOSE);
+  assign request_settled = (request_cycles == 2'd3) & ~rx_reset_ack;
+  assign stop_take = request_settled & ((read_state == READ_RUN)
+                     | ((read_state == READ_WAIT) & ~hclk_reset_request & ~hclk_reset_ack_seen));
+  assign stop_kept = request_settled & stop_enable & data_stop_current & desc_stop_current;
+  assign drained = ~data_available & ~desc_available;
 
   always_ff @(posedge hclk or negedge hresetn)
     if (!hresetn) begin
       hclk_reset_request <= 1'b1;
       rx_reset_ack <= 1'b0;
       read_state <= READ_WAIT;
-      drain_cycles <= '0;
+      request_cycles <= '0;
     end else begin
       if (hclk_reset_ack_seen)
         hclk_reset_request <= 1'b0;
 
+      if (~rx_reset_request_seen | rx_reset_ack)
+        request_cycles <= '0;
+      else if (request_cycles != 2'd3)
+        request_cycles <= request_cycles + 2'd1;
+
+      // An rx reset during the hclk reset handshake needs no stop, because the write side will
+      // clear its pointers.
       if (~rx_reset_request_seen)
         rx_reset_ack <= 1'b0;
-      else if ((read_state == READ_WAIT) | close_done)
+      else if (((read_state == READ_WAIT) & hclk_reset_request) | stop_take | stop_kept)
         rx_reset_ack <= 1'b1;
 
       case (read_state)
         READ_WAIT: begin
-          if (write_ready_seen & ~hclk_reset_request & ~hclk_reset_ack_seen & ~rx_reset_request_seen & ~rx_reset_ack)
+          if (stop_take)
+            read_state <= READ_DRAIN;
+          else if (write_ready_seen & ~hclk_reset_request & ~hclk_reset_ack_seen & ~rx_reset_request_seen & ~rx_reset_ack)
             read_state <= READ_RUN;
         end
 
         READ_RUN: begin
-          drain_cycles <= '0;
-          if (rx_reset_request_seen)
+          if (stop_take)
             read_state <= READ_DRAIN;
         end
 
         READ_DRAIN: begin
-          if (drain_cycles != 2'd3)
-            drain_cycles <= drain_cycles + 2'd1;
           if (drained)
             read_state <= READ_CLOSE;
         end
 
         default: begin
           if (close_done)
-            read_state <= READ_WAIT;
+            read_state <= READ_RUN;
         end
       endcase
     end
@@ -248,16 +274,15 @@ module brx_cdc (
   // Read side clock gate
   brx_clock_gate u_gate_read (
     .clk         (hclk),
-    .enable      (data_available | desc_available | m_axis_tvalid | desc_tvalid
-                  | (read_state == READ_DRAIN) | (read_state == READ_CLOSE)),
+    .enable      (data_available | desc_available | m_axis_tvalid | desc_tvalid | stop_enable),
     .test_enable (scan_en),
     .clk_gated   (clk_read)
   );
 
   // Stream positions
   // They follow the words loaded into the output registers rather than the transfers, so the words
-  // that close a cut burst are known as soon as the FIFOs are empty. balance counts data packets
-  // loaded less descriptors loaded.
+  // that close a cut burst are known as soon as the FIFOs are empty up to the stop. balance counts
+  // data packets loaded less descriptors loaded.
   logic        data_room;
   logic        desc_room;
   logic        data_close;
@@ -284,6 +309,10 @@ module brx_cdc (
   assign desc_close = (read_state == READ_CLOSE) & ~data_open & desc_room
                       & ((desc_index != 2'd0) | (descriptor_owed & rx_running_seen));
   assign close_done = (read_state == READ_CLOSE) & ~data_open & (desc_index == 2'd0) & ~descriptor_owed;
+
+  // Closing words come only once the FIFOs are empty up to the stop, after every old word.
+  a_close_after_stop : assert property (@(posedge hclk) disable iff (!hresetn || scan_en)
+    !(data_close || desc_close) || (stop_enable && !data_available && !desc_available));
 
   assign data_load_last = data_close | data_read_data[32];
   assign desc_load_last = desc_close ? (desc_index == 2'd3) : desc_read_data[32];
