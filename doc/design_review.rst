@@ -176,7 +176,7 @@ Second review
      - The rx reset reaches ``hclk`` only through a synchroniser. The
        ``hclk`` side holds the offered word until it is accepted, delivers
        what the FIFOs hold (P5), closes any open packet on either stream
-       with flagged words, then clears. Fixed.
+       with flagged words, then reads on with no pointer cleared. Fixed.
      - rx reset with a word on offer in ``resets``, the rx reset cases of
        the ``u_cdc`` unit bench
    * - S2

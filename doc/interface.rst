@@ -364,6 +364,7 @@ both streams offered at once                       independent, the order is fre
 data FIFO full                                     middle words lost, ``tlast`` kept, overflow flag in the descriptor
 descriptor FIFO full at a sync word                burst dropped whole and counted
 ``rst_rx_n`` alone mid-transfer                    FIFO contents still delivered, the cut burst closed (below)
+burst after ``rst_rx_n`` with old words waiting    admitted by the free counts, delivered after the closing words (below)
 ``hresetn`` alone mid-transfer                     both streams' ``tvalid`` low at once, the receiver drops its burst
 both resets at once                                FIFOs discarded, the order of release is free
 AHB access in the first cycle after ``hresetn``    taken normally
@@ -390,17 +391,16 @@ only once the rx family runs again, about 2 ``clk_rx_d4`` and 2 ``hclk``
 cycles after its release. A word already on offer when the reset came
 stays on offer and may be taken during the reset.
 
-When both FIFOs are empty, the ``hclk`` side closes the burst that the
-reset cut:
+When every word written before the reset has left the FIFOs, the ``hclk``
+side closes the burst that the reset cut:
 
 * A data packet left open gets one word of zeros with ``tlast``.
 * If the last data packet's descriptor was cut part-way or had not begun,
   it gets one. The missing words among w0 to w2 are zero, and w3 is
   0x0200_0000 plus the packet's word count, including the closing word.
 
-The read side then clears its pointers and acknowledges the reset, and the
-write side clears its own pointers when it sees that. No padding packets
-are sent, and packets and descriptors still pair one to one.
+No padding packets are sent, and packets and descriptors still pair one to
+one.
 
 ====================================================  =============================  ======================
 Reset comes                                           Data stream                    Descriptor stream
@@ -412,9 +412,24 @@ after w0 and w1 of that burst's descriptor            the 4 words               
 before the burst's first data word was written        nothing                        nothing
 ====================================================  =============================  ======================
 
+A burst that arrives after the reset is admitted by the rule of
+section Admission and a full FIFO, counting the entries that the old words
+still take, however long the sinks hold ``tready`` low. Its packet and
+descriptor follow the closing words. For example, with ``FRAME_LENGTH`` at 2
+and ``m_axis_tready`` held low, a burst whole in the FIFOs, a 2 ns pulse on
+``rst_rx_n`` and a second burst give both packets in order once the sink
+takes words, and ``BURSTS_DROPPED`` stays 0.
+
 The receiver comes out of reset idle with the register defaults, and takes
 the configuration set again from the transfer that follows the reset.
 ``STATUS[2]`` stays high until it has.
+
+A second rx reset before the sinks have taken the words written before the
+first one is a special case. If the FIFOs took any word of a burst between
+the two resets, every burst that arrives after the second one is dropped
+and counted until the sinks have taken the words written before the first
+reset and its closing words. Otherwise the second reset changes nothing in
+the streams.
 
 Reset of hclk alone
 -------------------

@@ -452,7 +452,8 @@ Each reset reaches the other side through its own request and acknowledge
 pair, each request held until it is acknowledged, and the Resets section
 describes what follows. After ``hresetn`` alone the write side is ready
 again about 185 ns after the release, and after both resets about 264 ns
-after the rx release.
+after the rx release. After an rx reset alone it is ready about 210 to
+330 ns after the release, however many words the FIFOs still hold.
 
 AHB slave, u_ahb
 ----------------
@@ -924,27 +925,44 @@ register defaults, in which ``ENABLE`` is 0, and the receiver stays idle.
 The FIFOs are not cleared by the rx reset. Their storage and write
 pointers have no reset at all, and ``clk_rx_d4`` stops while the phase
 counter is held, so the pointers stay frozen. The ``hclk`` side sees the
-reset as a synchronised level and goes on delivering what the FIFOs hold.
-Once they are empty it closes the burst the reset cut with flagged words,
-then clears its read pointers and acknowledges, and the write side clears
-its pointers when it sees the acknowledgement. The sequence at the ports is
-given in the interface document, section Reset of the rx family alone. The
-write side accepts no write until both handshakes are idle
-(``fifo_ready``).
+reset as a synchronised level. Three cycles later it keeps the write
+pointers it sees as a stop in each FIFO and acknowledges. It then delivers
+the words up to the stop, closes the burst the reset cut with flagged
+words, and reads on past the stop. No pointer is cleared. The write side
+accepts no write until both handshakes are idle (``fifo_ready``), which
+does not depend on the sink, so a burst that arrives after the reset is
+admitted by the usual free counts and written behind the old words. The
+sequence at the ports is given in the interface document, section Reset of
+the rx family alone.
 
 The ``hclk`` side runs a small state machine for this (``read_state``):
 
-=====  ====  ===============================================  ===============================================
+=====  ====  ===============================================  =====================================================
 State  Code  Meaning                                          Leaves when
-=====  ====  ===============================================  ===============================================
-wait   0     after ``hresetn`` and each clear, reads nothing  both sides ready and both handshakes idle
-run    1     normal operation                                 the rx reset request is seen
-drain  2     FIFOs still read, new packets only if rx runs    FIFOs empty, and at least 3 cycles in the state
-close  3     closing words loaded as needed                   nothing left to close, pointers cleared
-=====  ====  ===============================================  ===============================================
+=====  ====  ===============================================  =====================================================
+wait   0     after ``hresetn``, reads nothing                 both sides ready and both handshakes idle, or to
+                                                              drain once an rx reset is taken
+run    1     normal operation                                 an rx reset request has been seen for 3 cycles
+drain  2     FIFOs read up to the stop, new packets only if   FIFOs empty up to the stop
+             rx runs
+close  3     closing words loaded as needed                   nothing left to close, back to run
+=====  ====  ===============================================  =====================================================
 
-The three cycles in drain cover a last write whose Gray pointer reaches its
-synchroniser a little after the reset request reaches its own.
+The three cycles before the stop is taken cover a last write whose Gray
+pointer reaches its synchroniser a little after the reset request reaches
+its own. An rx reset seen in wait while the ``hclk`` reset handshake is
+still running is acknowledged at once, because the write side clears its
+pointers for that handshake anyway.
+
+A second rx reset during drain or close is acknowledged three cycles after
+it is seen if nothing was written behind the stop, and the stop stays.
+Otherwise that reset may have cut a burst behind the stop, and it is taken
+in run once the first one has been closed. Until then ``fifo_ready``
+stays low, and bursts are dropped for as long as the sink holds back the
+words before the first stop. The RTL assertions ``a_write_after_stop`` and
+``a_close_after_stop`` check that no word is written before its stop is
+taken and that the closing words come only after every word before the
+stop.
 
 Reset of hclk alone
 -------------------
