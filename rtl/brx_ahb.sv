@@ -170,7 +170,8 @@ module brx_ahb (
   // The request toggles one cycle after the hold registers are loaded, so the held data is settled
   // before the toggle can reach the receiving side. After hresetn the defaults wait for the echo of
   // the reset flag, because the receiving side's acknowledge survives hresetn and is cleared only
-  // once that side has seen the reset.
+  // once that side has seen the reset. An rx reset clears the acknowledge alone, so the request is
+  // cleared while the rx reset is seen, and the receiving side waits for that before it takes anything.
   logic config_pending;
   logic hold_loaded;
   logic config_request;
@@ -193,14 +194,17 @@ module brx_ahb (
       config_pending <= (config_pending & ~hold_load) | config_write | rx_in_reset_seen;
       hold_load <= config_pending & ~transfer_busy & ~rx_in_reset_seen & ~hclk_reset_flag;
       hold_loaded <= hold_load;
-      if (hold_loaded)
+      if (rx_in_reset_seen)
+        config_request <= 1'b0;
+      else if (hold_loaded)
         config_request <= ~config_request;
     end
 
   // The hold registers load only once the receiving side has acknowledged the last request, as it
-  // takes them without synchronisers.
+  // takes them without synchronisers. An rx reset can clear the acknowledge before this side sees
+  // it, and the receiving side then takes nothing while its reset flag is up.
   a_hold_acknowledged : assert property (@(posedge hclk) disable iff (!hresetn || scan_en)
-    !hold_load || config_request == config_ack);
+    !hold_load || config_request == config_ack || rx_reset_flag);
 
   brx_sync u_sync_config_ack (
     .clk   (hclk),

@@ -46,6 +46,13 @@ module brx_ahb_rx (
   // The hold registers are stable from before the request toggles until the acknowledge returns,
   // so they are taken here without synchronisers.
   logic config_request_seen;
+  logic rx_reset_echo;
+  logic restart_wait;
+
+  // After an rx reset neither handshake moves until the hclk side has seen the reset and its view of
+  // it has ended. By then that side has cleared its configuration request and acknowledged the cleared
+  // status request, so both restart from 0.
+  assign restart_wait = rx_reset_flag | rx_reset_echo;
 
   brx_sync u_sync_config_request (
     .clk   (clk_rx_d2),
@@ -79,7 +86,7 @@ module brx_ahb_rx (
       cfg_frame_words <= FRAME_WORDS_RESET;
       cfg_window_start <= '0;
       cfg_window_length <= '0;
-    end else if (config_request_seen != config_ack) begin
+    end else if (~restart_wait & (config_request_seen != config_ack)) begin
       config_ack <= config_request_seen;
       cfg_enable <= hold_enable;
       cfg_window_always <= hold_window_always;
@@ -93,8 +100,6 @@ module brx_ahb_rx (
     end
 
   // Reset flags between the domains
-  logic rx_reset_echo;
-
   brx_sync u_sync_hclk_reset (
     .clk   (clk_rx_d2),
     .rst_n (rst_n),
@@ -138,7 +143,7 @@ module brx_ahb_rx (
       snapshot_bursts_delivered <= '0;
       snapshot_bursts_dropped <= '0;
     end else begin
-      status_load <= (status_request == status_ack_seen) & ~status_load & ~status_loaded;
+      status_load <= ~restart_wait & (status_request == status_ack_seen) & ~status_load & ~status_loaded;
       status_loaded <= status_load;
       if (status_loaded)
         status_request <= ~status_request;
@@ -150,5 +155,10 @@ module brx_ahb_rx (
         snapshot_bursts_dropped <= bursts_dropped;
       end
     end
+
+  // Both handshakes restart from 0
+  a_restart_at_rest : assert property (@(posedge clk_rx_d2) disable iff (!rst_n)
+    !($past(restart_wait) && !restart_wait)
+    || (!config_request_seen && !config_ack && !status_request && !status_ack_seen));
 
 endmodule
