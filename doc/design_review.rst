@@ -933,8 +933,12 @@ the rows below.
        hold registers as they load, and an entry to acquire in the next 3
        to 4 ``clk_rx_d2`` cycles copies the mix. Release 1.1 is the same.
      - minor
-     - Open. A metal-only release cannot change the handshake. The next
-       full-layer release lets ``hold_load`` wait until the rx side has
-       acknowledged again after a reset.
-     - ``make check-config-race``, failing today and listed in
-       ``signoff/pending``
+     - Fixed in the RTL for the full-layer release. While ``u_ahb`` sees an
+       rx reset it holds the configuration request at 0, and the rx side
+       moves neither the configuration nor the status handshake until the
+       echo of its reset flag has fallen, so both restart from 0. A load
+       before ``u_ahb`` sees the reset is harmless, since the rx side takes
+       nothing while its reset flag is up, and ``a_hold_acknowledged``
+       allows it then.
+     - ``make check-config-race`` (all five trials), and the assertions
+       ``a_hold_acknowledged`` and ``a_restart_at_rest``

@@ -414,7 +414,9 @@ before the burst's first data word was written        nothing                   
 
 The receiver comes out of reset idle with the register defaults, and takes
 the configuration set again from the transfer that follows the reset.
-``STATUS[2]`` stays high until it has.
+``STATUS[2]`` stays high until it has. No set sent before the reset is
+taken after it, so the first burst after the reset is decoded with every
+write made before or during the reset.
 
 Reset of hclk alone
 -------------------

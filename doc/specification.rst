@@ -921,6 +921,18 @@ The AHB registers keep their values. Once the rx family is out of reset,
 configuration set again. Until that transfer lands, the rx side holds the
 register defaults, in which ``ENABLE`` is 0, and the receiver stays idle.
 
+The rx reset clears only the rx halves of the two ``u_ahb`` handshakes, the
+configuration acknowledge and the status request. While ``u_ahb`` sees the
+reset, it holds the configuration request at 0, and its status acknowledge
+follows the cleared status request to 0 as usual. The rx side moves neither
+handshake until its reset flag has been echoed and the echo has fallen
+(``restart_wait``). That is at least two ``hclk`` cycles after the cleared
+request and acknowledge have crossed, so both handshakes restart from 0, and
+no hold register set sent before the reset is taken after it. For the same
+reason a hold register load that ``u_ahb`` starts before it sees the reset
+does no harm. The RTL assertions ``a_hold_acknowledged`` and
+``a_restart_at_rest`` hold both sides to this.
+
 The FIFOs are not cleared by the rx reset. Their storage and write
 pointers have no reset at all, and ``clk_rx_d4`` stops while the phase
 counter is held, so the pointers stay frozen. The ``hclk`` side sees the
@@ -1625,10 +1637,13 @@ The RTL is frozen from commit 10b632f on. Every later change to ``rtl/``
 needs a reason from a report, a review or a failing test, and its commit
 message names that reason.
 
-One change has been made since. Commit 37f9abd holds the configuration
+Two changes have been made since. Commit 37f9abd holds the configuration
 transfer after ``hresetn`` until the receiving side has seen the reset
 (P14 in the design review), for the failing ``STATUS`` checks of the
-``sync`` run and the assertion ``a_hold_acknowledged``.
+``sync`` run and the assertion ``a_hold_acknowledged``. Commit da49e2e
+restarts both ``u_ahb`` handshakes from 0 after an rx reset (Y1), because
+the receiver took a configuration set sent before an rx reset and
+``make check-config-race`` failed.
 
 Verification
 ============
