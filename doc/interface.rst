@@ -427,7 +427,9 @@ takes words, and ``BURSTS_DROPPED`` stays 0.
 
 The receiver comes out of reset idle with the register defaults, and takes
 the configuration set again from the transfer that follows the reset.
-``STATUS[2]`` stays high until it has.
+``STATUS[2]`` stays high until it has. No set sent before the reset is
+taken after it, so the first burst after the reset is decoded with every
+write made before or during the reset.
 
 A second rx reset before the sinks have taken the words written before the
 first one is a special case. If the FIFOs took any word of a burst between
