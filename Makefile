@@ -6,8 +6,8 @@ SIGNOFF_JOBS ?= 8
 .PHONY: test function units cases doc-picture clean
 
 # What CI runs: the sign-off tool's function checks, the unit benches, the flow through placement,
-# and the scan shift and four-state simulations
-test: function units ci-flow check-scan check-four-state
+# the scan shift and four-state simulations, and the rx reset race of the configuration transfer
+test: function units ci-flow check-scan check-four-state check-config-race
 
 function:
 	signoff run signoff/brx.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/function

@@ -91,7 +91,7 @@ check-scan-fault: $(CHECKS_SCAN_DIR)/netlist.v $(CHECKS_CELLS) $(CHECKS_SCAN_BEN
 
 # rx reset against a configuration write
 # The bench's own run config_race, kept out of design.json, built as the sign-off builds the
-# bench. It fails while a_hold_acknowledged fires for an rx reset that falls from one hclk
+# bench. It fails if a_hold_acknowledged fires for an rx reset that falls from one hclk
 # cycle before to two after the edge that ends a register write. CHECKS_CONFIG_RACE_ARGS
 # picks one trial (+race_offset_ns, +race_width_ns) and may set +period_ns, since the first
 # match counts. CHECKS_CONFIG_RACE_WATCH=1 adds the capture times of both sides.

@@ -105,7 +105,8 @@ and the flow through placement with its checks (`make ci-flow`: synthesis, floor
 for unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies in both modes, the
 floorplan targets check and `signoff run --early` on the placed database in both modes), then the scan shift
 simulation through every chain of the placed database (`make check-scan`), the four-state simulation of the RTL in
-Icarus (`make check-four-state`). CI runs it through `.ci/run`. Everything lands under `build/`, which may be a link to a cache folder.
+Icarus (`make check-four-state`), and the bench's run `config_race`, an rx reset around the end of a register write
+(`make check-config-race`). CI runs it through `.ci/run`. Everything lands under `build/`, which may be a link to a cache folder.
 
 Other entry points:
 
