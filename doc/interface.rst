@@ -183,9 +183,9 @@ and ``WINDOW_LENGTH = 0x200`` open the window for 512 samples across the
 counter's wrap. A length of 0 never opens it.
 
 ``DETECT_THRESHOLD`` is compared with the correlator's magnitude metric. A
-burst at amplitude A (in raw LSB) peaks at about 7.2 A, so the default of
-2,048 detects bursts above an amplitude of about 300. Noise alone at 15 dB
-below a nominal burst stays under 500.
+burst at amplitude A (in raw LSB) peaks at about 7.5 A, so the default of
+2,048 detects bursts above an amplitude of about 270. Noise alone at 15 dB
+below a nominal burst stays under 600.
 
 ``SYNC_CONFIG`` holds the most bit errors accepted in the 64-bit sync word
 (default 4) and the search limit (default 320). The limit counts the

@@ -257,33 +257,76 @@ line.
 *Correlator.* ``C(m)`` correlates the 32 values of ``S >> 5`` with one
 period of the reference preamble at two samples per bit, quantised to the
 phases 1, j, -1 and -j so that each tap is one add or subtract. The adder
-trees are registered after levels 3 and 6. The metric
+trees are registered after levels 3 and 6. With L and S the larger and the
+smaller of ``|Re C|`` and ``|Im C|``, the metric
 
 .. math::
 
-   M(m) = 8 \left( \max(|\mathrm{Re}\,C|, |\mathrm{Im}\,C|) + \tfrac{1}{2} \min(|\mathrm{Re}\,C|, |\mathrm{Im}\,C|) \right)
+   M(m) = \max(7L + 6S,\; 9L + 2S)
 
-is 16 bits wide and reaches the peak search 10 cycles after its sample.
-``DETECT_THRESHOLD`` is in the units of ``M``. Noise levels below are
-relative to amplitude 1024:
+is two CORDIC vectoring steps in closed form, and it reads between 8.94 and
+9.22 times ``|C|`` whatever the angle of ``C``. It is 16 bits wide and
+reaches the peak search 10 cycles after its sample. ``DETECT_THRESHOLD`` is
+in the units of ``M``. Noise levels below are relative to amplitude 1024:
 
 ===============================================  ============
 Input                                            Metric ``M``
 ===============================================  ============
-burst at amplitude A (raw LSB), at the peak      about 7.2 A
-amplitude 1024, 15 dB, mean over 200 bursts      7,350
-amplitude 1024, 15 dB, lowest over 200 bursts    5,480
-noise only at 15 dB, largest in 100,000 samples  452
-noise only at 0 dB, largest in 100,000 samples   2,176
+burst at amplitude A (raw LSB), at the peak      about 7.5 A
+amplitude 1024, 15 dB, mean over 200 bursts      7,723
+amplitude 1024, 15 dB, lowest over 200 bursts    6,207
+noise only at 15 dB, largest in 100,000 samples  543
+noise only at 0 dB, largest in 100,000 samples   2,771
 ===============================================  ============
 
 *Peak search.* The search is armed by the first metric above the threshold
 from sample 255 of the acquisition on, which keeps it inside the fill rule.
-It keeps the largest metric and the metrics just before and after it. The
-accumulated correlation has neighbouring peaks at 7/8 of the top one a
-period either side. A peak is confirmed once 34 metrics have followed
-it without a larger one. ``est_peak_index`` is the ``x_index`` of the peak
-sample ``x(m0)`` and ``est_peak_mag`` its metric.
+It keeps a best metric with the metrics just before and after it, and
+confirms it once 34 metrics have followed. The accumulated correlation also
+peaks a period either side of the top. The peak before sums seven preamble
+periods and one of noise, and the peak after sums seven preamble periods
+and the first period after the preamble (filler bits or the sync word). A
+frequency offset turns the eight period vectors apart, by 0.30 rad a period
+at 100 kHz, and that takes the top peak down more than its neighbours. The
+peak before then comes within a few percent of the top, and the peak after
+can pass it by up to 4.8% (the largest over every 16-bit start of a filler
+at 100 kHz either way). The metric alone therefore cannot find the
+preamble's last period, and the search looks at where the preamble starts.
+
+While metrics follow a best one, the first period of its window leaves the
+running sum. The search correlates the leaving samples with taps 7 to 31 of
+the reference, one per metric up to the 24th, and then compares the
+magnitude of the sum (max + min/2) with 3/16 of the best metric. For the top
+peak that period is the preamble's first, and for the peak before it is
+the noise ahead of the preamble. A best that passes is anchored, and from
+then on only a metric of at least 9/8 of it takes its place. That keeps
+out the peak after whatever follows the preamble, and it still frees a best
+that noise anchored while the window held five preamble periods or fewer,
+since each further period adds at least 15% to the peak there. A best that
+is not anchored gives way to any larger metric, and from the 27th metric
+after it to a rising one of at least 3/4 of it. So the top peak takes over
+from the one before whatever the metric's ripple and noise.
+
+The margins come from the model over 20,000 bursts at each noise level,
+with amplitudes from 700 to 1,400, offsets up to 100 kHz either way (a
+quarter of them at 100 kHz), any timing and phase, and after the preamble
+the default sync word, 32 random filler bits or a random sync word:
+
+=====  ==================  ===================  =====================  =================  =================
+Es/N0  Top peak confirmed  First period at the  First period at the    Peak after / top,  Top / peak
+                           top peak, lowest     peak before, highest   highest            before, lowest
+=====  ==================  ===================  =====================  =================  =================
+none   20,000              1.82 x limit         0.33 x limit           1.039              1.046
+20 dB  20,000              1.77 x limit         0.54 x limit           1.036              1.031
+15 dB  20,000              1.68 x limit         0.78 x limit           1.034              1.024
+=====  ==================  ===================  =====================  =================  =================
+
+Each rule therefore holds with a margin at 15 dB: 1.68 and 1.28 for the
+anchor, at least 7% below the 9/8 that could free an anchored top peak, and 37% above
+the 3/4 at which the top peak takes over. At 10 dB the top peak is confirmed
+in 9,995 of 10,000 bursts, and the other five anchor a period or two early.
+``est_peak_index`` is the ``x_index`` of the peak sample ``x(m0)`` and
+``est_peak_mag`` its metric.
 
 The estimators and the sequencer have sections of their own.
 
@@ -828,8 +871,8 @@ phase, is:
 ========  =========================  ===============  ===========
 Es/N0     Timing (raw samples, rms)  Frequency (rms)  Phase (rms)
 ========  =========================  ===============  ===========
-15 dB     0.097                      2.7 kHz          0.042 rad
-20 dB     0.090                      1.5 kHz          0.023 rad
+15 dB     0.095                      2.7 kHz          0.042 rad
+20 dB     0.088                      1.5 kHz          0.023 rad
 no noise  0.085                      0.22 kHz         0.002 rad
 ========  =========================  ===============  ===========
 
@@ -1669,7 +1712,7 @@ Run               What it covers
                   cycles and a reset. Its first word must leave equally late each time
 ``levels``        sixteen 32-word bursts at 41 to 96 raw LSB with noise at 8 to 14 dB,
                   threshold 0xF0, starting on all eight replay banks and all four arrival
-                  phases, where decisions are marginal (617 model errors in 16,384 bits).
+                  phases, where decisions are marginal (642 model errors in 16,384 bits).
                   Payload and descriptors bit-exact against the model
 ``sync``          ``hresetn`` 0 to 11 cycles after a ``CONTROL`` write, over 1 or 3 ``hclk``
                   edges or for 6 ns between two edges, at four 1 ns shifts, after an even

@@ -87,6 +87,8 @@ module brx_detect (
   logic [15:0] base_index;
   logic metric_valid;
   logic [15:0] metric;
+  logic [8:0] leaving_i;
+  logic [8:0] leaving_q;
   logic [7:0] peak_address;
   logic [15:0] mag_minus;
   logic [15:0] mag_plus;
@@ -175,10 +177,15 @@ module brx_detect (
     .base_index     (base_index),
     .streaming      (streaming),
     .metric_valid   (metric_valid),
-    .metric         (metric)
+    .metric         (metric),
+    .leaving_i      (leaving_i),
+    .leaving_q      (leaving_q)
   );
 
-  brx_detect_peak u_peak (
+  brx_detect_peak #(
+    .REFERENCE_I (CORRELATOR_I),
+    .REFERENCE_Q (CORRELATOR_Q)
+  ) u_peak (
     .clk          (clk_unit),
     .rst_n        (rst_n),
     .flush        (flush),
@@ -187,6 +194,8 @@ module brx_detect (
     .base_index   (base_index),
     .metric_valid (metric_valid),
     .metric       (metric),
+    .leaving_i    (leaving_i),
+    .leaving_q    (leaving_q),
     .confirm      (confirm),
     .peak_address (peak_address),
     .peak_index   (est_peak_index),

@@ -3,7 +3,7 @@
 // earlier, prefetched one sample ahead, is subtracted from the sum. The 32 newest sums form the
 // tap line of a correlator with taps of 1, j, -1 or -j, whose magnitude metric leaves ten cycles
 // after the sample. After a flush the old sample reads as zero for 256 samples and the sum one
-// period back for 32 samples.
+// period back for 32 samples. The sample leaving the sum goes to the peak search as well.
 module brx_detect_correlator #(
   parameter logic [63:0] REFERENCE_I = '0,
   parameter logic [63:0] REFERENCE_Q = '0
@@ -25,7 +25,9 @@ module brx_detect_correlator #(
   output logic [15:0] base_index,
   output logic        streaming,
   output logic        metric_valid,
-  output logic [15:0] metric
+  output logic [15:0] metric,
+  output logic [8:0]  leaving_i,
+  output logic [8:0]  leaving_q
 );
 
   localparam int TAPS = 32;
@@ -219,6 +221,10 @@ module brx_detect_correlator #(
     oldest_q <= ram_read_data[31:32-SAMPLE_WIDTH];
   end
 
+  // The sample leaving the sum is eight samples newer than the one whose metric leaves with it
+  assign leaving_i = use_oldest_1 ? oldest_i : '0;
+  assign leaving_q = use_oldest_1 ? oldest_q : '0;
+
   // New sample less the one leaving the buffer, both truncated to their top nine bits
   always_ff @(posedge clk) begin
     difference_i <= (SAMPLE_WIDTH+1)'(signed'(sample_delayed_i)) - (use_oldest_1 ? (SAMPLE_WIDTH+1)'(signed'(oldest_i)) : '0);
@@ -266,7 +272,8 @@ module brx_detect_correlator #(
     );
   end
 
-  // Metric 8 (max(|re|, |im|) + min/2)
+  // Metric max(7L + 6S, 9L + 2S) of the larger and smaller part, which is two CORDIC vectoring
+  // steps in closed form. The first sum is the larger one exactly when 2S >= L.
   always_ff @(posedge clk) begin
     real_part <= signed'({set_sum[0][TREE_WIDTH-1], set_sum[0]}) - signed'({set_sum[1][TREE_WIDTH-1], set_sum[1]});
     imag_part <= signed'({set_sum[2][TREE_WIDTH-1], set_sum[2]}) - signed'({set_sum[3][TREE_WIDTH-1], set_sum[3]});
@@ -274,7 +281,8 @@ module brx_detect_correlator #(
     magnitude_imag <= TREE_WIDTH'(imag_part[TREE_WIDTH] ? -imag_part : imag_part);
     larger <= (magnitude_real > magnitude_imag) ? magnitude_real : magnitude_imag;
     smaller <= (magnitude_real > magnitude_imag) ? magnitude_imag : magnitude_real;
-    metric <= 16'({larger + {1'b0, smaller[TREE_WIDTH-1:1]}, 3'b000});
+    metric <= ({smaller, 1'b0} >= {1'b0, larger}) ? 16'(larger) * 16'd7 + 16'(smaller) * 16'd6
+                                                   : 16'(larger) * 16'd9 + 16'(smaller) * 16'd2;
   end
 
 endmodule

@@ -4,6 +4,8 @@ We keep the decimated samples of the current acquisition, form the eight-period
 running sum, correlate it with a ternary reference period, search the peak, and
 run the same integer CORDIC sequence as the RTL for the frequency, timing and
 phase estimates. Detector.run steps the sequencer one clk_rx_d2 cycle at a time.
+The peak search also correlates the first period of the best metric's window as
+its samples leave the sum, and holds the peak once that period is preamble.
 """
 
 import math
@@ -27,10 +29,16 @@ PERIODS = 8
 DEPTH = PERIOD * PERIODS
 SAMPLE_SHIFT = 7          # x (raw x 16) to 9 bits before the running sum
 TAP_SHIFT = 5             # 12-bit running sum to the 7-bit correlator input
-METRIC_SHIFT = 3          # metric scale, so that the default threshold sits well between noise and a burst
 ESTIMATE_SHIFT = 4        # x to raw units in the per-period correlations
 CONFIRM_SAMPLES = 34      # metric samples seen past a peak before it is confirmed
 ESTIMATE_PERIODS = 6
+
+# Peak search, counted in metrics after the best one (the RTL's since)
+LEAVING_LEAD = 8          # the sample leaving the sum with a metric is 8 samples newer than the metric's own
+ANCHOR_LAST = PERIOD - 1 - LEAVING_LEAD   # count at which tap 31 of the first period is added
+ANCHOR_CHECK = ANCHOR_LAST + 2            # count at which the anchor is decided
+LATER_FROM = ANCHOR_CHECK + 1             # first count at which a later metric may take an open best
+ANCHOR_LIMIT = (3, 4)     # the anchor's limit is metric >> 3 plus metric >> 4, 3/16 of it
 
 # Pipeline and schedule, in clk_rx_d2 cycles
 METRIC_DELAY = 10         # sample accepted in cycle c -> its metric is presented in cycle c + 10
@@ -93,9 +101,79 @@ def session_metrics(x_i, x_q):
             a_q[lag:] = c_q[:n - lag]
         real += p_i[j] * a_i + p_q[j] * a_q
         imag += p_i[j] * a_q - p_q[j] * a_i
+    return real, imag, magnitude(real, imag)
+
+
+def magnitude(real, imag):
+    """M = max(7L + 6S, 9L + 2S) of the larger and smaller of |Re C| and |Im C|, 8.94 to 9.22 |C|."""
     big = np.maximum(np.abs(real), np.abs(imag))
     small = np.minimum(np.abs(real), np.abs(imag))
-    return real, imag, (big + (small >> 1)) << METRIC_SHIFT
+    return np.maximum(7 * big + 6 * small, 9 * big + 2 * small)
+
+
+def leaving_sample(samples_i, samples_q, s):
+    """x >> 7 of the sample that leaves the running sum as metric s reaches the peak search."""
+    k = s + LEAVING_LEAD - DEPTH
+    if k < 0:
+        return 0, 0
+    return int(samples_i[k]) >> SAMPLE_SHIFT, int(samples_q[k]) >> SAMPLE_SHIFT
+
+
+class PeakSearch:
+    """The peak search of brx_detect_peak, one accepted metric at a time.
+
+    While a best metric is open, the first period of its window leaves the running sum and is
+    correlated with the reference (taps 7 to 31). Once that correlation shows the preamble's
+    first period, the best is anchored and gives way only to a metric of at least 9/8 of it.
+    An open best gives way to a larger metric, and from LATER_FROM on to a rising one of at
+    least 3/4 of it, a period later, so that the metric before a best never exceeds it.
+    """
+
+    def __init__(self, threshold):
+        self.threshold = threshold
+        self.best = None
+        self.previous = 0
+
+    def _take(self, s, metric, leaving):
+        self.best = dict(s=s, mag=metric, minus=self.previous, plus=0, anchored=False,
+                         floor=metric - (metric >> 2), ceiling=metric + (metric >> 3),
+                         limit=(metric >> ANCHOR_LIMIT[0]) + (metric >> ANCHOR_LIMIT[1]))
+        self.anchor = self._term(LEAVING_LEAD - 1, leaving)
+
+    @staticmethod
+    def _term(tap, leaving):
+        x_i, x_q = leaving
+        return (CORRELATOR_I[tap] * x_i + CORRELATOR_Q[tap] * x_q,
+                CORRELATOR_I[tap] * x_q - CORRELATOR_Q[tap] * x_i)
+
+    def step(self, s, metric, leaving):
+        """One metric of sample s; True when the best is confirmed."""
+        best = self.best
+        confirmed = False
+        if best is None:
+            if s >= DEPTH - 1 and metric > self.threshold:
+                self._take(s, metric, leaving)
+        else:
+            since = s - best["s"] - 1
+            if best["anchored"]:
+                replace = metric >= best["ceiling"]
+            else:
+                replace = metric > best["mag"] or (since >= LATER_FROM and metric >= best["floor"]
+                                                   and metric >= self.previous)
+            if replace:
+                self._take(s, metric, leaving)
+            else:
+                if since == 0:
+                    best["plus"] = metric
+                if since <= ANCHOR_LAST:
+                    term = self._term(since + LEAVING_LEAD, leaving)
+                    self.anchor = (self.anchor[0] + term[0], self.anchor[1] + term[1])
+                if since == ANCHOR_CHECK:
+                    real, imag = abs(self.anchor[0]), abs(self.anchor[1])
+                    best["anchored"] = max(real, imag) + (min(real, imag) >> 1) > best["limit"]
+                confirmed = since == CONFIRM_SAMPLES - 1
+        self.previous = metric
+        return confirmed
 
 
 def cordic(mode, x, y, z):
@@ -192,23 +270,13 @@ def estimate(samples_i, samples_q, peak_index, mag_minus, mag_peak, mag_plus):
 def detect_burst(x_i, x_q, x_index, threshold=0x0800):
     """Peak search and estimates over one acquisition that starts at x[0] and never closes."""
     real, imag, mag = session_metrics(x_i, x_q)
-    best = None
-    previous = 0
-    for s in range(len(mag)):
-        metric = int(mag[s])
-        if best is None:
-            if s >= DEPTH - 1 and metric > threshold:
-                best = dict(s=s, mag=metric, minus=previous, plus=0)
-        elif metric > best["mag"]:
-            best = dict(s=s, mag=metric, minus=previous, plus=0)
-        else:
-            if s == best["s"] + 1:
-                best["plus"] = metric
-            if s - best["s"] == CONFIRM_SAMPLES:
-                break
-        previous = metric
+    search = PeakSearch(threshold)
+    for s in range(len(mag) - LEAVING_LEAD):
+        if search.step(s, int(mag[s]), leaving_sample(x_i, x_q, s)):
+            break
     else:
         return None
+    best = search.best
     first = best["s"] - (ESTIMATE_PERIODS * PERIOD - 1)
     peak_index = int(x_index[best["s"]]) & 0xFFFF
     result = estimate(x_i[first:best["s"] + 1], x_q[first:best["s"] + 1],
@@ -253,8 +321,7 @@ class Detector:
         self.base_index = None
         self.pending = []
         self.searching = True
-        self.best = None
-        self.previous_metric = 0
+        self.search = PeakSearch(self.threshold)
         self.metrics = {}
 
     def _metric_of(self, s):
@@ -264,23 +331,6 @@ class Detector:
             for k in range(s, len(self.samples_i)):
                 self.metrics[k] = int(mag[k - first])
         return self.metrics[s]
-
-    def _peak_step(self, s, metric):
-        """One accepted metric in the peak search; True when the peak is confirmed."""
-        filled = s >= DEPTH - 1
-        if self.best is None:
-            if filled and metric > self.threshold:
-                self.best = dict(s=s, mag=metric, minus=self.previous_metric, plus=0)
-        elif metric > self.best["mag"]:
-            self.best = dict(s=s, mag=metric, minus=self.previous_metric, plus=0)
-        else:
-            if s == self.best["s"] + 1:
-                self.best["plus"] = metric
-            if s - self.best["s"] == CONFIRM_SAMPLES:
-                self.previous_metric = metric
-                return True
-        self.previous_metric = metric
-        return False
 
     def run(self, inputs, cfg):
         """inputs: dict of per-cycle numpy arrays (x_i, x_q, x_index, x_valid, window_open,
@@ -344,7 +394,8 @@ class Detector:
                     while self.pending and self.pending[0][0] == c:
                         _, s = self.pending.pop(0)
                         if self.searching and self.state == STATE_ACQUIRE:
-                            if self._peak_step(s, self._metric_of(s)):
+                            leaving = leaving_sample(self.samples_i, self.samples_q, s)
+                            if self.search.step(s, self._metric_of(s), leaving):
                                 confirm_next = True
                                 self.searching = False
                 if self.state == STATE_ACQUIRE and inputs["x_valid"][c]:
@@ -359,7 +410,7 @@ class Detector:
                 if self.state == STATE_ESTIMATE and self.estimate_cycle is not None:
                     age = c - self.estimate_cycle
                     if age == LATE_CHECK_CYCLE:
-                        best = self.best
+                        best = self.search.best
                         first = best["s"] - (ESTIMATE_PERIODS * PERIOD - 1)
                         peak_index = (self.base_index + 2 * best["s"]) & 0xFFFF
                         result = estimate(self.samples_i[first:best["s"] + 1],

@@ -2,7 +2,7 @@
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/detect
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-CASES := bursts noise window late watchdog
+CASES := bursts noise window late watchdog anchor
 
 SOURCES := $(ROOT)/rtl/brx_pkg.sv \
            $(ROOT)/rtl/brx_clock_gate.sv \

@@ -111,7 +111,26 @@ def case_watchdog(rng):
     return inputs, cfg, [("none", 0), ("reset", 300), ("reset", -100)], bursts
 
 
-CASES = dict(bursts=case_bursts, noise=case_noise, window=case_window, late=case_late, watchdog=case_watchdog)
+# Filler bits after the preamble that bring the peak a period late above the top one, at
+# offsets near 100 kHz, so the anchored peak must hold it off. The filler goes in as the top
+# of the 64-bit word after the preamble. At 7 dB noise also anchors early peaks now and then,
+# which the rising correlation must free.
+def case_anchor(rng):
+    fillers = [(0x8C02AFE1, -89354.0, 725.0), (0x619A5A0F, 100e3, 1024.0), (0xC99A0F5A, -100e3, 1024.0),
+               (0x272895B0, -92569.0, 1024.0)]
+    bursts = []
+    for start, (filler, freq_hz, amplitude) in zip([3000, 8000, 13000, 18000], fillers):
+        bursts.append(dict(t0=float(start + rng.uniform(0.0, 4.0)), sync_word=(filler << 32) | 0x034776C7,
+                           words=[0x272895B0, int(rng.integers(0, 1 << 32))], freq_hz=freq_hz,
+                           phase_rad=float(rng.uniform(-math.pi, math.pi)), amplitude=amplitude))
+    x_i, x_q, x_index = stream(22000, bursts, 7.0, int(rng.integers(1 << 30)))
+    cfg = dict(threshold=0x0800, sync_limit=320, frame_words=16)
+    inputs = base_inputs(x_i, x_q, x_index)
+    return inputs, cfg, [("done", 1200), ("done", 900), ("done", 1000), ("done", 800)], bursts
+
+
+CASES = dict(bursts=case_bursts, noise=case_noise, window=case_window, late=case_late, watchdog=case_watchdog,
+             anchor=case_anchor)
 
 
 def write(directory, name, inputs, cfg, model, state, valid):
