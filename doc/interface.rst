@@ -148,7 +148,7 @@ Offset     Name                  Access  Reset        Fields
 =========  ====================  ======  ===========  ===================================================
 ``0x000``  ``ID``                RO      0x4252_5802  block identifier, "BRX" and version 2
 ``0x004``  ``CONTROL``           RW      0x0000_0002  [0] ``ENABLE``, [1] ``WINDOW_ALWAYS``
-``0x008``  ``DETECT_THRESHOLD``  RW      0x0000_0800  [15:0] peak threshold on the correlator magnitude
+``0x008``  ``DETECT_THRESHOLD``  RW      0x0000_0F00  [15:0] peak threshold on the correlator magnitude
 ``0x00C``  ``SYNC_WORD_LO``      RW      0x2728_95B0  sync word bits 31:0
 ``0x010``  ``SYNC_WORD_HI``      RW      0x0347_76C7  sync word bits 63:32
 ``0x014``  ``SYNC_CONFIG``       RW      0x0140_0004  [5:0] most bit errors, [27:16] search limit in bits
@@ -183,9 +183,14 @@ and ``WINDOW_LENGTH = 0x200`` open the window for 512 samples across the
 counter's wrap. A length of 0 never opens it.
 
 ``DETECT_THRESHOLD`` is compared with the correlator's magnitude metric. A
-burst at amplitude A (in raw LSB) peaks at about 7.5 A, so the default of
-2,048 detects bursts above an amplitude of about 270. Noise alone at 15 dB
-below a nominal burst stays under 600.
+burst at amplitude A (in raw LSB) peaks at about 7.5 A, and at no less than
+5.6 A with an offset of 100 kHz and noise 15 dB below amplitude 1024. The
+payload of a burst reaches at most about 3.7 A. The default of 3,840 holds
+for bursts at amplitudes from 700 to 1,024: it detects each of their
+preambles, and it takes none of their payloads for a preamble when the
+receiver acquires during one, for example after a burst abandoned at the
+search limit. In general a threshold T holds for bursts from about T/5.5 to
+T/3.7. Noise alone at 15 dB below a nominal burst stays under 600.
 
 ``SYNC_CONFIG`` holds the most bit errors accepted in the 64-bit sync word
 (default 4) and the search limit (default 320). The limit counts the

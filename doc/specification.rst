@@ -269,15 +269,25 @@ is two CORDIC vectoring steps in closed form, and it reads between 8.94 and
 reaches the peak search 10 cycles after its sample. ``DETECT_THRESHOLD`` is
 in the units of ``M``. Noise levels below are relative to amplitude 1024:
 
-===============================================  ============
-Input                                            Metric ``M``
-===============================================  ============
-burst at amplitude A (raw LSB), at the peak      about 7.5 A
-amplitude 1024, 15 dB, mean over 200 bursts      7,723
-amplitude 1024, 15 dB, lowest over 200 bursts    6,207
-noise only at 15 dB, largest in 100,000 samples  543
-noise only at 0 dB, largest in 100,000 samples   2,771
-===============================================  ============
+==================================================================  ============
+Input                                                               Metric ``M``
+==================================================================  ============
+burst at amplitude A (raw LSB), at the peak                         about 7.5 A
+amplitude 1024, 15 dB, mean over 200 bursts                         7,723
+amplitude 1024, 15 dB, lowest over 200 bursts                       6,207
+amplitude 700, 15 dB, 100 kHz either way, lowest over 3,000 bursts  3,952
+payload at amplitude 1024, 15 dB, largest in 20 million samples     3,740
+noise only at 15 dB, largest in 100,000 samples                     543
+noise only at 0 dB, largest in 100,000 samples                      2,771
+==================================================================  ============
+
+The payload row counts every metric whose window lies wholly in the random
+payload of 9,000 bursts of 40 words, at offsets up to 100 kHz either way.
+The default threshold of 3,840 lies between these two rows, 2.9% below the
+lowest preamble peak at amplitude 700 and 2.7% above the largest payload
+metric at 1024. Those are the extremes. In the bulk, 99.9% of the peaks at
+700 and 100 kHz are above 4,024, and 99.99% of the payload metrics at 1024
+are below 2,560.
 
 *Peak search.* The search is armed by the first metric above the threshold
 from sample 255 of the acquisition on, which keeps it inside the fill rule.

@@ -15,7 +15,7 @@ package brx_pkg;
   // Register reset values
   parameter logic [31:0] ID_VALUE = 32'h4252_5802;
   parameter logic [31:0] CONTROL_RESET = 32'h0000_0002;
-  parameter logic [15:0] DETECT_THRESHOLD_RESET = 16'h0800;
+  parameter logic [15:0] DETECT_THRESHOLD_RESET = 16'h0F00;
   parameter logic [63:0] SYNC_WORD_RESET = 64'h0347_76C7_2728_95B0;
   parameter logic [5:0] SYNC_ERRORS_RESET = 6'd4;
   parameter logic [11:0] SYNC_LIMIT_RESET = 12'd320;

@@ -32,6 +32,7 @@ TAP_SHIFT = 5             # 12-bit running sum to the 7-bit correlator input
 ESTIMATE_SHIFT = 4        # x to raw units in the per-period correlations
 CONFIRM_SAMPLES = 34      # metric samples seen past a peak before it is confirmed
 ESTIMATE_PERIODS = 6
+THRESHOLD_RESET = 0x0F00  # DETECT_THRESHOLD after reset
 
 # Peak search, counted in metrics after the best one (the RTL's since)
 LEAVING_LEAD = 8          # the sample leaving the sum with a metric is 8 samples newer than the metric's own
@@ -267,7 +268,7 @@ def estimate(samples_i, samples_q, peak_index, mag_minus, mag_peak, mag_plus):
                 sum_a=sum_a, sum_b=sum_b, offset=offset)
 
 
-def detect_burst(x_i, x_q, x_index, threshold=0x0800):
+def detect_burst(x_i, x_q, x_index, threshold=THRESHOLD_RESET):
     """Peak search and estimates over one acquisition that starts at x[0] and never closes."""
     real, imag, mag = session_metrics(x_i, x_q)
     search = PeakSearch(threshold)

@@ -25,7 +25,7 @@ def _bursts_of(bursts):
     return sorted(range(len(bursts)), key=lambda k: bursts[k]["t0"])
 
 
-def receive_burst(i, q, burst, first_index=FIRST_INDEX, threshold=0x0800, frame_words=None,
+def receive_burst(i, q, burst, first_index=FIRST_INDEX, threshold=detect.THRESHOLD_RESET, frame_words=None,
                   sync_word=framer.SYNC_WORD, max_errors=4, limit=320, burst_number=1, span=MF_SPAN_BITS):
     """Words and descriptor of one burst in a raw stream i, q (file sample 0 has raw index first_index)."""
     if frame_words is None:

@@ -239,7 +239,7 @@ module tb_back_ahb;
     // Reset values
     expect_read(ID, ID_VALUE);
     expect_read(CONTROL, CONTROL_RESET);
-    expect_read(DETECT_THRESHOLD, 32'h0000_0800);
+    expect_read(DETECT_THRESHOLD, 32'h0000_0F00);
     expect_read(SYNC_WORD_LO, 32'h2728_95B0);
     expect_read(SYNC_WORD_HI, 32'h0347_76C7);
     expect_read(SYNC_CONFIG, 32'h0140_0004);
