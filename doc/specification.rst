@@ -304,7 +304,7 @@ at 100 kHz either way). The metric alone therefore cannot find the
 preamble's last period, and the search looks at where the preamble starts.
 
 While metrics follow a best one, the first period of its window leaves the
-running sum. The search correlates the leaving samples with taps 7 to 31 of
+running sum. The search correlates the leaving samples with taps 8 to 31 of
 the reference, one per metric up to the 24th, and then compares the
 magnitude of the sum (max + min/2) with 3/16 of the best metric. For the top
 peak that period is the preamble's first, and for the peak before it is
@@ -326,15 +326,16 @@ the default sync word, 32 random filler bits or a random sync word:
 Es/N0  Top peak confirmed  First period at the  First period at the    Peak after / top,  Top / peak
                            top peak, lowest     peak before, highest   highest            before, lowest
 =====  ==================  ===================  =====================  =================  =================
-none   20,000              1.82 x limit         0.33 x limit           1.039              1.046
-20 dB  20,000              1.77 x limit         0.54 x limit           1.036              1.031
-15 dB  20,000              1.68 x limit         0.78 x limit           1.034              1.024
+none   20,000              1.75 x limit         0.33 x limit           1.039              1.046
+20 dB  20,000              1.69 x limit         0.56 x limit           1.036              1.031
+15 dB  20,000              1.61 x limit         0.78 x limit           1.034              1.024
 =====  ==================  ===================  =====================  =================  =================
 
-Each rule therefore holds with a margin at 15 dB: 1.68 and 1.28 for the
-anchor, at least 7% below the 9/8 that could free an anchored top peak, and 37% above
-the 3/4 at which the top peak takes over. At 10 dB the top peak is confirmed
-in 9,995 of 10,000 bursts, and the other five anchor a period or two early.
+Each rule therefore holds with a margin at 15 dB: 1.61 and 1.28 for the
+anchor, at least 7% below the 9/8 that could free an anchored top peak, and
+37% above the 3/4 at which the top peak takes over. At 10 dB the top peak
+is confirmed in 9,997 of 10,000 bursts, and the other three anchor a
+period early.
 ``est_peak_index`` is the ``x_index`` of the peak sample ``x(m0)`` and
 ``est_peak_mag`` its metric.
 

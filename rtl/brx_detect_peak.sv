@@ -27,36 +27,12 @@ module brx_detect_peak #(
   output logic [15:0] mag_plus
 );
 
-  // The sample leaving with the best metric is tap 7 of its window's first period, and the
-  // first period's last tap leaves with the 24th metric after it
-  localparam int FIRST_TAP = 7;
+  // The sample leaving with the first metric after the best one is tap 8 of its window's first
+  // period, and tap 31 leaves with the 24th
+  localparam int FIRST_TAP = 8;
   localparam int LAST_TERM = 23;
   localparam int LATER_FROM = LAST_TERM + 3;
   localparam int ANCHOR_WIDTH = 14;
-
-  // Term conj(p) x of one tap. The taps are 1, j, -1 or -j, so each part of the term is one part
-  // of the sample or its negation.
-  function automatic logic [2*ANCHOR_WIDTH-1:0] tap_term(input logic [4:0] tap, input logic [8:0] x_i,
-                                                         input logic [8:0] x_q);
-    logic [1:0] code_i;
-    logic [1:0] code_q;
-    logic signed [ANCHOR_WIDTH-1:0] part_i;
-    logic signed [ANCHOR_WIDTH-1:0] part_q;
-    logic signed [ANCHOR_WIDTH-1:0] term_real;
-    logic signed [ANCHOR_WIDTH-1:0] term_imag;
-    code_i = REFERENCE_I[2*tap +: 2];
-    code_q = REFERENCE_Q[2*tap +: 2];
-    part_i = ANCHOR_WIDTH'(signed'(x_i));
-    part_q = ANCHOR_WIDTH'(signed'(x_q));
-    if (code_i != 2'b00) begin
-      term_real = code_i[1] ? -part_i : part_i;
-      term_imag = code_i[1] ? -part_q : part_q;
-    end else begin
-      term_real = code_q[1] ? -part_q : part_q;
-      term_imag = code_q[1] ? part_i : -part_i;
-    end
-    return {term_imag, term_real};
-  endfunction
 
   logic searching;
   logic armed;
@@ -72,8 +48,14 @@ module brx_detect_peak #(
   logic [16:0] mag_ceiling;
   logic [14:0] anchor_limit;
   logic [5:0] since;
-  logic [2*ANCHOR_WIDTH-1:0] first_term;
-  logic [2*ANCHOR_WIDTH-1:0] next_term;
+  logic [4:0] tap;
+  logic [1:0] code_i;
+  logic [1:0] code_q;
+  logic quadrature;
+  logic [8:0] part_real;
+  logic [8:0] part_imag;
+  logic negate_real;
+  logic negate_imag;
   logic signed [ANCHOR_WIDTH-1:0] anchor_real;
   logic signed [ANCHOR_WIDTH-1:0] anchor_imag;
 
@@ -81,6 +63,11 @@ module brx_detect_peak #(
   assign accept = filled || (offset[8:1] == 8'd255);
   assign take = metric_valid && searching && acquiring && !flush;
   assign peak_address = best_offset[8:1];
+
+  // 3/4, 9/8 and 3/16 of the best metric
+  assign mag_floor = mag_peak - {2'b00, mag_peak[15:2]};
+  assign mag_ceiling = {1'b0, mag_peak} + {4'b0000, mag_peak[15:3]};
+  assign anchor_limit = {2'b00, mag_peak[15:3]} + {3'b000, mag_peak[15:4]};
 
   always_comb begin
     if (!armed) begin
@@ -92,9 +79,16 @@ module brx_detect_peak #(
     end
   end
 
-  // Terms of the first period's correlation
-  assign first_term = tap_term(5'(FIRST_TAP), leaving_i, leaving_q);
-  assign next_term = tap_term(since[4:0] + 5'(FIRST_TAP + 1), leaving_i, leaving_q);
+  // Term conj(p) x of the first period's tap. The taps are 1, j, -1 or -j, so each part of the
+  // term is one part of the leaving sample or its negation, an inversion plus a carry.
+  assign tap = since[4:0] + 5'(FIRST_TAP);
+  assign code_i = REFERENCE_I[2*tap +: 2];
+  assign code_q = REFERENCE_Q[2*tap +: 2];
+  assign quadrature = code_i == 2'b00;
+  assign part_real = quadrature ? leaving_q : leaving_i;
+  assign part_imag = quadrature ? leaving_i : leaving_q;
+  assign negate_real = quadrature ? code_q[1] : code_i[1];
+  assign negate_imag = quadrature ? !code_q[1] : code_i[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -105,9 +99,6 @@ module brx_detect_peak #(
       offset <= '0;
       best_offset <= '0;
       previous <= '0;
-      mag_floor <= '0;
-      mag_ceiling <= '0;
-      anchor_limit <= '0;
       anchor_real <= '0;
       anchor_imag <= '0;
       since <= '0;
@@ -138,11 +129,8 @@ module brx_detect_peak #(
           mag_minus <= previous;
           mag_peak <= metric;
           mag_plus <= '0;
-          mag_floor <= metric - {2'b00, metric[15:2]};
-          mag_ceiling <= {1'b0, metric} + {4'b0000, metric[15:3]};
-          anchor_limit <= {2'b00, metric[15:3]} + {3'b000, metric[15:4]};
-          anchor_real <= signed'(first_term[ANCHOR_WIDTH-1:0]);
-          anchor_imag <= signed'(first_term[2*ANCHOR_WIDTH-1:ANCHOR_WIDTH]);
+          anchor_real <= '0;
+          anchor_imag <= '0;
           since <= '0;
         end else if (armed) begin
           since <= since + 6'd1;
@@ -152,8 +140,8 @@ module brx_detect_peak #(
 
           // Correlation of the first period, then its magnitude against 3/16 of the best metric
           if (since <= 6'(LAST_TERM)) begin
-            anchor_real <= anchor_real + signed'(next_term[ANCHOR_WIDTH-1:0]);
-            anchor_imag <= anchor_imag + signed'(next_term[2*ANCHOR_WIDTH-1:ANCHOR_WIDTH]);
+            anchor_real <= anchor_real + ANCHOR_WIDTH'(signed'(part_real ^ {9{negate_real}})) + ANCHOR_WIDTH'(negate_real);
+            anchor_imag <= anchor_imag + ANCHOR_WIDTH'(signed'(part_imag ^ {9{negate_imag}})) + ANCHOR_WIDTH'(negate_imag);
           end
           if (since == 6'(LAST_TERM + 1)) begin
             anchor_real <= (anchor_real < 0) ? -anchor_real : anchor_real;

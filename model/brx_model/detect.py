@@ -124,7 +124,7 @@ class PeakSearch:
     """The peak search of brx_detect_peak, one accepted metric at a time.
 
     While a best metric is open, the first period of its window leaves the running sum and is
-    correlated with the reference (taps 7 to 31). Once that correlation shows the preamble's
+    correlated with the reference (taps 8 to 31). Once that correlation shows the preamble's
     first period, the best is anchored and gives way only to a metric of at least 9/8 of it.
     An open best gives way to a larger metric, and from LATER_FROM on to a rising one of at
     least 3/4 of it, a period later, so that the metric before a best never exceeds it.
@@ -135,11 +135,11 @@ class PeakSearch:
         self.best = None
         self.previous = 0
 
-    def _take(self, s, metric, leaving):
+    def _take(self, s, metric):
         self.best = dict(s=s, mag=metric, minus=self.previous, plus=0, anchored=False,
                          floor=metric - (metric >> 2), ceiling=metric + (metric >> 3),
                          limit=(metric >> ANCHOR_LIMIT[0]) + (metric >> ANCHOR_LIMIT[1]))
-        self.anchor = self._term(LEAVING_LEAD - 1, leaving)
+        self.anchor = (0, 0)
 
     @staticmethod
     def _term(tap, leaving):
@@ -153,7 +153,7 @@ class PeakSearch:
         confirmed = False
         if best is None:
             if s >= DEPTH - 1 and metric > self.threshold:
-                self._take(s, metric, leaving)
+                self._take(s, metric)
         else:
             since = s - best["s"] - 1
             if best["anchored"]:
@@ -162,7 +162,7 @@ class PeakSearch:
                 replace = metric > best["mag"] or (since >= LATER_FROM and metric >= best["floor"]
                                                    and metric >= self.previous)
             if replace:
-                self._take(s, metric, leaving)
+                self._take(s, metric)
             else:
                 if since == 0:
                     best["plus"] = metric
