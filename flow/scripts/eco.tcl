@@ -161,7 +161,10 @@ proc repair_round {round kind} {
 # and reported, since a buffer beside a strong buffer weakens the net (the eco_drive
 # stage tried before the sixth full run put an sg13g2_buf_4 behind strong buffers and
 # did not converge), and a buffer would change the netlist under the extracted
-# parasitics that the round reads again. Clock nets are left to the tree.
+# parasitics that the round reads again. A logic gate with no stronger size, such as
+# an sg13g2_o21ai_1 that reached a flip-flop 159 um away at 2.87 ns of slew once
+# routed, gets an sg13g2_buf_4 at its output instead, since repair_design finds such a
+# net within its limit on the Steiner estimate. Clock nets are left to the tree.
 proc stronger_master {name} {
   if {![regexp {^(sg13g2_[a-z0-9]+?)_([0-9]+)$} $name -> base size]} {
     return ""
@@ -183,10 +186,13 @@ proc stronger_master {name} {
 
 proc drive_long_nets {pins} {
   set nets [dict create]
+  set sta_nets [dict create]
   dict for {pin_name kind} $pins {
     set pin [get_pins $pin_name]
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set sta_net [get_nets -of_objects $pin]
+    set net [sta::sta_to_db_net $sta_net]
     dict set nets [$net getName] $net
+    dict set sta_nets [$net getName] $sta_net
   }
   set resized 0
   set left 0
@@ -216,10 +222,19 @@ proc drive_long_nets {pins} {
       incr resized
       continue
     }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      set location [$inst getLocation]
+      set dbu [[ord::get_db] getDbuPerMicron]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [dict get $sta_nets $name] \
+        -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+      puts "long net $name: [$inst getName] is $master, the strongest of its kind, buffered at its output"
+      incr resized
+      continue
+    }
     puts "long net $name: [$inst getName] is $master, the strongest of its kind, left"
     incr left
   }
-  puts "long nets: [dict size $nets], $resized drivers sized up, $left left"
+  puts "long nets: [dict size $nets], $resized drivers sized up or buffered, $left left"
   return $resized
 }
 
