@@ -62,8 +62,9 @@ While the receiver acquires, an invalid sample at an even raw index ``n``
 also restarts the preamble search, which then needs 512 raw samples to
 fill again before a peak is accepted. An invalid even sample from the start
 of a burst's preamble (``T0``, defined under Descriptor stream) up to the
-confirmation of its peak, at about ``T0 + 600``, therefore makes the
-receiver miss the burst. Nothing of it is delivered, and it may be
+confirmation of its peak therefore makes the receiver miss the burst. The
+peak is confirmed in the cycle in which the sample ``n = est_peak_index +
+106`` (mod 2^16), about ``T0 + 616``, is in the input register. Nothing of it is delivered, and it may be
 counted in ``PEAKS_DETECTED`` and ``BURSTS_ABANDONED``. From
 the sample that reaches the detector in the cycle of the confirmation on,
 and at every odd index, an invalid sample is only read as zero. For
@@ -207,8 +208,14 @@ bit 15 first, and the sync word is sent bit 63 first. ``SYNC_WORD`` bits
 ``STATUS[1:0]`` is the sequencer state (0 idle, 1 acquire, 2 estimate,
 3 detect). ``STATUS[2]`` is high from a register write, an ``hresetn`` or an
 rx reset until the receiver has taken the resulting configuration
-transfer. After ``hresetn`` the defaults are sent as soon as the rx family
-has seen the reset. ``STATUS[2]`` then reads 1 from the first cycle after
+transfer. A read whose address phase is in a register write's data phase
+already returns ``STATUS[2]`` at 1. With ``hclk`` at 50 MHz and ``clk_rx``
+at 136 MHz, a read whose address phase ends at the k-th rising edge of
+``hclk`` after the last write's data phase ends returns ``STATUS[2]`` at 0
+for k = 12 and later, unless another write or reset follows.
+
+After ``hresetn`` the defaults are sent as soon as the rx family has seen
+the reset. ``STATUS[2]`` then reads 1 from the first cycle after
 ``hresetn`` rises until the defaults are taken, and 0 after that, and it
 does not fall and rise again before the next write or reset. With ``hclk``
 at 50 MHz and ``clk_rx`` at 136 MHz it is back at 0 within 12 ``hclk``
@@ -382,7 +389,7 @@ AHB access while the rx family is in reset         taken normally, ``STATUS[3]``
 ``STATUS[4]`` cleared as the flag sets it          the set wins, ``STATUS[4]`` stays 1
 write then read of ``STATUS``, back to back        the read returns ``STATUS[4]`` cleared, unless the flag set it again
 register write while the rx family is in reset     stored, sent when the rx family is out of reset
-window closing in the cycle a peak is confirmed    the peak wins, the burst is estimated and delivered
+window closing in the cycle a peak is confirmed    a window open for sample ``est_peak_index + 106`` lets the burst through
 invalid sample in a preamble                       the burst is missed (see Samples and clocks)
 sync word ending after the search limit            burst abandoned, counted in ``BURSTS_ABANDONED``
 =================================================  =================================================================================
