@@ -76,7 +76,10 @@ source flow/scripts/report.tcl
 
 # Repair on the routes
 # Electrical repair first, then setup. Each round is legalised and its moved nets
-# routed again.
+# routed again. The incremental routes allow the overflow that the first route left,
+# because an incremental route otherwise stops with GRT-0232 on any overflow, also
+# where its own nets add none, such as a few gcells at the replay banks' edges.
+# Detailed routing clears such overflow.
 # The first routed run (runs/route-first-signoff) found the long u_replay nets 60%
 # over their global-route capacitance once extracted (next_read_row[1]: 482 fF against
 # the driver's 300), so electrical repair keeps a 30% margin on capacitance. Slews
@@ -84,13 +87,13 @@ source flow/scripts/report.tcl
 repair_design -slew_margin 50 -cap_margin 30
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/congestion_repair_timing.rpt
 
 # Antennas on the routes
 # Diodes found now cost one global route of their nets, where after detailed routing
