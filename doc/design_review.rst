@@ -18,6 +18,8 @@ will read it before integration, and the V rows from a review of the
 release 1.1 plan. The W rows come from reading release 1.1 and its ECO
 trials as the chip team would before accepting the hand-off, the X rows
 from a review of the release 1.2 plan, and Y1 from the release 1.2 bench.
+Z1 to Z5 are five defects shown at the ports of release 1.2, mended for the
+full-layer release 1.3, and Z6 comes from a review of those mends.
 Each row says whether it is
 fixed, names the run, assertion or check that covers it now, and says what
 is still missing.
@@ -942,3 +944,69 @@ the rows below.
        allows it then.
      - ``make check-config-race`` (all five trials), and the assertions
        ``a_hold_acknowledged`` and ``a_restart_at_rest``
+   * - Z1
+     - Bursts whose arming index equals the last burst's trigger modulo
+       2^16, or a burst after ``hresetn`` cut one as its NCO started, are
+       derotated from a start about 833 samples early and lost, because
+       ``start_hit`` is loaded on the arming edge from the last burst's
+       trigger and kept through the closed gate.
+     - serious
+     - ``start_hit`` and ``start_delay`` are cleared while ``u_derot`` is
+       disarmed.
+     - the bench's run ``rearm`` (a chain of bursts across the index wrap,
+       ``hresetn`` cuts around the NCO start)
+   * - Z2
+     - After an rx reset the receiving side takes the configuration set
+       sent before the reset, because ``config_request`` on ``hclk`` keeps
+       its value while ``config_ack`` is cleared, and the status handshake
+       has the same fault. Y1 is the same cause.
+     - serious
+     - As Y1: both handshakes restart from 0 after an rx reset.
+     - the bench's run ``rearm`` (the set written during an rx reset, at both
+       parities of the request toggle) and ``make check-config-race``
+   * - Z3
+     - With ``m_axis_tready`` held low across an rx reset, every later burst
+       is dropped until the sink has read the old words, because the write
+       side waits for the ``hclk`` side's drain and close.
+     - serious
+     - The ``hclk`` side takes the write pointers as a stop and acknowledges
+       at once, drains to the stop, closes the cut burst and reads on. A
+       second rx reset with a burst written between the two, while the sink
+       still holds the first reset's words, still drops later bursts until
+       it has read them, and the interface states this.
+     - the bench's run ``rearm`` (stalled sink across rx resets, order at the
+       ports), the assertions ``a_write_after_stop`` and
+       ``a_close_after_stop``
+   * - Z4
+     - At offsets near 100 kHz the peak search can take the peak a period
+       early (the metric 8 (max + min/2) errs by up to 11.8% with the angle)
+       or a period late (seven preamble periods and the first period of
+       filler or sync word pass the true peak by up to 4.8% even with an
+       exact magnitude), and every estimate is then wrong.
+     - serious
+     - Metric max(7L + 6S, 9L + 2S), within 3% of ``|C|``, and a peak search
+       anchored on the correlation of the best window's first period.
+     - the bench's run ``sync`` (49 noise-free bursts at the edges of the
+       offset range, with filler), the unit case ``anchor``, the model sweep
+       in the specification (Detector, peak search)
+   * - Z5
+     - Random payload at amplitude 1,024 reaches metrics above the reset
+       threshold 0x0800, so a payload on air during acquisition is taken for
+       a preamble and the next burst can be lost.
+     - serious
+     - ``DETECT_THRESHOLD`` resets to 0x0F00, between the largest random
+       payload metric at 1,024 and the lowest preamble peak at 700.
+     - the bench's run ``windows`` (another terminal's bursts ahead of the
+       receiver's own, at the default threshold)
+   * - Z6
+     - A payload that repeats a short pattern close to the preamble's
+       (words of 0xCCCC_CCCC reach 4.14 A) is taken for a preamble at the
+       default threshold; with the last five of another terminal's 40 words
+       set to that pattern, the ``windows`` run lost 13 of 14 own bursts.
+     - minor
+     - None in the design: no threshold on the correlation metric separates
+       such a payload at 1,024 from the weakest preamble at 700. The
+       interface states that the default holds for random (scrambled)
+       payloads and gives the pattern's figure.
+     - none; the figure comes from the model and a copy of the ``windows``
+       case, not from a committed run

@@ -187,12 +187,17 @@ counter's wrap. A length of 0 never opens it.
 ``DETECT_THRESHOLD`` is compared with the correlator's magnitude metric. A
 burst at amplitude A (in raw LSB) peaks at about 7.5 A, and at no less than
 5.6 A with an offset of 100 kHz and noise 15 dB below amplitude 1024. The
-payload of a burst reaches at most about 3.7 A. The default of 3,840 holds
-for bursts at amplitudes from 700 to 1,024: it detects each of their
-preambles, and it takes none of their payloads for a preamble when the
-receiver acquires during one, for example after a burst abandoned at the
-search limit. In general a threshold T holds for bursts from about T/5.5 to
-T/3.7. Noise alone at 15 dB below a nominal burst stays under 600.
+random payload of a burst reaches at most about 3.7 A. The default of
+3,840 holds for bursts with random (scrambled) payloads at amplitudes from
+700 to 1,024: it detects each of their preambles, and it takes none of
+their payloads for a preamble when the receiver acquires during one, for
+example after a burst abandoned at the search limit. In general a
+threshold T holds for such bursts from about T/5.5 to T/3.7. A payload
+that repeats a short bit pattern can reach more. Words of 0xCCCC_CCCC
+reach about 4.1 A, so at the default threshold such a payload at amplitude
+1,024 can be taken for a preamble, and no threshold separates it from the
+weakest preamble at 700. Noise alone at 15 dB below a nominal burst stays
+under 600.
 
 ``SYNC_CONFIG`` holds the most bit errors accepted in the 64-bit sync word
 (default 4) and the search limit (default 320). The limit counts the

@@ -276,7 +276,8 @@ burst at amplitude A (raw LSB), at the peak                         about 7.5 A
 amplitude 1024, 15 dB, mean over 200 bursts                         7,723
 amplitude 1024, 15 dB, lowest over 200 bursts                       6,207
 amplitude 700, 15 dB, 100 kHz either way, lowest over 3,000 bursts  3,952
-payload at amplitude 1024, 15 dB, largest in 20 million samples     3,740
+random payload at 1024, 15 dB, largest in 20 million samples        3,740
+payload of 0xCCCC_CCCC words at 1024, no noise, 0 Hz                4,242
 noise only at 15 dB, largest in 100,000 samples                     543
 noise only at 0 dB, largest in 100,000 samples                      2,771
 ==================================================================  ============
@@ -287,7 +288,9 @@ The default threshold of 3,840 lies between these two rows, 2.9% below the
 lowest preamble peak at amplitude 700 and 2.7% above the largest payload
 metric at 1024. Those are the extremes. In the bulk, 99.9% of the peaks at
 700 and 100 kHz are above 4,024, and 99.99% of the payload metrics at 1024
-are below 2,560.
+are below 2,560. A payload that repeats a short pattern close to the
+preamble's is not covered: words of 0xCCCC_CCCC reach 4.14 A, above the
+weakest preamble, and the interface states this limit.
 
 *Peak search.* The search is armed by the first metric above the threshold
 from sample 255 of the acquisition on, which keeps it inside the fill rule.
@@ -1560,19 +1563,19 @@ it: the read mux's decode of the STATUS offset (low at the offset), the
 registered write strobe, ``hwdata[4]`` behind its input buffer, the inverted
 registered read strobe and the synchronised rx reset flag.
 
-========================  =========  ==============================================
-Net                       Spare      Function
-========================  =========  ==============================================
-``eco_status_clear_n``    NAND2      not (write strobe and ``hwdata[4]``)
-``eco_status_clear``      NOR2       write strobe and ``hwdata[4]`` at STATUS
-``eco_reset_seen_keep``   MUX2       the bit, or 0 in a clearing cycle
-``eco_reset_seen_hold_n`` NOR2       not (rx reset flag or keep)
-``eco_reset_seen_next``   INV        next state, to the flip-flop's D
-``eco_status_read``       NOR2       read data phase at STATUS
-``eco_hrdata_4``          MUX2       the bit in a STATUS read, else the read mux
-``eco_hrdata_1``          MUX2       the read mux's bit 0 at offset 0, else bit 1
-``eco_hrdata_0``          MUX2       0 at offset 0, else the read mux's bit 0
-========================  =========  ==============================================
+=========================  =========  ==============================================
+Net                        Spare      Function
+=========================  =========  ==============================================
+``eco_status_clear_n``     NAND2      not (write strobe and ``hwdata[4]``)
+``eco_status_clear``       NOR2       write strobe and ``hwdata[4]`` at STATUS
+``eco_reset_seen_keep``    MUX2       the bit, or 0 in a clearing cycle
+``eco_reset_seen_hold_n``  NOR2       not (rx reset flag or keep)
+``eco_reset_seen_next``    INV        next state, to the flip-flop's D
+``eco_status_read``        NOR2       read data phase at STATUS
+``eco_hrdata_4``           MUX2       the bit in a STATUS read, else the read mux
+``eco_hrdata_1``           MUX2       the read mux's bit 0 at offset 0, else bit 1
+``eco_hrdata_0``           MUX2       0 at offset 0, else the read mux's bit 0
+=========================  =========  ==============================================
 
 Each new load is checked against the kit's fanout of 8 with one antenna
 diode to spare, and the script refuses a net that would pass it. The hold
