@@ -72,7 +72,9 @@ counted in generic cells. ``u_sync`` includes its ``clk_rx_d4`` copies of
 the active set and the estimates. ``u_interp`` is over its estimate
 because its six multiply-adds of 8 by 13 to 15 bits find no full-adder
 cell in the library, and ``u_cdc`` because its 1,056 storage flops are
-fixed by the FIFO sizes.
+fixed by the FIFO sizes. The table is release 1.0's. For release 1.3 the
+detector's new metric and peak search take ``u_detect`` from 8,981 to
+10,296 cells in the same kind of synthesis.
 
 The matched filters' coefficients are constants and each tap is an adder
 tree. We first expected ``MF_SPAN_BITS`` to move about 1,500 cells per bit
@@ -1599,6 +1601,10 @@ clock pin moved.
 Implementation status
 =====================
 
+Release 1.3 is built by the whole flow from synthesis. Its development run
+is in the record "Release 1.3, development"; its release run from a clean
+clone has not been made.
+
 Release 1.2's release run (record "Release 1.2", commit 2bcae23, from an
 empty build folder) rebuilt release 1.1's database from its sources, found its
 GDS equal to the release's on every layer, made the metal-only edit and gave
@@ -1717,13 +1723,16 @@ The RTL is frozen from commit 10b632f on. Every later change to ``rtl/``
 needs a reason from a report, a review or a failing test, and its commit
 message names that reason.
 
-Two changes have been made since. Commit 37f9abd holds the configuration
+The changes since are these. Commit 37f9abd holds the configuration
 transfer after ``hresetn`` until the receiving side has seen the reset
 (P14 in the design review), for the failing ``STATUS`` checks of the
-``sync`` run and the assertion ``a_hold_acknowledged``. Commit da49e2e
-restarts both ``u_ahb`` handshakes from 0 after an rx reset (Y1), because
-the receiver took a configuration set sent before an rx reset and
-``make check-config-race`` failed.
+``sync`` run and the assertion ``a_hold_acknowledged``. Commit a8cccd9 is
+the chip team's change request for release 1.2. For release 1.3, the
+report of five receiver defects at the ports gave commits 1a7c4ec (the
+derotator's start, Z1), da49e2e (both ``u_ahb`` handshakes restart from 0
+after an rx reset, Z2 and Y1), fecb2d4 (the FIFOs' stop after an rx reset,
+Z3), and 93a2aff, 9cd3b52 and ee29e60 (the detector's metric and peak
+search, Z4, and its reset threshold, Z5).
 
 Verification
 ============

@@ -13,35 +13,43 @@ flat level of about 44,000 synthesized cells and nine two-port SRAMs, with three
 The placed design of release 1.1, which release 1.2 keeps cell for cell, cells coloured by unit as the key below the
 die gives, with a white mark at each of the 47 spare cell groups. The labelled blocks are the nine SRAMs: replay
 banks 0 to 7 in two columns, and the preamble buffer. The core stands 2.88 um inside the die's west and east edges
-and 3.78 um inside its north and south edges. `make doc-picture` draws it, the routed design
-(`doc/images/final.png`) and the edit of release 1.2 (`doc/images/eco.png`) from `build/eco`.
+and 3.78 um inside its north and south edges. `make doc-picture` draws the placed and the routed design from
+`build/flow`.
+
+**The main line is release 1.3 in development, and it is not signed off.** Release 1.3 is a full-layer release
+that mends five receiver defects shown at the ports of release 1.2, and the configuration race of design review Y1
+(rows Z1 to Z5 and Y1 in the design review): the derotator's start from the last burst's trigger, the configuration
+and status handshakes after an rx reset, bursts dropped behind a stalled sink after an rx reset, the peak search
+taking the neighbouring period of the preamble, and payload taken for a preamble at the default threshold
+(`DETECT_THRESHOLD` now resets to 0x0F00). `rtl/`, `tb/` and the documents describe release 1.3. `make signoff`
+builds the whole flow from synthesis in `build/flow` and runs the sign-off tool and every own check on its final
+database. The development runs are in runs/release-1.3-development; the release run from a clean clone has not
+been made. What is open:
+
+- A payload that repeats a short bit pattern close to the preamble's (words of 0xCCCC_CCCC reach 4.1 times the
+  amplitude) can be taken for a preamble at the default threshold (design review Z6). The default holds for random
+  payloads, as the interface states.
+- After two rx resets with a burst written between them, while the sink still holds the first reset's words, later
+  bursts are dropped until the sink has read them (design review Z3); the order at the ports stays right.
+- Found while mending and not mended, since the report asked for no other work: `hresetn` clears the status
+  handshake's `hclk` side and not the rx side's request, so a `STATUS` read soon after `hresetn` may mix two
+  snapshots; an rx reset in the `hclk` cycle that captures a snapshot may give one read of old and zero bits; and
+  with Verilator's random initial values every bench run stops at 187 ns on the immediate assertion at
+  `rtl/brx_detect_estimator.sv` line 273, which is not held off by reset.
+- Mutants: 26 of 30 (the bar) and 16 of 20 in control logic. Dynamic IR drop is not analysed.
 
 **Release 1.2 is commit 2bcae23, and it is not signed off: its `make signoff` from a clean checkout with an empty
 build folder gives SIGNOFF PASS with 30 checks passed, but its own check `make check-config-race` fails** (design
-review Y1, below), and a design is signed off only when the sign-off run and every own check pass (runs/release-1.2). It adds `STATUS[4]` (`RX_RESET_SEEN`, a sticky
-record of any rx reset, cleared by writing 1) and reads ID version 2 (0x4252_5802), as a metal-only change of
-release 1.1's layout made with spare cells alone, the way a change after tape-out is made. `rtl/`, `tb/` and the
-documents describe release 1.2. `make signoff` rebuilds release 1.1's database from its own sources in
-`build/base`, holds its GDS to release 1.1's per-layer digest (all 34 layers equal in the release run), makes the
-edit in `build/eco` and runs the sign-off tool and every own check on it. `frozen` passed with no cell added,
-removed, moved or resized and Via4 to TopMetal1 unchanged; 7 masks changed (Metal1 to Metal4, Via1 to Via3), and 10
-of the 752 spare cells are in use. Every own check passed but the configuration race below, and `make handoff` and
-`make handoff-compare` passed on the edited database. `signoff run --release` on the same sources and an equal
-database also gave SIGNOFF PASS (31 checks, `goals` and `record` among them). To build it again, clone the
-repository into a clean folder, check out 2bcae23, make `build/` empty, and run `make signoff`, then `make handoff`
-(5 h 9 min for `make signoff` in the release run at six threads, 3 h 8 min of it release 1.1's flow). What is open:
-
-- An rx reset against a configuration write (design review Y1): `make check-config-race` fails, since
-  `a_hold_acknowledged` fires when `rst_rx_n` falls from 20 ns before to 40 ns after the end of a register
-  write's data phase, and a pulse under about 9 ns inside the data phase can let the receiving side take a mix of
-  old and new configuration words for 3 to 4 `clk_rx_d2` cycles. Release 1.1 is the same. A metal-only release
-  cannot change the handshake, so it stands in `signoff/pending` for the next full-layer release.
-- Mutants: the draw catches 26 of 30 (the bar) and 14 of 20 in control logic (the bar) in the release run and in
-  the `--release` run, and 15 of 20 in the development run, since one mutant (`brx_detect_estimator.sv:299`) is set
-  aside as unobservable in one draw and survives in another. The control bar holds with no margin.
-- Dynamic IR drop is not analysed (the decaps are placed for it).
-- Met with thin margins, as in release 1.1: setup +0.047 ns on a `u_derot` table path, and `clk_rx` insertion
-  2.584 ns against 2.7. A metal-only release cannot resize either.
+review Y1), and a design is signed off only when the sign-off run and every own check pass (runs/release-1.2). It
+adds `STATUS[4]` (`RX_RESET_SEEN`) and reads ID version 2 (0x4252_5802), as a metal-only change of release 1.1's
+layout made with spare cells alone. Its edit (`eco/release.mk`, `eco/release-1.2/`) and the patch that turns the
+tree's build sources back into release 1.1's (`eco/release-1.1/`) stay in the tree, outside the build and CI, and
+run at 2bcae23. To build it again, clone the repository into a clean folder, check out 2bcae23, make `build/` empty,
+and run `make signoff`, then `make handoff` (5 h 9 min for `make signoff` in the release run at six threads, 3 h 8
+min of it release 1.1's flow). Its `make signoff` rebuilds release 1.1's database from its own sources, holds its
+GDS to release 1.1's per-layer digest, makes the edit in `build/eco` and signs it off with a `[frozen]` table: no
+cell added, removed, moved or resized, and 7 masks changed (Metal1 to Metal4, Via1 to Via3). Its setup margin was
++0.047 ns and its `clk_rx` insertion 2.584 ns against 2.7.
 
 **Release 1.1 is commit 4b3af86, and it is not signed off: its `make signoff` gives SIGNOFF OPEN with the mutant bar
 alone open** (25 of 30 against 26), every other check and every own check passing (runs/release-1.1). To build it
@@ -55,8 +63,10 @@ it again, clone into a clean folder without the lock beside it, check out c429c4
 `make handoff`, from an empty `build/`; that commit's own README and records describe it.
 
 The RTL is frozen from commit 10b632f on: a change to `rtl/` needs a reason from a report, a review or a failing test,
-named in its commit message. Two changes have been made since: commit 37f9abd (P14 in the design review) and commit
-a8cccd9, the chip team's change request for release 1.2.
+named in its commit message. The changes since are commit 37f9abd (P14 in the design review), commit a8cccd9 (the chip
+team's change request for release 1.2), and for release 1.3 the mends of the report of five receiver defects at the
+ports: commits 1a7c4ec (derotator), da49e2e (`u_ahb` handshakes, also Y1), fecb2d4 (`u_cdc`), 93a2aff, ee29e60 and
+9cd3b52 (detector and its reset threshold).
 
 ## Targets
 
