@@ -44,11 +44,21 @@ puts "ECO: [expr {[llength [$block getInsts]] - [dict size $placed_before]}] cel
 global_route -end_incremental -congestion_report_file $reports/congestion_hold_shift.rpt
 
 # The detailed router reruns its passes over the whole die even for no changed net,
-# which took about six minutes in the development run of release 1.1.
-if {$rerouted} {
+# which took about six minutes in the development run of release 1.1, so it runs only
+# for a changed net or a net left without wires. A hold repair that changed no net
+# once left u_detect.correlator_write_data[8] with no wire at all, and a skipped
+# route then left it open in the final database.
+set open_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  puts "hold_shift: [$net getName] has no wires"
+  incr open_nets
+}
+if {$rerouted || $open_nets} {
   route_changed hold_shift
 } else {
-  puts "hold_shift: no net changed, so nothing is routed again"
+  puts "hold_shift: no net changed or open, so nothing is routed again"
 }
 
 save_stage hold_shift
