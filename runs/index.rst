@@ -282,3 +282,34 @@ figure.
      - \- (not reported by the ECO route)
      - 0 (sign-off DRC, kit tables, kit tables with abutting neighbours)
      - 978,842
+   * - ``release-1.3-development.rst``, section "Trial flows" (RTL with the derotator's
+       mend alone, flow of 7075cd3)
+     - 1a7c4ec
+     - GDS; the sign-off's layout checks, 12 of 13 passed, ``electrical`` failed on one
+       weak driver's slew (2.874 ns against 2.507)
+     - +0.753 (extracted)
+     - 0
+     - +0.051
+     - 0
+     - 0 (sign-off DRC)
+     - 978,140
+   * - ``release-1.3-development.rst``, section "Trial flows" (RTL with the ``u_ahb`` and
+       ``u_cdc`` mends as well)
+     - 621bd24
+     - global route, stopped by ``GRT-0232`` at the first incremental route
+     - \-
+     - \-
+     - \-
+     - 5 gcells at the first route
+     - \-
+     - \-
+   * - ``release-1.3-development.rst``, section "Development flow" (first attempt)
+     - b699c0b
+     - GDS; sign-off stopped after ``parasitics`` and ``slack`` failed on one net left
+       without wires by the shift-mode hold stage
+     - \-
+     - \-
+     - -0.027 (the open net)
+     - 0
+     - \-
+     - \-
