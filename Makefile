@@ -22,19 +22,19 @@ units:
 cases:
 	$(PYTHON) tests/cases/make_cases.py
 
-# The README's pictures: the placed and the routed layout, scaled down
-doc-picture: flow-picture $(FLOW_DIR)/final.odb
-	FLOW_DIR=$(FLOW_DIR) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen timeout 900 openroad -no_init -no_splash -gui \
-		flow/scripts/picture.tcl > $(FLOW_DIR)/logs/picture_final.log 2>&1
-	convert $(FLOW_DIR)/reports/placed.png -resize 640x -colors 64 doc/images/placed.png
-	convert $(FLOW_DIR)/reports/final.png -resize 640x -colors 64 doc/images/final.png
-
 clean:
 	rm -rf build/*
 
 include flow/flow.mk
 include scripts/checks.mk
 include flow/handoff.mk
+
+# The README's pictures: the placed and the routed layout, scaled down
+doc-picture: flow-picture $(FLOW_DIR)/final.odb
+	FLOW_DIR=$(FLOW_DIR) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen timeout 900 openroad -no_init -no_splash -gui \
+		flow/scripts/picture.tcl > $(FLOW_DIR)/logs/picture_final.log 2>&1
+	convert $(FLOW_DIR)/reports/placed.png -resize 640x -colors 64 doc/images/placed.png
+	convert $(FLOW_DIR)/reports/final.png -resize 640x -colors 64 doc/images/final.png
 
 # Sign-off
 # Builds whatever the checkout lacks, then runs the sign-off tool and every own check on

@@ -10,8 +10,8 @@ flat level of about 44,000 synthesized cells and nine two-port SRAMs, with three
 
 ![Placed brx: replay banks 0 to 7 along the north edge, preamble buffer in the south-west corner, keep-out in the southern half, a white mark at each spare cell group](doc/images/placed.png)
 
-The placed design of release 1.1, which release 1.2 keeps cell for cell, cells coloured by unit as the key below the
-die gives, with a white mark at each of the 47 spare cell groups. The labelled blocks are the nine SRAMs: replay
+The placed design of release 1.3's development run (runs/release-1.3-development), cells coloured by unit as the key
+below the die gives, with a white mark at each of the 48 spare cell groups. The labelled blocks are the nine SRAMs: replay
 banks 0 to 7 in two columns, and the preamble buffer. The core stands 2.88 um inside the die's west and east edges
 and 3.78 um inside its north and south edges. `make doc-picture` draws the placed and the routed design from
 `build/flow`.
