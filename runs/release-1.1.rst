@@ -411,11 +411,11 @@ port slacks within 0.5 ps of the committed SDC's.
 Layout
 ======
 
-.. image:: ../doc/images/final.png
+.. image:: ../doc/images/release-1.1-final.png
 
 The routed design of this run with its fill (``make doc-picture`` at 4b3af86 on the
-release run's ``final.odb`` and placed database; ``doc/images/placed.png`` is the placed
-one). The labelled blocks are the nine SRAMs, replay banks 0 to 7 and the preamble
+release run's ``final.odb`` and placed database, kept as ``doc/images/release-1.1-final.png``;
+``doc/images/release-1.1-placed.png`` is the placed one). The labelled blocks are the nine SRAMs, replay banks 0 to 7 and the preamble
 buffer; cells are coloured by unit as the key gives, and each white mark is a spare
 group.
 

@@ -540,7 +540,8 @@ The edit in the release run's routed database, around ``u_ahb`` in the east of t
 die: the 21 nets routed whole in red, the 9 tapped nets with their branches in yellow,
 and the 10 spare cells in use in cyan, over the unchanged cells. ``make doc-picture`` at
 2bcae23 in the release run drew this picture and ``doc/images/final.png`` and
-``placed.png`` pixel for pixel as committed from the development run (ImageMagick
+``placed.png`` (kept as ``release-1.1-final.png`` and ``release-1.1-placed.png`` since
+release 1.3) pixel for pixel as committed from the development run (ImageMagick
 ``compare -metric AE``: 0 on each).
 
 Development run
