@@ -1602,8 +1602,12 @@ Implementation status
 =====================
 
 Release 1.3 is built by the whole flow from synthesis. Its development run
-is in the record "Release 1.3, development"; its release run from a clean
-clone has not been made.
+(record "Release 1.3, development") met every timing, clock, power, IR, DRC
+and LVS target, with setup +0.508 ns, hold +0.040 ns and ``clk_rx``
+insertion 2.619 ns, and passed every own check. The sign-off tool failed
+``rtl`` on 276 registers of ``u_detect.u_correlator`` and ``goals`` on the
+die area (2.9298e6 um2 against 2.9e6), both listed as pending. Its release
+run from a clean clone has not been made.
 
 Release 1.2's release run (record "Release 1.2", commit 2bcae23, from an
 empty build folder) rebuilt release 1.1's database from its sources, found its

@@ -313,3 +313,14 @@ figure.
      - 0
      - \-
      - \-
+   * - ``release-1.3-development.rst``, section "Second attempt"
+     - 797f957
+     - GDS, full sign-off: SIGNOFF FAIL, 27 passed, ``rtl`` (276 registers of
+       ``u_detect.u_correlator``) and ``goals`` (die 2.9298e6 um2) failed; every own
+       check passes
+     - +0.508 (extracted)
+     - 0
+     - +0.040
+     - 0
+     - 0 (sign-off DRC, kit tables, kit tables with abutting neighbours)
+     - 1,000,607

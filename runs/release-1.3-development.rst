@@ -178,7 +178,69 @@ was run again from that stage.
 Second attempt
 ==============
 
-To be added when the sign-off of the second attempt has run.
+``make build/flow/final.gds`` at 797f957 redid the shift-mode hold stage and the final
+stage in 7 min 50 s. The stage found ``u_detect.correlator_write_data[8]`` without wires
+and routed it. The sign-off tool (``signoff run signoff/brx.toml -j 8 --record``, 37 min
+28 s) and ``make own-checks`` (12 min 47 s) then ran side by side on the final database
+(``runs/excerpts/release-1.3-dev-signoff-2.txt`` and ``release-1.3-dev-own-checks.txt``).
+
+.. code-block:: text
+
+   SIGNOFF FAIL brx (not signed off): 27 passed; failed: rtl, goals; not applicable: frozen, rebuilt, levels, faults, record
+   FAIL  rtl          5 of 6 items passed, 1696 s
+           fail registers: 276 of 7056 registers' next states differ from the RTL: u_detect.u_correlator.line_q[8][10], ...
+   FAIL  goals        2 of 3 items passed, 0 s
+           fail die_area_um2: 2.9298e+06 (at most 2.9e+06)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (release run)
+     - Release 1.3, development run
+   * - setup, worst of every mode and corner
+     - +0.047 ns
+     - +0.508 ns (``u_replay.next_write_row[2]`` to ``u_replay.rep_index[14]``)
+   * - hold, worst
+     - +0.051 ns
+     - +0.040 ns at fast (``u_detect.u_correlator.ram_write_data[8]`` to the preamble
+       buffer's ``A_DIN[8]``, the net that the first attempt left open)
+   * - skew clk_rx / clk_rx_d2 / clk_rx_d4 / hclk, crossings
+     - 0.473 / 0.374 / 0.389 / 0.218 ns, at most 0.461 ns
+     - 0.492 / 0.451 / 0.387 / 0.207 ns, at most 0.493 ns
+   * - insertion clk_rx / clk_rx_d2 / clk_rx_d4
+     - 2.584 / 2.539 / 2.484 ns
+     - 2.619 / 2.560 / 2.465 ns
+   * - power, IR drop VDD / VSS
+     - 37.61 mW, 0.34% / 0.11%
+     - 38.20 mW, 0.18% / 0.14%
+   * - placed cells, cell area
+     - 58,288, 978,842 um2
+     - 60,049, 1,000,607 um2
+   * - die area
+     - 2.89922e6 um2
+     - 2.9298e6 um2
+   * - mutants, coverage
+     - 26 of 30 and 14 of 20; 99.2% and 98.8%
+     - 26 of 30 and 16 of 20; 99.05% and 98.70%
+
+Every other check passed: ``equiv`` (final against synthesised netlist), ``gatesim``
+(every run on both netlists from four starts), ``bench``, ``crossings``, ``slack`` (42 of
+42), ``electrical`` (19 of 19), ``clocks``, ``power``, ``ir``, ``drc``, ``lvs``,
+``antenna``, ``routing``, ``grid`` and ``macros``. Every own check passed, ``make
+check-config-race`` among them: clocks, keep-out, routed floorplan, scan shift through
+eight chains, the four-state simulation, the kit's tables alone and with abutting
+neighbours, and the GDS outline.
+
+The two failures stand in ``signoff/pending`` with their figures. ``rtl`` finds 7
+registers (``line_q[8][5]`` to ``line_q[8][11]``) whose next states differ and 269
+without a partner, all in ``u_detect.u_correlator``, while release 1.2's synthesis of
+the same unit matched; which step of synthesis moves them after the detector's new
+metric and leaving-sample outputs is not yet found. ``goals`` fails because the
+floorplan stage sizes the die from the synthesised cells at 54% utilisation, and the
+mends add about 1% of cell area, so the die grew past the outline that the limits fix
+at RTL freeze. The floorplan is to keep the frozen outline instead. ``--record`` wrote
+the run's figures to ``runs/signoff.csv``.
 
 What is open
 ============
@@ -202,5 +264,6 @@ What is open
 * Below 10 dB the anchored peak search can still take the peak a period early (91 of
   10,000 bursts at 7 dB in the model, 239 before the mend); the specified accuracy is
   at 15 dB and above.
+* The sign-off rows ``brx:rtl:registers`` and ``brx:goals:die_area_um2``.
 * The release run from a clean clone, the hand-off views and their comparison have not
   been run for release 1.3.

@@ -23,8 +23,13 @@ and status handshakes after an rx reset, bursts dropped behind a stalled sink af
 taking the neighbouring period of the preamble, and payload taken for a preamble at the default threshold
 (`DETECT_THRESHOLD` now resets to 0x0F00). `rtl/`, `tb/` and the documents describe release 1.3. `make signoff`
 builds the whole flow from synthesis in `build/flow` and runs the sign-off tool and every own check on its final
-database. The development runs are in runs/release-1.3-development; the release run from a clean clone has not
-been made. What is open:
+database. Its development run (runs/release-1.3-development) met every timing, clock, power, IR, DRC and LVS target
+with setup +0.508 ns and `clk_rx` insertion 2.619 ns, and every own check passed, but the sign-off gave SIGNOFF FAIL
+on two checks now listed in `signoff/pending`: `rtl`, whose register-by-register comparison finds 276 registers of
+`u_detect.u_correlator` without a matching partner or next state (equivalence with the synthesised netlist and
+gate-level simulation of every run pass), and `goals`, since the floorplan still sizes the die from the cells, which
+the mends grew, to 2.9298e6 um2 against the outline's 2.9e6 fixed at RTL freeze. The release run from a clean clone
+has not been made. What is open:
 
 - A payload that repeats a short bit pattern close to the preamble's (words of 0xCCCC_CCCC reach 4.1 times the
   amplitude) can be taken for a preamble at the default threshold (design review Z6). The default holds for random
@@ -36,6 +41,7 @@ been made. What is open:
   snapshots; an rx reset in the `hclk` cycle that captures a snapshot may give one read of old and zero bits; and
   with Verilator's random initial values every bench run stops at 187 ns on the immediate assertion at
   `rtl/brx_detect_estimator.sv` line 273, which is not held off by reset.
+- The two sign-off rows above, then the release run, `make handoff` and `make handoff-compare`.
 - Mutants: 26 of 30 (the bar) and 16 of 20 in control logic. Dynamic IR drop is not analysed.
 
 **Release 1.2 is commit 2bcae23, and it is not signed off: its `make signoff` from a clean checkout with an empty
@@ -71,29 +77,31 @@ ports: commits 1a7c4ec (derotator), da49e2e (`u_ahb` handshakes, also Y1), fecb2
 ## Targets
 
 Figures are at slow_1p08V_125C with 5% OCV and the 3% setup uncertainty, hold at fast_1p32V_m40C, unless the row says
-otherwise. Release 1.1's come from its release run (runs/release-1.1, `make signoff` at 4b3af86), release 1.2's
-from its release run (runs/release-1.2, `make signoff` at 2bcae23 from an empty build folder). Release 1.0's figures
-are in its own README.
+otherwise. Release 1.3's come from its development run (runs/release-1.3-development, the flow at the build sources
+of 797f957, then `signoff run --record` and `make own-checks` on its final database), release 1.2's from its release
+run (runs/release-1.2, `make signoff` at 2bcae23 from an empty build folder). Release 1.1's and 1.0's figures are in
+their records.
 
-| Target | Limit | Release 1.1 | Release 1.2 |
+| Target | Limit | Release 1.3, development run | Release 1.2 |
 | --- | --- | --- | --- |
-| Setup, every clock and crossing, routed and extracted, func and shift | slack >= 0 | met at every corner in both modes, worst +0.047 ns (`u_derot.table_phase[1]` to `u_derot.trig_sin_magnitude[3]`) | met, worst +0.047 ns, the same path; the edit's paths at least +3.806 ns (to `hrdata[1]`) |
-| Setup at placement, every clock pair (ideal clocks) | within 5% of each budget | worst +0.758 ns | the placement of release 1.1 |
-| Hold and removal, every corner, routed, func and shift | slack >= 0 | met, worst +0.051 ns at fast, +0.140 ns at slow | met, worst +0.051 ns at fast, +0.140 ns at slow; every path through the reused flip-flop's next state at least +0.309 ns at fast |
+| Sign-off | SIGNOFF PASS and every own check | SIGNOFF FAIL: 27 checks passed, `rtl` and `goals` failed (both now in `signoff/pending`); every own check passed | SIGNOFF PASS (30 checks); `make check-config-race` failed |
+| Setup, every clock and crossing, routed and extracted, func and shift | slack >= 0 | met at every corner in both modes, worst +0.508 ns (`u_replay.next_write_row[2]` to `u_replay.rep_index[14]`) | met, worst +0.047 ns (`u_derot.table_phase[1]` to `u_derot.trig_sin_magnitude[3]`) |
+| Setup at placement, every clock pair (ideal clocks) | within 5% of each budget | worst +0.687 ns | the placement of release 1.1 (+0.758 ns) |
+| Hold and removal, every corner, routed, func and shift | slack >= 0 | met, worst +0.040 ns | met, worst +0.051 ns at fast |
 | Slew, capacitance and fanout, every corner | within the kit's limits | met (19 of 19 items) | met (19 of 19 items) |
-| Skew within each clock, SRAM clock pins included, and at every rx-clock crossing (final database) | <= 0.6 ns at slow with OCV | met: clk_rx 0.473, clk_rx_d2 0.374, clk_rx_d4 0.389, hclk 0.218 ns, crossings at most 0.461 ns | met, the same figures with the reused flip-flop among hclk's 603 pins; reported: 0.308 ns at fast, 0.524 ns in shift |
-| Insertion delay clk_rx / divided clocks with the divider, at the late arrival | <= 2.7 / 3.0 ns | 2.584 / 2.539 and 2.484 ns | 2.584 / 2.539 and 2.484 ns; hclk 1.289 ns |
-| Static IR drop per rail, at slow on the workload | <= 3% | 0.34% on VDD, 0.11% on VSS (power 37.6 mW) | 0.34% on VDD, 0.11% on VSS (power 37.61 mW) |
-| DRC and LVS (kit decks) | clean | sign-off DRC no marker, LVS clean, the kit's tables alone and with abutting neighbours no marker | sign-off DRC no marker, LVS clean, the kit's tables alone and with abutting neighbours no marker; every GDS shape inside the outline |
-| Keep-out: no cell, no Metal1 to Metal5 of the block | none | none (`make check-keepout`) | none; Metal5 unchanged |
-| Metal-only: no cell added, removed, moved or resized; masks held | none; Via4 to TopMetal1 unchanged | | none (`frozen` 12 of 12; 30 nets rerouted); 7 masks changed, Metal1 to Metal4 and Via1 to Via3; the GDS digest of every other layer unchanged |
+| Skew within each clock, SRAM clock pins included, and at every rx-clock crossing (final database) | <= 0.6 ns at slow with OCV | met: clk_rx 0.492, clk_rx_d2 0.451, clk_rx_d4 0.387, hclk 0.207 ns, crossings at most 0.493 ns | met: clk_rx 0.473, clk_rx_d2 0.374, clk_rx_d4 0.389, hclk 0.218 ns, crossings at most 0.461 ns |
+| Insertion delay clk_rx / divided clocks with the divider, at the late arrival | <= 2.7 / 3.0 ns | 2.619 / 2.560 and 2.465 ns | 2.584 / 2.539 and 2.484 ns |
+| Static IR drop per rail, at slow on the workload | <= 3% | 0.18% on VDD, 0.14% on VSS (power 38.20 mW) | 0.34% on VDD, 0.11% on VSS (power 37.61 mW) |
+| DRC and LVS (kit decks) | clean | sign-off DRC no marker, LVS clean, the kit's tables alone and with abutting neighbours no marker, every GDS shape inside the outline | the same |
+| Keep-out: no cell, no Metal1 to Metal5 of the block | none | none (`make check-keepout`) | none |
+| Outline fixed at RTL freeze | die <= 2.9e6 um2 | missed: 2.9298e6 um2, since the floorplan still sizes the die from the cells at 54% | 2.89922e6 um2 |
 | Sample-to-bit latency | <= 2,400 clk_rx cycles | 2,326 | 2,326 |
 | Throughput | 1 bit per clk_rx_d4 cycle | 1.0 | 1.0 |
 | Dividers' phase after reset and after scan shift | designed phase | shown by the dividers run and the u_clkgen assertions | the same bench |
-| Gate-level simulation, equivalence, register-by-register check against the RTL | pass | pass | pass, against release 1.2's RTL and its synthesis with release 1.1's settings |
-| Coverage (lines, branches) | 90% | 99.1%, 98.8% | 99.2%, 98.8% |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 25 of 30 / 15 of 20, missed | 26 of 30 / 14 of 20, met with no margin (15 of 20 in the development run of the same RTL) |
-| Cells | about 32,000 | 43,683 logic cells; 58,288 placed with 958 hold buffers and 940 spare and tie cells, 978,842 um2, 64.2% of the inset core | the same cells, 10 spare cells now in use |
+| Gate-level simulation, equivalence, register-by-register check against the RTL | pass | gate-level simulation and equivalence pass; the register check fails on 276 registers of `u_detect.u_correlator` | pass |
+| Coverage (lines, branches) | 90% | 99.05%, 98.70% | 99.2%, 98.8% |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 16 of 20 | 26 of 30 / 14 of 20 |
+| Cells | about 32,000 | 60,049 placed, 1,000,607 um2, 64.2% of the inset core | 58,288 placed, 978,842 um2, 64.2% |
 
 ## Building and testing
 
