@@ -242,6 +242,13 @@ mends add about 1% of cell area, so the die grew past the outline that the limit
 at RTL freeze. The floorplan is to keep the frozen outline instead. ``--record`` wrote
 the run's figures to ``runs/signoff.csv``.
 
+CI
+==
+
+``.ci/run`` on clean clones with an empty ``HOME`` passed at d91e8b5 (17 min 8 s), at
+e385aef (17 min 3 s) and at 51eb839 (18 min 36 s). Later commits change only this
+record.
+
 What is open
 ============
 
