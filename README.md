@@ -59,7 +59,7 @@ cell added, removed, moved or resized, and 7 masks changed (Metal1 to Metal4, Vi
 
 **Release 1.1 is commit 4b3af86, and it is not signed off: its `make signoff` gives SIGNOFF OPEN with the mutant bar
 alone open** (25 of 30 against 26), every other check and every own check passing (runs/release-1.1). To build it
-again, clone the repository into a clean folder without the lock beside it (no `../shared`), check out 4b3af86,
+again, clone the repository into a clean folder without the lock beside it, check out 4b3af86,
 make `build/` empty, and run `make signoff`, then `make handoff` (about 2 h 46 min of flow and 1 h 15 min of
 sign-off at six threads). Its final GDS has the per-layer digest in `eco/release-1.1/final_gds.digest`.
 
