@@ -85,7 +85,7 @@ Clean rebuild at the release commit
 ===================================
 
 On a new machine (the earlier build folders were gone), a clone of 4b3af86 itself, with
-an empty build folder and ``../shared`` reachable so that ``lock`` compared, ran
+an empty build folder and the locked limits beside it so that ``lock`` compared, ran
 ``make signoff``, then ``make handoff`` and ``make handoff-compare``, one after the
 other, at the default six flow threads and ``-j 8``. A CI dry run of a994f37 ran beside
 the flow for its first 17 minutes; nothing else ran.

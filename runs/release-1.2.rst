@@ -14,8 +14,8 @@ because a design is signed off only when the sign-off run and every own check pa
 Release run
 ===========
 
-A clone of 2bcae23, with ``build/`` a link to an empty cache folder and ``../shared``
-reachable so that ``lock`` compared, ran ``make signoff``, then ``make handoff`` and
+A clone of 2bcae23, with ``build/`` a link to an empty cache folder and the locked
+limits beside it so that ``lock`` compared, ran ``make signoff``, then ``make handoff`` and
 ``make -j2 handoff-compare``, one after the other. The flow and the edit ran at the
 default six threads and the sign-off tool at ``-j 8``. While the base's flow ran, a
 ``signoff run --release`` of the development checkout (42 min at ``-j 8``) and a pair
