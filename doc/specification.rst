@@ -1109,10 +1109,15 @@ standard-cell density        34%              35%                  36%
 
 The die is ``(cells + 866,400) / 0.54`` at 1.25:1, and W is
 ``sqrt(1.25 x die)``. The flow rounds W to the 0.48 um site grid and H to
-whole 3.78 um rows. Up to release 1.0 the core equalled the die. From
+whole 3.78 um rows, which gave 1,903.20 x 1,523.34 um (3,965 sites by 403
+rows). That outline is the block's from RTL freeze on: the floorplan stage
+sets it as such, and a later synthesis changes the starting utilisation, not
+the die. Up to release 1.0 the core equalled the die. From
 release 1.1 on it stands 2.88 um in from the west and east edges and 3.78 um
-in from the north and south edges (see Block boundary), and the same cells
-and SRAMs take 54.4% of it (54.39% at the floorplan stage of release 1.1).
+in from the north and south edges (see Block boundary), and the cells and
+SRAMs take 54.39% of it at the floorplan stage of release 1.1 and 54.96% at
+that of release 1.3 (714,222 um² of synthesised cells; record "Release
+1.3").
 The banks sit flush with the core's north edge and 50 um in from its west
 and east edges, and the preamble buffer sits in the core's south-west
 corner. The central
@@ -1594,9 +1599,10 @@ holds Via4, Metal5, TopVia1 and TopMetal1 with the placement, the base
 layers and the clock trees, and a long wire that breaks an antenna rule
 takes a spare diode.
 
-A full-layer release after this one also hangs some spare flip-flops of each
-clock on its ungated tree, so that a later change of this kind needs no
-clock pin moved.
+Hanging some spare flip-flops of each clock on its ungated tree, so that a
+later change of this kind needs no clock pin moved, is left to a later
+full-layer release: release 1.3 takes the five receiver mends and no
+other change, and its spare groups are built as release 1.1's.
 
 Implementation status
 =====================

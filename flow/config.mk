@@ -35,6 +35,9 @@ export SYNTH_HIERARCHICAL = 0
 # registers no longer match the RTL's one for one.
 export SYNTH_ARGS = -nordff
 
+# Register arrays become flip-flops named by element before the coarse passes.
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/scripts/synth_canonicalize.tcl
+
 # Route
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

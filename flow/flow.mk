@@ -26,7 +26,7 @@ FLOW_STAGES := floorplan macros keepout pins rows scan pdn clkgen global_place c
 	cts clock_balance cts_repair cts_hold global_route route antennas clock_rebalance eco eco_hold hold_shift final
 
 $(FLOW_DIR)/stamps/synth: FORCE
-	@$(FLOW_STAMP) $@ design.json flow/config.mk constraints/brx_func.sdc $(FLOW_RTL)
+	@$(FLOW_STAMP) $@ design.json flow/config.mk flow/scripts/synth_canonicalize.tcl constraints/brx_func.sdc $(FLOW_RTL)
 
 $(FLOW_DIR)/stamps/global_route: FORCE
 	@$(FLOW_STAMP) $@ flow/scripts/global_route.tcl flow/scripts/report.tcl flow/scripts/load.tcl $(FLOW_SDC)
@@ -229,16 +229,18 @@ check-floorplan-routed: $(FLOW_DIR)/placed.odb $(FLOW_DIR)/final.odb
 	FLOW_ROUTED=$(FLOW_DIR)/final.odb $(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/check_floorplan_routed.log \
 		scripts/check_floorplan.tcl
 
-# The floorplan check must fail on a copy with one bank moved and turned, and on a copy
+# The floorplan check must fail on a copy with one bank moved and turned, a spare group
+# removed and the die one row taller, and on a copy
 # of the route stages in which global route may use TopMetal1.
 check-floorplan-fault: $(FLOW_DIR)/placed.odb
 	$(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/floorplan_fault.log flow/scripts/floorplan_fault.tcl
 	@if FLOW_PLACED=$(FLOW_DIR)/fault/placed.odb $(FLOW_OPENROAD) -log $(FLOW_DIR)/logs/check_floorplan_fault.log \
 		scripts/check_floorplan.tcl > /dev/null; then echo "floorplan check passed a moved macro"; exit 1; \
 	elif grep "^FAIL bank 1" $(FLOW_DIR)/logs/check_floorplan_fault.log && \
-		grep "^FAIL spare groups .*c3r2" $(FLOW_DIR)/logs/check_floorplan_fault.log; then \
-		echo "floorplan check failed on the moved macro and the region without spares, as it must"; \
-	else echo "floorplan check did not fail on both faults"; exit 1; fi
+		grep "^FAIL spare groups .*c3r2" $(FLOW_DIR)/logs/check_floorplan_fault.log && \
+		grep "^FAIL die outline" $(FLOW_DIR)/logs/check_floorplan_fault.log; then \
+		echo "floorplan check failed on the moved macro, the region without spares and the taller die, as it must"; \
+	else echo "floorplan check did not fail on all three faults"; exit 1; fi
 	rm -rf $(FLOW_DIR)/fault/scripts && mkdir -p $(FLOW_DIR)/fault/scripts
 	cp flow/scripts/global_route.tcl flow/scripts/route.tcl flow/scripts/antennas.tcl flow/scripts/eco.tcl \
 		flow/scripts/eco_procs.tcl $(FLOW_DIR)/fault/scripts/

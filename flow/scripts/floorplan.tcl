@@ -1,4 +1,4 @@
-# Floorplan: die from the synthesized area, rows and tracks
+# Floorplan: the block's outline, core, rows and tracks
 
 source flow/scripts/load.tcl
 
@@ -16,7 +16,10 @@ source $platform_dir/setRC.tcl
 remove_buffers
 
 # Die size
-# The die holds the cells and the nine SRAMs at 54% utilisation, 1.25 wide to 1 tall.
+# The outline was set by the synthesis at RTL freeze: its cells and the nine SRAMs at 54%
+# utilisation, 1.25 wide to 1 tall, the width on the site grid and the height in whole
+# rows, which gave 1,903.20 x 1,523.34 um. It is the block's outline from then on, so a
+# later synthesis changes the starting utilisation and not the die.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -30,23 +33,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilisation 0.54
-set aspect 1.25
-set core_area [expr {($cell_area + $macro_area) / $utilisation}]
-
-# Snap the width to the site and the height to whole rows.
 set site_width 0.48
 set row_height 3.78
-set width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-set height [expr {$row_height * round($width / $aspect / $row_height)}]
+set width [format %.2f [expr {3965 * $site_width}]]
+set height [format %.2f [expr {403 * $row_height}]]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um" $cell_area $macro_area $width $height]
 
 # Core inset
 # Edge-row n-wells and implants reach 0.39 um past the core, edge rails 0.22 um and
 # their TopMetal1 via stacks 0.63 um. The core therefore stands in by that 0.63 um plus
 # the widest spacing rule that meets it (NW.b1, 1.8 um), rounded up to whole sites and
-# rows, so that a neighbour can abut the outline. The die keeps its size, and the
-# starting utilisation of the core rises to about 54.4%.
+# rows, so that a neighbour can abut the outline.
 set inset_x [expr {6 * $site_width}]
 set inset_y $row_height
 initialize_floorplan -die_area "0 0 $width $height" \

@@ -1,5 +1,5 @@
-# A copy of the placed design with one replay bank moved and turned and one spare group
-# removed, for the floorplan check
+# A copy of the placed design with one replay bank moved and turned, one spare group
+# removed and the die one row taller, for the floorplan check
 
 read_db $::env(FLOW_DIR)/placed.odb
 set block [ord::get_db_block]
@@ -21,5 +21,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "removed the $removed cells of spare group c3r2"
+set die [$block getDieArea]
+$block setDieArea [odb::Rect_create [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + round(3.78 * $dbu)}]]
+puts "made the die one row taller"
 file mkdir $::env(FLOW_DIR)/fault
 write_db $::env(FLOW_DIR)/fault/placed.odb
