@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 }
 puts "removed the $removed cells of spare group c3r2"
 set die [$block getDieArea]
-$block setDieArea [odb::Rect_create [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + round(3.78 * $dbu)}]]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + round(3.78 * $dbu)}]]
 puts "made the die one row taller"
 file mkdir $::env(FLOW_DIR)/fault
 write_db $::env(FLOW_DIR)/fault/placed.odb
