@@ -236,11 +236,39 @@ The two failures stand in ``signoff/pending`` with their figures. ``rtl`` finds 
 registers (``line_q[8][5]`` to ``line_q[8][11]``) whose next states differ and 269
 without a partner, all in ``u_detect.u_correlator``, while release 1.2's synthesis of
 the same unit matched; which step of synthesis moves them after the detector's new
-metric and leaving-sample outputs is not yet found. ``goals`` fails because the
+metric and leaving-sample outputs was not found in this run (it is in the next
+section). ``goals`` fails because the
 floorplan stage sizes the die from the synthesised cells at 54% utilisation, and the
 mends add about 1% of cell area, so the die grew past the outline that the limits fix
 at RTL freeze. The floorplan is to keep the frozen outline instead. ``--record`` wrote
 the run's figures to ``runs/signoff.csv``.
+
+The two failures found
+======================
+
+``rtl``. The coarse synthesis passes widen the correlator's register arrays
+(``line_i``, ``line_q`` and the four adder trees' ``tree[3].stage``) with
+``opt_mem_widen`` before ``memory_map`` turns them into flip-flops, which it names
+after the widened words: this run's synthesised netlist holds ``line_q[0]`` to
+``line_q[15]`` of 24 bits each for the RTL's 32 words of 12 bits, and each tree's
+``tree[3].stage[0]`` wider than the RTL's words. Those are the registers without a partner, and
+``line_q[8][5]`` to ``line_q[8][11]`` are names that exist in both with another content.
+The ORFS log is quiet on it; a Yosys script of the same passes on this RTL
+(``read_slang``, ``synth -flatten -run :fine -nordff``) prints the widening of all six
+arrays. Commit 23f8a2a maps every
+register array that has a write port to flip-flops before the coarse passes
+(``flow/scripts/synth_canonicalize.tcl``, run by ORFS as ``SYNTH_CANONICALIZE_TCL``), so
+each flip-flop keeps its element's name; the ROMs that ``proc_rom`` makes of case tables
+have no write port and are left to the later passes. On that synthesis, ``signoff run
+--only rtl,equiv`` with the floorplan database as the final one passed both: ``rtl`` 7
+of 7 items in 370 s, 42 of 24,673 compare points on random cycles.
+
+``goals``. The same commit makes the floorplan stage set the block's outline, 1,903.20 x
+1,523.34 um (3,965 sites by 403 rows, die 2.89922e6 um2), in place of sizing it from
+each synthesis. Release 1.3's cells then take 54.96% of the core at the floorplan
+stage. ``scripts/check_floorplan.tcl`` judges the outline; it fails on this run's
+placed database (1,913.76 x 1,530.90 um) and, from commit 4772df2, on the fault copy
+made one row taller.
 
 CI
 ==
@@ -271,6 +299,5 @@ What is open
 * Below 10 dB the anchored peak search can still take the peak a period early (91 of
   10,000 bursts at 7 dB in the model, 239 before the mend); the specified accuracy is
   at 15 dB and above.
-* The sign-off rows ``brx:rtl:registers`` and ``brx:goals:die_area_um2``.
-* The release run from a clean clone, the hand-off views and their comparison have not
-  been run for release 1.3.
+* The sign-off rows ``brx:rtl:registers`` and ``brx:goals:die_area_um2``, mended at
+  23f8a2a and judged by the release run (record "Release 1.3").
