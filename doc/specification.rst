@@ -1607,13 +1607,12 @@ other change, and its spare groups are built as release 1.1's.
 Implementation status
 =====================
 
-Release 1.3 is built by the whole flow from synthesis. Its development run
-(record "Release 1.3, development") met every timing, clock, power, IR, DRC
-and LVS target, with setup +0.508 ns, hold +0.040 ns and ``clk_rx``
-insertion 2.619 ns, and passed every own check. The sign-off tool failed
-``rtl`` on 276 registers of ``u_detect.u_correlator`` and ``goals`` on the
-die area (2.9298e6 um2 against 2.9e6), both listed as pending. Its release
-run from a clean clone has not been made.
+Release 1.3 is built by the whole flow from synthesis. Its release run from a
+clean clone (record "Release 1.3, release run", commit 4772df2) gave SIGNOFF PASS
+with setup +0.718 ns and hold +0.029 ns, and every own check passed but the clock
+check: clk_rx's skew (0.636 ns) and insertion delay (2.739 ns) and clk_rx_d2's skew
+(0.650 ns) miss their targets, so release 1.3 is not signed off. The clock
+rebalance stage's late side that answers this has not yet been run in full.
 
 Release 1.2's release run (record "Release 1.2", commit 2bcae23, from an
 empty build folder) rebuilt release 1.1's database from its sources, found its

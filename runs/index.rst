@@ -324,3 +324,14 @@ figure.
      - 0
      - 0 (sign-off DRC, kit tables, kit tables with abutting neighbours)
      - 1,000,607
+   * - ``release-1.3-run.rst``
+     - 4772df2
+     - GDS, full sign-off from a clean clone: SIGNOFF PASS (29 checks); every own check
+       passes but ``make check-clocks`` (clk_rx skew 0.636 ns, insertion 2.739 ns;
+       clk_rx_d2 skew 0.650 ns)
+     - +0.718 (extracted)
+     - 0
+     - +0.029
+     - 0
+     - 0 (sign-off DRC, kit tables, kit tables with abutting neighbours)
+     - 998,090

@@ -10,7 +10,7 @@ flat level of about 44,000 synthesized cells and nine two-port SRAMs, with three
 
 ![Placed brx: replay banks 0 to 7 along the north edge, preamble buffer in the south-west corner, keep-out in the southern half, a white mark at each spare cell group](doc/images/placed.png)
 
-The placed design of release 1.3's development run (runs/release-1.3-development), cells coloured by unit as the key
+The placed design of release 1.3's development run (runs/release-1.3-development; the release run's pictures were not drawn), cells coloured by unit as the key
 below the die gives, with a white mark at each of the 48 spare cell groups. The labelled blocks are the nine SRAMs: replay
 banks 0 to 7 in two columns, and the preamble buffer. The core stands 2.88 um inside the die's west and east edges
 and 3.78 um inside its north and south edges. `make doc-picture` draws the placed and the routed design from
@@ -23,13 +23,13 @@ and status handshakes after an rx reset, bursts dropped behind a stalled sink af
 taking the neighbouring period of the preamble, and payload taken for a preamble at the default threshold
 (`DETECT_THRESHOLD` now resets to 0x0F00). `rtl/`, `tb/` and the documents describe release 1.3. `make signoff`
 builds the whole flow from synthesis in `build/flow` and runs the sign-off tool and every own check on its final
-database. Its development run (runs/release-1.3-development) met every timing, clock, power, IR, DRC and LVS target
-with setup +0.508 ns and `clk_rx` insertion 2.619 ns, and every own check passed, but the sign-off gave SIGNOFF FAIL
-on two checks now listed in `signoff/pending`: `rtl`, whose register-by-register comparison finds 276 registers of
-`u_detect.u_correlator` without a matching partner or next state (equivalence with the synthesised netlist and
-gate-level simulation of every run pass), and `goals`, since the floorplan still sizes the die from the cells, which
-the mends grew, to 2.9298e6 um2 against the outline's 2.9e6 fixed at RTL freeze. The release run from a clean clone
-has not been made. What is open:
+database. Its release run from a clean clone of commit 4772df2 (runs/release-1.3-run) gave SIGNOFF PASS with 29
+checks passed, `rtl` and `goals` among them after the two mends of commit 23f8a2a (register arrays mapped to
+flip-flops before the coarse synthesis passes, so the correlator's registers keep their names; the floorplan keeps
+the block's outline of 1,903.20 x 1,523.34 um), and every own check passed but `make check-clocks`: clk_rx's skew
+0.636 ns and insertion delay 2.739 ns, and clk_rx_d2's skew 0.650 ns, miss their targets, set by two groups of
+registers reached by branch nets round replay bank 3. The clock rebalance stage's new late side, committed after
+that run, has run only as far as its own stage. What is open:
 
 - A payload that repeats a short bit pattern close to the preamble's (words of 0xCCCC_CCCC reach 4.1 times the
   amplitude) can be taken for a preamble at the default threshold (design review Z6). The default holds for random
@@ -41,7 +41,8 @@ has not been made. What is open:
   snapshots; an rx reset in the `hclk` cycle that captures a snapshot may give one read of old and zero bits; and
   with Verilator's random initial values every bench run stops at 187 ns on the immediate assertion at
   `rtl/brx_detect_estimator.sv` line 273, which is not held off by reset.
-- The two sign-off rows above, then the release run, `make handoff` and `make handoff-compare`.
+- The clock targets above: the flow with the rebalance stage's late side, its sign-off and own checks, then a release
+  run from a clean clone, `make handoff` and `make handoff-compare`.
 - Mutants: 26 of 30 (the bar) and 16 of 20 in control logic. Dynamic IR drop is not analysed.
 
 **Release 1.2 is commit 2bcae23, and it is not signed off: its `make signoff` from a clean checkout with an empty
@@ -77,31 +78,31 @@ ports: commits 1a7c4ec (derotator), da49e2e (`u_ahb` handshakes, also Y1), fecb2
 ## Targets
 
 Figures are at slow_1p08V_125C with 5% OCV and the 3% setup uncertainty, hold at fast_1p32V_m40C, unless the row says
-otherwise. Release 1.3's come from its development run (runs/release-1.3-development, the flow at the build sources
-of 797f957, then `signoff run --record` and `make own-checks` on its final database), release 1.2's from its release
+otherwise. Release 1.3's come from its release run (runs/release-1.3-run, `make signoff` at 4772df2 from an empty build
+folder); its development run is in runs/release-1.3-development, release 1.2's from its release
 run (runs/release-1.2, `make signoff` at 2bcae23 from an empty build folder). Release 1.1's and 1.0's figures are in
 their records.
 
-| Target | Limit | Release 1.3, development run | Release 1.2 |
+| Target | Limit | Release 1.3, release run at 4772df2 | Release 1.2 |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS and every own check | SIGNOFF FAIL: 27 checks passed, `rtl` and `goals` failed (both now in `signoff/pending`); every own check passed | SIGNOFF PASS (30 checks); `make check-config-race` failed |
-| Setup, every clock and crossing, routed and extracted, func and shift | slack >= 0 | met at every corner in both modes, worst +0.508 ns (`u_replay.next_write_row[2]` to `u_replay.rep_index[14]`) | met, worst +0.047 ns (`u_derot.table_phase[1]` to `u_derot.trig_sin_magnitude[3]`) |
-| Setup at placement, every clock pair (ideal clocks) | within 5% of each budget | worst +0.687 ns | the placement of release 1.1 (+0.758 ns) |
-| Hold and removal, every corner, routed, func and shift | slack >= 0 | met, worst +0.040 ns | met, worst +0.051 ns at fast |
+| Sign-off | SIGNOFF PASS and every own check | SIGNOFF PASS (29 checks); every own check passed but `make check-clocks` | SIGNOFF PASS (30 checks); `make check-config-race` failed |
+| Setup, every clock and crossing, routed and extracted, func and shift | slack >= 0 | met at every corner in both modes, worst +0.718 ns | met, worst +0.047 ns (`u_derot.table_phase[1]` to `u_derot.trig_sin_magnitude[3]`) |
+| Setup at placement, every clock pair (ideal clocks) | within 5% of each budget | worst +0.709 ns (`make flow-report` on the same placement in the development checkout) | the placement of release 1.1 (+0.758 ns) |
+| Hold and removal, every corner, routed, func and shift | slack >= 0 | met, worst +0.029 ns | met, worst +0.051 ns at fast |
 | Slew, capacitance and fanout, every corner | within the kit's limits | met (19 of 19 items) | met (19 of 19 items) |
-| Skew within each clock, SRAM clock pins included, and at every rx-clock crossing (final database) | <= 0.6 ns at slow with OCV | met: clk_rx 0.492, clk_rx_d2 0.451, clk_rx_d4 0.387, hclk 0.207 ns, crossings at most 0.493 ns | met: clk_rx 0.473, clk_rx_d2 0.374, clk_rx_d4 0.389, hclk 0.218 ns, crossings at most 0.461 ns |
-| Insertion delay clk_rx / divided clocks with the divider, at the late arrival | <= 2.7 / 3.0 ns | 2.619 / 2.560 and 2.465 ns | 2.584 / 2.539 and 2.484 ns |
-| Static IR drop per rail, at slow on the workload | <= 3% | 0.18% on VDD, 0.14% on VSS (power 38.20 mW) | 0.34% on VDD, 0.11% on VSS (power 37.61 mW) |
-| DRC and LVS (kit decks) | clean | sign-off DRC no marker, LVS clean, the kit's tables alone and with abutting neighbours no marker, every GDS shape inside the outline | the same |
+| Skew within each clock, SRAM clock pins included, and at every rx-clock crossing (final database) | <= 0.6 ns at slow with OCV | missed: clk_rx 0.636, clk_rx_d2 0.650 ns, clk_rx to clk_rx_d2 crossing 0.665 ns; clk_rx_d4 0.310 and hclk 0.249 ns met | met: clk_rx 0.473, clk_rx_d2 0.374, clk_rx_d4 0.389, hclk 0.218 ns, crossings at most 0.461 ns |
+| Insertion delay clk_rx / divided clocks with the divider, at the late arrival | <= 2.7 / 3.0 ns | missed for clk_rx: 2.739 ns; clk_rx_d2 2.787 and clk_rx_d4 2.411 ns met | 2.584 / 2.539 and 2.484 ns |
+| Static IR drop per rail, at slow on the workload | <= 3% | met (the sign-off's `ir` passed; power 37.87 mW) | 0.34% on VDD, 0.11% on VSS (power 37.61 mW) |
+| DRC and LVS (kit decks) | clean | sign-off DRC and LVS passed, the kit's tables alone and with abutting neighbours no marker, every GDS shape inside the outline | the same |
 | Keep-out: no cell, no Metal1 to Metal5 of the block | none | none (`make check-keepout`) | none |
-| Outline fixed at RTL freeze | die <= 2.9e6 um2 | missed: 2.9298e6 um2, since the floorplan still sizes the die from the cells at 54% | 2.89922e6 um2 |
+| Outline fixed at RTL freeze | die <= 2.9e6 um2 | met: 2.8992e6 um2 (1,903.20 x 1,523.34 um) | 2.89922e6 um2 |
 | Sample-to-bit latency | <= 2,400 clk_rx cycles | 2,326 | 2,326 |
 | Throughput | 1 bit per clk_rx_d4 cycle | 1.0 | 1.0 |
 | Dividers' phase after reset and after scan shift | designed phase | shown by the dividers run and the u_clkgen assertions | the same bench |
-| Gate-level simulation, equivalence, register-by-register check against the RTL | pass | gate-level simulation and equivalence pass; the register check fails on 276 registers of `u_detect.u_correlator` | pass |
+| Gate-level simulation, equivalence, register-by-register check against the RTL | pass | pass (`gatesim` 24 of 24, `equiv`, `rtl` 7 of 7) | pass |
 | Coverage (lines, branches) | 90% | 99.05%, 98.70% | 99.2%, 98.8% |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 16 of 20 | 26 of 30 / 14 of 20 |
-| Cells | about 32,000 | 60,049 placed, 1,000,607 um2, 64.2% of the inset core | 58,288 placed, 978,842 um2, 64.2% |
+| Cells | about 32,000 | 998,090 um2 of placed cells, 94,177 synthesised | 58,288 placed, 978,842 um2, 64.2% |
 
 ## Building and testing
 
