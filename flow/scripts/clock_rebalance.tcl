@@ -247,11 +247,18 @@ proc leaf_sinks_if_leaf {cell} {
 
 # Nets whose pins changed keep placement estimates, every other net its extracted
 # parasitics: a copy of the SPEF without the changed nets is read over the estimates.
+# A buffer sized in place keeps its nets and their wires, so a net whose pins differ
+# only in their cells' sizes keeps its extracted parasitics.
+proc without_sizes {pins} {
+  regsub -all {:sg13g2_buf_[0-9]+:} $pins {:} pins
+  return $pins
+}
+
 proc load_parasitics {} {
   set changed {}
   set after [net_signatures]
   dict for {name pins} $::before {
-    if {![dict exists $after $name] || [dict get $after $name] ne $pins} {
+    if {![dict exists $after $name] || [without_sizes [dict get $after $name]] ne [without_sizes $pins]} {
       lappend changed $name
     }
   }
@@ -300,6 +307,112 @@ if {$moved} {
   measure $sinks
   report_family "after moving late leaves"
 }
+
+# Late side, balance buffers
+# A branch net that runs round an SRAM is long and slow: in release 1.3's release run
+# two groups of registers in the channel between replay banks 3 and 2 were reached by
+# such nets round bank 3, clk_rx's u_replay.next_select[0] at 2.739 ns behind a chain of
+# twelve balance buffers, and 26 registers of u_interp at 2.787 ns behind one balance
+# buffer, sg13g2_buf_8, driving 0.28 pF, so that clk_rx missed the insertion delay
+# target of 2.7 ns and clk_rx and clk_rx_d2 the skew target. While the latest late
+# arrival is above late_goal, the latest register's path is walked from its leaf up,
+# and the first balance buffer that can help does, in one of two ways:
+# - A balance buffer that drives a single load is sized up to sg13g2_buf_16 if that
+#   brings the registers below it at least 10 ps earlier. Sizing keeps the nets and
+#   their extracted wires.
+# - A link of a balance chain (its input net and its output net have one load each)
+#   goes, and its load takes its input net, if every register below it stays 20 ps
+#   above the floor below after losing the link's delay.
+# Neither may take a register below the early side's target for late_goal (the goal
+# less the trunk's pessimism and 0.55 ns), nor one already below it any earlier: the
+# early side below can only lift a register by weakening a buffer above it, and in the
+# first trial of this step a sized-up buffer over u_replay took registers that no buffer
+# could lift 0.09 ns earlier, which widened the skew.
+set late_goal 2.62
+
+proc cell_loads {cell} {
+  set loads {}
+  foreach iterm [leaf_sinks $cell] {
+    if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+proc buffer_delay {cell side} {
+  lassign [slow_arrival [get_pins $cell/A]] input_early input_late
+  lassign [slow_arrival [get_pins $cell/X]] output_early output_late
+  return [expr {$side eq "early" ? $output_early - $input_early : $output_late - $input_late}]
+}
+
+set late_tried {}
+set late_sized {}
+set late_removed {}
+for {set round 1} {$round <= 12} {incr round} {
+  lassign [spread $sinks] early late first last
+  if {$late <= $late_goal} break
+  set floor [expr {$late_goal - [pessimism $trunk] - $goal}]
+  set changed ""
+  foreach cell $path_of($last) {
+    if {![string match clock_balance_* $cell]} continue
+    set inst [$block findInst $cell]
+    if {[llength [cell_loads $cell]] != 1} continue
+    set group $below($cell)
+    lassign [spread $group] group_early group_late
+    set master [[$inst getMaster] getName]
+    if {$master ne "sg13g2_buf_16" && $cell ni $late_tried} {
+      lappend late_tried $cell
+      replace_cell $cell sg13g2_buf_16
+      measure $sinks
+      lassign [spread $group] trial_early trial_late
+      if {$trial_late <= $group_late - 0.01 && ($trial_early >= $floor || $trial_early >= $group_early - 0.001)} {
+        puts [format "late %s: %s %s to sg13g2_buf_16, %d registers from %.3f to %.3f ns" $last $cell $master \
+          [llength $group] $group_late $trial_late]
+        lappend late_sized $cell
+        set changed $cell
+        break
+      }
+      replace_cell $cell $master
+      measure $sinks
+    }
+    set input_net [[$inst findITerm A] getNet]
+    if {[net_loads $input_net] != 1} continue
+    set delay [buffer_delay $cell early]
+    if {$group_early - $delay < $floor + 0.02} continue
+    set output_net [[$inst findITerm X] getNet]
+    foreach iterm [leaf_sinks $cell] {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    lappend late_removed $cell
+    build_trees
+    load_parasitics
+    measure $sinks
+    lassign [spread $group] after_early after_late
+    puts [format "late %s: chain link %s removed, %d registers from %.3f to %.3f ns late, %.3f ns early" $last $cell \
+      [llength $group] $group_late $after_late $after_early]
+    set changed $cell
+    break
+  }
+  if {$changed eq ""} {
+    puts [format "late %s at %.3f ns: no balance buffer above it can be sized up or removed" $last $late]
+    break
+  }
+}
+report_family "after the late side"
 
 # Early side
 # Each early register is raised by a weaker size of a buffer above it, the highest one
@@ -398,7 +511,7 @@ for {set round 1} {$round <= 60} {incr round} {
 }
 report_family "extracted and estimated, after"
 setup_summary "extracted and estimated, after"
-puts "clock rebalance: $moved leaves merged, [llength [lsort -unique $resized]] buffers weakened"
+puts "clock rebalance: $moved leaves merged, [llength $late_sized] balance buffers sized up, [llength $late_removed] chain links removed, [llength [lsort -unique $resized]] buffers weakened"
 
 # Only changed cells move, and only the nets whose pins changed are routed again.
 legalise_changed $placed_before
