@@ -394,7 +394,7 @@ AHB access while the rx family is in reset         taken normally, ``STATUS[3]``
 ``STATUS[4]`` cleared as the flag sets it          the set wins, ``STATUS[4]`` stays 1
 write then read of ``STATUS``, back to back        the read returns ``STATUS[4]`` cleared, unless the flag set it again
 register write while the rx family is in reset     stored, sent when the rx family is out of reset
-window closing in the cycle a peak is confirmed    a window open for sample ``est_peak_index + 106`` lets the burst through
+window closing in the cycle a peak is confirmed    the peak wins: a window open for sample ``est_peak_index + 105`` lets the burst through, and one that closes before that sample misses it
 invalid sample in a preamble                       the burst is missed (see Samples and clocks)
 sync word ending after the search limit            burst abandoned, counted in ``BURSTS_ABANDONED``
 =================================================  =================================================================================
