@@ -9,40 +9,37 @@ on its west edge on ``clk_rx`` and serves the fabric on its east edge on
 in its southern half. The ports and registers are specified in the
 interface document and the inside of the block in the specification.
 
-Unless a figure says otherwise, it comes from the final database of the
-seventh full sign-off run in the record "Fifth route: clean rebuild and
-sign-off" (commit c429c42, release 1.0). The insertion delays, the IR drop, the power
-and the routes over the keep-out will move a little with every routed run,
-so the chip should take them again from the run it integrates. The
-hand-off views' figures (section Hand-off views, and the free area and
-straps over the keep-out) come from the rebuild of release 1.0 recorded in
-"Hand-off views of release 1.1".
+These notes describe release 1.3 (commit 2e8f4b0), a layout built by the
+flow from synthesis and signed off. Unless a figure says otherwise, it comes
+from the final database of release 1.3's release run and the hand-off views
+written from it (record "Release 1.3"). The insertion delays, the clock
+arrivals, the IR drop and the power will move a little with every routed
+run, so the chip should take them again from the run it integrates.
 
 Outline and boundary
 ====================
 
-The outline is the die box from (0, 0) to (1,903.20, 1,523.34) um. From
-release 1.1 the core lies inside it, 2.88 um in from the west and east
-edges (six sites) and 3.78 um in from the south and north edges (one row).
-The SRAMs, the cell rows, their rails and the via stacks on the rails stay
-in the core, and only the signal pins reach the outline. The table gives
-what lies along each edge as placed in release 1.0. Release 1.1 moves the
-SRAMs and the rows in with the core edges:
+The outline is the die box from (0, 0) to (1,903.20, 1,523.34) um. The
+core lies inside it, 2.88 um in from the west and east edges (six sites)
+and 3.78 um in from the south and north edges (one row). The SRAMs, the
+cell rows, their rails and the via stacks on the rails stay in the core,
+and only the signal pins reach the outline. The table gives what lies
+along each edge:
 
 =====  ==================================================================================
 Edge   What lies at the edge
 =====  ==================================================================================
-west   the preamble buffer SRAM from 0 to 137 um, the sample, ``clk_rx`` and ``rst_rx_n``
-       pins on Metal3 from 533 to 762 um, cell rows up to 855 um, and above that a 50 um
-       corridor that carries routes on Metal2 to Metal5 but no cells
+west   the preamble buffer SRAM from 3.78 to 140.75 um, the sample, ``clk_rx`` and
+       ``rst_rx_n`` pins on Metal3 from 533 to 762 um, cell rows up to 846.72 um, and above
+       that a 50 um corridor that carries routes on Metal2 to Metal5 but no cells
 east   the AHB, ``hclk``, ``hresetn`` and stream pins on Metal3 from 152 to 762 um, cell
-       rows up to 855 um, and above that a corridor like the west one
-south  the preamble buffer from 0 to 703 um, then cell rows, whose ``VSS`` rail carries a
-       via stack up to each ``VSS`` strap, and the scan pins on Metal2 from 1,142 to
-       1,713 um
-north  the eight replay banks (50 to 753 and 1,150 to 1,853 um), the corridors' routes,
-       and cell rows in the central gap, whose ``VDD`` rail carries a via stack up to
-       each ``VDD`` strap there
+       rows up to 846.72 um, and above that a corridor like the west one
+south  the preamble buffer from 2.88 to 705.71 um, then cell rows from 708.00 um, whose
+       ``VSS`` rail carries a via stack up to each ``VSS`` strap, and the scan pins on
+       Metal2 from 1,142 to 1,713 um
+north  the eight replay banks (52.88 to 755.71 and 1,147.49 to 1,850.32 um), the
+       corridors' routes, and cell rows in the central gap (757.92 to 1,145.28 um), whose
+       ``VDD`` rail carries a via stack up to each ``VDD`` strap there
 =====  ==================================================================================
 
 The margin comes from the edge rows' own shapes, which reach past the
@@ -79,8 +76,9 @@ Check                             What must hold
 
 A shape that overlaps a neighbour's shape merges with it, so the kit's
 tables read an overlap as one shape and report nothing. The outline check
-is the one that finds overlaps. On the release 1.0 rebuild, whose core
-filled the die, both checks fail (record "Layout checks for release 1.1").
+is the one that finds overlaps. Both checks pass on release 1.3's final
+GDS. On the rebuild of release 1.0, whose core filled the die, both failed
+(record "Layout checks for release 1.1").
 
 Apart from the abutment check, DRC and LVS were run on the block alone. Its
 DRC does not check metal density, and the block holds filler cells but no
@@ -115,8 +113,8 @@ Supplies
 
 The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V nominal, with
 the SRAMs' ``VDD!`` and ``VDDARRAY!`` joined to ``VDD`` inside. Its supply
-pins are its TopMetal1 straps, 2.2 um wide, running the full height of the
-block:
+pins are its TopMetal1 straps, 2.2 um wide, running over the core from its
+south edge to its north edge:
 
 =======  =====  ======================================
 Net      Count  Centres
@@ -125,9 +123,8 @@ Net      Count  Centres
 ``VDD``  25     x = 54.28 + 75.6 k um (k = 0 to 24)
 =======  =====  ======================================
 
-These are release 1.1's straps, which start from the inset core's west
-edge. Release 1.0's lay 2.88 um further west, with a 26th ``VSS`` strap at
-1,880.18 um.
+The straps start from the inset core's west edge, and they are the same in
+releases 1.1, 1.2 and 1.3.
 
 TopMetal1 belongs to the block over its whole outline. TopMetal2 belongs
 to the chip, and the block draws nothing on it. The chip may run its own
@@ -144,21 +141,22 @@ those pins gets the rest:
 =======  ===============  ==============
 Rail     Block's drop     Left for chip
 =======  ===============  ==============
-``VDD``  3.62 mV (0.34%)  28.8 mV
-``VSS``  1.20 mV (0.11%)  31.2 mV
+``VDD``  3.12 mV (0.29%)  29.3 mV
+``VSS``  1.54 mV (0.14%)  30.9 mV
 =======  ===============  ==============
 
-The drop is at the slow corner with the block drawing 37.6 mW on the
-sustained workload, about 35 mA, in the sign-off of release 1.1's release
-run (record "Release 1.1", commit 4b3af86). The worst point on ``VDD`` is
-a clock balance buffer in the central gap beside bank 1
-(``clock_balance_28816807`` at (761.2, 1,225.2) um), and on ``VSS`` a
-``u_replay`` clock leaf buffer in bank channel B (``clkbuf_leaf_6_u_replay``
-at (333.8, 1,009.7) um). The development run read 2.97 mV (0.28%) on
-``VDD`` (record "Sixth route: the release 1.1 changes"). Release 1.0's rebuild read 5.83 mV (0.54%) on
-``VDD`` at a point where the analysis carried almost no current along one
-rail under two decap cells (record "Fifth route: rebuild on a new
-machine"). The power section lists what the figure leaves out.
+The drop is at the slow corner with the block drawing 37.8 mW on the
+sustained workload, about 35 mA, in the sign-off of release 1.3's release
+run (record "Release 1.3", commit 2e8f4b0). The worst point on ``VDD`` is
+at the core's west edge beside the sample input pins, where the delay cells
+behind those inputs stand (``sample_delay_1218138`` at (6.4, 763.2) um), and
+on ``VSS`` a ``u_replay`` clock buffer (``clkbuf_2_0_u_replay`` at (524.4,
+1,327.2) um). Release 1.1's release run read 3.62 mV (0.34%) on ``VDD`` and
+1.20 mV (0.11%) on ``VSS`` (record "Release 1.1"). Release 1.0's rebuild
+read 5.83 mV (0.54%) on ``VDD`` at a point where the analysis carried almost
+no current along one rail under two decap cells (record "Fifth route:
+rebuild on a new machine"). The power section lists what the figure leaves
+out.
 
 Monitor keep-out
 ================
@@ -183,32 +181,27 @@ TopMetal2                 the chip's
 ========================  ================================================================
 
 The straps are those of the block's grid that fall inside the square
-(k = 11 to 13 in the table under Supplies), as release 1.1 places them;
-release 1.0's lay 2.88 um further west. The placement blockage reaches one
-row above the square, because it first grows by the 0.63 um reach of a
-rail's via stack, whose TopVia1 otherwise stood 65 nm inside the square. The Metal5 obstruction comes with
-release 1.1. In release 1.0 about 2,300 um² of the block's Metal5 signal
-routes crossed the square (2,278 um² by the hand-off script's count on the
-rebuild of that release).
+(k = 11 to 13 in the table under Supplies). The placement blockage reaches
+one row above the square, because it first grows by the 0.63 um reach of a
+rail's via stack, whose TopVia1 otherwise stood 65 nm inside the square.
 
 The n-wells of the cells beside the square reach 0.08 um into the halo and
 nothing further. ``make check-keepout`` checks the rest on the final
-database. It fails on a cell, a Metal1 to Metal4 shape or, from release 1.1,
-any Metal5 wire or via pad of the block inside the 220 um square. The cells
-and Metal1 to Metal4 passed on the sixth and seventh runs' databases, and
-on the release 1.0 rebuild the check finds 2,276.7 um² of Metal5 there from
-60 nets (record "Layout checks for release 1.1"). On both builds of release
-1.1's development run and on its release run it passed with no Metal5 in
-the square (records "Sixth route: the release 1.1 changes" and "Release
-1.1"). The routing obstructions are in the
-database and the DEF but not in the GDS, which has no blockage layer, so
-the keep-out must be taken from these figures, the DEF or the LEF.
+database. It fails on a cell, a Metal1 to Metal4 shape or any Metal5 wire
+or via pad of the block inside the 220 um square. On release 1.3's final
+database it checked 158,268 cells and 59,183 routed nets and found no cell
+and no wire of the block inside, with 0.0 um² of Metal5 in the square.
+Release 1.0 was the last layout with Metal5 routes across the square
+(record "Layout checks for release 1.1"). The routing obstructions are in
+the database and the DEF but not in the GDS, which has no blockage layer,
+so the keep-out must be taken from these figures, the DEF or the LEF.
 
 The LEF shows the square open on Metal1 to Metal5, and on TopMetal1 apart
 from the six straps, which it carries as ``VDD`` and ``VSS`` pin shapes.
 ``make handoff`` writes the block's own wires that it finds inside the
 square on those layers into ``brx_notes.txt``, and these must read 0 before
-the LEF is handed off.
+the LEF is handed off. For release 1.3 they read 0 um² on Metal1 to
+Metal5.
 
 The monitor's own layout stays on Metal1 to Metal4 inside the 200 um
 square, and the block gives it no supply or signal there. It reaches the
@@ -234,24 +227,25 @@ because the constraints set every port delay against the register nearest
 that mean (``at_mean_arrival``). The chip's tree must therefore deliver
 each edge to the block's pin earlier than to its own registers on those
 paths by the block's insertion delay. The means in functional mode, on
-extracted parasitics, are:
+extracted parasitics in the sign-off of release 1.3, are:
 
 =============  ========  ========  ========  ============================
 Clock          Slow      Typical   Fast      Port registers off the mean
 =============  ========  ========  ========  ============================
-``clk_rx``     2.02 ns   1.30 ns   0.89 ns   0.14 ns at slow, 0.05 at fast
-``hclk``       1.15 ns   0.73 ns   0.50 ns   0.07 ns at slow, 0.03 at fast
-``clk_rx_d2``  2.10 ns   1.36 ns   0.93 ns   no port
-``clk_rx_d4``  2.05 ns   1.34 ns   0.92 ns   no port
+``clk_rx``     2.29 ns   1.46 ns   0.99 ns   0.09 ns at slow, 0.04 at fast
+``hclk``       1.12 ns   0.72 ns   0.49 ns   0.10 ns at slow, 0.05 at fast
+``clk_rx_d2``  2.30 ns   1.47 ns   0.99 ns   no functional port
+``clk_rx_d4``  2.23 ns   1.42 ns   0.96 ns   no functional port
 =============  ========  ========  ========  ============================
 
 The last column is the sign-off's largest offset of a register on a port
-path from that mean. In scan shift the means differ from these by 0.05 ns
-at most. The divided clocks have no port, and we balance them to
-``clk_rx`` inside the block, so the chip sees only the two pins. For
-example, with ``clk_rx`` at the DDC's registers 2.02 ns after the block's
-pin at the slow corner, a sample may take the whole 3.2 ns of its budget
-from the DDC's clock edge.
+path from that mean. On the divided clocks only the ends of scan chains 1
+to 6 meet a port, and the functional models give those ports no arc. In
+scan shift the means differ from these by 0.02 ns at most. The divided
+clocks have no pin, and we balance them to ``clk_rx`` inside the block, so
+the chip sees only the two clock pins. For example, with ``clk_rx`` at the
+DDC's registers 2.29 ns after the block's pin at the slow corner, a sample
+may take the whole 3.2 ns of its budget from the DDC's clock edge.
 
 Resets
 ======
@@ -304,20 +298,19 @@ clock (the flip-flops behind the ``clk_rx`` root gate first, then those of
 ``clk_rx_d2`` and ``clk_rx_d4``), so a chain passes from one clock tree to
 another at most once:
 
-======  ==========  =================  ===========================
-Chain   Clock pin   Flip-flops         Shift time at 25 MHz
-======  ==========  =================  ===========================
-0       ``clk_rx``  955                38.2 us
-1       ``clk_rx``  957                38.3 us
-2       ``clk_rx``  943                37.7 us
-3, 4    ``clk_rx``  939 each           37.6 us
-5       ``clk_rx``  941                37.6 us
-6       ``clk_rx``  946                37.8 us
-7       ``hclk``    603                24.1 us
-======  ==========  =================  ===========================
+=======  ==========  ==========  ====================
+Chain    Clock pin   Flip-flops  Shift time at 25 MHz
+=======  ==========  ==========  ====================
+0        ``clk_rx``  957         38.3 us
+1        ``clk_rx``  963         38.5 us
+2, 3, 4  ``clk_rx``  951 each    38.0 us
+5        ``clk_rx``  953         38.1 us
+6        ``clk_rx``  948         37.9 us
+7        ``hclk``    614         24.6 us
+=======  ==========  ==========  ====================
 
-These are the chains of release 1.1, which hold the 94 spare flip-flops
-(below) besides the design's.
+These are the chains of release 1.3, 7,288 flip-flops in all, of which 96
+are the spare flip-flops (below).
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. No chain mixes the two
 clocks, so the block needs no lock-up latch, and the tester may drive both
@@ -345,81 +338,88 @@ normal operation, while the RTL ties it low.
 Only shift is constrained and signed off. Capture with ``scan_mode`` high
 and ``scan_en`` low is not timed, and no test patterns come with the
 block. The project's scan shift simulation (``make check-scan``) shifts a
-pattern through every chain and compares every bit. On the seventh run's
-final database it passed on all eight chains (run with
-``CHECKS_SCAN_DB=build/flow/final.odb``; ``make signoff`` runs it on the
-final database from commit 5318521 on, and ran it on the placed one
-before).
+pattern through every chain and compares every bit. ``make signoff`` runs
+it on the final database, and on release 1.3's it passed on all eight
+chains in 1,990 shift cycles at 40 ns.
 
 Spare cells
 ===========
 
-The block carries 47 groups of spare cells for metal-only changes, one in
-every region of an 8 x 6 grid over the core that holds logic (all but
-c7r4, under the east bank column). Each group has two each of
+The block carries 48 groups of spare cells for metal-only changes, one in
+every region of an 8 x 6 grid over the core. Each group has two each of
 ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_2``,
 ``sg13g2_mux2_1``, ``sg13g2_buf_2``, ``sg13g2_dlygate4sd3_1``,
-``sg13g2_antennanp`` and ``sg13g2_sdfrbpq_1``, 752 cells in all. Their
+``sg13g2_antennanp`` and ``sg13g2_sdfrbpq_1``, 768 cells in all. Their
 inputs are tied low by their own tie cells (the flip-flops' resets high),
 and the diodes are unconnected. A query for ``spare_*`` finds them, and
 ``spare_c<column>r<row>_<cell>_<index>`` names the region (c0 west, r0
 south, regions about 237 by 253 um) and the cell. The spare flip-flops are
 clocked by the unit tree of the registers around them and sit on the scan
-chains, so a change that uses one keeps full scan. The specification,
-section Spare cells, lists the groups' clocks by region. A metal-only trial
-on a copy of release 1.1's database (``make eco-trial``) used a buffer, an
-inverter pair and a delay cell 259 um from its registers: the sign-off found
-no cell added, moved or resized, and no antenna, DRC or LVS fault, with no
-diode needed (runs/eco-trial-1.1). A functional change, the ID read as
-version 2 (``make eco-version2``), took two muxes of group c7r1 in front of
-the ``hrdata[1:0]`` output buffers, with the read mux's own decode of offset
-0 as their select. The sign-off proved the result equal to the patched RTL
-and its synthesis, and passed it in layout, DRC, LVS and timing
-(runs/eco-version2-1.1). Neither change used a spare flip-flop or a diode.
+chains, so a change that uses one keeps full scan. In release 1.3, 16
+groups are clocked by ``clk_rx``, 17 by ``clk_rx_d2``, 13 by ``clk_rx_d4``
+and 2 by ``hclk``. The log of the flow's ``spares`` stage gives each
+group's clock and place, and the specification, section Spare cells,
+describes how the clock is chosen.
 
-Release 1.2 uses 10 spare cells of groups c7r1, c7r2 and c7r3 (the flip-flop
-``spare_c7r2_flop_1``, one NAND2, three NOR2, one inverter and four muxes),
-listed in ``build/eco/spares_used.txt`` by ``make eco``. The flip-flop now
-holds ``STATUS[4]``: its clock comes from a leaf of the ungated ``hclk`` tree
-and its reset from ``hresetn``, and it stays on scan chain 7 where it was.
+Every spare cell of release 1.3 is unused. Release 1.2 had taken 10 spare
+cells of release 1.1's layout for ``STATUS[4]`` and ID version 2, and
+release 1.3 has both in its RTL. On release 1.1, two metal-only trials
+passed the sign-off with no cell added, moved or resized (records
+"Metal-only ECO trial with the spare cells (1.1)" and "ID version 2 as a
+metal-only ECO (1.1)").
 
-Release 1.2
+Release 1.3
 ===========
 
-Release 1.2 is release 1.1's layout with new metal. The outline, the pins
-and their order, the placement, every cell and the clock trees' cells are
-those of release 1.1, and only the masks Metal1 to Metal4 and Via1 to Via3
-change. Via4, Metal5, TopVia1 and TopMetal1 are as in release 1.1, so the
-monitor's opening over the keep-out and the supply straps are unchanged. Seen
-from the chip:
+Release 1.3 is a new layout, built by the flow from synthesis, where
+release 1.2 was release 1.1's layout with new metal. It keeps what the
+chip's floorplan and grid depend on:
 
-* ``STATUS[4]`` (``RX_RESET_SEEN``) and ID version 2, as the interface
-  document gives them
-* ``hrdata[0]``, ``hrdata[1]`` and ``hrdata[4]`` each pass one more mux
-  before their output buffer, so their clock-to-output moves, as the
-  release's models give it
-* the netlist, the LEF's obstructions on Metal1 to Metal4, the parasitics
-  and the models come from the edited database, so the chip takes all of the
-  views of release 1.2 together, not only the GDS
+* the outline, the 211 ports, and the pins with their layers, positions
+  and order (``brx_pins.csv``)
+* the TopMetal1 supply straps and the TopVia1 cuts below them, so the
+  chip's TopMetal2 grid and its feeds to the straps stay as they are
+* the keep-out square with its placement blockage, its routing
+  obstructions on Metal1 to Metal5 and its free TopMetal1 area
+
+Below TopVia1 the placement, the cells, the clock trees and the routes are
+new, so every mask from the front end to Metal5 and Via4 changes. The chip
+must therefore take the whole GDS and every view of release 1.3 together
+(netlists, LEF obstructions, parasitics, timing models and stand-alone
+SDC), not the GDS alone. The insertion delays and the mean clock arrivals
+move as well (sections Clocks and Timing models), so the chip's clock tree
+must be balanced again against the new models.
+
+At the ports, release 1.3 mends five receiver defects of release 1.2 and
+the race between an rx reset and a register write (record "Release 1.3,
+development"). The interface document describes the result, and the
+changes that software and the chip will notice are:
+
+* ``DETECT_THRESHOLD`` resets to 0x0F00 in place of 0x0800
+* after ``rst_rx_n``, a new burst is admitted while the sinks still hold
+  older words, and the first burst is decoded with every register write
+  made before or during the reset
+* the derotator no longer starts from the last burst's trigger, and the
+  peak search no longer takes a neighbouring period of the preamble
 
 Power
 =====
 
 On the sustained workload (the bench's ``workload`` run, eight bursts
-20 us apart, 278 us in all) the final netlist draws 37.3 mW at the slow
-corner, with extracted parasitics, ``clk_rx`` at 136 MHz and ``hclk`` at
-50 MHz:
+20 us apart, 278 us in all) the final netlist of release 1.3 draws 37.8 mW
+at the slow corner, with extracted parasitics, ``clk_rx`` at 136 MHz and
+``hclk`` at 50 MHz:
 
 =================  =======
 Part               Power
 =================  =======
-clock network      14.1 mW
-registers          16.4 mW
-logic              5.5 mW
+clock network      14.3 mW
+registers          16.8 mW
+logic              5.4 mW
 SRAMs              1.4 mW
 =================  =======
 
-Of the total, 27.6 mW is internal, 9.6 mW switching and 0.08 mW leakage.
+Of the total, 27.8 mW is internal, 9.9 mW switching and 0.08 mW leakage.
 
 What these figures leave out:
 
@@ -440,7 +440,9 @@ Hand-off views
 pins, both netlists' ports, every timing model's pins and the pin table
 must agree, each stand-alone SDC must read onto the netlist without an
 unmatched object, and the netlist with supplies must connect every pin as
-the database does.
+the database does. For release 1.3 every view names the same 211 ports,
+and the netlist with supplies agrees with the database on 446,055 pins,
+253,757 of them supply pins.
 
 =====================================  ===============================================================
 View                                   Contents
@@ -474,8 +476,9 @@ OpenSTA::
 Both carry the same setup and hold requirements. The early model gives
 each output's earliest clock-to-output and the late model its latest, so
 a hold check on a brx output at the chip reads the fastest path. For
-example, ``hrdata[4]`` leaves 1.762 ns after the ``hclk`` edge at the pin
-at slow in the early model, where a single model gave 5.793 ns.
+example, a falling ``hrdata[4]`` leaves 2.149 ns after the ``hclk`` edge at
+the pin at slow in the early model, where the single model that
+``write_timing_model`` writes gives 5.796 ns.
 
 The models carry the block's on-chip variation, the sign-off's 5% early and
 late derates on cells and nets. The chip must therefore set no further
@@ -504,25 +507,24 @@ The models hold these arcs:
   counted, and the divided clocks count under ``clk_rx``. The project's
   clock check, which holds the specification's insertion targets, counts
   from the clock's edge at its source instead and so includes the driver
-  (``sg13g2_buf_4``, about 25 ps on ``clk_rx`` and 0.11 ns on ``hclk`` at
+  (``sg13g2_buf_4``, about 25 ps on ``clk_rx`` and 0.09 ns on ``hclk`` at
   slow). OpenSTA 3.1.0 takes both clock-tree arcs from whichever model it
   reads first, whatever ``-min`` and ``-max`` say. Both models carry the
   same insertion figures, so this does no harm here.
 
 The insertion delays are the same in both modes. These come from the models
-of release 1.2's release run (record "Release 1.2"), which
+of release 1.3's release run (record "Release 1.3"), which
 ``make handoff-compare`` held to flat timing within 0.01 ps:
 
 =============  ===============  ===============  ===============
 Clock pin      Slow             Typical          Fast
 =============  ===============  ===============  ===============
-``clk_rx``     2.001-2.558 ns   1.285-1.715 ns   0.874-1.213 ns
-``hclk``       0.935-1.172 ns   0.595-0.754 ns   0.395-0.512 ns
+``clk_rx``     1.967-2.615 ns   1.247-1.758 ns   0.839-1.250 ns
+``hclk``       0.886-1.151 ns   0.569-0.740 ns   0.385-0.505 ns
 =============  ===============  ===============  ===============
 
-On release 1.1's database (its clean rebuild, equal to the release layer
-for layer) the same comparison gave the same ``clk_rx`` figures and ``hclk``
-within 1 ps, since the edit adds one flip-flop to an ``hclk`` leaf.
+Release 1.2's models read ``clk_rx`` at 2.001-2.558 ns and ``hclk`` at
+0.935-1.172 ns at slow (record "Release 1.2").
 
 In functional mode ``rst_rx_n`` has no arc, because the block bounds it by a
 7.353 ns maximum delay from the pin through the reset synchroniser and
@@ -554,7 +556,8 @@ port conditions only rounding can part them (values carry 0.01 ps). One
 detail matters here: a chip tool reads an output's table at its load plus the
 pin's own capacitance, which is the block's wire from the output buffer to
 the pin (about 2 fF), so each table is set at 10 fF plus that capacitance.
-Set at 10 fF alone, the stream outputs read up to 4.3 ps late at slow.
+Set at 10 fF alone, the stream outputs read up to 4.3 ps late at slow on
+the rebuild of release 1.0 (record "Hand-off views of release 1.1").
 
 Away from the sign-off's port conditions the models can differ from flat
 timing as follows:
@@ -564,10 +567,12 @@ timing as follows:
   its load points (1 fF and 93.6 fF for the ``sg13g2_buf_4`` at the
   outputs). It therefore lacks the 5% derates on the part of the delay that
   the load adds. At 50 fF at slow we measured the late model 2.4 to 3.7 ps
-  early and the early model 1.9 to 6.5 ps late against flat timing, both
-  optimistic, and the error grows with the distance from 10 fF.
-* Setup and hold assume the ``sg13g2_buf_4`` slew at the pins, up to
-  0.16 ns at slow on ``hclk``.
+  early and the early model 1.9 to 6.5 ps late against flat timing on the
+  rebuild of release 1.0 (same record), both optimistic, and the error
+  grows with the distance from 10 fF. This was not measured again on
+  release 1.3.
+* Setup and hold assume the ``sg13g2_buf_4`` slew at the pins, so a chip
+  driver with a slower edge moves them.
 
 Constraints and netlist
 -----------------------

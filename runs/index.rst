@@ -335,3 +335,14 @@ figure.
      - 0
      - 0 (sign-off DRC, kit tables, kit tables with abutting neighbours)
      - 998,090
+   * - ``release-1.3.rst`` (release run of release 1.3, and the trial of the clock
+       rebalance stage's late side beside it)
+     - 2e8f4b0 (clean clone, empty build folder)
+     - GDS, full sign-off: SIGNOFF PASS (29 checks) and every own check (clk_rx skew
+       0.570 ns, insertion 2.640 ns); hand-off views and comparison pass
+     - +0.719 (extracted)
+     - 0
+     - +0.029
+     - 0
+     - 0 (sign-off DRC, kit tables, kit tables with abutting neighbours)
+     - 998,009

@@ -92,6 +92,6 @@ copy of this run's routed database (a variant that held only to the family's ear
 early arrival before the early side) lowered the latest late arrival from 2.800 to
 2.596 ns in the stage's own estimate, but a sized-up buffer over ``u_replay`` took
 registers that no buffer could lift to 1.948 ns, a spread of 0.616 ns less 0.032 ns.
-The committed version holds every change to that floor. It has not been run past the
-stage: the flow from the clock rebalance stage on, the sign-off and the own checks are
-still to come, then a release run from a clean clone.
+The committed version holds every change to that floor. Its run through the whole flow,
+the sign-off and the own checks, and the release run from a clean clone that followed,
+are in the record "Release 1.3".

@@ -5,31 +5,30 @@ It takes 12-bit complex samples at four samples per bit for 34 Mb/s bursts, find
 its frequency, timing and phase offsets while the samples wait in a 2,048-sample replay line, then derotates,
 interpolates and decides one bit per `clk_rx_d4` cycle. Payload words and a four-word descriptor per burst leave
 through asynchronous FIFOs on `hclk`, and an AHB-Lite slave holds the configuration and status. The block is one
-flat level of about 44,000 synthesized cells and nine two-port SRAMs, with three related clocks (`clk_rx`,
+flat level of about 45,500 logic cells (buffers and ties aside) and nine two-port SRAMs, with three related clocks (`clk_rx`,
 `clk_rx_d2`, `clk_rx_d4`) and an asynchronous `hclk`, in two modes (`func`, `shift`).
 
 ![Placed brx: replay banks 0 to 7 along the north edge, preamble buffer in the south-west corner, keep-out in the southern half, a white mark at each spare cell group](doc/images/placed.png)
 
-The placed design of release 1.3's development run (runs/release-1.3-development; the release run's pictures were not drawn), cells coloured by unit as the key
+The placed design of release 1.3's release run (runs/release-1.3), cells coloured by unit as the key
 below the die gives, with a white mark at each of the 48 spare cell groups. The labelled blocks are the nine SRAMs: replay
 banks 0 to 7 in two columns, and the preamble buffer. The core stands 2.88 um inside the die's west and east edges
 and 3.78 um inside its north and south edges. `make doc-picture` draws the placed and the routed design from
 `build/flow`.
 
-**The main line is release 1.3 in development, and it is not signed off.** Release 1.3 is a full-layer release
-that mends five receiver defects shown at the ports of release 1.2, and the configuration race of design review Y1
-(rows Z1 to Z5 and Y1 in the design review): the derotator's start from the last burst's trigger, the configuration
-and status handshakes after an rx reset, bursts dropped behind a stalled sink after an rx reset, the peak search
-taking the neighbouring period of the preamble, and payload taken for a preamble at the default threshold
-(`DETECT_THRESHOLD` now resets to 0x0F00). `rtl/`, `tb/` and the documents describe release 1.3. `make signoff`
-builds the whole flow from synthesis in `build/flow` and runs the sign-off tool and every own check on its final
-database. Its release run from a clean clone of commit 4772df2 (runs/release-1.3-run) gave SIGNOFF PASS with 29
-checks passed, `rtl` and `goals` among them after the two mends of commit 23f8a2a (register arrays mapped to
-flip-flops before the coarse synthesis passes, so the correlator's registers keep their names; the floorplan keeps
-the block's outline of 1,903.20 x 1,523.34 um), and every own check passed but `make check-clocks`: clk_rx's skew
-0.636 ns and insertion delay 2.739 ns, and clk_rx_d2's skew 0.650 ns, miss their targets, set by two groups of
-registers reached by branch nets round replay bank 3. The clock rebalance stage's new late side, committed after
-that run, has run only as far as its own stage. What is open:
+**Release 1.3 is commit 2e8f4b0, and it is signed off: its `make signoff` from a clean clone with an empty build
+folder gives SIGNOFF PASS with 29 checks passed, and every own check passes** (runs/release-1.3). Release 1.3 is a
+full-layer release that mends five receiver defects shown at the ports of release 1.2, and the configuration race of
+design review Y1 (rows Z1 to Z5 and Y1 in the design review): the derotator's start from the last burst's trigger,
+the configuration and status handshakes after an rx reset, bursts dropped behind a stalled sink after an rx reset,
+the peak search taking the neighbouring period of the preamble, and payload taken for a preamble at the default
+threshold (`DETECT_THRESHOLD` now resets to 0x0F00). `rtl/`, `tb/` and the documents describe release 1.3. `make
+signoff` builds the whole flow from synthesis in `build/flow` and runs the sign-off tool and every own check on its
+final database (2 h 8 min in the release run: 1 h 23 min of flow at six threads, the sign-off tool at `-j 8`, then
+the own checks); `make handoff` then writes the hand-off views. To build it again, clone the repository into a clean
+folder, check out 2e8f4b0, make `build/` empty, and run `make signoff`, then `make handoff`. A first release run of
+4772df2 missed the clock targets (runs/release-1.3-run); the clock rebalance stage's late side, which sizes up or
+removes balance buffers on the latest register's path, answered it. What is open:
 
 - A payload that repeats a short bit pattern close to the preamble's (words of 0xCCCC_CCCC reach 4.1 times the
   amplitude) can be taken for a preamble at the default threshold (design review Z6). The default holds for random
@@ -41,8 +40,6 @@ that run, has run only as far as its own stage. What is open:
   snapshots; an rx reset in the `hclk` cycle that captures a snapshot may give one read of old and zero bits; and
   with Verilator's random initial values every bench run stops at 187 ns on the immediate assertion at
   `rtl/brx_detect_estimator.sv` line 273, which is not held off by reset.
-- The clock targets above: the flow with the rebalance stage's late side, its sign-off and own checks, then a release
-  run from a clean clone, `make handoff` and `make handoff-compare`.
 - Mutants: 26 of 30 (the bar) and 16 of 20 in control logic. Dynamic IR drop is not analysed.
 
 **Release 1.2 is commit 2bcae23, and it is not signed off: its `make signoff` from a clean checkout with an empty
@@ -78,21 +75,22 @@ ports: commits 1a7c4ec (derotator), da49e2e (`u_ahb` handshakes, also Y1), fecb2
 ## Targets
 
 Figures are at slow_1p08V_125C with 5% OCV and the 3% setup uncertainty, hold at fast_1p32V_m40C, unless the row says
-otherwise. Release 1.3's come from its release run (runs/release-1.3-run, `make signoff` at 4772df2 from an empty build
-folder); its development run is in runs/release-1.3-development, release 1.2's from its release
+otherwise. Release 1.3's come from its release run (runs/release-1.3, `make signoff` at 2e8f4b0 from an empty build
+folder); its first release run is in runs/release-1.3-run and its development run in runs/release-1.3-development,
+release 1.2's from its release
 run (runs/release-1.2, `make signoff` at 2bcae23 from an empty build folder). Release 1.1's and 1.0's figures are in
 their records.
 
-| Target | Limit | Release 1.3, release run at 4772df2 | Release 1.2 |
+| Target | Limit | Release 1.3 | Release 1.2 |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS and every own check | SIGNOFF PASS (29 checks); every own check passed but `make check-clocks` | SIGNOFF PASS (30 checks); `make check-config-race` failed |
-| Setup, every clock and crossing, routed and extracted, func and shift | slack >= 0 | met at every corner in both modes, worst +0.718 ns | met, worst +0.047 ns (`u_derot.table_phase[1]` to `u_derot.trig_sin_magnitude[3]`) |
+| Sign-off | SIGNOFF PASS and every own check | SIGNOFF PASS (29 checks) and every own check | SIGNOFF PASS (30 checks); `make check-config-race` failed |
+| Setup, every clock and crossing, routed and extracted, func and shift | slack >= 0 | met at every corner in both modes, worst +0.719 ns (`u_derot.sample_sum[0]` to `u_derot.k1_low[18]`) | met, worst +0.047 ns (`u_derot.table_phase[1]` to `u_derot.trig_sin_magnitude[3]`) |
 | Setup at placement, every clock pair (ideal clocks) | within 5% of each budget | worst +0.709 ns (`make flow-report` on the same placement in the development checkout) | the placement of release 1.1 (+0.758 ns) |
-| Hold and removal, every corner, routed, func and shift | slack >= 0 | met, worst +0.029 ns | met, worst +0.051 ns at fast |
+| Hold and removal, every corner, routed, func and shift | slack >= 0 | met, worst +0.029 ns at fast (`u_detect.u_correlator.ram_write_data[7]` to the preamble buffer's `A_DIN[7]`) | met, worst +0.051 ns at fast |
 | Slew, capacitance and fanout, every corner | within the kit's limits | met (19 of 19 items) | met (19 of 19 items) |
-| Skew within each clock, SRAM clock pins included, and at every rx-clock crossing (final database) | <= 0.6 ns at slow with OCV | missed: clk_rx 0.636, clk_rx_d2 0.650 ns, clk_rx to clk_rx_d2 crossing 0.665 ns; clk_rx_d4 0.310 and hclk 0.249 ns met | met: clk_rx 0.473, clk_rx_d2 0.374, clk_rx_d4 0.389, hclk 0.218 ns, crossings at most 0.461 ns |
-| Insertion delay clk_rx / divided clocks with the divider, at the late arrival | <= 2.7 / 3.0 ns | missed for clk_rx: 2.739 ns; clk_rx_d2 2.787 and clk_rx_d4 2.411 ns met | 2.584 / 2.539 and 2.484 ns |
-| Static IR drop per rail, at slow on the workload | <= 3% | met (the sign-off's `ir` passed; power 37.87 mW) | 0.34% on VDD, 0.11% on VSS (power 37.61 mW) |
+| Skew within each clock, SRAM clock pins included, and at every rx-clock crossing (final database) | <= 0.6 ns at slow with OCV | met: clk_rx 0.570, clk_rx_d2 0.398, clk_rx_d4 0.310, hclk 0.249 ns, crossings at most 0.531 ns | met: clk_rx 0.473, clk_rx_d2 0.374, clk_rx_d4 0.389, hclk 0.218 ns, crossings at most 0.461 ns |
+| Insertion delay clk_rx / divided clocks with the divider, at the late arrival | <= 2.7 / 3.0 ns | 2.640 / 2.497 and 2.411 ns | 2.584 / 2.539 and 2.484 ns |
+| Static IR drop per rail, at slow on the workload | <= 3% | 0.29% on VDD, 0.14% on VSS (power 37.81 mW) | 0.34% on VDD, 0.11% on VSS (power 37.61 mW) |
 | DRC and LVS (kit decks) | clean | sign-off DRC and LVS passed, the kit's tables alone and with abutting neighbours no marker, every GDS shape inside the outline | the same |
 | Keep-out: no cell, no Metal1 to Metal5 of the block | none | none (`make check-keepout`) | none |
 | Outline fixed at RTL freeze | die <= 2.9e6 um2 | met: 2.8992e6 um2 (1,903.20 x 1,523.34 um) | 2.89922e6 um2 |
@@ -102,7 +100,7 @@ their records.
 | Gate-level simulation, equivalence, register-by-register check against the RTL | pass | pass (`gatesim` 24 of 24, `equiv`, `rtl` 7 of 7) | pass |
 | Coverage (lines, branches) | 90% | 99.05%, 98.70% | 99.2%, 98.8% |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 16 of 20 | 26 of 30 / 14 of 20 |
-| Cells | about 32,000 | 998,090 um2 of placed cells, 94,177 synthesised | 58,288 placed, 978,842 um2, 64.2% |
+| Cells | about 32,000 | 60,314 standard cells placed without fill and decap (830 of them antenna diodes; final DEF of the release run), 998,009 um2, 94,177 synthesised | 58,288 placed, 978,842 um2, 64.2% |
 
 ## Building and testing
 
@@ -152,8 +150,9 @@ Other entry points:
 `make handoff` writes the views for chip integration into `build/handoff/` from `build/flow/final.odb`
 and `final.gds`, in about ten minutes once the database is routed. None of them is committed. Their notes, in
 `brx_notes.txt`, give the insertion delays, the arcs that the models leave out and the keep-out's free area, and
-say that the GDS holds the SRAM layouts. The integration notes say how to read the models, and the comparison with
-flat timing is in `runs/handoff-views-1.1.rst`.
+say that the GDS holds the SRAM layouts. The integration notes say how to read the models. Release 1.3's views and
+their comparison with flat timing are in runs/release-1.3, and the first study of the comparison in
+`runs/handoff-views-1.1.rst`.
 
 | File | Contents |
 | --- | --- |
