@@ -1168,7 +1168,8 @@ Bank placement
 The eight banks are placed in two columns of four, flush with the north
 edge. Each column stands 50 um in from its die edge, which leaves a
 corridor beside it, and the central gap lies between the columns (x = 753
-to 1,150 um in the built design). From the north, row 1 is R0 (pins down),
+to 1,150 um in the third route, 755.7 to 1,147.5 um since release 1.1 moved
+the core in from the die edges). From the north, row 1 is R0 (pins down),
 row 2 MX (pins up), row 3 R0 and row 4 MX. Rows 1 and 2 share channel A
 and rows 3 and 4 share channel B, each 60 um wide. Rows 2 and 3 sit back to
 back, 2 um apart, with no channel between them. Each SRAM layout keeps its
@@ -1239,7 +1240,7 @@ south  0.60 to 0.90 W  1,141 to 1,712 um  ``scan_en``, ``scan_mode``, ``scan_in`
 =====  ==============  =================  ==========================================================
 
 No pin sits against a macro. The west and east spans end below the bank
-block (855 um), the west span starts above the preamble buffer (137 um),
+block (850 um), the west span starts above the preamble buffer (141 um),
 and the south span starts east of both the preamble buffer and the keep-out
 (1,061 um). Horizontal pins are on Metal3 and vertical ones on Metal2.
 
@@ -1442,26 +1443,27 @@ without holding them to 0.6 ns, and the sign-off times each enable.
 Scan
 ====
 
-The design has full scan with ``sg13g2_sdfrbpq_1``. All 7,131 flip-flops
-are replaced before the power grid is built, and the chains are stitched
-after global placement (``flow/scripts/chains.tcl``). The rx family is
-stitched clock by clock: the 1,326 flip-flops behind the ``clk_rx`` root
-gate first, then the 3,052 behind the d2 gate and the 2,152 behind the d4
-gate, each group by location in bands of 40 um. A chain therefore passes
-from one tree to another at most once (chains 1 and 4 do). Stitched by
-location alone, the chains of the third route passed between the trees
-many times (the hops were not counted; the hold repair gave their scan
-paths 902 buffers), and in functional mode each such hop is a hold check
-between two trees. In release 1.1 the 94 spare flip-flops (see Spare cells)
-join the chains after detailed placement, each behind a register of its
-own clock, and the scan shift simulation of the placed database counts
-7,223 flip-flops on eight chains:
+The design has full scan with ``sg13g2_sdfrbpq_1``. All 7,194 flip-flops
+of release 1.3 are replaced before the power grid is built, and the chains
+are stitched after global placement (``flow/scripts/chains.tcl``). The rx
+family is stitched clock by clock: the 1,326 flip-flops behind the
+``clk_rx`` root gate first, then the 3,101 behind the d2 gate and the 2,155
+behind the d4 gate, each group by location in bands of 40 um. The 610
+``hclk`` flip-flops form the last chain. A chain therefore passes from one
+tree to another at most once (chains 1 and 4 do). Stitched by location
+alone, the chains of the third route passed between the trees many times
+(the hops were not counted; the hold repair gave their scan paths 902
+buffers), and in functional mode each such hop is a hold check between two
+trees. The 96 spare flip-flops (see Spare cells) join the chains after
+detailed placement, each behind a register of its own clock, and the scan
+shift simulation of release 1.3's final database counts 7,288 flip-flops on
+eight chains:
 
 ======  =========  ================================  ====================
 Chain   Clock      Flops                             Shift time at 25 MHz
 ======  =========  ================================  ====================
-0 to 6  rx family  939 to 957                        38.3 us at most
-7       ``hclk``   603                               24.1 us
+0 to 6  rx family  948 to 963                        38.5 us at most
+7       ``hclk``   614                               24.6 us
 ======  =========  ================================  ====================
 
 No chain mixes the rx family with ``hclk``, which avoids lock-up latches. A
@@ -1480,15 +1482,18 @@ Spare cells
 ===========
 
 After hand-off the block changes by metal-only ECO, so spare cells are
-placed with the design. The sign-off counts 43,683 logic cells (buffers and
-ties aside), and 1 to 2% of that is 437 to 874 cells. The core is cut into
-eight columns and six rows of regions, about 237 by 253 um, so that an ECO
-wire from any cell of a region to its group stays within about 250 um. A
-region holds logic when at least 150 standard cells stand in it, and each
-such region holds one group. Of the 48 regions, 47 hold logic in release
-1.1 (the one without, c7r4, lies under the east bank column), which gives
-``47 x 16 = 752`` spare cells, 1.72% of the logic cells, and 188 tie cells
-beside them. A group contains:
+placed with the design. The floorplan check counts 45,511 logic cells in
+release 1.3 (buffers, delay cells and ties aside), and 1 to 2% of that is
+about 455 to 910 cells. The core is cut into eight columns and six rows of
+regions, about 237 by 253 um, so that an ECO wire from any cell of a region
+to its group stays within about 250 um. A region holds logic when at least
+150 standard cells stand in it, and each such region must hold a group. The
+spares stage gives a group to every region with 100 or more cells, because
+the buffers of the later repairs can lift a region past 150. In release 1.3
+all 48 regions get one, among them c7r4 under the east bank column, which
+has 124 cells at that stage. That gives ``48 x 16 = 768`` spare cells,
+1.69% of the logic cells, and 192 tie cells beside them. Release 1.1 left
+c7r4 without a group and had 47 groups. A group contains:
 
 ========================  =====  ==========================================
 Cell                      Count  Inputs
@@ -1512,11 +1517,17 @@ Each group stands among the registers of the clock that has the most
 registers in its region, next to the register of that clock nearest to
 their centre. Its flip-flops take that register's clock net before the
 trees are built, so the tree builder reaches them in the same unit tree,
-and they are gated with that unit. They are not ``dont_touch``. Each one
-joins the scan chain right behind the nearest register of its clock whose
-output leads straight to the next scan input, never behind a
-synchroniser's first stage, so full scan survives an ECO that uses them.
-The groups' clocks in release 1.1, by region (c0 is the west column and r0
+and they are gated with that unit. A group beside a register that no unit
+gate clocks is not gated either. In release 1.3 these are c0r3, beside
+``u_in``'s registers behind the ``clk_rx`` root gate, and c6r2, on the
+ungated ``hclk`` tree beside ``u_ahb``'s status registers. The other
+``hclk`` group, c7r2, stands behind ``u_ahb``'s configuration gate. The
+spare flip-flops are not ``dont_touch``. Each one joins the scan chain
+right behind the nearest register of its clock whose output leads straight
+to the next scan input, never behind a synchroniser's first stage, so full
+scan survives an ECO that uses them.
+
+The groups' clocks in release 1.3, by region (c0 is the west column and r0
 the south row; rx, d2 and d4 stand for ``clk_rx``, ``clk_rx_d2`` and
 ``clk_rx_d4``):
 
@@ -1524,95 +1535,65 @@ the south row; rx, d2 and d4 stand for ``clk_rx``, ``clk_rx_d2`` and
 Region     c0     c1     c2     c3     c4     c5     c6     c7
 =========  =====  =====  =====  =====  =====  =====  =====  =====
 r5         rx     rx     rx     rx     rx     rx     rx     rx
-r4         rx     rx     rx     rx     rx     rx     rx     none
-r3         rx     d2     rx     d2     d2     d4     d4     rx
-r2         d2     d2     d2     rx     d4     d4     hclk   hclk
+r4         rx     rx     rx     rx     rx     rx     rx     d4
+r3         rx     d2     d2     d2     d2     d4     d4     d4
+r2         d2     d2     d2     d2     d2     d4     hclk   hclk
 r1         d2     d2     d2     d2     d4     d4     d4     d4
-r0         d2     d2     d2     d2     d2     d4     d4     d4
+r0         d2     d2     d2     d2     d4     d4     d4     d4
 =========  =====  =====  =====  =====  =====  =====  =====  =====
 
-That is 19 groups on ``clk_rx``, 15 on ``clk_rx_d2``, 11 on ``clk_rx_d4``
+That is 16 groups on ``clk_rx``, 17 on ``clk_rx_d2``, 13 on ``clk_rx_d4``
 and 2 on ``hclk``. The flow stage ``spares`` builds them after detailed
 placement, and the floorplan check counts them by region and clock and
 fails on a logic region without one, on a group that lacks a cell or
 stands apart, and on a spare flip-flop that is on no chain or
 ``dont_touch``.
 
-Release 1.2: a metal-only change
-================================
+Release 1.2
+===========
 
-Release 1.2 adds ``STATUS[4]`` (``RX_RESET_SEEN``) and reads ID version 2,
-as the interface description gives them. The RTL, the testbench and the
-documents describe release 1.2, but the layout is release 1.1's with new
-metal, as a change after tape-out would be made. No cell is added, removed,
-moved or resized.
+Release 1.2 (commit 2bcae23) added ``STATUS[4]`` (``RX_RESET_SEEN``) and ID
+version 2 to release 1.1 as a metal-only change, the way a change after
+tape-out is made. Its layout is release 1.1's, with the new logic made of
+spare cells alone and wired on Metal1 to Metal4 and Via1 to Via3. No cell
+was added, removed, moved or resized. Release 1.3 has the same function in
+its RTL and is built by the whole flow from synthesis, so its ``make
+signoff`` no longer builds release 1.2.
 
-The base. ``make base`` copies the build sources (``Makefile``,
-``design.json``, ``rtl/``, ``constraints/``, ``flow/``, ``scripts/``) into
-``build/base/src``, applies ``eco/release-1.1/sources.patch``, which turns
-them back into release 1.1's, and checks every file against release 1.1's
-list of 106 files. The release 1.1 flow then runs there as it did at commit
-4b3af86. A patch was chosen over an extract of the history because a
-checkout without its history must still build the base, and because the
-list shows that nothing of release 1.2 leaks into it. Before the edit, a
-per-layer digest of the rebuilt GDS (``scripts/gds_digest.py``) must equal
-the one committed from release 1.1's clean rebuild, or the build stops.
+The edit's files stay in the tree, outside the build and CI. They are
+``eco/release.mk`` with the scripts in ``eco/`` and ``eco/release-1.2/``,
+and in ``eco/release-1.1/`` the patch that turns the build sources back into
+release 1.1's, with release 1.1's list of 106 files and the per-layer digest
+of its GDS. They run at commit 2bcae23, whose Makefile includes
+``eco/release.mk``. To rebuild release 1.2, check out 2bcae23 in a clean
+clone, leave ``build/`` empty and run ``make signoff``, then ``make
+handoff``. ``make signoff`` there rebuilds release 1.1's database in
+``build/base`` from the patched sources with release 1.1's flow, and stops
+unless its GDS equals release 1.1's digest on every layer
+(``scripts/gds_digest.py``). It then makes the edit in ``build/eco`` and
+signs it off with a ``[frozen]`` table that holds the placement, the base
+layers, the clock trees and Via4 to TopMetal1.
 
-The edit. The hclk spare flip-flops all stand among u_ahb's configuration
-registers, behind the unit clock gate, which is off while the rx reset flag
-is high and would lose the set. The flip-flop nearest to the STATUS decode
-therefore takes its clock from the nearest leaf of the ungated hclk tree,
-which the sign-off's ``[frozen]`` table lists, and its reset pin leaves the
-group's tie for the nearest net of the ``hresetn`` buffer tree. Its scan
-input and enable stay on the chain. The logic uses nets that the released
-netlist already has, which ``eco/release-1.2/nets.py`` finds by simulating
-it: the read mux's decode of the STATUS offset (low at the offset), the
-registered write strobe, ``hwdata[4]`` behind its input buffer, the inverted
-registered read strobe and the synchronised rx reset flag.
-
-=========================  =========  ==============================================
-Net                        Spare      Function
-=========================  =========  ==============================================
-``eco_status_clear_n``     NAND2      not (write strobe and ``hwdata[4]``)
-``eco_status_clear``       NOR2       write strobe and ``hwdata[4]`` at STATUS
-``eco_reset_seen_keep``    MUX2       the bit, or 0 in a clearing cycle
-``eco_reset_seen_hold_n``  NOR2       not (rx reset flag or keep)
-``eco_reset_seen_next``    INV        next state, to the flip-flop's D
-``eco_status_read``        NOR2       read data phase at STATUS
-``eco_hrdata_4``           MUX2       the bit in a STATUS read, else the read mux
-``eco_hrdata_1``           MUX2       the read mux's bit 0 at offset 0, else bit 1
-``eco_hrdata_0``           MUX2       0 at offset 0, else the read mux's bit 0
-=========================  =========  ==============================================
-
-Each new load is checked against the kit's fanout of 8 with one antenna
-diode to spare, and the script refuses a net that would pass it. The hold
-margin of the set path into the flip-flop is timed at fast before routing,
-and a spare delay cell goes into it when the margin is under 0.1 ns.
-
-Masks. The edit is routed on Metal1 to Metal4 alone, with Via1 to Via3.
-Every other net is held as fixed wiring while the edit's nets are routed,
-the nets that gain a pin get a branch from their existing wiring, and the
-nets whose pins all changed (the new ones, the read mux outputs in front
-of the three output buffers, the spare ties and the gated clock leaf that
-the flip-flop leaves) are routed whole. The sign-off's ``[frozen]`` table
-holds Via4, Metal5, TopVia1 and TopMetal1 with the placement, the base
-layers and the clock trees, and a long wire that breaks an antenna rule
-takes a spare diode.
-
-Hanging some spare flip-flops of each clock on its ungated tree, so that a
-later change of this kind needs no clock pin moved, is left to a later
-full-layer release: release 1.3 takes the five receiver mends and no
-other change, and its spare groups are built as release 1.1's.
+The edit takes the ``hclk`` spare flip-flop nearest to the ``STATUS``
+decode (``spare_c7r2_flop_1``) and nine spare gates of groups c7r1, c7r2
+and c7r3, and taps nets that the released netlist already has. Every
+``hclk`` spare flip-flop of release 1.1 stood behind ``u_ahb``'s unit clock
+gate, which is off while the rx reset flag is high and would lose the set.
+The flip-flop's clock was therefore moved to a leaf of the ungated ``hclk``
+tree, and its reset to the ``hresetn`` buffer tree. The record "Release
+1.2" gives the edit's cells, nets and masks, and this document at commit
+2bcae23 describes its logic in full.
 
 Implementation status
 =====================
 
-Release 1.3 is built by the whole flow from synthesis. Its release run from a
-clean clone (record "Release 1.3, release run", commit 4772df2) gave SIGNOFF PASS
-with setup +0.718 ns and hold +0.029 ns, and every own check passed but the clock
-check: clk_rx's skew (0.636 ns) and insertion delay (2.739 ns) and clk_rx_d2's skew
-(0.650 ns) miss their targets, so release 1.3 is not signed off. The clock
-rebalance stage's late side that answers this has not yet been run in full.
+Release 1.3 is commit 2e8f4b0, built by the whole flow from synthesis, and it is
+signed off. Its release run from a clean clone (record "Release 1.3") gave SIGNOFF
+PASS with setup +0.719 ns at slow and hold +0.029 ns at fast, and every own check
+passed: clk_rx's skew with OCV 0.570 ns and insertion delay 2.640 ns, clk_rx_d2's
+skew 0.398 ns, and the rx-clock crossings at most 0.531 ns. A first release run of
+commit 4772df2 (record "Release 1.3, release run") missed the clock targets, and the
+clock rebalance stage's late side answers that.
 
 Release 1.2's release run (record "Release 1.2", commit 2bcae23, from an
 empty build folder) rebuilt release 1.1's database from its sources, found its
@@ -1623,9 +1604,9 @@ at fast, and seven masks changed, Metal1 to Metal4 and Via1 to Via3.
 Release 1.2 is not signed off, because its own check ``make
 check-config-race`` fails (design review Y1).
 The rest of this section describes release 1.1, whose layout release 1.2
-keeps.
+keeps, beside release 1.3's release run in the table below.
 
-The design has been routed to GDS seven times. The release run of release
+Release 1.0 was routed to GDS seven times. The release run of release
 1.1 (record "Release 1.1", commit 4b3af86) built it from an empty build
 folder and its sign-off gave SIGNOFF OPEN with the mutant bar alone: worst
 setup +0.047 ns at slow, worst hold +0.051 ns at fast, in both modes at
@@ -1637,8 +1618,11 @@ worst hold +0.050 ns) and failed the fanout limit in shift mode on 41 scan
 enable nets that the spare flip-flops had loaded, since fixed in the spares
 stage. The figures below come from release 1.0's seventh run, in the record
 "Fifth route: clean rebuild and sign-off" (commit c429c42), and from release
-1.1's release run, at the slow corner with 5% OCV for setup and the fast
-corner for hold, in the functional mode.
+1.1's and release 1.3's release runs (records "Release 1.1" and "Release
+1.3"), at the slow corner with 5% OCV for setup and the fast corner for
+hold, in the functional mode. Release 1.3's routed figures are from the
+stage logs of its flow: the clock rebalance stage's extraction for setup,
+and the eco stage's extraction after its repair rounds for hold.
 
 .. list-table::
    :header-rows: 1
@@ -1648,31 +1632,43 @@ corner for hold, in the functional mode.
      - Release 1.0, hold
      - Release 1.1, setup
      - Release 1.1, hold
+     - Release 1.3, setup
+     - Release 1.3, hold
    * - placed, ideal clocks
      - +0.578 ns
      - not repaired yet
      - +0.758 ns
+     - not repaired yet
+     - +0.709 ns
      - not repaired yet
    * - after the clock trees and repair
      - +0.080 ns (both corners in one session)
      - +0.048 ns
      - +0.678 ns (slow alone)
      - +0.050 ns (fast alone)
+     - +0.623 ns (slow alone)
+     - +0.050 ns (fast alone, 907 hold buffers)
    * - global route, repaired
      - -0.008 ns (``clk_rx`` to ``clk_rx_d2``, within its 5% target)
      - +0.028 ns
      - +0.066 ns (``clk_rx``)
+     - not repaired there
+     - +0.011 ns (``clk_rx``, -0.154 ns before the repair)
      - not repaired there
    * - routed and extracted, before ECOs
      - +0.101 ns
      - -0.246 ns
      - -1.092 ns (after the clock rebalance stage)
      - -0.312 ns
+     - +0.705 ns (after the clock rebalance stage)
+     - -0.257 ns (after the eco stage's rounds)
    * - final database (sign-off)
      - +0.231 ns (a reset recovery check), met in every mode
      - +0.048 ns, met in every mode
      - +0.047 ns (``u_derot``), met in every mode
      - +0.051 ns, met in every mode
+     - +0.719 ns (``u_derot``), met in every mode
+     - +0.029 ns (an SRAM data input), met in every mode
 
 In release 1.1 the eco stage's two rounds took the extracted setup from
 -1.092 ns to +0.047 ns, and the eco_hold stage's 70 buffers then kept it
@@ -1720,7 +1716,7 @@ SRAM inputs (759, see SRAM connections) and the data crossings between the
 trees (about 660).
 
 The seventh run gave SIGNOFF OPEN: every check of the sign-off tool passed
-but the mutant bar, which is on the pending list (see Verification). The
+but the mutant bar, which was then on the pending list (see Verification). The
 capacitance miss of the sixth run is gone, and the bank rows that abutted
 now stand 2 um apart (see Bank placement). The pending list holds what
 still fails.
@@ -1824,9 +1820,10 @@ of the three burst counters. The design review names the runs that cover
 each finding.
 
 All ten runs pass at commit d5dad2d in Verilator, from random and all-ones
-start states. After five rounds of added tests the mutant run catches 25
-of 30 mutants against a bar of 26 (15 of 20 in control logic), and the
-miss stands in the pending list. The fifth round's ``hresetn`` pulses
+start states. After five rounds of added tests the mutant run caught 25
+of 30 mutants against a bar of 26 (15 of 20 in control logic) in release
+1.1. In release 1.3's release run it catches 26 of 30, which meets the
+bar, and 16 of 20 in control logic (record "Release 1.3"). The fifth round's ``hresetn`` pulses
 between two ``hclk`` edges catch the lost reset of the transfer flag that
 survived before. One survivor sits on the late-estimate branch, which the
 ports cannot reach. One flushes the correlator in the cycle of a peak
