@@ -13,7 +13,9 @@ module brx_async_fifo #(
   input  logic             read_clk_gated,
   input  logic             read_rst_n,
   input  logic             write_pointer_valid,
-  input  logic             stop_load,
+  input  logic             stop_push,
+  input  logic [3:0]       stop_push_index,
+  input  logic [3:0]       stop_head_index,
   input  logic             stop_enable,
   output logic             stop_current,
   input  logic             read_request,
@@ -77,17 +79,22 @@ module brx_async_fifo #(
   );
 
   // Read side
-  // While stop_enable is high the read side reads only up to the write pointer taken by
-  // stop_load. That register needs no reset, since it is only used after a load.
-  logic [4:0] write_pointer_stop;
+  // Each rx reset leaves a stop, the write pointer seen when it was taken, in a queue that the
+  // owner indexes. While stop_enable is high the read side reads only up to the stop at the head.
+  // stop_current compares with the stop pushed last. The stops need no reset, since one is only
+  // used after it has been pushed.
+  logic [4:0] write_pointer_stops [16];
+  logic [4:0] write_pointer_last_stop;
   logic [4:0] write_pointer_limit;
 
   always_ff @(posedge read_clk)
-    if (stop_load)
-      write_pointer_stop <= write_pointer_seen;
+    if (stop_push) begin
+      write_pointer_stops[stop_push_index] <= write_pointer_seen;
+      write_pointer_last_stop <= write_pointer_seen;
+    end
 
-  assign write_pointer_limit = stop_enable ? write_pointer_stop : write_pointer_seen;
-  assign stop_current = write_pointer_seen == write_pointer_stop;
+  assign write_pointer_limit = stop_enable ? write_pointer_stops[stop_head_index] : write_pointer_seen;
+  assign stop_current = write_pointer_seen == write_pointer_last_stop;
   assign read_available = write_pointer_valid & (read_pointer_gray != write_pointer_limit);
   assign read_data = storage[read_pointer[3:0]];
 

@@ -1,10 +1,10 @@
 // The data and descriptor FIFOs carry framed bursts from clk_rx_d4 to hclk, and both streams leave
 // from registers. A reset of either domain reaches the other only as a request, held until it is
 // acknowledged and seen through a synchroniser, so neither side misses a short reset. An rx reset
-// alone keeps the FIFO contents: the hclk side takes the write pointers as its stop and acknowledges,
-// so new bursts can be written at once, then delivers the words up to the stop, closes the burst that
-// the reset cut with a zero word and an aborted descriptor, and reads on. After hresetn the hclk side
-// trusts nothing in the FIFOs and the write side clears them at once.
+// alone keeps the FIFO contents: the hclk side queues the write pointers as a stop and acknowledges,
+// so new bursts can be written at once, then delivers the words up to each stop in turn, closes the
+// burst that its reset cut with a zero word and an aborted descriptor, and reads on. After hresetn the
+// hclk side trusts nothing in the FIFOs and the write side clears them at once.
 module brx_cdc (
   input  logic        clk_rx_d4,
   input  logic        rst_rx_n,
@@ -70,6 +70,12 @@ module brx_cdc (
   logic        desc_pop;
   logic        read_trusted;
   logic        stop_take;
+  logic        stop_queue;
+  logic        stop_push;
+  logic        stop_pop;
+  logic [4:0]  stop_count;
+  logic [3:0]  stop_head;
+  logic [3:0]  stop_tail;
   logic        stop_enable;
   logic        data_stop_current;
   logic        desc_stop_current;
@@ -146,7 +152,9 @@ module brx_cdc (
     .read_clk_gated      (clk_read),
     .read_rst_n          (hresetn),
     .write_pointer_valid (read_trusted),
-    .stop_load           (stop_take),
+    .stop_push           (stop_push),
+    .stop_push_index     (stop_tail),
+    .stop_head_index     (stop_head),
     .stop_enable         (stop_enable),
     .stop_current        (data_stop_current),
     .read_request        (data_pop),
@@ -168,7 +176,9 @@ module brx_cdc (
     .read_clk_gated      (clk_read),
     .read_rst_n          (hresetn),
     .write_pointer_valid (read_trusted),
-    .stop_load           (stop_take),
+    .stop_push           (stop_push),
+    .stop_push_index     (stop_tail),
+    .stop_head_index     (stop_head),
     .stop_enable         (stop_enable),
     .stop_current        (desc_stop_current),
     .read_request        (desc_pop),
@@ -208,8 +218,9 @@ module brx_cdc (
   // Read side state
   // An rx reset request is taken after it has been seen for three cycles, because the last write
   // before the reset can reach the pointer synchroniser a little after the request does. The stop is
-  // then the write pointers seen. A second rx reset during READ_DRAIN or READ_CLOSE is acknowledged at
-  // once if nothing was written after the stop, and otherwise waits for READ_RUN to take a new one.
+  // then the write pointers seen. An rx reset during READ_DRAIN or READ_CLOSE queues its stop behind
+  // the others, or shares the last one if nothing was written after it. READ_CLOSE leaves for the
+  // next stop, or for READ_RUN once the queue is empty.
   logic [1:0] request_cycles;
   logic       request_settled;
   logic       stop_kept;
@@ -222,7 +233,37 @@ module brx_cdc (
   assign stop_take = request_settled & ((read_state == READ_RUN)
                      | ((read_state == READ_WAIT) & ~hclk_reset_request & ~hclk_reset_ack_seen));
   assign stop_kept = request_settled & stop_enable & data_stop_current & desc_stop_current;
+  assign stop_queue = request_settled & stop_enable & ~(data_stop_current & desc_stop_current)
+                      & (stop_count != 5'd16);
+  assign stop_push = stop_take | stop_queue;
+  assign stop_pop = close_done;
   assign drained = ~data_available & ~desc_available;
+
+  // The framer writes a data word ahead of any descriptor word of a burst and keeps a data entry in
+  // reserve, so each queued stop lies at least one data word past the one before, and 16 stops are
+  // enough.
+  a_stop_room : assert property (@(posedge hclk) disable iff (!hresetn || scan_en)
+    !(request_settled && stop_enable && !(data_stop_current && desc_stop_current) && stop_count == 5'd16));
+
+  a_stops_in_drain : assert property (@(posedge hclk) disable iff (!hresetn || scan_en)
+    stop_enable == (stop_count != 5'd0));
+
+  always_ff @(posedge hclk or negedge hresetn)
+    if (!hresetn) begin
+      stop_count <= '0;
+      stop_head <= '0;
+      stop_tail <= '0;
+    end else begin
+      if (stop_push)
+        stop_tail <= stop_tail + 4'd1;
+      if (stop_pop)
+        stop_head <= stop_head + 4'd1;
+      case ({stop_push, stop_pop})
+        2'b10: stop_count <= stop_count + 5'd1;
+        2'b01: stop_count <= stop_count - 5'd1;
+        default: stop_count <= stop_count;
+      endcase
+    end
 
   always_ff @(posedge hclk or negedge hresetn)
     if (!hresetn) begin
@@ -243,7 +284,7 @@ module brx_cdc (
       // clear its pointers.
       if (~rx_reset_request_seen)
         rx_reset_ack <= 1'b0;
-      else if (((read_state == READ_WAIT) & hclk_reset_request) | stop_take | stop_kept)
+      else if (((read_state == READ_WAIT) & hclk_reset_request) | stop_push | stop_kept)
         rx_reset_ack <= 1'b1;
 
       case (read_state)
@@ -266,7 +307,7 @@ module brx_cdc (
 
         default: begin
           if (close_done)
-            read_state <= READ_RUN;
+            read_state <= ((stop_count == 5'd1) & ~stop_queue) ? READ_RUN : READ_DRAIN;
         end
       endcase
     end

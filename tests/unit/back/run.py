@@ -188,6 +188,9 @@ def check_stream_log(events, bursts, expect, name):
     for index in expect.get("dropped", ()):
         if outcomes.get(index) != ["dropped"]:
             failures.append("burst %d: expected a drop, bench saw %s" % (index, outcomes.get(index)))
+    for index in expect.get("admitted", ()):
+        if outcomes.get(index) != ["admitted"]:
+            failures.append("burst %d: the free counts admit it, bench saw %s" % (index, outcomes.get(index)))
     if not expect.get("drops_allowed") and any("dropped" in seen for seen in outcomes.values()):
         failures.append("unexpected drop: %s" % outcomes)
 
@@ -601,6 +604,118 @@ def case_reset_rx_random(seed):
     return s, dict(cut=[i for i in range(10) if i not in whole], must_deliver=whole, numbers_free=True, exact=True)
 
 
+def case_reset_rx_stalled_twice(seed):
+    """Two rx resets with a whole burst written between them, both sinks stalled, then a third burst."""
+    s = Script(seed)
+    s.command(5, 2, 0)
+    s.command(6, 2, 0)
+    for hold in (3, 1):
+        s.burst(frame_words=2)
+        s.admitted()
+        s.command(8, 0, hold)
+    s.burst(frame_words=2)
+    s.admitted()
+    s.command(10, 200)
+    s.command(5, 0, 0)
+    s.command(6, 0, 0)
+    s.command(10, 2000)
+    return s, dict(must_deliver=[0, 1, 2], numbers_free=True, exact=True, no_aborted=True)
+
+
+def case_reset_rx_stalled_cuts(seed):
+    """Resets that cut bursts written behind earlier stops, and one with nothing written, sinks stalled."""
+    s = Script(seed)
+    s.command(5, 2, 0)
+    s.command(6, 2, 0)
+    s.burst(frame_words=2)
+    s.admitted()
+    s.command(8, 0, 3)
+    s.burst(frame_words=3, cut=(128 + 64 + 32 + 8, lambda script: script.command(8, 0, 2)))
+    s.command(8, 0, 5)
+
+    def reset(script):
+        script.command(11, 2)
+        script.command(8, 0, 1)
+
+    s.burst(frame_words=2, cut=(128 + 64 + 32 * 2 - 1, reset))
+    s.burst(frame_words=2)
+    s.admitted()
+    s.command(10, 200)
+    s.command(5, 0, 0)
+    s.command(6, 0, 0)
+    s.command(10, 2000)
+    s.burst(frame_words=1)
+    s.command(10, 2000)
+    return s, dict(cut=[1, 2], admitted=[0, 1, 2, 3, 4], must_deliver=[0, 3, 4], numbers_free=True, exact=True)
+
+
+def case_reset_rx_stalled_many(seed):
+    """Sixteen bursts, each cut by an rx reset after its first word, while the data sink is stalled.
+
+    Every stop waits with words or a close before it, so the hclk side holds 16 stops, as many as the
+    data FIFO allows. The seventeenth burst finds one free data entry and is dropped.
+    """
+    s = Script(seed)
+    s.command(5, 2, 0)
+    for _ in range(16):
+        s.burst(frame_words=4, cut=(128 + 64 + 32 + 8, lambda script: script.command(8, 0, 2)))
+    s.burst(frame_words=1)
+    s.command(10, 200)
+    s.command(5, 0, 0)
+    s.command(10, 2000)
+    s.burst(frame_words=2)
+    s.command(10, 2000)
+    return s, dict(cut=list(range(16)), admitted=list(range(16)), dropped=[16], drops_allowed=True, must_deliver=[17],
+                   numbers_free=True, exact=True)
+
+
+def case_reset_rx_stalled_random(seed):
+    """rx resets at random points of random bursts while both sinks stay stalled, as many as the FIFOs admit."""
+    s = Script(seed)
+    rng = random.Random(seed * 104729 + 11)
+    s.command(5, 2, 0)
+    s.command(6, 2, 0)
+    data_used = 0
+    desc_used = 0
+    whole = []
+    index = 0
+    while data_used <= 13 and desc_used <= 12:
+        frame_words = rng.randrange(1, min(4, 15 - data_used))
+        payload_end = 128 + 64 + 32 * frame_words - 1
+        choice = rng.randrange(3)
+        hold = rng.choice((1, 2, 5, 17))
+        if choice == 0 and desc_used <= 8:
+            s.burst(frame_words=frame_words)
+            s.admitted()
+            whole.append(index)
+            data_used += frame_words
+            desc_used += 4
+            if rng.randrange(2):
+                s.command(8, 0, hold)
+        elif choice == 1:
+            word = rng.randrange(frame_words)
+            s.burst(frame_words=frame_words, cut=(128 + 64 + 32 * word + 8,
+                                                  lambda script, hold=hold: script.command(8, 0, hold)))
+            data_used += word
+        else:
+            word = rng.randrange(4)
+
+            def reset(script, word=word, hold=hold):
+                script.command(11, word)
+                script.command(8, 0, hold)
+
+            s.burst(frame_words=frame_words, cut=(payload_end, reset))
+            data_used += frame_words
+            desc_used += word
+        index += 1
+    s.command(10, 200)
+    s.command(5, 0, 0)
+    s.command(6, 0, 0)
+    s.command(10, 4000)
+    return s, dict(cut=[i for i in range(index) if i not in whole], admitted=list(range(index)), must_deliver=whole,
+                   numbers_free=True, exact=True)
+
+
 CASES = {
     "latency": case_latency,
     "normal": case_normal,
@@ -614,6 +729,10 @@ CASES = {
     "reset_rx_held": case_reset_rx_held,
     "reset_rx_descriptor": case_reset_rx_descriptor,
     "reset_rx_random": case_reset_rx_random,
+    "reset_rx_stalled_twice": case_reset_rx_stalled_twice,
+    "reset_rx_stalled_cuts": case_reset_rx_stalled_cuts,
+    "reset_rx_stalled_many": case_reset_rx_stalled_many,
+    "reset_rx_stalled_random": case_reset_rx_stalled_random,
     "reset_hclk": case_reset_hclk,
     "reset_hclk_short": lambda seed: case_reset_hclk(seed, hold=1),
     "reset_both": case_reset_both,
