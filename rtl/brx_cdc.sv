@@ -306,8 +306,10 @@ module brx_cdc (
         end
 
         default: begin
-          if (close_done)
-            read_state <= ((stop_count == 5'd1) & ~stop_queue) ? READ_RUN : READ_DRAIN;
+          if (close_done & (stop_count == 5'd1) & ~stop_queue)
+            read_state <= READ_RUN;
+          else if (close_done)
+            read_state <= READ_DRAIN;
         end
       endcase
     end
