@@ -970,11 +970,11 @@ the rows below.
        is dropped until the sink has read the old words, because the write
        side waits for the ``hclk`` side's drain and close.
      - serious
-     - The ``hclk`` side takes the write pointers as a stop and acknowledges
-       at once, drains to the stop, closes the cut burst and reads on. A
-       second rx reset with a burst written between the two, while the sink
-       still holds the first reset's words, still drops later bursts until
-       it has read them, and the interface states this.
+     - The ``hclk`` side queues the write pointers as a stop for every rx
+       reset and acknowledges at once, drains to each stop in turn, closes
+       the burst that its reset cut and reads on. The queue holds 16 stops,
+       as many as the data FIFO's admission rule allows, so any number of rx
+       resets while the sink holds older words leave the write side ready.
      - the bench's run ``rearm`` (stalled sink across rx resets, order at the
        ports), the assertions ``a_write_after_stop`` and
        ``a_close_after_stop``

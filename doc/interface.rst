@@ -448,12 +448,11 @@ the configuration set again from the transfer that follows the reset.
 taken after it, so the first burst after the reset is decoded with every
 write made before or during the reset.
 
-A second rx reset before the sinks have taken the words written before the
-first one is a special case. If the FIFOs took any word of a burst between
-the two resets, every burst that arrives after the second one is dropped
-and counted until the sinks have taken the words written before the first
-reset and its closing words. Otherwise the second reset changes nothing in
-the streams.
+Further rx resets before the sinks have taken the older words are handled
+the same way, however many come. The streams carry the words written before
+each reset, then that reset's closing words, then what follows, and a burst
+after any of them is admitted by the free counts alone. A reset that comes
+with no word written since the one before changes nothing in the streams.
 
 Reset of hclk alone
 -------------------

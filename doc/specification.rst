@@ -999,7 +999,7 @@ does no harm. The RTL assertions ``a_hold_acknowledged`` and
 The FIFOs are not cleared by the rx reset. Their storage and write
 pointers have no reset at all, and ``clk_rx_d4`` stops while the phase
 counter is held, so the pointers stay frozen. The ``hclk`` side sees the
-reset as a synchronised level. Three cycles later it keeps the write
+reset as a synchronised level. Three cycles later it queues the write
 pointers it sees as a stop in each FIFO and acknowledges. It then delivers
 the words up to the stop, closes the burst the reset cut with flagged
 words, and reads on past the stop. No pointer is cleared. The write side
@@ -1017,9 +1017,10 @@ State  Code  Meaning                                          Leaves when
 wait   0     after ``hresetn``, reads nothing                 both sides ready and both handshakes idle, or to
                                                               drain once an rx reset is taken
 run    1     normal operation                                 an rx reset request has been seen for 3 cycles
-drain  2     FIFOs read up to the stop, new packets only if   FIFOs empty up to the stop
-             rx runs
-close  3     closing words loaded as needed                   nothing left to close, back to run
+drain  2     FIFOs read up to the oldest stop, new packets    FIFOs empty up to that stop
+             only if rx runs
+close  3     closing words loaded as needed                   nothing left to close, to drain for the next
+                                                              stop or back to run when none is left
 =====  ====  ===============================================  =====================================================
 
 The three cycles before the stop is taken cover a last write whose Gray
@@ -1028,15 +1029,23 @@ its own. An rx reset seen in wait while the ``hclk`` reset handshake is
 still running is acknowledged at once, because the write side clears its
 pointers for that handshake anyway.
 
-A second rx reset during drain or close is acknowledged three cycles after
-it is seen if nothing was written behind the stop, and the stop stays.
-Otherwise that reset may have cut a burst behind the stop, and it is taken
-in run once the first one has been closed. Until then ``fifo_ready``
-stays low, and bursts are dropped for as long as the sink holds back the
-words before the first stop. The RTL assertions ``a_write_after_stop`` and
-``a_close_after_stop`` check that no word is written before its stop is
-taken and that the closing words come only after every word before the
-stop.
+An rx reset during drain or close is also acknowledged three cycles after
+it is seen. If words were written since the last stop, that reset may have
+cut a burst among them, so its stop goes into the queue behind the others
+and gets its own close. Otherwise it shares the last stop. The queue holds
+16 stops in each FIFO (``write_pointer_stops``). That is enough because the
+framer writes a data word ahead of any descriptor word of a burst and keeps
+one data entry in reserve, so each stop lies at least one data word past
+the one before, and a burst is admitted only while 14 or fewer data
+entries are taken. At most 15 stops can therefore follow the oldest. For
+example, with the data sink stalled, 16 bursts each cut after their first
+word leave 16 stops, and the 17th burst is dropped by the free count. A
+full queue would hold the acknowledge back until close frees an entry. The
+RTL assertions ``a_write_after_stop`` and ``a_close_after_stop`` check that
+no word is written before its stop is taken and that the closing words
+come only after every word before the stop, ``a_stop_room`` that a reset
+never finds the queue full, and ``a_stops_in_drain`` that drain and close
+always have a stop.
 
 Reset of hclk alone
 -------------------
