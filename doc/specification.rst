@@ -1808,7 +1808,11 @@ Run               What it covers
                   ``rst_rx_n``, at both request parities, then two bursts. ``rst_rx_n``
                   for 2 to 100 ns with ``m_axis_tready`` low and a burst whole in the FIFOs
                   or cut after its first word, then a second burst before the sink reads.
-                  Old words, closing words and the new packet must leave in that order
+                  Then two or three such resets in a row while the older words wait, with a
+                  burst whole or cut after its first word before each, or nothing written
+                  since the last. Every burst must be admitted, ``BURSTS_DROPPED`` must stay
+                  0, and old words, closing words and new packets must leave in the order of
+                  the resets
 ================  ==========================================================================
 
 Every run checks the AXI4-Stream rules on both streams, ``tvalid`` low
