@@ -19,7 +19,9 @@ release 1.1 plan. The W rows come from reading release 1.1 and its ECO
 trials as the chip team would before accepting the hand-off, the X rows
 from a review of the release 1.2 plan, and Y1 from the release 1.2 bench.
 Z1 to Z5 are five defects shown at the ports of release 1.2, mended for the
-full-layer release 1.3, and Z6 comes from a review of those mends.
+full-layer release 1.3, and Z6 comes from a review of those mends. The
+rest of Z3, bursts dropped after a second rx reset while the sink holds
+older words, is mended for the full-layer release 1.4.
 Each row says whether it is
 fixed, names the run, assertion or check that covers it now, and says what
 is still missing.
@@ -975,9 +977,12 @@ the rows below.
        the burst that its reset cut and reads on. The queue holds 16 stops,
        as many as the data FIFO's admission rule allows, so any number of rx
        resets while the sink holds older words leave the write side ready.
-     - the bench's run ``rearm`` (stalled sink across rx resets, order at the
-       ports), the assertions ``a_write_after_stop`` and
-       ``a_close_after_stop``
+     - the bench's run ``rearm`` (stalled sink across one, two and three rx
+       resets, with bursts cut behind an earlier stop and a reset with
+       nothing written, order at the ports), the ``u_cdc`` unit cases
+       ``reset_rx_stalled_twice``, ``_cuts``, ``_many`` (16 stops) and
+       ``_random``, the assertions ``a_write_after_stop``,
+       ``a_close_after_stop``, ``a_stop_room`` and ``a_stops_in_drain``
    * - Z4
      - At offsets near 100 kHz the peak search can take the peak a period
        early (the metric 8 (max + min/2) errs by up to 11.8% with the angle)
