@@ -196,6 +196,7 @@ proc drive_long_nets {pins} {
   }
   set resized 0
   set left 0
+  set estimated 0
   dict for {name net} $nets {
     if {[$net getSigType] eq "CLOCK"} {
       puts "long net $name: clock net, left to the tree"
@@ -223,6 +224,13 @@ proc drive_long_nets {pins} {
       continue
     }
     if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      # insert_buffer updates the estimated parasitics and stops with EST-0104 while the
+      # nets carry the extracted ones, so the estimate is loaded first. load_parasitics
+      # reads the extraction back after this proc.
+      if {!$estimated} {
+        estimate_parasitics -placement
+        set estimated 1
+      }
       set location [$inst getLocation]
       set dbu [[ord::get_db] getDbuPerMicron]
       insert_buffer -buffer_cell sg13g2_buf_4 -net [dict get $sta_nets $name] \
