@@ -226,14 +226,16 @@ proc drive_long_nets {pins} {
     if {![regexp {^sg13g2_(buf|inv)_} $master]} {
       # insert_buffer updates the estimated parasitics and stops with EST-0104 while the
       # nets carry the extracted ones, so the estimate is loaded first. load_parasitics
-      # reads the extraction back after this proc.
+      # reads the extraction back after this proc. Without a buffer and net name the
+      # command crashes while it makes one up.
       if {!$estimated} {
         estimate_parasitics -placement
         set estimated 1
       }
       set location [$inst getLocation]
       set dbu [[ord::get_db] getDbuPerMicron]
-      insert_buffer -buffer_cell sg13g2_buf_4 -net [dict get $sta_nets $name] \
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [dict get $sta_nets $name] -buffer_name long_net_buffer \
+        -net_name long_net \
         -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
       puts "long net $name: [$inst getName] is $master, the strongest of its kind, buffered at its output"
       incr resized
