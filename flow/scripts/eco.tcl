@@ -48,6 +48,30 @@ proc load_parasitics {} {
   read_matching_spef $::flow_dir/$::extracted.fast.spef -corner fast
 }
 
+# Once a buffer is in, the last extraction no longer fits the netlist. The nets that the
+# buffers split are left out of a copy of each corner's SPEF and keep their placement
+# estimate until the next extraction, and every other net keeps its extracted wires.
+# SPEF escapes the dots of a net name and odb does not, so names are compared without
+# backslashes.
+proc load_parasitics_without {nets} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    set copy $::flow_dir/$::extracted.$corner.split.spef
+    exec env SPLIT_NETS=[string map {\\ {}} [join $nets " "]] awk {
+      function plain(name) { gsub(/\\/, "", name); return name }
+      BEGIN { count = split(ENVIRON["SPLIT_NETS"], list, " "); for (i = 1; i <= count; i++) split_net[list[i]] = 1 }
+      /^\*NAME_MAP/ { in_map = 1 }
+      /^\*PORTS|^\*D_NET/ { in_map = 0 }
+      in_map && (plain($2) in split_net) { skip_index[$1] = 1; left++ }
+      /^\*D_NET/ { skip = ($2 in skip_index) || (plain($2) in split_net) }
+      !skip { print }
+      /^\*END/ { skip = 0 }
+      END { if (left != count) { print "split nets found in the name map: " left " of " count > "/dev/stderr"; exit 1 } }
+    } $::flow_dir/$::extracted.$corner.spef > $copy
+    read_spef -corner $corner $copy
+  }
+}
+
 proc worst_slack_at {corner delay} {
   set worst 1e9
   foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
@@ -95,7 +119,11 @@ proc repair_round {round kind} {
   set ::driven 0
   if {$round > 1} {
     set ::driven [drive_long_nets $::near]
-    load_parasitics
+    if {[llength $::split_nets]} {
+      load_parasitics_without $::split_nets
+    } else {
+      load_parasitics
+    }
   }
   repair_design -slew_margin 10 -cap_margin 10
   if {$kind eq "full"} {
@@ -197,6 +225,7 @@ proc drive_long_nets {pins} {
   set resized 0
   set left 0
   set estimated 0
+  set ::split_nets {}
   dict for {name net} $nets {
     if {[$net getSigType] eq "CLOCK"} {
       puts "long net $name: clock net, left to the tree"
@@ -238,6 +267,7 @@ proc drive_long_nets {pins} {
         -net_name long_net \
         -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
       puts "long net $name: [$inst getName] is $master, the strongest of its kind, buffered at its output"
+      lappend ::split_nets $name
       incr resized
       continue
     }
