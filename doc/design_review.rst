@@ -29,10 +29,10 @@ is still missing.
 The bench runs are selected with ``+test=`` (``workload``, ``offsets``,
 ``windows``, ``backpressure``, ``ahb``, ``resets``, ``dividers``,
 ``levels``, ``sync``, ``gaps``, ``status``, ``rearm``, and ``config_race``
-outside the sign-off's bench), and every one passes in release 1.3's
+outside the sign-off's bench), and every one passes in release 1.4's
 release run. Sign-off checks are named as ``signoff`` reports them. The
-record "Release 1.3" gives the latest full run on the routed design,
-release 1.3's release run from a clean clone, in which the sign-off and
+record "Release 1.4" gives the latest full run on the routed design,
+release 1.4's release run from a clean clone, in which the sign-off and
 every own check pass.
 
 First review

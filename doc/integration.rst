@@ -9,10 +9,10 @@ on its west edge on ``clk_rx`` and serves the fabric on its east edge on
 in its southern half. The ports and registers are specified in the
 interface document and the inside of the block in the specification.
 
-These notes describe release 1.3 (commit 2e8f4b0), a layout built by the
+These notes describe release 1.4 (commit 7244768), a layout built by the
 flow from synthesis and signed off. Unless a figure says otherwise, it comes
-from the final database of release 1.3's release run and the hand-off views
-written from it (record "Release 1.3"). The insertion delays, the clock
+from the final database of release 1.4's release run and the hand-off views
+written from it (record "Release 1.4"). The insertion delays, the clock
 arrivals, the IR drop and the power will move a little with every routed
 run, so the chip should take them again from the run it integrates.
 
@@ -76,7 +76,7 @@ Check                             What must hold
 
 A shape that overlaps a neighbour's shape merges with it, so the kit's
 tables read an overlap as one shape and report nothing. The outline check
-is the one that finds overlaps. Both checks pass on release 1.3's final
+is the one that finds overlaps. Both checks pass on release 1.4's final
 GDS. On the rebuild of release 1.0, whose core filled the die, both failed
 (record "Layout checks for release 1.1").
 
@@ -124,7 +124,7 @@ Net      Count  Centres
 =======  =====  ======================================
 
 The straps start from the inset core's west edge, and they are the same in
-releases 1.1, 1.2 and 1.3.
+releases 1.1 to 1.4.
 
 TopMetal1 belongs to the block over its whole outline. TopMetal2 belongs
 to the chip, and the block draws nothing on it. The chip may run its own
@@ -141,18 +141,19 @@ those pins gets the rest:
 =======  ===============  ==============
 Rail     Block's drop     Left for chip
 =======  ===============  ==============
-``VDD``  3.12 mV (0.29%)  29.3 mV
-``VSS``  1.54 mV (0.14%)  30.9 mV
+``VDD``  1.71 mV (0.16%)  30.7 mV
+``VSS``  1.14 mV (0.11%)  31.3 mV
 =======  ===============  ==============
 
-The drop is at the slow corner with the block drawing 37.8 mW on the
-sustained workload, about 35 mA, in the sign-off of release 1.3's release
-run (record "Release 1.3", commit 2e8f4b0). The worst point on ``VDD`` is
-at the core's west edge beside the sample input pins, where the delay cells
-behind those inputs stand (``sample_delay_1218138`` at (6.4, 763.2) um), and
-on ``VSS`` a ``u_replay`` clock buffer (``clkbuf_2_0_u_replay`` at (524.4,
-1,327.2) um). Release 1.1's release run read 3.62 mV (0.34%) on ``VDD`` and
-1.20 mV (0.11%) on ``VSS`` (record "Release 1.1"). Release 1.0's rebuild
+The drop is at the slow corner with the block drawing 38.6 mW on the
+sustained workload, about 36 mA, in the sign-off of release 1.4's release
+run (record "Release 1.4", commit 7244768). The worst point on ``VDD`` is a
+clock buffer of the root gate's own registers in the cell rows south of the
+west bank column (``clkbuf_1_1_u_gate_root_registers`` at (672.2, 695.0)
+um), and on ``VSS`` a balance buffer of the clock trees
+(``clock_balance_17017221`` at (880.3, 812.4) um). Release 1.3's release
+run read 3.12 mV (0.29%) on ``VDD``, beside the sample input pins, and
+1.54 mV (0.14%) on ``VSS`` (record "Release 1.3"). Release 1.0's rebuild
 read 5.83 mV (0.54%) on ``VDD`` at a point where the analysis carried almost
 no current along one rail under two decap cells (record "Fifth route:
 rebuild on a new machine"). The power section lists what the figure leaves
@@ -188,8 +189,8 @@ rail's via stack, whose TopVia1 otherwise stood 65 nm inside the square.
 The n-wells of the cells beside the square reach 0.08 um into the halo and
 nothing further. ``make check-keepout`` checks the rest on the final
 database. It fails on a cell, a Metal1 to Metal4 shape or any Metal5 wire
-or via pad of the block inside the 220 um square. On release 1.3's final
-database it checked 158,268 cells and 59,183 routed nets and found no cell
+or via pad of the block inside the 220 um square. On release 1.4's final
+database it checked 157,633 cells and 59,875 routed nets and found no cell
 and no wire of the block inside, with 0.0 um² of Metal5 in the square.
 Release 1.0 was the last layout with Metal5 routes across the square
 (record "Layout checks for release 1.1"). The routing obstructions are in
@@ -200,7 +201,7 @@ The LEF shows the square open on Metal1 to Metal5, and on TopMetal1 apart
 from the six straps, which it carries as ``VDD`` and ``VSS`` pin shapes.
 ``make handoff`` writes the block's own wires that it finds inside the
 square on those layers into ``brx_notes.txt``, and these must read 0 before
-the LEF is handed off. For release 1.3 they read 0 um² on Metal1 to
+the LEF is handed off. For release 1.4 they read 0 um² on Metal1 to
 Metal5.
 
 The monitor's own layout stays on Metal1 to Metal4 inside the 200 um
@@ -227,24 +228,24 @@ because the constraints set every port delay against the register nearest
 that mean (``at_mean_arrival``). The chip's tree must therefore deliver
 each edge to the block's pin earlier than to its own registers on those
 paths by the block's insertion delay. The means in functional mode, on
-extracted parasitics in the sign-off of release 1.3, are:
+extracted parasitics in the sign-off of release 1.4, are:
 
 =============  ========  ========  ========  ============================
 Clock          Slow      Typical   Fast      Port registers off the mean
 =============  ========  ========  ========  ============================
-``clk_rx``     2.29 ns   1.46 ns   0.99 ns   0.09 ns at slow, 0.04 at fast
-``hclk``       1.12 ns   0.72 ns   0.49 ns   0.10 ns at slow, 0.05 at fast
-``clk_rx_d2``  2.30 ns   1.47 ns   0.99 ns   no functional port
-``clk_rx_d4``  2.23 ns   1.42 ns   0.96 ns   no functional port
+``clk_rx``     2.23 ns   1.44 ns   0.99 ns   0.10 ns at slow, 0.05 at fast
+``hclk``       1.06 ns   0.68 ns   0.46 ns   0.17 ns at slow, 0.07 at fast
+``clk_rx_d2``  2.31 ns   1.48 ns   1.01 ns   no functional port
+``clk_rx_d4``  2.14 ns   1.40 ns   0.96 ns   no functional port
 =============  ========  ========  ========  ============================
 
 The last column is the sign-off's largest offset of a register on a port
 path from that mean. On the divided clocks only the ends of scan chains 1
 to 6 meet a port, and the functional models give those ports no arc. In
-scan shift the means differ from these by 0.02 ns at most. The divided
+scan shift the means differ from these by less than 0.01 ns. The divided
 clocks have no pin, and we balance them to ``clk_rx`` inside the block, so
 the chip sees only the two clock pins. For example, with ``clk_rx`` at the
-DDC's registers 2.29 ns after the block's pin at the slow corner, a sample
+DDC's registers 2.23 ns after the block's pin at the slow corner, a sample
 may take the whole 3.2 ns of its budget from the DDC's clock edge.
 
 Resets
@@ -301,15 +302,16 @@ another at most once:
 =======  ==========  ==========  ====================
 Chain    Clock pin   Flip-flops  Shift time at 25 MHz
 =======  ==========  ==========  ====================
-0        ``clk_rx``  957         38.3 us
-1        ``clk_rx``  963         38.5 us
-2, 3, 4  ``clk_rx``  951 each    38.0 us
-5        ``clk_rx``  953         38.1 us
-6        ``clk_rx``  948         37.9 us
-7        ``hclk``    614         24.6 us
+0        ``clk_rx``  961         38.4 us
+1        ``clk_rx``  959         38.4 us
+2, 3     ``clk_rx``  951 each    38.0 us
+4        ``clk_rx``  947         37.9 us
+5        ``clk_rx``  949         38.0 us
+6        ``clk_rx``  954         38.2 us
+7        ``hclk``    789         31.6 us
 =======  ==========  ==========  ====================
 
-These are the chains of release 1.3, 7,288 flip-flops in all, of which 96
+These are the chains of release 1.4, 7,461 flip-flops in all, of which 96
 are the spare flip-flops (below).
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. No chain mixes the two
@@ -339,8 +341,8 @@ Only shift is constrained and signed off. Capture with ``scan_mode`` high
 and ``scan_en`` low is not timed, and no test patterns come with the
 block. The project's scan shift simulation (``make check-scan``) shifts a
 pattern through every chain and compares every bit. ``make signoff`` runs
-it on the final database, and on release 1.3's it passed on all eight
-chains in 1,990 shift cycles at 40 ns.
+it on the final database, and on release 1.4's it passed on all eight
+chains in 1,986 shift cycles at 40 ns.
 
 Spare cells
 ===========
@@ -355,24 +357,24 @@ and the diodes are unconnected. A query for ``spare_*`` finds them, and
 ``spare_c<column>r<row>_<cell>_<index>`` names the region (c0 west, r0
 south, regions about 237 by 253 um) and the cell. The spare flip-flops are
 clocked by the unit tree of the registers around them and sit on the scan
-chains, so a change that uses one keeps full scan. In release 1.3, 16
-groups are clocked by ``clk_rx``, 17 by ``clk_rx_d2``, 13 by ``clk_rx_d4``
-and 2 by ``hclk``. The log of the flow's ``spares`` stage gives each
+chains, so a change that uses one keeps full scan. In release 1.4, 16
+groups are clocked by ``clk_rx``, 16 by ``clk_rx_d2``, 13 by ``clk_rx_d4``
+and 3 by ``hclk``. The log of the flow's ``spares`` stage gives each
 group's clock and place, and the specification, section Spare cells,
 describes how the clock is chosen.
 
-Every spare cell of release 1.3 is unused. Release 1.2 had taken 10 spare
+Every spare cell of release 1.4 is unused. Release 1.2 had taken 10 spare
 cells of release 1.1's layout for ``STATUS[4]`` and ID version 2, and
-release 1.3 has both in its RTL. On release 1.1, two metal-only trials
-passed the sign-off with no cell added, moved or resized (records
+releases 1.3 and 1.4 have both in their RTL. On release 1.1, two metal-only
+trials passed the sign-off with no cell added, moved or resized (records
 "Metal-only ECO trial with the spare cells (1.1)" and "ID version 2 as a
 metal-only ECO (1.1)").
 
-Release 1.3
+Release 1.4
 ===========
 
-Release 1.3 is a new layout, built by the flow from synthesis, where
-release 1.2 was release 1.1's layout with new metal. It keeps what the
+Release 1.4 is again a new layout, built by the same flow from synthesis.
+The floorplan and pin scripts are those of release 1.3, so it keeps what the
 chip's floorplan and grid depend on:
 
 * the outline, the 211 ports, and the pins with their layers, positions
@@ -384,16 +386,24 @@ chip's floorplan and grid depend on:
 
 Below TopVia1 the placement, the cells, the clock trees and the routes are
 new, so every mask from the front end to Metal5 and Via4 changes. The chip
-must therefore take the whole GDS and every view of release 1.3 together
+must therefore take the whole GDS and every view of release 1.4 together
 (netlists, LEF obstructions, parasitics, timing models and stand-alone
 SDC), not the GDS alone. The insertion delays and the mean clock arrivals
 move as well (sections Clocks and Timing models), so the chip's clock tree
 must be balanced again against the new models.
 
-At the ports, release 1.3 mends five receiver defects of release 1.2 and
-the race between an rx reset and a register write (record "Release 1.3,
-development"). The interface document describes the result, and the
-changes that software and the chip will notice are:
+At the ports, release 1.4 changes only what follows an rx reset while the
+sinks still hold older words. The ``hclk`` side keeps a queue of 16 stops
+per FIFO, so every rx reset is acknowledged at once, and a burst after it
+is admitted by the free counts alone, however many rx resets come while the
+older words wait. The interface document, section Reset of
+the rx family alone, gives the sequence at the ports. Software and the
+chip will notice nothing else at the ports.
+
+A chip moving from release 1.2 also takes what release 1.3 changed. It
+mended five receiver defects and the race between an rx reset and a
+register write (record "Release 1.3, development"), and software will
+notice these:
 
 * ``DETECT_THRESHOLD`` resets to 0x0F00 in place of 0x0800
 * after ``rst_rx_n``, a new burst is admitted while the sinks still hold
@@ -406,20 +416,20 @@ Power
 =====
 
 On the sustained workload (the bench's ``workload`` run, eight bursts
-20 us apart, 278 us in all) the final netlist of release 1.3 draws 37.8 mW
+20 us apart, 278 us in all) the final netlist of release 1.4 draws 38.6 mW
 at the slow corner, with extracted parasitics, ``clk_rx`` at 136 MHz and
 ``hclk`` at 50 MHz:
 
 =================  =======
 Part               Power
 =================  =======
-clock network      14.3 mW
-registers          16.8 mW
-logic              5.4 mW
+clock network      14.9 mW
+registers          17.1 mW
+logic              5.2 mW
 SRAMs              1.4 mW
 =================  =======
 
-Of the total, 27.8 mW is internal, 9.9 mW switching and 0.08 mW leakage.
+Of the total, 28.7 mW is internal, 9.9 mW switching and 0.08 mW leakage.
 
 What these figures leave out:
 
@@ -440,9 +450,9 @@ Hand-off views
 pins, both netlists' ports, every timing model's pins and the pin table
 must agree, each stand-alone SDC must read onto the netlist without an
 unmatched object, and the netlist with supplies must connect every pin as
-the database does. For release 1.3 every view names the same 211 ports,
-and the netlist with supplies agrees with the database on 446,055 pins,
-253,757 of them supply pins.
+the database does. For release 1.4 every view names the same 211 ports,
+and the netlist with supplies agrees with the database on 446,757 pins,
+251,951 of them supply pins.
 
 =====================================  ===============================================================
 View                                   Contents
@@ -476,9 +486,9 @@ OpenSTA::
 Both carry the same setup and hold requirements. The early model gives
 each output's earliest clock-to-output and the late model its latest, so
 a hold check on a brx output at the chip reads the fastest path. For
-example, a falling ``hrdata[4]`` leaves 2.149 ns after the ``hclk`` edge at
+example, a falling ``hrdata[4]`` leaves 2.261 ns after the ``hclk`` edge at
 the pin at slow in the early model, where the single model that
-``write_timing_model`` writes gives 5.796 ns.
+``write_timing_model`` writes gives 4.577 ns.
 
 The models carry the block's on-chip variation, the sign-off's 5% early and
 late derates on cells and nets. The chip must therefore set no further
@@ -507,24 +517,24 @@ The models hold these arcs:
   counted, and the divided clocks count under ``clk_rx``. The project's
   clock check, which holds the specification's insertion targets, counts
   from the clock's edge at its source instead and so includes the driver
-  (``sg13g2_buf_4``, about 25 ps on ``clk_rx`` and 0.09 ns on ``hclk`` at
+  (``sg13g2_buf_4``, about 25 ps on ``clk_rx`` and 0.11 ns on ``hclk`` at
   slow). OpenSTA 3.1.0 takes both clock-tree arcs from whichever model it
   reads first, whatever ``-min`` and ``-max`` say. Both models carry the
   same insertion figures, so this does no harm here.
 
 The insertion delays are the same in both modes. These come from the models
-of release 1.3's release run (record "Release 1.3"), which
+of release 1.4's release run (record "Release 1.4"), which
 ``make handoff-compare`` held to flat timing within 0.01 ps:
 
 =============  ===============  ===============  ===============
 Clock pin      Slow             Typical          Fast
 =============  ===============  ===============  ===============
-``clk_rx``     1.967-2.615 ns   1.247-1.758 ns   0.839-1.250 ns
-``hclk``       0.886-1.151 ns   0.569-0.740 ns   0.385-0.505 ns
+``clk_rx``     1.958-2.541 ns   1.260-1.668 ns   0.852-1.179 ns
+``hclk``       0.746-1.060 ns   0.475-0.682 ns   0.325-0.461 ns
 =============  ===============  ===============  ===============
 
-Release 1.2's models read ``clk_rx`` at 2.001-2.558 ns and ``hclk`` at
-0.935-1.172 ns at slow (record "Release 1.2").
+Release 1.3's models read ``clk_rx`` at 1.967-2.615 ns and ``hclk`` at
+0.886-1.151 ns at slow (record "Release 1.3").
 
 In functional mode ``rst_rx_n`` has no arc, because the block bounds it by a
 7.353 ns maximum delay from the pin through the reset synchroniser and
@@ -570,7 +580,7 @@ timing as follows:
   early and the early model 1.9 to 6.5 ps late against flat timing on the
   rebuild of release 1.0 (same record), both optimistic, and the error
   grows with the distance from 10 fF. This was not measured again on
-  release 1.3.
+  releases 1.3 and 1.4.
 * Setup and hold assume the ``sg13g2_buf_4`` slew at the pins, so a chip
   driver with a slower edge moves them.
 

@@ -1124,9 +1124,9 @@ sets it as such, and a later synthesis changes the starting utilisation, not
 the die. Up to release 1.0 the core equalled the die. From
 release 1.1 on it stands 2.88 um in from the west and east edges and 3.78 um
 in from the north and south edges (see Block boundary), and the cells and
-SRAMs take 54.39% of it at the floorplan stage of release 1.1 and 54.96% at
-that of release 1.3 (714,222 um² of synthesised cells; record "Release
-1.3").
+SRAMs take 54.39% of it at the floorplan stage of release 1.1 and 55.50% at
+that of release 1.4 (729,879 um² of synthesised cells; record "Release
+1.4").
 The banks sit flush with the core's north edge and 50 um in from its west
 and east edges, and the preamble buffer sits in the core's south-west
 corner. The central
@@ -1452,12 +1452,12 @@ without holding them to 0.6 ns, and the sign-off times each enable.
 Scan
 ====
 
-The design has full scan with ``sg13g2_sdfrbpq_1``. All 7,194 flip-flops
-of release 1.3 are replaced before the power grid is built, and the chains
+The design has full scan with ``sg13g2_sdfrbpq_1``. All 7,367 flip-flops
+of release 1.4 are replaced before the power grid is built, and the chains
 are stitched after global placement (``flow/scripts/chains.tcl``). The rx
 family is stitched clock by clock: the 1,326 flip-flops behind the
 ``clk_rx`` root gate first, then the 3,101 behind the d2 gate and the 2,155
-behind the d4 gate, each group by location in bands of 40 um. The 610
+behind the d4 gate, each group by location in bands of 40 um. The 783
 ``hclk`` flip-flops form the last chain. A chain therefore passes from one
 tree to another at most once (chains 1 and 4 do). Stitched by location
 alone, the chains of the third route passed between the trees many times
@@ -1465,14 +1465,14 @@ alone, the chains of the third route passed between the trees many times
 buffers), and in functional mode each such hop is a hold check between two
 trees. The 96 spare flip-flops (see Spare cells) join the chains after
 detailed placement, each behind a register of its own clock, and the scan
-shift simulation of release 1.3's final database counts 7,288 flip-flops on
+shift simulation of release 1.4's final database counts 7,461 flip-flops on
 eight chains:
 
 ======  =========  ================================  ====================
 Chain   Clock      Flops                             Shift time at 25 MHz
 ======  =========  ================================  ====================
-0 to 6  rx family  948 to 963                        38.5 us at most
-7       ``hclk``   614                               24.6 us
+0 to 6  rx family  947 to 961                        38.4 us at most
+7       ``hclk``   789                               31.6 us
 ======  =========  ================================  ====================
 
 No chain mixes the rx family with ``hclk``, which avoids lock-up latches. A
@@ -1491,17 +1491,17 @@ Spare cells
 ===========
 
 After hand-off the block changes by metal-only ECO, so spare cells are
-placed with the design. The floorplan check counts 45,511 logic cells in
-release 1.3 (buffers, delay cells and ties aside), and 1 to 2% of that is
-about 455 to 910 cells. The core is cut into eight columns and six rows of
+placed with the design. The floorplan check counts 45,945 logic cells in
+release 1.4 (buffers, delay cells and ties aside), and 1 to 2% of that is
+about 459 to 919 cells. The core is cut into eight columns and six rows of
 regions, about 237 by 253 um, so that an ECO wire from any cell of a region
 to its group stays within about 250 um. A region holds logic when at least
 150 standard cells stand in it, and each such region must hold a group. The
 spares stage gives a group to every region with 100 or more cells, because
-the buffers of the later repairs can lift a region past 150. In release 1.3
+the buffers of the later repairs can lift a region past 150. In release 1.4
 all 48 regions get one, among them c7r4 under the east bank column, which
-has 124 cells at that stage. That gives ``48 x 16 = 768`` spare cells,
-1.69% of the logic cells, and 192 tie cells beside them. Release 1.1 left
+has 107 cells at that stage. That gives ``48 x 16 = 768`` spare cells,
+1.67% of the logic cells, and 192 tie cells beside them. Release 1.1 left
 c7r4 without a group and had 47 groups. A group contains:
 
 ========================  =====  ==========================================
@@ -1527,16 +1527,16 @@ registers in its region, next to the register of that clock nearest to
 their centre. Its flip-flops take that register's clock net before the
 trees are built, so the tree builder reaches them in the same unit tree,
 and they are gated with that unit. A group beside a register that no unit
-gate clocks is not gated either. In release 1.3 these are c0r3, beside
-``u_in``'s registers behind the ``clk_rx`` root gate, and c6r2, on the
-ungated ``hclk`` tree beside ``u_ahb``'s status registers. The other
-``hclk`` group, c7r2, stands behind ``u_ahb``'s configuration gate. The
-spare flip-flops are not ``dont_touch``. Each one joins the scan chain
+gate clocks is not gated either. In release 1.4 these are c0r3, beside
+``u_in``'s registers behind the ``clk_rx`` root gate, and c6r1, on the
+ungated ``hclk`` tree beside the stop queue of ``u_cdc``'s data FIFO. The
+other ``hclk`` groups, c6r2 and c7r2, stand behind ``u_ahb``'s
+configuration gate. The spare flip-flops are not ``dont_touch``. Each one joins the scan chain
 right behind the nearest register of its clock whose output leads straight
 to the next scan input, never behind a synchroniser's first stage, so full
 scan survives an ECO that uses them.
 
-The groups' clocks in release 1.3, by region (c0 is the west column and r0
+The groups' clocks in release 1.4, by region (c0 is the west column and r0
 the south row; rx, d2 and d4 stand for ``clk_rx``, ``clk_rx_d2`` and
 ``clk_rx_d4``):
 
@@ -1545,14 +1545,14 @@ Region     c0     c1     c2     c3     c4     c5     c6     c7
 =========  =====  =====  =====  =====  =====  =====  =====  =====
 r5         rx     rx     rx     rx     rx     rx     rx     rx
 r4         rx     rx     rx     rx     rx     rx     rx     d4
-r3         rx     d2     d2     d2     d2     d4     d4     d4
+r3         rx     d2     d2     d2     d4     d4     d4     d4
 r2         d2     d2     d2     d2     d2     d4     hclk   hclk
-r1         d2     d2     d2     d2     d4     d4     d4     d4
+r1         d2     d2     d2     d2     d4     d4     hclk   d4
 r0         d2     d2     d2     d2     d4     d4     d4     d4
 =========  =====  =====  =====  =====  =====  =====  =====  =====
 
-That is 16 groups on ``clk_rx``, 17 on ``clk_rx_d2``, 13 on ``clk_rx_d4``
-and 2 on ``hclk``. The flow stage ``spares`` builds them after detailed
+That is 16 groups on ``clk_rx``, 16 on ``clk_rx_d2``, 13 on ``clk_rx_d4``
+and 3 on ``hclk``. The flow stage ``spares`` builds them after detailed
 placement, and the floorplan check counts them by region and clock and
 fails on a logic region without one, on a group that lacks a cell or
 stands apart, and on a spare flip-flop that is on no chain or
@@ -1565,9 +1565,9 @@ Release 1.2 (commit 2bcae23) added ``STATUS[4]`` (``RX_RESET_SEEN``) and ID
 version 2 to release 1.1 as a metal-only change, the way a change after
 tape-out is made. Its layout is release 1.1's, with the new logic made of
 spare cells alone and wired on Metal1 to Metal4 and Via1 to Via3. No cell
-was added, removed, moved or resized. Release 1.3 has the same function in
-its RTL and is built by the whole flow from synthesis, so its ``make
-signoff`` no longer builds release 1.2.
+was added, removed, moved or resized. Releases 1.3 and 1.4 have the same
+function in their RTL and are built by the whole flow from synthesis, so
+their ``make signoff`` no longer builds release 1.2.
 
 The edit's files stay in the tree, outside the build and CI. They are
 ``eco/release.mk`` with the scripts in ``eco/`` and ``eco/release-1.2/``,
@@ -1596,13 +1596,19 @@ tree, and its reset to the ``hresetn`` buffer tree. The record "Release
 Implementation status
 =====================
 
-Release 1.3 is commit 2e8f4b0, built by the whole flow from synthesis, and it is
-signed off. Its release run from a clean clone (record "Release 1.3") gave SIGNOFF
-PASS with setup +0.719 ns at slow and hold +0.029 ns at fast, and every own check
-passed: clk_rx's skew with OCV 0.570 ns and insertion delay 2.640 ns, clk_rx_d2's
-skew 0.398 ns, and the rx-clock crossings at most 0.531 ns. A first release run of
-commit 4772df2 (record "Release 1.3, release run") missed the clock targets, and the
-clock rebalance stage's late side answers that.
+Release 1.4 is commit 7244768, built by the whole flow from synthesis, and it is
+signed off. Its release run (record "Release 1.4") gave SIGNOFF PASS with 29 checks,
+setup +0.474 ns at slow and hold +0.051 ns at fast, and every own check passed:
+clk_rx's skew with OCV 0.501 ns and insertion delay 2.566 ns, clk_rx_d2's skew
+0.482 ns, and the rx-clock crossings at most 0.501 ns. Its one RTL change is the
+queue of 16 stops in ``u_cdc`` (see Reset of the rx family alone). The eco stage
+now also buffers a long net whose driver has no stronger size, which this layout
+needed once (``replay_data[16]`` behind ``u_in.sample_q[4]``).
+
+Release 1.3 (commit 2e8f4b0, record "Release 1.3") was signed off by its own release
+run with setup +0.719 ns, hold +0.029 ns, clk_rx's skew 0.570 ns and insertion delay
+2.640 ns. A first release run of commit 4772df2 (record "Release 1.3, release run")
+had missed the clock targets, which the clock rebalance stage's late side answers.
 
 Release 1.2's release run (record "Release 1.2", commit 2bcae23, from an
 empty build folder) rebuilt release 1.1's database from its sources, found its
@@ -1613,7 +1619,7 @@ at fast, and seven masks changed, Metal1 to Metal4 and Via1 to Via3.
 Release 1.2 is not signed off, because its own check ``make
 check-config-race`` fails (design review Y1).
 The rest of this section describes release 1.1, whose layout release 1.2
-keeps, beside release 1.3's release run in the table below.
+keeps, beside the release runs of releases 1.3 and 1.4 in the table below.
 
 Release 1.0 was routed to GDS seven times. The release run of release
 1.1 (record "Release 1.1", commit 4b3af86) built it from an empty build
@@ -1627,11 +1633,12 @@ worst hold +0.050 ns) and failed the fanout limit in shift mode on 41 scan
 enable nets that the spare flip-flops had loaded, since fixed in the spares
 stage. The figures below come from release 1.0's seventh run, in the record
 "Fifth route: clean rebuild and sign-off" (commit c429c42), and from release
-1.1's and release 1.3's release runs (records "Release 1.1" and "Release
-1.3"), at the slow corner with 5% OCV for setup and the fast corner for
-hold, in the functional mode. Release 1.3's routed figures are from the
-stage logs of its flow: the clock rebalance stage's extraction for setup,
-and the eco stage's extraction after its repair rounds for hold.
+1.1's, 1.3's and 1.4's release runs (records "Release 1.1", "Release 1.3"
+and "Release 1.4"), at the slow corner with 5% OCV for setup and the fast
+corner for hold, in the functional mode. The routed figures of releases 1.3
+and 1.4 are from the stage logs of their flow: the clock rebalance stage's
+extraction for setup, and the eco stage's extraction after its repair
+rounds for hold.
 
 .. list-table::
    :header-rows: 1
@@ -1643,12 +1650,16 @@ and the eco stage's extraction after its repair rounds for hold.
      - Release 1.1, hold
      - Release 1.3, setup
      - Release 1.3, hold
+     - Release 1.4, setup
+     - Release 1.4, hold
    * - placed, ideal clocks
      - +0.578 ns
      - not repaired yet
      - +0.758 ns
      - not repaired yet
      - +0.709 ns
+     - not repaired yet
+     - +0.659 ns
      - not repaired yet
    * - after the clock trees and repair
      - +0.080 ns (both corners in one session)
@@ -1657,12 +1668,16 @@ and the eco stage's extraction after its repair rounds for hold.
      - +0.050 ns (fast alone)
      - +0.623 ns (slow alone)
      - +0.050 ns (fast alone, 907 hold buffers)
+     - +0.651 ns (slow alone)
+     - +0.050 ns (fast alone, 872 hold buffers)
    * - global route, repaired
      - -0.008 ns (``clk_rx`` to ``clk_rx_d2``, within its 5% target)
      - +0.028 ns
      - +0.066 ns (``clk_rx``)
      - not repaired there
      - +0.011 ns (``clk_rx``, -0.154 ns before the repair)
+     - not repaired there
+     - +0.019 ns (``clk_rx``, -0.083 ns before the repair)
      - not repaired there
    * - routed and extracted, before ECOs
      - +0.101 ns
@@ -1671,6 +1686,8 @@ and the eco stage's extraction after its repair rounds for hold.
      - -0.312 ns
      - +0.705 ns (after the clock rebalance stage)
      - -0.257 ns (after the eco stage's rounds)
+     - -0.083 ns (after the clock rebalance stage)
+     - -0.321 ns (after the eco stage's rounds)
    * - final database (sign-off)
      - +0.231 ns (a reset recovery check), met in every mode
      - +0.048 ns, met in every mode
@@ -1678,10 +1695,14 @@ and the eco stage's extraction after its repair rounds for hold.
      - +0.051 ns, met in every mode
      - +0.719 ns (``u_derot``), met in every mode
      - +0.029 ns (an SRAM data input), met in every mode
+     - +0.474 ns (``u_detect`` to ``u_derot``), met in every mode
+     - +0.051 ns (an SRAM address input), met in every mode
 
 In release 1.1 the eco stage's two rounds took the extracted setup from
 -1.092 ns to +0.047 ns, and the eco_hold stage's 70 buffers then kept it
-there under their setup guard (record "Release 1.1").
+there under their setup guard (record "Release 1.1"). In release 1.4 the
+eco stage's first round took the extracted setup from -0.083 ns to
++0.441 ns, and the later rounds kept it there (record "Release 1.4").
 
 Hold is repaired as the sign-off times it, one corner per session. With
 both corners loaded in one session, a divided clock carries the slow
@@ -1746,7 +1767,9 @@ report of five receiver defects at the ports gave commits 1a7c4ec (the
 derotator's start, Z1), da49e2e (both ``u_ahb`` handshakes restart from 0
 after an rx reset, Z2 and Y1), fecb2d4 (the FIFOs' stop after an rx reset,
 Z3), and 93a2aff, 9cd3b52 and ee29e60 (the detector's metric and peak
-search, Z4, and its reset threshold, Z5).
+search, Z4, and its reset threshold, Z5). For release 1.4, the report of
+bursts dropped after a second rx reset gave commits 0c8adb1 and dfd2fd1
+(the queue of stops in ``u_cdc``, the rest of Z3).
 
 Verification
 ============
@@ -1835,8 +1858,9 @@ each finding.
 All ten runs pass at commit d5dad2d in Verilator, from random and all-ones
 start states. After five rounds of added tests the mutant run caught 25
 of 30 mutants against a bar of 26 (15 of 20 in control logic) in release
-1.1. In release 1.3's release run it catches 26 of 30, which meets the
-bar, and 16 of 20 in control logic (record "Release 1.3"). The fifth round's ``hresetn`` pulses
+1.1. In release 1.4's release run it catches 26 of 30, which meets the
+bar, and 16 of 20 in control logic (record "Release 1.4"), as in release
+1.3. The fifth round's ``hresetn`` pulses
 between two ``hclk`` edges catch the lost reset of the transfer flag that
 survived before. One survivor sits on the late-estimate branch, which the
 ports cannot reach. One flushes the correlator in the cycle of a peak
@@ -1844,8 +1868,9 @@ confirmation, which leaves the estimates as they were. Two change internal
 flags (the NCO start delay chain, which the interpolator's start index
 hides, and the framer's clock-gate hold) whose effect no specified port
 behaviour shows. The last, the estimator's period bit in its idle state,
-was proved equivalent by the sign-off tool before commit 37f9abd and is
-undecided within its time limit since. In the fifth full run of the record
+was proved equivalent by the sign-off tool before commit 37f9abd, was
+undecided within its time limit in release 1.3's release run, and is proved
+equivalent again in release 1.4's. In the fifth full run of the record
 "Third route and full sign-off", line and branch coverage are 99.1% and 98.8%,
 and gate-level simulation of the synthesised and final netlists passes.
 The four-state simulation of the RTL (``make check-four-state``) and the

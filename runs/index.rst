@@ -346,3 +346,14 @@ figure.
      - 0
      - 0 (sign-off DRC, kit tables, kit tables with abutting neighbours)
      - 998,009
+   * - ``release-1.4.rst`` (release run of release 1.4, and the trial of dfd2fd1 with
+       the eco stage's long-net buffer beside it)
+     - 7244768 (clean clone, empty build folder)
+     - GDS, full sign-off: SIGNOFF PASS (29 checks) and every own check (clk_rx skew
+       0.501 ns, insertion 2.566 ns); hand-off views and comparison pass
+     - +0.474 (extracted)
+     - 0
+     - +0.051
+     - 0
+     - 0 (sign-off DRC, kit tables, kit tables with abutting neighbours)
+     - 1,019,833

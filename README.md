@@ -10,37 +10,39 @@ flat level of about 45,500 logic cells (buffers and ties aside) and nine two-por
 
 ![Placed brx: replay banks 0 to 7 along the north edge, preamble buffer in the south-west corner, keep-out in the southern half, a white mark at each spare cell group](doc/images/placed.png)
 
-The placed design of release 1.3's release run (runs/release-1.3), cells coloured by unit as the key
+The placed design of release 1.4's release run (runs/release-1.4), cells coloured by unit as the key
 below the die gives, with a white mark at each of the 48 spare cell groups. The labelled blocks are the nine SRAMs: replay
 banks 0 to 7 in two columns, and the preamble buffer. The core stands 2.88 um inside the die's west and east edges
 and 3.78 um inside its north and south edges. `make doc-picture` draws the placed and the routed design from
 `build/flow`.
 
-**Release 1.3 is commit 2e8f4b0, and it is signed off: its `make signoff` from a clean clone with an empty build
-folder gives SIGNOFF PASS with 29 checks passed, and every own check passes** (runs/release-1.3). Release 1.3 is a
-full-layer release that mends five receiver defects shown at the ports of release 1.2, and the configuration race of
-design review Y1 (rows Z1 to Z5 and Y1 in the design review): the derotator's start from the last burst's trigger,
-the configuration and status handshakes after an rx reset, bursts dropped behind a stalled sink after an rx reset,
-the peak search taking the neighbouring period of the preamble, and payload taken for a preamble at the default
-threshold (`DETECT_THRESHOLD` now resets to 0x0F00). `rtl/`, `tb/` and the documents describe release 1.3. `make
-signoff` builds the whole flow from synthesis in `build/flow` and runs the sign-off tool and every own check on its
-final database (2 h 8 min in the release run: 1 h 23 min of flow at six threads, the sign-off tool at `-j 8`, then
-the own checks); `make handoff` then writes the hand-off views. To build it again, clone the repository into a clean
-folder, check out 2e8f4b0, make `build/` empty, and run `make signoff`, then `make handoff`. A first release run of
-4772df2 missed the clock targets (runs/release-1.3-run); the clock rebalance stage's late side, which sizes up or
-removes balance buffers on the latest register's path, answered it. What is open:
+**Release 1.4 is commit 7244768, and it is signed off: its `make signoff` from a clean clone with an empty build
+folder gives SIGNOFF PASS with 29 checks passed, and every own check passes** (runs/release-1.4). Release 1.4 is a
+full-layer release that mends bursts dropped after a second rx reset (design review Z3): the `hclk` side of `u_cdc`
+now queues a stop for every rx reset and acknowledges at once, so a burst after any number of rx resets is admitted
+by the free counts alone, however long the sinks hold `tready` low. `rtl/`, `tb/` and the documents describe release
+1.4. Its flow is release 1.3's with the eco stage able to buffer a long net whose driver has no stronger size, which
+this layout needed once. `make signoff` builds the whole flow from synthesis in `build/flow` and runs the sign-off
+tool and every own check on its final database (2 h 30 min in the release run: 1 h 40 min of flow at six threads,
+the sign-off tool at `-j 8`, then the own checks); `make handoff` then writes the hand-off views. To build it again, clone the repository into
+a clean folder, check out 7244768, make `build/` empty, and run `make signoff`, then `make handoff`. What is open:
 
 - A payload that repeats a short bit pattern close to the preamble's (words of 0xCCCC_CCCC reach 4.1 times the
   amplitude) can be taken for a preamble at the default threshold (design review Z6). The default holds for random
   payloads, as the interface states.
-- After two rx resets with a burst written between them, while the sink still holds the first reset's words, later
-  bursts are dropped until the sink has read them (design review Z3); the order at the ports stays right.
-- Found while mending and not mended, since the report asked for no other work: `hresetn` clears the status
-  handshake's `hclk` side and not the rx side's request, so a `STATUS` read soon after `hresetn` may mix two
+- Found while mending release 1.3 and not mended, since each report asked for no other work: `hresetn` clears the
+  status handshake's `hclk` side and not the rx side's request, so a `STATUS` read soon after `hresetn` may mix two
   snapshots; an rx reset in the `hclk` cycle that captures a snapshot may give one read of old and zero bits; and
   with Verilator's random initial values every bench run stops at 187 ns on the immediate assertion at
   `rtl/brx_detect_estimator.sv` line 273, which is not held off by reset.
-- Mutants: 26 of 30 (the bar) and 16 of 20 in control logic. Dynamic IR drop is not analysed.
+- Mutants: 26 of 30 (the bar) and 16 of 20 in control logic. A queue of 15 stops in place of 16 is not seen at the
+  ports, since the 16th stop exists only when the data FIFO has one free entry. Dynamic IR drop is not analysed.
+
+**Release 1.3 is commit 2e8f4b0, and it is signed off** (runs/release-1.3): SIGNOFF PASS with 29 checks and every own
+check from a clean clone, 2 h 8 min for `make signoff`. It mends five receiver defects shown at the ports of release
+1.2 and the configuration race of design review Y1 (rows Z1 to Z5 and Y1), and leaves the case of release 1.4
+open. To build it again, clone the repository into a clean folder, check out 2e8f4b0, make `build/` empty, and run
+`make signoff`, then `make handoff`.
 
 **Release 1.2 is commit 2bcae23, and it is not signed off: its `make signoff` from a clean checkout with an empty
 build folder gives SIGNOFF PASS with 30 checks passed, but its own check `make check-config-race` fails** (design
@@ -68,39 +70,38 @@ it again, clone into a clean folder without the lock beside it, check out c429c4
 
 The RTL is frozen from commit 10b632f on: a change to `rtl/` needs a reason from a report, a review or a failing test,
 named in its commit message. The changes since are commit 37f9abd (P14 in the design review), commit a8cccd9 (the chip
-team's change request for release 1.2), and for release 1.3 the mends of the report of five receiver defects at the
+team's change request for release 1.2), for release 1.3 the mends of the report of five receiver defects at the
 ports: commits 1a7c4ec (derotator), da49e2e (`u_ahb` handshakes, also Y1), fecb2d4 (`u_cdc`), 93a2aff, ee29e60 and
-9cd3b52 (detector and its reset threshold).
+9cd3b52 (detector and its reset threshold), and for release 1.4 the mend of the report of bursts dropped after a
+second rx reset: commits 0c8adb1 and dfd2fd1 (`u_cdc`'s queue of stops).
 
 ## Targets
 
 Figures are at slow_1p08V_125C with 5% OCV and the 3% setup uncertainty, hold at fast_1p32V_m40C, unless the row says
-otherwise. Release 1.3's come from its release run (runs/release-1.3, `make signoff` at 2e8f4b0 from an empty build
-folder); its first release run is in runs/release-1.3-run and its development run in runs/release-1.3-development,
-release 1.2's from its release
-run (runs/release-1.2, `make signoff` at 2bcae23 from an empty build folder). Release 1.1's and 1.0's figures are in
-their records.
+otherwise. Release 1.4's come from its release run (runs/release-1.4, `make signoff` at 7244768 from an empty build
+folder), and release 1.3's from its release run (runs/release-1.3, `make signoff` at 2e8f4b0 from an empty build
+folder). Earlier releases' figures are in their records.
 
-| Target | Limit | Release 1.3 | Release 1.2 |
+| Target | Limit | Release 1.4 | Release 1.3 |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS and every own check | SIGNOFF PASS (29 checks) and every own check | SIGNOFF PASS (30 checks); `make check-config-race` failed |
-| Setup, every clock and crossing, routed and extracted, func and shift | slack >= 0 | met at every corner in both modes, worst +0.719 ns (`u_derot.sample_sum[0]` to `u_derot.k1_low[18]`) | met, worst +0.047 ns (`u_derot.table_phase[1]` to `u_derot.trig_sin_magnitude[3]`) |
-| Setup at placement, every clock pair (ideal clocks) | within 5% of each budget | worst +0.709 ns (`make flow-report` on the same placement in the development checkout) | the placement of release 1.1 (+0.758 ns) |
-| Hold and removal, every corner, routed, func and shift | slack >= 0 | met, worst +0.029 ns at fast (`u_detect.u_correlator.ram_write_data[7]` to the preamble buffer's `A_DIN[7]`) | met, worst +0.051 ns at fast |
+| Sign-off | SIGNOFF PASS and every own check | SIGNOFF PASS (29 checks) and every own check | SIGNOFF PASS (29 checks) and every own check |
+| Setup, every clock and crossing, routed and extracted, func and shift | slack >= 0 | met at every corner in both modes, worst +0.474 ns (`u_detect.u_estimator.est_freq[0]` on clk_rx_d2 to `u_derot.start_phase[23]` on clk_rx) | met, worst +0.719 ns (`u_derot.sample_sum[0]` to `u_derot.k1_low[18]`) |
+| Setup at placement, every clock pair (ideal clocks) | within 5% of each budget | worst +0.659 ns (`make flow-report` on the same placement in the development checkout) | worst +0.709 ns |
+| Hold and removal, every corner, routed, func and shift | slack >= 0 | met, worst +0.051 ns at fast (`u_replay.write_row[19]` to replay bank 5's `A_ADDR[3]`) | met, worst +0.029 ns at fast (`u_detect.u_correlator.ram_write_data[7]` to the preamble buffer's `A_DIN[7]`) |
 | Slew, capacitance and fanout, every corner | within the kit's limits | met (19 of 19 items) | met (19 of 19 items) |
-| Skew within each clock, SRAM clock pins included, and at every rx-clock crossing (final database) | <= 0.6 ns at slow with OCV | met: clk_rx 0.570, clk_rx_d2 0.398, clk_rx_d4 0.310, hclk 0.249 ns, crossings at most 0.531 ns | met: clk_rx 0.473, clk_rx_d2 0.374, clk_rx_d4 0.389, hclk 0.218 ns, crossings at most 0.461 ns |
-| Insertion delay clk_rx / divided clocks with the divider, at the late arrival | <= 2.7 / 3.0 ns | 2.640 / 2.497 and 2.411 ns | 2.584 / 2.539 and 2.484 ns |
-| Static IR drop per rail, at slow on the workload | <= 3% | 0.29% on VDD, 0.14% on VSS (power 37.81 mW) | 0.34% on VDD, 0.11% on VSS (power 37.61 mW) |
+| Skew within each clock, SRAM clock pins included, and at every rx-clock crossing (final database) | <= 0.6 ns at slow with OCV | met: clk_rx 0.501, clk_rx_d2 0.482, clk_rx_d4 0.383, hclk 0.324 ns, crossings at most 0.501 ns | met: clk_rx 0.570, clk_rx_d2 0.398, clk_rx_d4 0.310, hclk 0.249 ns, crossings at most 0.531 ns |
+| Insertion delay clk_rx / divided clocks with the divider, at the late arrival | <= 2.7 / 3.0 ns | 2.566 / 2.539 and 2.437 ns | 2.640 / 2.497 and 2.411 ns |
+| Static IR drop per rail, at slow on the workload | <= 3% | 0.16% on VDD, 0.11% on VSS (power 38.63 mW) | 0.29% on VDD, 0.14% on VSS (power 37.81 mW) |
 | DRC and LVS (kit decks) | clean | sign-off DRC and LVS passed, the kit's tables alone and with abutting neighbours no marker, every GDS shape inside the outline | the same |
 | Keep-out: no cell, no Metal1 to Metal5 of the block | none | none (`make check-keepout`) | none |
-| Outline fixed at RTL freeze | die <= 2.9e6 um2 | met: 2.8992e6 um2 (1,903.20 x 1,523.34 um) | 2.89922e6 um2 |
+| Outline fixed at RTL freeze | die <= 2.9e6 um2 | met: 2.8992e6 um2 (1,903.20 x 1,523.34 um) | the same |
 | Sample-to-bit latency | <= 2,400 clk_rx cycles | 2,326 | 2,326 |
 | Throughput | 1 bit per clk_rx_d4 cycle | 1.0 | 1.0 |
 | Dividers' phase after reset and after scan shift | designed phase | shown by the dividers run and the u_clkgen assertions | the same bench |
 | Gate-level simulation, equivalence, register-by-register check against the RTL | pass | pass (`gatesim` 24 of 24, `equiv`, `rtl` 7 of 7) | pass |
-| Coverage (lines, branches) | 90% | 99.05%, 98.70% | 99.2%, 98.8% |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 16 of 20 | 26 of 30 / 14 of 20 |
-| Cells | about 32,000 | 60,314 standard cells placed without fill and decap (830 of them antenna diodes; final DEF of the release run), 998,009 um2, 94,177 synthesised | 58,288 placed, 978,842 um2, 64.2% |
+| Coverage (lines, branches) | 90% | 99.06%, 98.72% | 99.05%, 98.70% |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 16 of 20 | 26 of 30 / 16 of 20 |
+| Cells | about 32,000 | 61,015 standard cells placed without fill and decap (852 of them antenna diodes), 1,019,833 um2, 95,351 synthesised | 60,314 placed, 998,009 um2, 94,177 synthesised |
 
 ## Building and testing
 
@@ -150,8 +151,8 @@ Other entry points:
 `make handoff` writes the views for chip integration into `build/handoff/` from `build/flow/final.odb`
 and `final.gds`, in about ten minutes once the database is routed. None of them is committed. Their notes, in
 `brx_notes.txt`, give the insertion delays, the arcs that the models leave out and the keep-out's free area, and
-say that the GDS holds the SRAM layouts. The integration notes say how to read the models. Release 1.3's views and
-their comparison with flat timing are in runs/release-1.3, and the first study of the comparison in
+say that the GDS holds the SRAM layouts. The integration notes say how to read the models. Release 1.4's views and
+their comparison with flat timing are in runs/release-1.4, and the first study of the comparison in
 `runs/handoff-views-1.1.rst`.
 
 | File | Contents |
