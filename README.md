@@ -24,8 +24,9 @@ by the free counts alone, however long the sinks hold `tready` low. `rtl/`, `tb/
 1.4. Its flow is release 1.3's with the eco stage able to buffer a long net whose driver has no stronger size, which
 this layout needed once. `make signoff` builds the whole flow from synthesis in `build/flow` and runs the sign-off
 tool and every own check on its final database (2 h 30 min in the release run: 1 h 40 min of flow at six threads,
-the sign-off tool at `-j 8`, then the own checks); `make handoff` then writes the hand-off views. To build it again, clone the repository into
-a clean folder, check out 7244768, make `build/` empty, and run `make signoff`, then `make handoff`. What is open:
+the sign-off tool at `-j 8`, then the own checks); `make handoff` then writes the hand-off views. To build it
+again, clone the repository into a clean folder, check out 7244768, make `build/` empty, and run `make signoff`, then
+`make handoff`. What is open:
 
 - A payload that repeats a short bit pattern close to the preamble's (words of 0xCCCC_CCCC reach 4.1 times the
   amplitude) can be taken for a preamble at the default threshold (design review Z6). The default holds for random
